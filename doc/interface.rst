@@ -1,0 +1,247 @@
+Ragwort-DBP interface
+=====================
+
+Ragwort-DBP answers the L2 tag pipeline of one core with a dead-or-live prediction for every lookup and fill, and stages the lines that the L2 demotes until they leave east on the mesh. This note gives what is seen at the ports and registers, cycle by cycle. The bench and the reference model are written from it.
+
+Conventions
+-----------
+
+Every input of the ``clk`` domain is captured by a port register. When an input is on the pins in cycle *t*, the port register captures it at edge *t+1*, and the block works on it in cycle *t+1*. Below, cycle 0 of a transfer is the cycle in which it sits in its port register (so it was on the pins in cycle -1), and cycle *n* is the period that begins at edge *n*. Every output is driven straight from a register.
+
+Parameters
+----------
+
+============== ======== ==================================================
+Name           Value    Meaning
+============== ======== ==================================================
+DEPTH          64       demote buffer entries (32 to 64 allowed)
+MESH_CREDITS   8        free buffers of the mesh stop after ``rst_n``
+MANUFACTURER   11'h000  IDCODE manufacturer field, set by integration
+PART_NUMBER    16'hDB01 IDCODE part number
+VERSION        4'h1     IDCODE version
+============== ======== ==================================================
+
+Ports
+-----
+
+=================================== ===== ===== ============ =====================================================
+Port                                Dir   Width Clock        Meaning
+=================================== ===== ===== ============ =====================================================
+``clk``                             in    1                  main clock, 1.0 GHz
+``rst_n``                           in    1     async        reset of the ``clk`` domain, low active
+``ev_valid``                        in    1     ``clk``      an event is on ``ev_*``
+``ev_type``                         in    2     ``clk``      0 lookup, 1 fill, 2 eviction, 3 ignored
+``ev_addr``                         in    46    ``clk``      line address
+``ev_pc``                           in    48    ``clk``      PC of the requesting instruction
+``ev_pred_valid``                   out   1     ``clk``      an answer is on ``ev_pred_dead``
+``ev_pred_dead``                    out   1     ``clk``      1 when the line is predicted dead
+``chk_fill_valid``                  in    1     ``clk``      a fill check is on ``chk_fill_addr``
+``chk_fill_addr``                   in    16    ``clk``      line address bits 15..0
+``chk_snoop_valid``, ``_addr``      in    1, 16 ``clk``      the same for a snoop
+``chk_store_valid``, ``_addr``      in    1, 16 ``clk``      the same for a store
+``chk_fill_hit``, ``_sent``         out   1, 1  ``clk``      answer of the fill check
+``chk_snoop_hit``, ``_sent``        out   1, 1  ``clk``      answer of the snoop check
+``chk_store_hit``, ``_sent``        out   1, 1  ``clk``      answer of the store check
+``dl_valid``                        in    1     ``clk``      a line is on ``dl_*``
+``dl_data``                         in    512   ``clk``      line data
+``dl_addr``                         in    46    ``clk``      line address
+``dl_meta``                         in    18    ``clk``      carried to the mesh unchanged
+``dl_ready``                        out   1     ``clk``      the block accepts a line in this cycle
+``dl_done_valid``                   out   1     ``clk``      a report is on ``dl_done_*``
+``dl_done_sent``                    out   1     ``clk``      1 sent on the mesh, 0 cancelled
+``dl_done_addr``                    out   46    ``clk``      line address of the report
+``mesh_credit``                     in    1     ``clk``      one pulse returns one credit
+``mesh_valid``                      out   1     ``clk``      a flit is on ``mesh_flit``
+``mesh_flit``                       out   576   ``clk``      header in bits 63..0, data above
+``reg_clk``                         in    1                  register clock, 200 MHz, asynchronous
+``reg_rst_n``                       in    1     async        reset of the ``reg_clk`` domain, low active
+``reg_req``                         in    1     ``reg_clk``  request, held until ``reg_ack``
+``reg_we``                          in    1     ``reg_clk``  1 write, 0 read
+``reg_addr``                        in    16    ``reg_clk``  byte address, bits 1..0 ignored
+``reg_wdata``                       in    32    ``reg_clk``  write data
+``reg_ack``                         out   1     ``reg_clk``  acknowledge
+``reg_rdata``                       out   32    ``reg_clk``  read data, valid while ``reg_ack`` is high
+``tck``                             in    1                  test clock, 50 MHz, asynchronous
+``trst_n``                          in    1     async        TAP reset, low active
+``tms``, ``tdi``                    in    1     ``tck``      sampled on the rising edge
+``tdo``                             out   1     ``tck``      changes on the falling edge
+``test_mode``                       in    1     static       1 in scan shift and capture
+``scan_en``                         in    1     static       1 in scan shift
+``scan_in``                         in    16    ``clk``      scan chain inputs
+``scan_out``                        out   16    ``clk``      scan chain outputs
+=================================== ===== ===== ============ =====================================================
+
+In the RTL the scan chains are not yet stitched, so ``scan_out`` is held at 0 and ``scan_in`` and ``scan_en`` are unread. ``test_mode`` is 0 in mission mode. It forces every clock gate open, bypasses the reset synchronizers and holds off the asynchronous clear of the TAP.
+
+The flit carries the header in bits 63..0 (``dl_addr`` in 45..0, ``dl_meta`` in 63..46), ``dl_data[255:0]`` in 319..64 and ``dl_data[511:256]`` in 575..320.
+
+Prediction
+----------
+
+An event is a lookup or fill (``ev_type`` 0 or 1), which gets an answer, or an eviction (2), which gets none. Type 3 is ignored. A lookup or fill in cycle 0 is answered with ``ev_pred_valid`` = 1 in cycle 4, exactly, and every cycle can carry one event.
+
+The signature is the 12-bit XOR fold of the PC, ``sig = pc[11:0] ^ pc[23:12] ^ pc[35:24] ^ pc[47:36]``. Each of the three tables holds 4,096 two-bit counters, 32 to a row of 128 rows. Table *k* rotates the signature left by 4*k* bits, ``p = rotl(sig, 4k)``, and takes the counter in column ``p[4:0]`` of row ``p[11:5]``. Every counter is 0 after the initial sweep.
+
+The answer is dead when ``c0 + c1 + c2 >= THRESHOLD``, ``CONTROL.PREDICT_EN`` is 1, the initial sweep has ended, no BIST is waiting or running, and the event's read slot was not taken by training. Otherwise the answer is not dead.
+
+Sampler and training
+--------------------
+
+A lookup (type 0 only) is sampled when ``addr[3:0]`` equals ``SAMPLE_SELECT`` and ``CONTROL.TRAIN_EN`` is 1. Bits 9..4 select one of 64 sampled sets, and bits 24..10 form the 15-bit partial tag. Each set has 16 ways of valid, tag, signature and LRU rank (0 is the most recent). The valid ways of a set hold distinct ranks 0 to *n*-1.
+
+================== ======================================================================================
+Case               Action
+================== ======================================================================================
+hit on way *w*     train the stored signature live, store the lookup's signature in *w*, rank *w* 0, and
+                   add 1 to the rank of each valid way below *w*'s old rank
+miss, a way free   fill the lowest invalid way (tag, signature, rank 0), add 1 to every other valid rank,
+                   train nothing
+miss, set full     train the signature of the way of rank 15 dead, replace that way (rank 0), and add 1
+                   to every other rank
+================== ======================================================================================
+
+Live subtracts 1 from the counter of the signature in each table, saturating at 0. Dead adds 1, saturating at 3.
+
+A sampled lookup in cycle 0 reads its set in cycle 1 and compares in cycle 2, and its training request, if any, joins the queue in cycle 3. The sampler takes one sampled lookup in any three consecutive cycles. A sampled lookup in cycle 1 or 2 after an accepted one is skipped and counted in ``SKIPPED``. Two sampled lookups to the same set three or more cycles apart see each other's update.
+
+Each event has a read slot in its cycle 1, when the three table addresses are chosen. The training queue holds four requests. The slot goes to the oldest request when the queue is full, or when it is not empty and the event is not a lookup or fill (an eviction, an ignored type or no event). Otherwise the lookup or fill takes it. A lookup or fill whose slot a full queue took is answered not dead at the normal latency and counted in ``FORCED``. Every request that takes a slot is counted in ``TRAINED``.
+
+An update is seen by every lookup, fill or request whose slot comes later than the update's own slot, in the next cycle included. Lookups never change a counter.
+
+Initialization and BIST hold
+----------------------------
+
+After ``rst_n`` the three tables and both sampler macros are swept to zero, which takes at most 140 cycles. ``STATUS.INIT_DONE`` rises when it ends. During the sweep every answer is not dead and nothing is sampled.
+
+A BIST run is started from the TAP. The request waits until the demote buffer is empty, and then starts the chosen engines. While the request waits and the run lasts, ``dl_ready`` is low, nothing is sampled, the training queue is emptied and no request takes a slot, and every answer is not dead. The run leaves each tested macro at zero, so the predictor restarts from its initialized state.
+
+Demote buffer
+-------------
+
+A line is accepted in a cycle in which ``dl_valid`` and ``dl_ready`` are both 1. ``dl_valid`` may fall without acceptance while ``dl_ready`` is low. The line belongs to the L2 until it is accepted, so the L2 must check its own fills and stores against a line it holds on ``dl_*`` and either withdraw the line or present it again with new data. From acceptance, the block stages the line and gives exactly one report for it on ``dl_done_*``, and the reports come in acceptance order.
+
+An accepted line is in the port register in cycle 0 and becomes an entry at edge 1. The entry holds the line's partial tag (``addr[15:0]``) and three flags: valid, committed and cancelled.
+
+The head entry commits in a cycle in which it is valid and not cancelled, a mesh credit is free, and the port register holds no line. A commit in cycle *c* takes a credit, and the flit and the sent report appear together in cycle *c+2*. A cancelled head needs neither credit nor data port, and its cancelled report appears in cycle *c+2* too. The head moves on every cycle that it commits or reports cancelled, so reports can come in consecutive cycles. An entry stays valid for matching through the cycle after its report, and is free from the cycle after that.
+
+``dl_ready`` is registered. With *V* valid entries and *P* lines in the port register in cycle *t*, and *A* lines accepted in cycle *t*, ``dl_ready`` is 1 in cycle *t+1* when *V + P + A + 1* <= DEPTH. A burst of lines therefore fills the buffer to DEPTH without loss.
+
+Address match
+-------------
+
+A check (``chk_*_valid``) in cycle 0 compares its address with the partial tag of every valid entry and with the line in the port register. The answer appears in cycle 1: ``hit`` when a matching line is not committed, ``sent`` when a matching entry is committed. Both are 1 when lines of both kinds match, and both are 0 without a match or without a check. An entry that commits in cycle 0 counts as committed.
+
+A fill or store match cancels each matching entry that is not committed, at edge 1. A fill or store match on the line in the port register creates its entry already cancelled. A snoop changes nothing.
+
+The outcome of a check in cycle *k* on line A, where A was accepted into the port register in cycle *a*, commits in cycle *c* and reports in cycle *r*:
+
+========================= ============================================ ===================
+Check cycle *k*           Answer                                       Fill or store
+========================= ============================================ ===================
+*k* < *a*                 no match                                     no effect
+*k* = *a*                 hit (port register)                          A is created cancelled
+*a* < *k* < *c*           hit                                          A is cancelled
+*c* <= *k* <= *r+1*        sent                                         no effect
+*k* >= *r+2*               no match                                     no effect
+========================= ============================================ ===================
+
+A line that was cancelled gets ``hit`` through cycle *r+1* of its cancelled report. A fill or store check on the head in the cycle before it would commit cancels it, so the head reports cancelled instead. The L2 sees the sent report in cycle *c+2* at the earliest, and every check that it launches before it captures the report (check cycles up to *r+1*) is answered ``sent``.
+
+Data macro port
+---------------
+
+The two data macros are single-port. A line in the port register is always written in its cycle 0, and egress reads only in a cycle with no write. At one line in every two cycles both rates hold. A burst of lines delays egress but never a write.
+
+Mesh channel
+------------
+
+A credit counter starts at MESH_CREDITS when the reset ends and never exceeds it. Each ``mesh_credit`` pulse returns one credit, and each flit takes one at its commit. A credit returned in cycle 0 can be used by a commit in cycle 2. Eight credits sustain one flit every two cycles when the round trip from ``mesh_valid`` to ``mesh_credit`` is at most 16 cycles.
+
+Register port
+-------------
+
+The requester raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds them until ``reg_ack`` rises. The block raises ``reg_ack``, with ``reg_rdata`` valid for a read, and holds it until ``reg_req`` falls. The requester must then wait for ``reg_ack`` to fall before its next request. The registers live in the ``clk`` domain, so a transfer takes about six ``reg_clk`` cycles. Unmapped addresses read 0 and ignore writes. Counters are 32 bits, wrap, are cleared by ``rst_n`` and ignore writes.
+
+======= ============= ==== ========== ===============================================================
+Address Name          Kind Reset      Contents
+======= ============= ==== ========== ===============================================================
+0x000   ID            RO   0x52444250 block identifier
+0x004   CONTROL       RW   0x00000003 bit 0 PREDICT_EN, bit 1 TRAIN_EN
+0x008   THRESHOLD     RW   0x00000008 bits 3..0, the dead threshold of the counter sum
+0x00C   SAMPLE_SELECT RW   0x00000000 bits 3..0, compared with line address bits 3..0
+0x010   STATUS        RO   0          bit 0 INIT_DONE, bit 1 BIST_ACTIVE, bit 2 RING_EMPTY, bits 14..8
+                                      RING_COUNT (valid entries)
+0x014   CREDITS       RO   8          bits 3..0, free mesh credits
+0x020   LOOKUPS       RO   0          lookups and fills answered
+0x024   DEAD          RO   0          answers dead
+0x028   TRAINED       RO   0          training requests that took a read slot
+0x02C   FORCED        RO   0          lookups and fills whose slot a full queue took
+0x030   SKIPPED       RO   0          sampled lookups skipped while the sampler was busy
+0x034   SENT          RO   0          lines sent on the mesh
+0x038   CANCELLED     RO   0          lines reported cancelled
+======= ============= ==== ========== ===============================================================
+
+A write takes effect in the ``clk`` domain before ``reg_ack`` rises. A changed THRESHOLD, CONTROL or SAMPLE_SELECT applies to every event whose cycle 0 comes after that, and the order with events in the few cycles before is free.
+
+TAP
+---
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads 0101. Test-Logic-Reset selects IDCODE. Data registers shift LSB first, on the rising edge of ``tck``, and ``tdo`` gives bit 0 of the selected register from the falling edge. Outside Shift-IR and Shift-DR ``tdo`` is 0.
+
+=========== ====== ====== ===============================================================================
+Instruction Code   Length Data register
+=========== ====== ====== ===============================================================================
+IDCODE      0001   32     ``{VERSION, PART_NUMBER, MANUFACTURER, 1'b1}``, 0x1DB01001 by default
+BIST_CTRL   1000   9      bits 7..0 MASK (one bit per engine), bit 8 START; captures MASK and 0
+BIST_STATUS 1001   73     bit 0 ACTIVE, bits 8..1 DONE, bits 16..9 PASS, bits 72..17 FAIL_ADDR (7 bits
+                          for each engine, engine *k* at 17+7*k*); read only
+BYPASS      1111   1      captures 0
+others             1      as BYPASS
+=========== ====== ====== ===============================================================================
+
+An Update-DR of BIST_CTRL with START = 1 and a nonzero MASK requests a run of the masked engines. MASK stays as written until the next update or ``trst_n``. ACTIVE is 1 from the request until the last engine ends. DONE, PASS and FAIL_ADDR of an engine are cleared when its run starts, and hold from its end until the next start. FAIL_ADDR is the first address at which a read differed, and PASS is 1 when none did. Read BIST_STATUS only after ACTIVE has been seen at 0, since the other fields may change while it is 1.
+
+============ ================= ========================
+Engine       Macro             Function
+============ ================= ========================
+0, 1, 2      128x64 1R1W       predictor table 0, 1, 2
+3, 4         64x256            sampler ways 0-7, 8-15
+5, 6         64x256            demote data 255..0, 511..256
+7            64x64 1R1W        demote header
+============ ================= ========================
+
+Each engine runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) with solid data. The 1R1W engines then write ones under a mask of alternating bits, read back the pattern, and write zero. Every tested macro ends at zero.
+
+Resets
+------
+
+Each clock domain has its own reset, and each acts only while its clock runs. The logic behind ``rst_n`` and ``reg_rst_n`` resets synchronously after a two-flop synchronizer. ``trst_n`` clears the TAP asynchronously and needs no clock.
+
+============= ========================== ===============================================================================
+Reset         Minimum length             Effect
+============= ========================== ===============================================================================
+``rst_n``     8 ``clk`` cycles           clears the prediction pipeline, sampler, training queue, demote buffer, credits,
+                                         registers and counters, and restarts the initial sweep. ``dl_ready``,
+                                         ``mesh_valid``, ``ev_pred_valid``, every check answer and every report are 0
+                                         from cycle 3 after ``rst_n`` falls until the reset ends
+``reg_rst_n`` 4 ``reg_clk`` cycles       clears the register port handshake. ``reg_ack`` is 0 from cycle 3 after
+                                         ``reg_rst_n`` falls until the reset ends
+``trst_n``    10 ns, ``tck`` may stop    puts the TAP in Test-Logic-Reset with IDCODE selected, and clears MASK and a
+                                         pending BIST request
+============= ========================== ===============================================================================
+
+If ``rst_n`` rises in cycle *j*, the reset ends at edge *j+3*: inputs on the pins in cycle *j+2* are the first accepted, and those before are ignored. ``dl_ready`` is 0 through cycle *j+2*. The same holds for ``reg_rst_n`` and ``reg_clk``.
+
+``rst_n`` also resets the L2's record of unreported lines and the mesh stop's channel. Staged lines are dropped without a report, credit pulses during the reset are ignored, and the counter restarts at MESH_CREDITS. A BIST request that arrives during ``rst_n`` is dropped, and a run in progress ends without results.
+
+A register transfer meets a reset of one side only:
+
+=================================== ================================================================================
+Case                                Outcome
+=================================== ================================================================================
+``rst_n`` during a transfer         ``reg_ack`` waits; the access is done after ``rst_n`` ends, on the reset
+                                    registers, and the transfer then completes
+``reg_rst_n`` during a transfer     ``reg_ack`` is 0; a write may or may not land, and no other access is done
+access right after ``reg_rst_n``    the port waits until the ``clk`` side has finished the cut transfer, then
+                                    serves the new request
+=================================== ================================================================================
