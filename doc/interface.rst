@@ -186,7 +186,7 @@ A write takes effect in the ``clk`` domain before ``reg_ack`` rises. A changed T
 TAP
 ---
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads 0101. Test-Logic-Reset selects IDCODE. Data registers shift LSB first, on the rising edge of ``tck``, and ``tdo`` gives bit 0 of the selected register from the falling edge. Outside Shift-IR and Shift-DR ``tdo`` is 0.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads 0101. Test-Logic-Reset selects IDCODE. Data registers shift LSB first, on the rising edge of ``tck``, and ``tdo`` gives bit 0 of the selected register from the falling edge. Outside Shift-IR and Shift-DR ``tdo`` is 0 from the first falling edge of ``tck``, so it is unknown after power-up until ``tck`` runs.
 
 =========== ====== ====== ===============================================================================
 Instruction Code   Length Data register
@@ -199,7 +199,7 @@ BYPASS      1111   1      captures 0
 others             1      as BYPASS
 =========== ====== ====== ===============================================================================
 
-An Update-DR of BIST_CTRL with START = 1 and a nonzero MASK requests a run of the masked engines. MASK stays as written until the next update or ``trst_n``. ACTIVE is 1 from the request until the last engine ends. DONE, PASS and FAIL_ADDR of an engine are cleared when its run starts, and hold from its end until the next start. FAIL_ADDR is the first address at which a read differed, and PASS is 1 when none did. Read BIST_STATUS only after ACTIVE has been seen at 0, since the other fields may change while it is 1.
+An Update-DR of BIST_CTRL with START = 1 and a nonzero MASK requests a run of the masked engines. MASK stays as written until the next update or ``trst_n``. An update while the previous request is still being handed over (about eight ``tck`` cycles) is ignored, MASK included, and so is a start while a run is active. A TMS reset leaves MASK and a pending request alone. ACTIVE is 1 from the request until the last engine ends. DONE, PASS and FAIL_ADDR of an engine are cleared when its run starts, and hold from its end until the next start. FAIL_ADDR is the first address at which a read differed, and PASS is 1 when none did. Read BIST_STATUS only after ACTIVE has been seen at 0, since the other fields may change while it is 1.
 
 ============ ================= ========================
 Engine       Macro             Function
@@ -239,8 +239,10 @@ A register transfer meets a reset of one side only:
 =================================== ================================================================================
 Case                                Outcome
 =================================== ================================================================================
-``rst_n`` during a transfer         ``reg_ack`` waits; the access is done after ``rst_n`` ends, on the reset
-                                    registers, and the transfer then completes
+``rst_n`` during a transfer         the transfer completes, after ``rst_n`` ends if it was not yet
+                                    acknowledged. The access is done before the reset acts, after it
+                                    ends, or both. A write done before is cleared by the reset, and a
+                                    read returns the value from before or after it
 ``reg_rst_n`` during a transfer     ``reg_ack`` is 0; a write may or may not land, and no other access is done
 access right after ``reg_rst_n``    the port waits until the ``clk`` side has finished the cut transfer, then
                                     serves the new request
