@@ -155,7 +155,7 @@ The two data macros are single-port. A line in the port register is always writt
 Mesh channel
 ------------
 
-A credit counter starts at MESH_CREDITS when the reset ends and never exceeds it. Each ``mesh_credit`` pulse returns one credit, and each flit takes one at its commit. A credit returned in cycle 0 can be used by a commit in cycle 2. Eight credits sustain one flit every two cycles when the round trip from ``mesh_valid`` to ``mesh_credit`` is at most 16 cycles.
+A credit counter starts at MESH_CREDITS when the reset ends and never exceeds it. Each ``mesh_credit`` pulse returns one credit, and each flit takes one at its commit. A credit pulse in its port register in cycle 0 can be used by a commit in cycle 2. A credit therefore comes back to the counter 16 cycles after its commit when the mesh stop returns it 11 cycles after the flit's ``mesh_valid`` (pin to pin), and eight credits sustain one flit every two cycles up to that 11-cycle return.
 
 Register port
 -------------
@@ -223,7 +223,7 @@ Reset         Minimum length             Effect
 ``rst_n``     8 ``clk`` cycles           clears the prediction pipeline, sampler, training queue, demote buffer, credits,
                                          registers and counters, and restarts the initial sweep. ``dl_ready``,
                                          ``mesh_valid``, ``ev_pred_valid``, every check answer and every report are 0
-                                         from cycle 3 after ``rst_n`` falls until the reset ends
+                                         from cycle 3 after ``rst_n`` falls until the reset ends (``dl_done_addr`` and ``mesh_flit`` keep their last value and mean nothing without their valid)
 ``reg_rst_n`` 4 ``reg_clk`` cycles       clears the register port handshake. ``reg_ack`` is 0 from cycle 3 after
                                          ``reg_rst_n`` falls until the reset ends
 ``trst_n``    10 ns, ``tck`` may stop    puts the TAP in Test-Logic-Reset with IDCODE selected, and clears MASK and a
