@@ -122,9 +122,9 @@ A line is accepted in a cycle in which ``dl_valid`` and ``dl_ready`` are both 1.
 
 An accepted line is in the port register in cycle 0 and becomes an entry at edge 1. The entry holds the line's partial tag (``addr[15:0]``) and three flags: valid, committed and cancelled.
 
-The head entry commits in a cycle in which it is valid and not cancelled, a mesh credit is free, and the port register holds no line. A commit in cycle *c* takes a credit, and the flit and the sent report appear together in cycle *c+2*. A cancelled head needs neither credit nor data port, and its cancelled report appears in cycle *c+2* too. The head moves on every cycle that it commits or reports cancelled, so reports can come in consecutive cycles. An entry stays valid for matching through the cycle after its report, and is free from the cycle after that.
+The head entry commits in a cycle in which it is valid and not cancelled, a mesh credit is free, and the port register holds no line. A commit in cycle *c* takes a credit, and the flit and the sent report appear together in cycle *c+2*. A cancelled head leaves in cycle *c* without a credit or the data port, and its cancelled report appears in cycle *c+2* too. The head moves on in every cycle in which it commits or leaves cancelled, so reports can come in consecutive cycles. An entry stays valid for matching through the cycle after its report, and is free from the cycle after that.
 
-``dl_ready`` is registered. With *V* valid entries and *P* lines in the port register in cycle *t*, and *A* lines accepted in cycle *t*, ``dl_ready`` is 1 in cycle *t+1* when *V + P + A + 1* <= DEPTH. A burst of lines therefore fills the buffer to DEPTH without loss.
+``dl_ready`` is registered. With *V* valid entries (one that still matches after its report included) and *P* lines in the port register in cycle *t*, and *A* lines accepted in cycle *t*, ``dl_ready`` is 1 in cycle *t+1* when *V + P + A + 1* <= DEPTH. A burst of lines therefore fills the buffer to DEPTH without loss.
 
 Address match
 -------------

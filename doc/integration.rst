@@ -1,0 +1,100 @@
+Ragwort-DBP integration notes
+=============================
+
+Ragwort-DBP is a flat hard block, placed 64 times on the die, once beside the private L2 of each core. The L2 connects on the west edge, the mesh stop on the east edge, and the register port, TAP and test ports on the south edge. The ports, registers and their timing are specified in *Ragwort-DBP interface*. These notes cover what the die and the neighbours must do for the block to work as specified.
+
+Placement
+---------
+
+The die is about 130 x 207 um and is fixed at RTL freeze. The supply enters only through the bumps above the block, on the 50 um array with VDD and VSS on alternate sites. The block's grid is built for a fixed bump offset:
+
+- A VDD bump site lies at (15, 28.5) um from the block origin, and the block holds three columns and four rows of sites at x = 15 + 50 *i*, y = 28.5 + 50 *j*. VDD is on the sites with *i* + *j* even, which gives six bumps for each rail.
+- The offsets centre the sites on the die, (*W* - 100) / 2 and (*H* - 150) / 2 for a die of *W* x *H* with three columns and four rows. They are recomputed with the final outline and restated here.
+- A bump feeds the M9 straps of its rail that lie within its 16 um pad.
+- Instances may be stepped by any multiple of 50 um in x and y whose two multiples add to an even number, so that each instance sees VDD on the same sites.
+- Every instance is placed in R0. The pin sides are fixed, and a flip in y would also swap the rails.
+
+Interface budgets
+-----------------
+
+The block is closed against these delays outside it, counted from the mean clock arrival at its port registers. The neighbours must deliver inputs and take outputs within them.
+
+================== ================= =========== =======================
+Interface          Edge              Delay       Clock
+================== ================= =========== =======================
+L2 event and check west              350 ps      ``clk``
+L2 data            west              400 ps      ``clk``
+mesh channel       east              500 ps      ``clk``
+register port      south             2.25 ns     ``reg_clk``
+TAP                south             10 ns       ``tck``
+================== ================= =========== =======================
+
+The clock insertion delay of the block is at most 350 ps (aim 300 ps) with skew within 80 ps, to match the L2 tag pipeline and the mesh stop.
+
+Pin order
+---------
+
+The floorplan script places the pins and writes the pin order for both neighbours, one file for the L2 on the west edge and one for the mesh stop on the east edge. They are generated from the placed pins and handed over with the abstract, so the order below is the plan until that run:
+
+- West, from north to south: ``ev_*`` and the answers, the three check ports with their answers, ``clk`` and ``rst_n``, then ``dl_valid``, ``dl_ready``, ``dl_addr``, ``dl_meta``, ``dl_data`` and ``dl_done_*``. Pins alternate between M4 and M6.
+- East: ``mesh_credit``, ``mesh_valid`` and ``mesh_flit``, on M6, in front of the demote macros.
+- South: the register port, the TAP and the test ports, on M5.
+
+TAP chain
+---------
+
+The tester drives all 64 TAPs as one daisy chain. ``tdo`` changes on the falling edge of ``tck`` and the next TAP samples ``tdi`` on the rising edge, so one hop of the chain is a half-cycle path of 10 ns at 50 MHz. The hop must hold the block's clock-to-``tdo``, the wire and any buffer between the two blocks, the next block's ``tdi`` setup, and the ``tck`` skew between the two blocks.
+
+=========================================== ===============================================
+Figure                                      Value
+=========================================== ===============================================
+clock-to-``tdo``, falling edge of ``tck``   from the final timing run, which is not yet made
+``tdi`` setup to the rising edge of ``tck`` from the final timing run, which is not yet made
+``tdi`` hold                                from the final timing run, which is not yet made
+=========================================== ===============================================
+
+The IDCODE manufacturer field is the parameter MANUFACTURER, which integration sets. Every instance shares the part number 0xDB01.
+
+Resets
+------
+
+Each domain has its own reset, which acts only while its clock runs. ``trst_n`` acts without ``tck``. At power-up, hold all three resets low, start ``clk`` and ``reg_clk``, and release them in any order.
+
+============= ============================= ======================================================
+Reset         Hold low                      Wait after it rises in cycle *j*
+============= ============================= ======================================================
+``rst_n``     8 ``clk`` cycles              inputs on the pins from cycle *j+2* are accepted,
+                                            ``dl_ready`` rises in cycle *j+3* at the earliest, and
+                                            answers are not dead until ``STATUS.INIT_DONE`` rises
+                                            (at most 140 cycles)
+``reg_rst_n`` 4 ``reg_clk`` cycles          a request on the pins from ``reg_clk`` cycle *j+2* is
+                                            served
+``trst_n``    10 ns, ``tck`` may be stopped the TAP is in Test-Logic-Reset with IDCODE selected
+============= ============================= ======================================================
+
+``rst_n`` must also reset the L2's record of unreported lines and the mesh stop's channel, because staged lines are dropped without a report and the credit counter restarts at MESH_CREDITS. A BIST request during ``rst_n`` is dropped, and a run in progress ends without results. A register transfer in flight at ``rst_n`` completes after the reset. A transfer cut by ``reg_rst_n`` may or may not have written, and a request right after it is served once the ``clk`` side has finished the cut transfer.
+
+L2 contract
+-----------
+
+The L2 keeps every line it demotes until the block reports it. Every accepted line gets exactly one report, in acceptance order, either sent (a flit left on the mesh with the data accepted) or cancelled.
+
+- A line on ``dl_*`` belongs to the L2 until it is accepted, in a cycle with ``dl_valid`` and ``dl_ready`` both 1. The block does not see it before that. The L2 checks its own fills and stores against the line it holds, and either withdraws it or presents it again with new data in the next cycle. ``dl_valid`` may fall while ``dl_ready`` is low.
+- A store in the same cycle as the acceptance is seen by the block against its port register. The accepted copy is then older than the L2's, and the line reports cancelled.
+- A check on the pins in cycle *t* is answered on the pins in cycle *t+2*. ``hit`` means that a matching staged line was not committed, and a fill or store cancels it. ``sent`` means that a matching line was committed, and its flit carries the data that it had at acceptance.
+- A matching line whose sent report appears on the pins by cycle *t+3* was committed at the check. Any other matching line was not, and after a fill or store it reports cancelled.
+- Every check that the L2 launches before it has captured a line's report is answered for that line. A check launched in any later cycle no longer sees it.
+- The L2 may drop a demoted line at its sent report when it has not stored to the line since acceptance, holds no later unreported demote of the same line and is not presenting it. After a cancelled report the line stays with the L2, which may demote it again later.
+- The match uses address bits 15..0, so a ``hit`` or ``sent`` can come from another line with the same bits. A false cancel only costs a demotion.
+
+Mesh credits
+------------
+
+The mesh stop starts with MESH_CREDITS = 8 free buffers after ``rst_n`` and returns one credit with each ``mesh_credit`` pulse. A flit takes a credit at its commit in cycle *c* and appears on ``mesh_valid`` in cycle *c+2*. A credit pulse on the pins in cycle *p* can be used by a commit in cycle *p+3*. The loop from one commit to the commit that reuses its credit is therefore 5 cycles plus the mesh stop's own turnaround, from ``mesh_valid`` to ``mesh_credit``.
+
+At one flit every two cycles, eight credits must close that loop in 16 cycles. The mesh stop must therefore return each credit within 11 cycles of the flit's ``mesh_valid`` to hold the full rate of 32 GB/s. A cycle count of the loop gives 0.47 flits per cycle at a turnaround of 12 cycles and 0.38 at 16. The credit counter never exceeds MESH_CREDITS, so a pulse without a flit taken is a fault of the mesh stop.
+
+Test access
+-----------
+
+``test_mode`` and ``scan_en`` are static. Scan shift runs at 100 MHz on all three clock ports in phase, with the clocks resting low between pulses, through 16 chains from ``scan_in`` to ``scan_out``. The chain and BIST description and the TAP instruction table are handed over with the views.

@@ -1,0 +1,454 @@
+Ragwort-DBP plan
+================
+
+Ragwort-DBP sits beside the private L2 of one server core. For every lookup and fill of the L2 tag pipeline it predicts whether the line is dead, and it stages the lines that the L2 chooses to demote until they leave east on the mesh. The block is one flat level, ``ragwort_dbp``, in ASAP7 at 1.0 GHz, and the die carries 64 copies of it, one per core. What is seen at the ports and registers is specified in *Ragwort-DBP interface*, and this plan does not repeat its rules.
+
+Figures in this plan that come from runs not yet made are derived estimates. They are replaced by measured figures in the run records as the runs are made.
+
+Units and data flow
+-------------------
+
+=================== ================================================================================
+Module              Contents
+=================== ================================================================================
+``dbp_event``       event port register, 12-bit signature, table indices, sampled-set test
+``dbp_predictor``   lookup and vote, training queue, counter read-modify-write and forwarding
+``dbp_sampler``     64 sets of 16 ways in two 64x256, LRU ranks, training requests
+``dbp_match``       partial tags and flags of every entry, three check ports
+``dbp_demote``      ``dl_*`` port register, entry ring, data and header macros, ``dl_ready``
+``dbp_mesh_tx``     576-bit flit register, credit counter
+``dbp_regs``        register port handshake, control and status registers, counters
+``dbp_mbist``       one March C- engine for each macro, initial zero sweep
+``dbp_tap``         IEEE 1149.1 controller, 4-bit IR, BYPASS, IDCODE, BIST data registers
+wrappers            ``dbp_sram_*`` with their BIST muxes, ``dbp_icg``, ``dbp_sync``, ``dbp_reset_sync``
+=================== ================================================================================
+
+Two streams pass through the block. The event stream enters on the west edge, forms its signature, reads the three predictor tables and returns an answer to the west edge four cycles later. Lookups whose address falls in a sampled set also read the sampler, which may queue a training request that later reads, modifies and writes one counter in each table.
+
+The demote stream also enters on the west edge. A line is captured in the ``dl_*`` port register and written into the data and header macros at the east side. When it reaches the head of the ring and a mesh credit is free, it is read out into the flit register and leaves on the east edge. The check ports compare the partial tag of every staged line in flip-flops, west of centre, so that the answer returns to the west edge in the next cycle.
+
+Because each table index is a rotation of the same 12-bit signature, two signatures that share a counter in one table share it in all three. The three counters of a signature therefore always hold the same value, and the vote is three times one counter. The tables still differ in which signatures share a row, which matters for the masked writes and for forwarding tests.
+
+Pipelines
+---------
+
+Cycle *n* below is the period that begins at edge *n*, and cycle 0 is the cycle in which the event or line sits in its port register.
+
+Lookup and fill
+~~~~~~~~~~~~~~~
+
+===== ================================================================================
+Cycle Work
+===== ================================================================================
+0     port register, signature fold, sampled-set test
+1     read slot, the slot owner's three row addresses are chosen and captured at edge 2
+2     table read data valid, captured by the 64-bit row register of each table at edge 3
+3     column select, forwarding from the updates of cycles 1 and 2, vote, answer register
+4     ``ev_pred_valid`` and ``ev_pred_dead`` on the pins
+===== ================================================================================
+
+Training read-modify-write
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A request that takes the slot of cycle *s* follows the same stages. Its table read is captured at edge *s+1*, its row register at edge *s+2*, its counters are modified in cycle *s+2*, and the masked write lands at edge *s+3*. The slot of cycle *s+1* reads before that write, and the slot of cycle *s+2* reads at the same edge and gets the old row. Both later slots therefore take the counter from the forwarding registers, newest first, which hold the updates modified in the previous two cycles. The forwarding registers are staged by cycle, so they are empty two cycles after the last update, after a BIST run and after ``rst_n``.
+
+The forwarding compares the full 12-bit index of the counter, not the row alone. Forwarding a whole row image would lose an update when two signatures share a row in one table.
+
+Sampler
+~~~~~~~
+
+===== ================================================================================
+Cycle Work
+===== ================================================================================
+0     sampled-set test, set address to both sampler macros, captured at edge 1
+1     the 16 ways of the set are read
+2     tag compare, LRU update, victim choice and write data, written back at edge 3
+3     training request, if any, joins the queue
+===== ================================================================================
+
+The macros are single-port, so the next sampled lookup can read only from edge 4, which gives the rule of one sampled lookup in any three cycles.
+
+Demote ingress and egress
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+========== ========================================================================================
+Cycle      Work
+========== ========================================================================================
+*a*        line in the port register, checks compare with it, data and header macros are written
+*a+1*      entry valid in the ring (flags and partial tag in flip-flops)
+*c*        head decision, commit (credit free, no line in the port register) or leave cancelled
+*c+1*      data and header read data valid, captured by the flit and report registers
+*c+2 = r*  ``mesh_valid`` with the flit, and the report on ``dl_done_*``
+*r+1*      entry still matches, so a check launched before the L2 saw the report answers ``sent``
+*r+2*      entry free
+========== ========================================================================================
+
+The head decision is used by the check compare in the same cycle, so a check in cycle *c* answers ``sent``. This is the 700 ps path of the block, from the head flags and the credit counter through the compare to the answer register.
+
+Ordering rules
+--------------
+
+The rules that the bench verifies are in *Ragwort-DBP interface*. Internally they rest on these choices:
+
+- One ``dl_*`` port register serves ingress, because its write always wins the single-port data macros and egress reads only in a cycle without a write.
+- The ring counts every valid entry in ``dl_ready``, the one that still matches after its report included. A slot is written again only after it is free, so a check never sees a new line through an old entry.
+- The answer registers and the cancel flags are written at the same edge from the same compare, so a fill or store in the cycle before a commit stops it.
+- Counter updates are applied in slot order. A lookup sees every update whose slot came earlier, which is the visibility rule, and the training queue keeps the order of the sampler's requests.
+
+Floorplan
+---------
+
+Size
+~~~~
+
+The requirement estimates 50,000 cells at about 0.12 um2 a cell, which is 6,000 um2. The eight macros take 7,300 um2:
+
+====================== ===== ============ ==========
+Macro                  Count Size (um)    Area (um2)
+====================== ===== ============ ==========
+``fakeregfile_128x64`` 3     8.36 x 33.6  843
+``fakeram7_64x256``    4     33.25 x 46.8 6,224
+``fakeregfile_64x64``  1     8.36 x 28.0  234
+total                                     7,301
+====================== ===== ============ ==========
+
+At 52% starting utilization the core is (6,000 + 7,300) / 0.52 = 25,600 um2. We make it 126 um wide and 203 um tall (752 rows of 0.27 um), a ratio of 1.61, so that the long west and east edges carry the wide interfaces. A margin of 2.16 um (eight rows) on each side for pin access gives a die of about 130 x 207 um.
+
+Our own count of the units gives fewer cells than the requirement's estimate. The table is a derived estimate before scan insertion, clock tree and repair:
+
+=================== ========== ===========
+Unit                Flip-flops Other cells
+=================== ========== ===========
+``dbp_event``       180        250
+``dbp_predictor``   340        1,300
+``dbp_sampler``     560        2,000
+``dbp_match``       1,490      5,600
+``dbp_demote``      680        600
+``dbp_mesh_tx``     590        60
+``dbp_regs``        300        1,100
+``dbp_mbist``       330        1,700
+``dbp_tap``         130        320
+wrappers            20         1,750
+total               4,620      14,680
+=================== ========== ===========
+
+Hold buffers, repair, fan-out trees and the clock tree typically add 6,000 to 8,000 cells, so we expect about 26,000 cells and 3,600 um2 of cells. The outline is fixed at RTL freeze from the measured cell area, and at that figure the core would shrink to about 21,000 um2 at the same utilization.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+All macros have their signal pins on M4 along their west side, so they are placed in R0 with the pins facing the logic that uses them.
+
+- The demote data pair stands along the east edge, one above the other (93.6 um), with the header macro north of it. The flit register sits west of the pair beside its pins, and the flit crosses over the pair on M6 to the east pins.
+- The sampler pair stands in the north half, west of the demote column, so that no column carries all four 64x256 and their current is spread over two bump columns.
+- The three tables stand one above the other near the west edge in the north half (100.8 um). The event port register, hash and predictor logic sit between them and the event pins.
+- The partial tags and compare logic sit west of centre, between the check pins and the ``dl_*`` pins, which take the middle of the west edge.
+- The register block, TAP and test control take a strip along the south edge.
+
+Pins
+~~~~
+
+Signals route on M1 to M7. West and east pins go on the horizontal layers M4 (pitch 0.048 um) and M6 (0.064 um), south pins on the vertical layer M5 (0.048 um).
+
+===== =========== ==== ======================================== ===================================
+Edge  Length (um) Pins Contents                                 Tracks and pitch
+===== =========== ==== ======================================== ===================================
+west  203         784  ``ev_*`` 99, ``chk_*`` 57, ``dl_*`` 626, 4,230 M4 and 3,170 M6 tracks, pins
+                       ``clk`` and ``rst_n``                    alternate M4 and M6 at 0.48 um on
+                                                                each layer
+east  203         578  ``mesh_credit``, ``mesh_valid``,         over the pair M6 only, 1,460 tracks
+                       ``mesh_flit`` 576                        with 1,250 free of straps, pins at
+                                                                0.128 um (2 tracks)
+south 126         124  register port 85, TAP 5, test 34         2,625 M5 tracks, pins at 1 um
+===== =========== ==== ======================================== ===================================
+
+The west pins are ordered from north to south as the event pins, the check pins, ``clk`` and ``rst_n``, and the ``dl_*`` group. The east pins in front of the demote pair are on M6 because M4 is blocked over the macros and M5 and M7 are vertical. The 578 flit wires need 37 um of M6 tracks over the 93.6 um of the pair, which is 46% of what the straps leave free. The pin order files for both neighbours are generated from the floorplan script, as *Ragwort-DBP integration notes* describe.
+
+Power grid
+~~~~~~~~~~
+
+================ ============ ======================= ==========================================
+Layer            Direction    Width and pitch (um)    Use
+================ ============ ======================= ==========================================
+M1, M2           rails        0.018, row pitch         cell rails
+M5               vertical     0.12 at 5.4             over every macro and the logic
+M6               horizontal   0.288 at 5.4            also over the demote pair
+M7               vertical     0.544 at 10.8
+M8               horizontal   2.0 at 6.4 per rail      mesh, VDD and VSS 3.2 um apart
+M9               vertical     2.0 at 6.4 per rail      mesh, fed by the bumps
+================ ============ ======================= ==========================================
+
+The bumps lie on a 50 um array with VDD and VSS on alternate sites in a checkerboard, so each rail's nearest bumps are 70.7 um apart. A bump feeds the M9 straps of its rail within its 16 um pad, which is two or three straps. The die of about 130 x 207 um holds three columns and four rows of bump sites. We centre them, so the sites lie at x = 15 + 50 *i* and y = 28.5 + 50 *j* from the die origin, with VDD where *i* + *j* is even. That gives six bumps for each rail. The offset follows the die size, so it is recomputed at RTL freeze and stated in the integration notes.
+
+Power estimate
+~~~~~~~~~~~~~~
+
+============================ ========== ===================================================
+Source                       Power (mW) Basis
+============================ ========== ===================================================
+four ``fakeram7_64x256``     20         5 mW each at 1 GHz (requirement estimate)
+three ``fakeregfile_128x64`` 6          2 mW each
+one ``fakeregfile_64x64``    3          3 mW
+clock tree and flip-flops    4          4,620 clock pins, about 40% clocked in each cycle
+data paths and compare       15         512-bit ingress and egress at half rate, 48 check
+                                        address bits fanned out to 64 entries in each cycle
+leakage                      1          SS, 100 C, LVT
+workload total               49         derived estimate
+at 1.25 times                61
+BIST run                     35         every macro at its estimate, engines and clock
+============================ ========== ===================================================
+
+The macros alone give 36 mW at 1.25 times, which is 1.42 W/mm2 over the core, and the demote pair with the header macro gives 4.9 W/mm2 over its own area. Sign-off adds the macro estimates to each instance and takes the logic from the workload's activity.
+
+IR drop budget
+~~~~~~~~~~~~~~
+
+The requirement allows 3% per rail at 1.25 times the workload power. We share it between the block's own grid and the bump and package above it, because their drops add. The locked limit checks the grid from the bump sites down, at the workload's power, and is 2.4% (3% at 1.25 times, since a static drop scales with the current). It is therefore looser than our own share.
+
+At 1.25 times the block draws 61 mW at 0.63 V, which is 97 mA in each rail, or 16 mA a bump on average. A disc estimate around one bump gives only part of the drop, because the die corners lie 71 to 80 um from the nearest bump of one rail. We therefore solved the M8 and M9 mesh as a resistive sheet on a 1 um grid, with the straps of each bump pad held at the supply and the macro and logic currents placed as in the floorplan. M8 and M9 have 0.4 ohm per square (0.01 kohm/um at their 0.04 um minimum width, as sign-off takes them). The solver agrees within 4% with the closed form for one bump in a square.
+
+================================ =========== ============== ==============
+M8 and M9 straps (per rail)      Bump offset Mesh at 1.25 x Mesh, workload
+================================ =========== ============== ==============
+1.6 um at 8.0 um                 centred     1.87%          1.50%
+2.0 um at 8.0 um                 centred     1.51%          1.21%
+2.0 um at 6.4 um                 centred     1.32%          1.05%
+1.6 um at 10.8 um, die 139 x 216 (20, 20)    3.42%          2.74%
+1.6 um at 10.8 um, die 139 x 216 centred     2.58%          2.07%
+================================ =========== ============== ==============
+
+The worst point in every case is a die corner far from its rail's bumps, not the macros. M8 and M9 allow 2.0 um at most, and wide metal on a long run needs 1.0 um of spacing, so we take 2.0 um straps at 6.4 um per rail with a 1.2 um gap between VDD and VSS. Centring the sites on the die takes 0.5% to 0.8% off the corners.
+
+Below the mesh the drop is set by the strap segments between crossings and by the via arrays, with the kit's layer and via resistances. The largest single term is the V5 array where an M5 strap crosses M6, about 0.6 mV under logic. Over the demote pair the macros draw 6.4 uA/um2 against 3.6 on average, so the path from their M4 pins up to M6 drops about 1.9 mV.
+
+============================================= ================== ======
+Part of the path                              Estimate at 1.25 x Budget
+============================================= ================== ======
+M9 and M8 mesh, bump to the farthest point    1.32%              1.40%
+M7 and M6 straps, V6 to V8                    0.12%              0.15%
+M5 straps, V1 to V5 and the rails under logic 0.17%
+M4 macro pins to M6 over the demote pair      0.30%
+worst of the two above                        0.30%              0.35%
+margin                                                           0.10%
+block grid, worst terms added                 1.74%              2.00%
+bump and package                                                 1.00%
+rail                                                             3.00%
+============================================= ================== ======
+
+The block's share of 2.0% at 1.25 times is 1.6% at the workload's power, which is 10 mV, and the estimate there is 1.4%. The BIST run draws 35 mW with the macros at their full estimate, and its mesh drop solves to 0.76%. M6 stays at the 5.4 um pitch, since doubling it would add about 0.25% below the mesh. Both runs are measured by the sign-off IR check on the routed database, with the bump sites as feed points.
+
+Clocking
+--------
+
+=========== ======= =======================
+Clock       Period  Relation
+=========== ======= =======================
+``clk``     1.0 ns  main
+``reg_clk`` 5.0 ns  asynchronous to ``clk``
+``tck``     20.0 ns asynchronous to both
+=========== ======= =======================
+
+``clk`` enters at the middle of the west edge. A root buffer drives a trunk to the core centre, and an H-tree of four levels splits the core into 16 regions of 31.5 x 50.75 um with about 290 sinks each. Below each tap a buffer drives five branch buffers, each branch buffer drives five leaf gates, and each leaf gate drives one leaf buffer with 10 to 14 sinks. ``dbp_icg`` is an ICGx1, which is slow with more than a few femtofarads on its output, hence the buffer behind it. Free leaves take a buffer of the same delay in place of the gate, so gated and free subtrees have equal depth. Wide enables are split so that every gate serves one leaf buffer. The macro clock pins join the nearest leaf after the tree is built, with buffers added to balance them.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+Delays are from the LVT Liberty at SS (0.63 V, 100 C) for the loads shown, with wire RC from the kit's layer values.
+
+============================ ============ ======================= ==========
+Stage                        Cell         Load                    Delay (ps)
+============================ ============ ======================= ==========
+root, trunk of 63 um on M7   BUFx12f      13 fF                   27
+H-tree level 1, 2 x 51 um    BUFx12f      23 fF                   33
+H-tree level 2, 2 x 32 um    BUFx12f      16 fF                   28
+H-tree level 3, 2 x 25 um    BUFx12f      14 fF                   27
+H-tree level 4, 2 x 16 um    BUFx12f      10 fF                   24
+tap to five branch buffers   BUFx12f      17 fF                   29
+branch to five leaf gates    BUFx6f       16 fF                   34
+leaf gate to leaf buffer     ICGx1        2 fF                    27
+leaf buffer to 12 sinks      BUFx6f       12 fF                   33
+total                                                             262
+with a 5% late derate                                             275
+============================ ============ ======================= ==========
+
+We aim at 300 ps, which leaves 25 ps for detours around macros and 75 ps below the 350 ps cap.
+
+Skew
+~~~~
+
+=============================================== ==========
+Source                                          Budget (ps)
+=============================================== ==========
+H-tree branches (macro detours, unequal loads)  10
+tap and branch loads, four to six each          8
+leaf loads, 10 to 14 sinks a leaf buffer        6
+gated against free leaves                       8
+wire spread inside a leaf region                6
+macro clock pins joined after the tree          10
+5% derate on the 120 ps below the tap           12
+total                                           60
+=============================================== ==========
+
+The aim of 60 ps leaves 20 ps below the 80 ps cap. The skew script measures both at SS and FF in every mode.
+
+Resets and crossings
+~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` and ``reg_rst_n`` pass ``dbp_reset_sync`` and reset their domains synchronously, since no ASAP7 scan flop has an asynchronous reset. ``trst_n`` clears the TAP state, the IR and the TAP's control bits asynchronously (DFFASRHQNx1 with a scan mux ahead of D), and ``test_mode`` holds that clear off. The only crossings are the register handshake, the TAP's BIST request and acknowledge, and the BIST status qualified by the synchronized ``bist_active``.
+
+Modes
+-----
+
+=========== ===================================== ================================= ==========================================
+Mode        Clocks                                Held                              Purpose
+=========== ===================================== ================================= ==========================================
+``func``    all three at their periods            ``test_mode`` 0, ``scan_en`` 0    mission mode
+``shift``   all three ports at 10 ns, in phase,   ``test_mode`` 1, ``scan_en`` 1    chain load and unload
+            resting low
+``capture`` as ``func``                           ``test_mode`` 1, ``scan_en`` 0    at-speed launch and capture on ``clk``
+``bist``    as ``func``                           BIST mux select 1                 March at 1 GHz on every macro
+``tap``     as ``func``                           ``test_mode`` 0                   TAP access, ``tdo`` from the falling edge
+=========== ===================================== ================================= ==========================================
+
+Every interface budget holds in every mode but ``shift``. The output delay of ``tdo`` is set against the falling edge of ``tck``, so its 10 ns counts from the launching edge.
+
+Test
+----
+
+- Full scan in 16 chains, stitched by placement and balanced to within one flop. A chain that changes clock domain gets a lockup latch at each change, and each chain changes domain as seldom as the balance allows.
+- Scan flops are SDFH, or SDFL for the falling-edge flops of the TAP. Falling-edge flops go at the head of their chain and the shift clocks rest low. A rising-edge flop ahead of a falling-edge one would pass its new bit at the falling edge of the same pulse, so the two would hold one bit.
+- No chain ends on the first stage of a synchronizer.
+- One March C- engine for each macro, started together or by mask from the TAP. The 1R1W engines also test the write mask. After ``rst_n`` the engines of the five predictor and sampler macros run only their write-zero element, which is the initial sweep.
+- The TAP has a 4-bit IR, IDCODE after reset, BYPASS, and private instructions for BIST control and status.
+
+Demote buffer depth
+-------------------
+
+The depth sets the size of the match unit, at about 20 flip-flops and 90 other cells an entry, which is 6,000 cells for 64 entries. Depth changes burst absorption only, not the sustained rate. At the first synthesis we count cells at DEPTH = 64. If the count is above 50,000, we take the largest of 64, 48 and 32 whose count stays within 50,000, so that the entries split into equal compare groups of 16. We expect DEPTH = 64 to hold.
+
+Protocol models
+---------------
+
+Two Murphi models check the ordering rules before the RTL. ``make model`` generates each verifier with rumur (Debian's package ``rumur``) on two threads, compiles it with ``-O2 -mcx16`` and runs it. ``make model-faults`` undoes one fix of the specification at a time and expects a counterexample from each.
+
+The message model (``model/protocol.m``) has the L2, the block and the mesh stop at the smallest size at which requests collide: two entries, two addresses, one credit. Both start states are explored, with the two addresses on one partial tag and on two. Each rule is one clock cycle. The L2 presents, withdraws and renews lines, stores to lines it holds, fills lines it has dropped, snoops, and drops a line at its sent report when it has not stored to it since acceptance. The block follows the rules of *Ragwort-DBP interface*, with ``dl_ready`` free to stay low (as while BIST waits). The mesh returns its credit after any delay.
+
+The pipeline model (``model/pipeline.m``) follows the predictor and the demote ring cycle by cycle, with their macros and only the stalls and bypasses that the interface states. The predictor part has two signatures, the training queue of four and forwarding two deep, with read-old macro reads. The ring part has the port register, the flags, the data and header macros, the egress stages and the credit pipeline. The two parts share no state, so one start state checks each.
+
+Both models check the same properties. An answer, report or flit that the L2 or the mesh does not expect is an error.
+
+- Ownership. The L2 drops a line only when the mesh holds it with current data. No more lines are unreported than there are entries, and no valid entry is written over.
+- Data. A line matched by a fill or store that answered ``hit`` is never sent, and every check answer agrees with the reports that follow it. A flit and its report name the same line.
+- Order. Reports come in acceptance order, one for each accepted line.
+- Deadlock. From every state the ring can drain and a flit can still leave.
+- Counters. Every slot sees the updates of all earlier slots and no others, and the table equals the slot-order reference once no update is in flight.
+
+================== ========== ============= ================
+Model              States     Rules fired   Time, 2 threads
+================== ========== ============= ================
+message model      767,400    11,145,456    about 90 s
+pipeline model     1,089,916  5,758,080     about 20 s
+================== ========== ============= ================
+
+Neither model finds a counterexample on the rules as written. Each seeded fault gives one, and each trace is a directed case of the bench:
+
+=============================== ============================================= =============================
+Fault                           Counterexample                                Bench case
+=============================== ============================================= =============================
+``LINGER`` false                check in the report cycle answers no match    ``+test=ordering``
+``CHECK_PORT_LINE`` false       check in the acceptance cycle misses the line ``+test=ordering``
+``L2_REFRESH`` false            L2 drops a line that left with old data       ``+test=ordering`` (bench L2)
+``FORWARD_DEPTH`` 1             lookup two slots after an update misses it    ``+test=counters``
+``FULL_QUEUE_TAKES_SLOT`` false training queue overflows under lookups        ``+test=counters``
+``COMMIT_BYPASS`` false         fill in the commit cycle cancels a commit     ``+test=ordering``
+``READY_COUNTS_PORT`` false     a third line is accepted into two entries     ``+test=limits``
+``CREDIT_PULSES_COUNTED`` false no flit leaves after the first credit         ``+test=workload``
+=============================== ============================================= =============================
+
+What the models leave out:
+
+- Both models let the L2 have one check in flight, and one check port act in a cycle. The three ports compare and cancel independently, so their combinations add nothing new at this size.
+- The message model keeps each line's data in its entry, without macros. The pipeline model's L2 neither drops nor refills lines, and its ``dl_ready`` follows the formula alone.
+- The sampler's own set read-modify-write is left out. Requests arrive at most one in three cycles, from any event.
+- One table stands for three, since the three counters of a signature are always equal. Row sharing and the masked write are left to the bench.
+- Resets, BIST, the register port, the TAP and the answer's dead threshold are left out, as is the throughput of the mesh channel, which we checked by a cycle count of the credit loop.
+- The sizes are two entries, two addresses, one credit and two signatures. Data are a ghost flag that says whether a copy equals the L2's own.
+
+Test plan
+---------
+
+Bench runs
+~~~~~~~~~~
+
+================== ===================================================================================
+Run                Covers
+================== ===================================================================================
+``+test=workload`` one event per cycle and one line every two cycles for the sustained rates
+                   (FIGURE event_rate and demote_rate), with the mesh model's credit loop at the
+                   longest round trip that holds the rate, and the activity for power
+``+test=ordering`` address match outcome table in each cycle around *a*, *c* and *r*, cancel on the
+                   port register line, commit in the check cycle, check in the report cycle and the
+                   one after, all three ports together, a store to the line held while ``dl_ready``
+                   is low, reports in acceptance order
+``+test=counters`` update visibility for slots 1, 2 and 3 after an update (A, B, A and A, A, A),
+                   signatures sharing a row in one table only, saturation, full queue taking a lookup
+                   slot with ``FORCED`` and ``TRAINED``, all-hit run on sampled sets, lookups after BIST
+``+test=sampler``  hit trains the stored signature live and stores the new one, miss fills the lowest
+                   invalid way, 17th tag evicts rank 15 dead, skipped lookups counted
+``+test=resets``   each reset alone and together at its minimum length, in mid-traffic, from a random
+                   start state, in each cycle of a register transfer, and an access in the first cycle
+                   after each reset ends
+``+test=regs``     every register's reset value, access and unmapped addresses, changes of THRESHOLD,
+                   CONTROL and SAMPLE_SELECT under traffic
+``+test=tap``      IDCODE after ``trst_n`` with ``tck`` stopped, TMS reset from a random state, BYPASS in
+                   a chain, every instruction and its capture value
+``+test=bist``     clean macros pass, a fault injected into each macro reports its address, a start in
+                   mid-traffic waits for the empty ring, predictor restarts from zero
+``+test=limits``   ring filled to DEPTH by a burst with credits withheld, credit counter at
+                   MESH_CREDITS, queue full, reports in consecutive cycles
+``+test=random``   random traffic on every port against the reference model (``+seed=1`` in CI)
+================== ===================================================================================
+
+Directed cases from the models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each counterexample of the seeded faults is kept as a directed case. Cycles are pin cycles, with an empty ring and free credits at cycle 0.
+
+======================= ======================================================================================
+Case                    Sequence and expected outcome
+======================= ======================================================================================
+check in the report     line A on ``dl_*`` in cycle 1, sent report in cycle 5. A store to A in cycle 5 is
+cycle                   answered ``sent`` in cycle 7, and one in cycle 6 is answered with no match in cycle 8.
+check in the acceptance line A accepted in cycle 1 and a store to A in cycle 1. The answer in cycle 3 is
+cycle                   ``hit``, and A reports cancelled in cycle 5.
+store to the held line  A on ``dl_*`` while ``dl_ready`` is low, and a store to A. The bench L2 withdraws A
+                        or presents new data, and the flit of A carries the stored data.
+commit in the check     line A accepted in cycle 1 commits in cycle 3. A fill of A in cycle 2 is answered
+cycle                   ``sent`` alone in cycle 4, and A reports sent in cycle 5.
+lookup two slots after  a request takes the read slot of an idle cycle *s*, and a lookup of the same
+an update               signature takes the slot of *s+2*. Its vote sees the update (also *s+1* and *s+3*).
+full queue              lookups in every cycle and a sampled request every three cycles. The queue
+                        reaches four, the next lookup is answered not dead and ``FORCED`` counts it.
+burst without credits   lines on ``dl_*`` in every cycle with ``mesh_credit`` held low. Exactly DEPTH lines
+                        are accepted before ``dl_ready`` falls, and none is lost.
+credit return           one flit, its credit returned, then a second line. The second flit leaves, and
+                        the credit count returns to MESH_CREDITS.
+======================= ======================================================================================
+
+Layout runs
+~~~~~~~~~~~
+
+====================================== =================================================================
+Run                                    Covers
+====================================== =================================================================
+placed timing at SS                    compare and head decision path, counter forwarding loop,
+                                       512-bit paths, port budgets
+clock insertion and skew script        insertion at most 350 ps (aim 300), skew within 80 ps (aim 60),
+                                       at SS and FF in every mode
+global route overflow map              M6 over the demote pair, channels beside the macros
+floorplan script's utilization figure  52% starting utilization, die margin, pin sides, macro orientation
+scan flush simulation                  16 chains, balance, lockup latches, falling-edge flops at the head
+sign-off IR on the workload            static drop within the locked limit, with bump sites as sources
+sign-off IR on a BIST workload         the same with every engine running
+tap-mode timing of ``tdo``             output delay against the falling edge of ``tck``
+====================================== =================================================================
