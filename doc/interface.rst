@@ -199,7 +199,7 @@ BYPASS      1111   1      captures 0
 others             1      as BYPASS
 =========== ====== ====== ===============================================================================
 
-An Update-DR of BIST_CTRL with START = 1 and a nonzero MASK requests a run of the masked engines. MASK stays as written until the next update or ``trst_n``. An update while the previous request is still being handed over (about eight ``tck`` cycles) is ignored, MASK included, and so is a start while a run is active. A TMS reset leaves MASK and a pending request alone. ACTIVE is 1 from the request until the last engine ends. DONE, PASS and FAIL_ADDR of an engine are cleared when its run starts, and hold from its end until the next start. FAIL_ADDR is the first address at which a read differed, and PASS is 1 when none did. Read BIST_STATUS only after ACTIVE has been seen at 0, since the other fields may change while it is 1.
+An Update-DR of BIST_CTRL with START = 1 and a nonzero MASK requests a run of the masked engines. MASK stays as written until the next update or ``trst_n``. A request stays pending until its run starts, and ``trst_n`` withdraws a pending request (the block then leaves its BIST hold within 40 cycles). An update while a request is pending or being handed over (about eight ``tck`` cycles after its run starts) is ignored, MASK included, and so is a start while a run is active. A TMS reset leaves MASK and a pending request alone. ACTIVE is 1 from the request until the last engine ends. DONE, PASS and FAIL_ADDR of an engine are cleared when its run starts, and hold from its end until the next start. FAIL_ADDR is the first address at which a read differed, and PASS is 1 when none did. Read BIST_STATUS only after ACTIVE has been seen at 0, since the other fields may change while it is 1.
 
 ============ ================= ========================
 Engine       Macro             Function

@@ -72,6 +72,7 @@ module dbp_mbist (
   logic       req_level;
   logic       req_level_prev;
   logic       req_rise;
+  logic       ack_level;
   logic [7:0] run_mask;
   logic       sweep_start;
   logic       running;
@@ -104,7 +105,14 @@ module dbp_mbist (
   end
 
   assign req_rise = req_level && !req_level_prev;
-  assign bist_ack = req_level;
+
+  // The acknowledge waits for the run to start, so the TAP holds its request through
+  // the wait and trst_n can still withdraw it.
+  always_ff @(posedge clk) begin
+    ack_level <= req_level && req_level_prev && !(active && !running);
+  end
+
+  assign bist_ack = ack_level;
 
   always_ff @(posedge clk) begin
     if (req_rise && !active)
@@ -135,7 +143,9 @@ module dbp_mbist (
           wait_count <= 3'd0;
         end
       end else if (!running) begin
-        if (!wait_count[2])
+        if (!req_level)
+          active <= 1'b0;
+        else if (!wait_count[2])
           wait_count <= wait_count + 3'd1;
         else if (ring_empty && init_done) begin
           running   <= 1'b1;
