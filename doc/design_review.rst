@@ -157,5 +157,23 @@ The plan was reviewed before design work by readers who had no part in it, and a
      - Falling-edge flops go at the head of their chain and the shift clocks rest low. This reverses R12.
      - scan flush simulation
      - to run
+   * - R25
+     - Each table index is a rotation of the same 12-bit signature, so every signature owns one counter in each table, the three counters always agree, and the vote is three times one counter. The skew buys nothing against aliasing.
+     - moderate
+     - None yet. The architecture fixes the index as a permutation of the signature; a different hash of the PC for each table would need an architecture change and its own review.
+     - open, listed
+     - open
+   * - R26
+     - A BIST request that waited for the ring was acknowledged at once, so the TAP dropped it and ``trst_n`` could no longer withdraw it. The block stayed in its BIST hold.
+     - serious
+     - The acknowledge waits for the run to start, and a request that falls while waiting ends the hold.
+     - ``+test=bist``
+     - to run
+   * - R27
+     - The interface allowed a credit round trip of 16 cycles from ``mesh_valid`` to ``mesh_credit``. With the block's own latencies eight credits then sustain only 0.38 flits a cycle.
+     - moderate
+     - The interface states 11 cycles at the mesh stop, pin to pin, which is a 16-cycle loop from commit to the commit that reuses the credit.
+     - ``+test=workload``, protocol model
+     - to run
 
 The protocol models (*Ragwort-DBP plan*, section Protocol models) cover R2, R3, R4, R6, R21 and R22 as well. They have run. Neither finds a counterexample on the rules as written, and undoing each of those fixes gives one.

@@ -27,7 +27,7 @@ Two streams pass through the block. The event stream enters on the west edge, fo
 
 The demote stream also enters on the west edge. A line is captured in the ``dl_*`` port register and written into the data and header macros at the east side. When it reaches the head of the ring and a mesh credit is free, it is read out into the flit register and leaves on the east edge. The check ports compare the partial tag of every staged line in flip-flops, west of centre, so that the answer returns to the west edge in the next cycle.
 
-Because each table index is a rotation of the same 12-bit signature, two signatures that share a counter in one table share it in all three. The three counters of a signature therefore always hold the same value, and the vote is three times one counter. The tables still differ in which signatures share a row, which matters for the masked writes and for forwarding tests.
+Because each table index is a rotation of the same 12-bit signature, every signature has a counter of its own in each table, and all three receive the same updates. The three counters of a signature therefore always hold the same value, and the vote is three times one counter. This is a known weakness of the architecture, listed in the design review: a skewed predictor needs a different hash of the PC for each table. The tables still differ in which signatures share a row, which matters for the masked writes and for forwarding tests.
 
 Pipelines
 ---------
