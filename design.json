@@ -81,6 +81,7 @@
       "+test=regs",
       "+test=tap",
       "+test=bist",
+      "+test=faults",
       "+test=limits",
       "+test=random +seed=1",
       "+test=random +seed=2"

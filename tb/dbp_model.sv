@@ -408,7 +408,9 @@ package dbp_model;
       bit       port_cancel = 1'b0;
       check_t   answer;
 
-      if (credit_ready)
+      // A surplus credit is dropped at MESH_CREDITS. The block drops it two cycles before the
+      // model counts it, so the bench sends one only while no line is staged.
+      if (credit_ready && credits < MESH_CREDITS)
         credits++;
 
       // Commit or cancelled report of the head
@@ -978,6 +980,26 @@ package dbp_model;
   localparam bit [3:0] I_BIST_STATUS = 4'b1001;
   localparam bit [3:0] I_BYPASS      = 4'b1111;
 
+  // BIST_STATUS fields of the engines in a mask
+  function automatic bit [72:0] engine_fields(bit [7:0] engines);
+    bit [72:0] fields = '0;
+    for (int k = 0; k < 8; k++)
+      if (engines[k]) begin
+        fields[1 + k] = 1'b1;
+        fields[9 + k] = 1'b1;
+        fields[17 + 7 * k +: 7] = 7'h7F;
+      end
+    return fields;
+  endfunction
+
+  // Engines 3 to 7 test 64-word macros, so bit 6 of their FAIL_ADDR is always 0.
+  function automatic bit [72:0] narrow_address_bits();
+    bit [72:0] bits = '0;
+    for (int k = 3; k < 8; k++)
+      bits[17 + 7 * k + 6] = 1'b1;
+    return bits;
+  endfunction
+
   // The capture of BIST_STATUS is known only where status_care is set, and an unknown bit
   // stays unknown through the bypass registers behind it.
   class tap_chain;
@@ -993,6 +1015,8 @@ package dbp_model;
     int          dut_length;
     bit          tdo_q    [];
     bit          tdo_q_known [];
+    bit          into     [];             // TDI of each TAP at a rising edge
+    bit          into_known [];
     bit   [7:0]  mask;
     bit   [72:0] status_expected;
     bit   [72:0] status_care;
@@ -1008,6 +1032,8 @@ package dbp_model;
       bypass_known = new[count];
       tdo_q        = new[count];
       tdo_q_known  = new[count];
+      into         = new[count];
+      into_known   = new[count];
       status_expected = '0;
       status_care     = '0;
       trst();
@@ -1050,10 +1076,6 @@ package dbp_model;
     endfunction
 
     function void rise(bit tms, bit tdi);
-      bit into [];
-      bit into_known [];
-      into       = new[taps];
-      into_known = new[taps];
       for (int i = 0; i < taps; i++) begin
         into[i]       = (i == 0) ? tdi : tdo_q[i - 1];
         into_known[i] = (i == 0) ? 1'b1 : tdo_q_known[i - 1];
@@ -1070,8 +1092,8 @@ package dbp_model;
                 I_IDCODE:      dut_dr = 73'(IDCODE);
                 I_BIST_CTRL:   dut_dr = {64'd0, 1'b0, mask};
                 I_BIST_STATUS: begin
-                  dut_dr    = status_expected;
-                  dut_known = status_care;
+                  dut_dr    = status_expected & ~narrow_address_bits();
+                  dut_known = status_care | narrow_address_bits();
                 end
                 default:       dut_dr = '0;
               endcase

@@ -21,6 +21,7 @@ package dbp_traffic;
     int         event_percent;
     int         match_percent;          // checks aimed at recent lines
     bit [15:0]  recent_tags[$];
+    bit [15:0]  line_tags[$];           // last lines offered, for idle check addresses
     bit [14:0]  tag_pool[$];
     bit [47:0]  pc_pool[$];
 
@@ -39,7 +40,8 @@ package dbp_traffic;
       fill_pools(8, 8);
     endfunction
 
-    // Once a cycle is driven, pulses end and idle payloads carry noise.
+    // Once a cycle is driven, pulses end and idle payloads carry noise. Idle check addresses
+    // often name staged lines, which a check without its valid must leave alone.
     function void consumed(bit accepted);
       stim.ev_valid    = 1'b0;
       stim.ev_type     = 2'(random.next());
@@ -47,6 +49,9 @@ package dbp_traffic;
       stim.ev_pc       = 48'(random.next());
       stim.chk_valid   = '0;
       stim.chk_addr    = 48'(random.next());
+      for (int port = 0; port < 3; port++)
+        if (line_tags.size() > 0 && random.chance(50))
+          stim.chk_addr[port] = line_tags[random.below(line_tags.size())];
       stim.mesh_credit = 1'b0;
       if (accepted)
         stim.dl_valid = 1'b0;
@@ -75,6 +80,9 @@ package dbp_traffic;
       stim.dl_addr  = addr;
       stim.dl_data  = data;
       stim.dl_meta  = meta;
+      line_tags.push_back(addr[15:0]);
+      if (line_tags.size() > DEPTH)
+        void'(line_tags.pop_front());
     endfunction
 
     // Each statement draws once, so that every simulator sees the same stream.

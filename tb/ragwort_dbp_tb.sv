@@ -402,6 +402,7 @@ module ragwort_dbp_tb;
   bit           reg_pin_history [3] = '{1'b0, 1'b0, 1'b0};
   logic         reg_ack_before = 1'b0;
   int           reg_cycles = 0;
+  int           reg_served = 0;
 
   always @(posedge reg_clk) begin
     reg_pin_history[2] <= reg_pin_history[1];
@@ -465,6 +466,17 @@ module ragwort_dbp_tb;
       // a write cut by reg_rst_n stays open in the model until it is read back
       if (request.we && result.done)
         model.write_end();
+
+      // The request is sometimes held a few cycles past reg_ack, which must hold with it.
+      if (result.done) begin
+        repeat (reg_served % 4) begin
+          @(negedge reg_clk);
+          if (reg_rst_n && reg_pin_history[0] && reg_pin_history[1] && reg_pin_history[2]
+              && (reg_ack !== 1'b1 || (!request.we && reg_rdata !== result.rdata)))
+            fail($sformatf("reg_ack %b, reg_rdata %h while reg_req still holds %h", reg_ack, reg_rdata, request.addr));
+        end
+        reg_served++;
+      end
       reg_req          = 1'b0;
       gen.write_coming = 1'b0;
       if (result.done) begin
@@ -713,12 +725,15 @@ module ragwort_dbp_tb;
   endfunction
 
   // BIST_STATUS against a value, read after ACTIVE was seen at 0
+  bit [72:0] last_status = '0;        // value of the last such read
+
   task automatic bist_expect(bit [72:0] value);
     logic [72:0] status;
     jtag.status_expected = value;
     jtag.status_care     = '1;
     dut_dr(73, '0, status);
     jtag.status_care     = '0;
+    last_status          = value;
   endtask
 
   // SUSTAINED WORKLOAD
@@ -1188,6 +1203,40 @@ module ragwort_dbp_tb;
     reg_expect(16'h000C, 32'h0);
   endtask
 
+  // A write cut by reg_rst_n while clk is stopped. The requester keeps the command on its
+  // pins until the reset has acted and then changes it, and clk starts again before the
+  // reset ends.
+  task automatic reg_rst_clock_stopped(int offset);
+    reg_result_t cut;
+    reg_result_t after;
+    bit [31:0]   earlier = 32'd6;
+    bit [31:0]   value = 32'd13;
+    reg_write(16'h0008, earlier);
+    fork
+      reg_transfer(1'b1, 16'h0008, value, cut);
+      begin
+        @(posedge reg_req);
+        repeat (offset) @(posedge clk);
+        clk_running = 1'b0;
+        @(negedge reg_clk);
+        reg_rst_n = 1'b0;
+        repeat (3) @(negedge reg_clk);
+        reg_addr  = 16'h0004;
+        reg_wdata = 32'h0;
+        @(negedge reg_clk);
+        clk_running = 1'b1;
+        reg_rst_n   = 1'b1;
+      end
+    join
+    align();
+    reg_transfer(1'b0, 16'h0008, '0, after);
+    if (!after.done || (after.rdata != earlier && after.rdata != value))
+      fail($sformatf("THRESHOLD %0d after a write cut by reg_rst_n with clk stopped %0d cycles in",
+                     after.rdata, offset));
+    model.adopt(16'h0008, after.rdata);
+    reg_expect(16'h0004, 32'h3);
+  endtask
+
   task automatic test_resets();
     power_on();
     wait_sweep();
@@ -1234,6 +1283,11 @@ module ragwort_dbp_tb;
       end
     join
     quiet(40);
+
+    // reg_rst_n with clk stopped, at each point of the handshake
+    wait_ring_empty();
+    for (int offset = 0; offset < 16; offset++)
+      reg_rst_clock_stopped(offset);
 
     // trst_n alone in mid-traffic
     fork
@@ -1610,8 +1664,15 @@ module ragwort_dbp_tb;
       begin
         tick(200);
         gen.line_percent = 0;
-        bist_start(8'hFF);
+        bist_start(8'h5A);
         tick(100);
+
+        // engines outside the mask keep their results while the request waits
+        jtag.status_expected = last_status | 73'd1;
+        jtag.status_care     = engine_fields(8'hA5) | 73'd1;
+        ir_scan(I_BIST_STATUS);
+        dut_dr(73, '0, status);
+        jtag.status_care     = '0;
         model.bist_may_end(1'b0);
         pulse_trst();
         while (model.bist_phase != 0 || now < model.bist_end + 30)
@@ -1639,17 +1700,87 @@ module ragwort_dbp_tb;
     random_traffic(1500);
     bist_wait(status);
 
-    // rst_n in the middle of a run ends it without results
-    bist_start(8'h01);
+    // rst_n in the middle of a run ends it without results, so the fields of its engines
+    // stay as cleared at the start even where a failure was already found
+    quiet(20);
+    wait_ring_empty();
+    dbp_fault_pkg::fault_inst  = "u_sram_hdr";
+    dbp_fault_pkg::fault_addr  = 3;
+    dbp_fault_pkg::fault_bit   = 20;
+    dbp_fault_pkg::fault_value = 1'b1;
+    dbp_fault_pkg::fault_on    = 1'b1;
+    bist_start(8'h81);
     tick(300);
     pulse_rst(8);
+    dbp_fault_pkg::fault_on = 1'b0;
     wait_sweep();
     random_traffic(1500);
     bist_wait(status);
     jtag.status_expected = '0;
-    jtag.status_care     = 73'b11;
+    jtag.status_care     = engine_fields(8'h81) | 73'd1;
     dut_dr(73, '0, status);
     jtag.status_care     = '0;
+    quiet(40);
+    wait_ring_empty();
+    check_counters();
+  endtask
+
+  // STUCK BITS IN EVERY MACRO
+  // One run of the engines in a mask, with clk stopped while the TAP shifts. The request
+  // is handed over with both clocks running, or ACTIVE stays high. The run has ended once
+  // dl_ready is back, so the status is read once, without polling.
+  task automatic fault_run(bit [7:0] mask, bit [72:0] expected);
+    clk_running = 1'b0;
+    bist_start(mask);
+    clk_running = 1'b1;
+    align();
+    fork
+      tap_idle(10);
+      bist_release();
+    join
+    while (model.bist_phase != 0)
+      tick();
+    tick(20);
+    clk_running = 1'b0;
+    ir_scan(I_BIST_STATUS);
+    bist_expect(expected);
+    clk_running = 1'b1;
+    align();
+  endtask
+
+  // A stuck bit at one word of all eight macros fails every engine that runs and reaches
+  // that bit. The first eight runs take every engine, the next eight one engine each, and
+  // every run moves the bit to another place within its 16-bit group.
+  task automatic test_faults();
+    power_on();
+    wait_sweep();
+    tap_idle(2);
+    dbp_fault_pkg::fault_inst = "u_sram_";
+    for (int run = 0; run < 16; run++) begin
+      bit [7:0]  mask = run < 8 ? 8'hFF : 8'(1 << (run - 8));
+      bit        wide = run < 8 ? run % 2 == 1 : (run >= 11 && run <= 14);
+      int        group = wide ? 4 + (run * 5) % 12 : (run / 2 + 1) % 4;
+      int        position = 16 * group + (run * 7 + 3) % 16;
+      int        word = 1 + random.below(63);
+      bit [72:0] expected = last_status;
+      for (int k = 0; k < 8; k++)
+        if (mask[k]) begin
+          bit fails = position < ((k >= 3 && k <= 6) ? 256 : 64);
+          expected[1 + k]           = 1'b1;
+          expected[9 + k]           = !fails;
+          expected[17 + 7 * k +: 7] = fails ? 7'(word) : 7'd0;
+        end
+      dbp_fault_pkg::fault_addr  = word;
+      dbp_fault_pkg::fault_bit   = position;
+      dbp_fault_pkg::fault_value = run % 3 == 0;
+      dbp_fault_pkg::fault_on    = 1'b1;
+      fault_run(mask, expected);
+    end
+    dbp_fault_pkg::fault_on = 1'b0;
+
+    // clean macros again, then predictions from the tables that the runs left at zero
+    fault_run(8'hFF, status_word(8'hFF, 8'hFF, '0));
+    random_traffic(600);
     quiet(40);
     wait_ring_empty();
     check_counters();
@@ -1696,6 +1827,25 @@ module ragwort_dbp_tb;
     end
     credit_hold = 1'b0;
     gen.stim.dl_valid = 1'b0;
+    wait_ring_empty();
+    wait_credits_home();
+
+    // surplus credit pulses leave the counter at MESH_CREDITS
+    tick(4);
+    for (int i = 0; i < 3; i++) begin
+      gen.stim.mesh_credit = 1'b1;
+      tick(1 + i);
+    end
+    tick(6);
+    reg_expect(16'h0014, 32'd8);
+    credit_hold = 1'b1;
+    for (int i = 0; i < MESH_CREDITS + 3; i++) begin
+      gen.put_random_line(16'(random.next()));
+      tick(2);
+    end
+    quiet(20);
+    reg_expect(16'h0014, 32'd0);
+    credit_hold = 1'b0;
     wait_ring_empty();
     wait_credits_home();
 
@@ -1785,14 +1935,14 @@ module ragwort_dbp_tb;
     started = 1'b1;
     case (test_name)
       "workload", "ordering", "counters", "sampler", "resets",
-      "regs", "tap", "bist", "limits", "random": ;
+      "regs", "tap", "bist", "faults", "limits", "random": ;
       default: begin
         fail({"unknown test ", test_name});
         finish_run();
       end
     endcase
-    // The longest run takes about 140 us, most of it in TCK time.
-    #((100.0 + 250.0 * clk_period) * 1000.0);
+    // The longest run takes about 280 us, most of it in TCK time.
+    #((300.0 + 250.0 * clk_period) * 1000.0);
     fail($sformatf("watchdog expired in cycle %0d", now));
     finish_run();
   end
@@ -1858,6 +2008,14 @@ module ragwort_dbp_tb;
     wait (started);
     if (test_name == "bist") begin
       test_bist();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "faults") begin
+      test_faults();
       finish_run();
     end
   end
