@@ -77,7 +77,7 @@ synth: $(SYNTH_NETLIST)
 equiv: $(EQUIV_DIR)/equivalent
 
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/ci/so_bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/so_bench
 	$(MAKE) $(LAYOUT_CI_TARGET)
 	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_DIR=$(BUILD)/ci/equiv
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/ci/so_early

@@ -215,7 +215,7 @@ Each engine runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) w
 Resets
 ------
 
-Each clock domain has its own reset, and each acts only while its clock runs. The logic behind ``rst_n`` and ``reg_rst_n`` resets synchronously after a two-flop synchronizer. ``trst_n`` clears the TAP asynchronously and needs no clock.
+Each clock domain has its own reset, and each acts only while its clock runs. ``clk`` and ``reg_clk`` must both run while either of their resets is asserted, because the register handshake clears through both sides. The logic behind ``rst_n`` and ``reg_rst_n`` resets synchronously after a two-flop synchronizer. ``trst_n`` clears the TAP asynchronously and needs no clock.
 
 ============= ========================== ===============================================================================
 Reset         Minimum length             Effect
