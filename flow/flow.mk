@@ -1,0 +1,125 @@
+# LAYOUT STAGES
+LAYOUT_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+LAYOUT_TECH_LEF = $(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef
+LAYOUT_CELL_LEFS = $(foreach vt,R L SL,$(LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+LAYOUT_MACRO_LEFS = $(foreach cell,fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64,$(LAYOUT_PLATFORM)/lef/$(cell).lef)
+LAYOUT_GDS_FILES = $(foreach vt,R L SL,$(LAYOUT_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYOUT_KLAYOUT_TECH = $(LAYOUT_PLATFORM)/KLayout/asap7.lyt
+LAYOUT_DIR ?= build/layout
+LAYOUT_THREADS ?= 4
+LAYOUT_NETLIST ?= build/synth/ragwort_dbp.v
+LAYOUT_SDC ?= constraints/ragwort_dbp.sdc
+LAYOUT_COMMON := flow/settings.tcl flow/common.tcl
+
+ECO_SCRIPT ?=
+LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC_FILES="$(LAYOUT_SDC)" THREADS=$(LAYOUT_THREADS) \
+  ECO_SCRIPT=$(ECO_SCRIPT)
+
+define layout_stage
+	@mkdir -p $(LAYOUT_DIR)/logs
+	@echo "layout: $(1)"
+	@$(LAYOUT_ENV) $(LAYOUT_RUN) flow/$(1).tcl > $(LAYOUT_DIR)/logs/$(1).log 2>&1 \
+	  || { tail -n 30 $(LAYOUT_DIR)/logs/$(1).log; exit 1; }
+endef
+
+# STAGE INPUTS
+# A stage runs again when the content of its script, the settings, the constraints or the
+# stage before it changes. Dates alone move with every new checkout.
+LAYOUT_CONSTRAINTS := $(wildcard constraints/*.sdc constraints/modes/*.sdc)
+
+$(LAYOUT_DIR)/stamps/floorplan.hash: FORCE
+	$(call content_hash,flow/floorplan.tcl $(LAYOUT_COMMON) $(LAYOUT_CONSTRAINTS),$(LAYOUT_THREADS))
+
+$(LAYOUT_DIR)/stamps/scan_swap.hash: $(LAYOUT_DIR)/stamps/floorplan.hash FORCE
+	$(call content_hash,flow/scan_swap.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/stamps/floorplan.hash,$(LAYOUT_THREADS))
+
+$(LAYOUT_DIR)/stamps/pdn.hash: $(LAYOUT_DIR)/stamps/scan_swap.hash FORCE
+	$(call content_hash,flow/pdn.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/stamps/scan_swap.hash,$(LAYOUT_THREADS))
+
+$(LAYOUT_DIR)/stamps/place.hash: $(LAYOUT_DIR)/stamps/pdn.hash FORCE
+	$(call content_hash,flow/place.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/stamps/pdn.hash,$(LAYOUT_THREADS))
+
+$(LAYOUT_DIR)/stamps/scan_stitch.hash: $(LAYOUT_DIR)/stamps/place.hash FORCE
+	$(call content_hash,flow/scan_stitch.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/stamps/place.hash,$(LAYOUT_THREADS))
+
+$(LAYOUT_DIR)/stamps/detail_place.hash: $(LAYOUT_DIR)/stamps/scan_stitch.hash FORCE
+	$(call content_hash,flow/detail_place.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/stamps/scan_stitch.hash,$(LAYOUT_THREADS))
+
+$(LAYOUT_DIR)/stamps/cts.hash: $(LAYOUT_DIR)/stamps/detail_place.hash FORCE
+	$(call content_hash,flow/cts.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/stamps/detail_place.hash,$(LAYOUT_THREADS))
+
+$(LAYOUT_DIR)/stamps/route.hash: $(LAYOUT_DIR)/stamps/cts.hash FORCE
+	$(call content_hash,flow/route.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/stamps/cts.hash,$(LAYOUT_THREADS))
+
+$(LAYOUT_DIR)/stamps/finish.hash: $(LAYOUT_DIR)/stamps/route.hash FORCE
+	$(call content_hash,flow/finish.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/stamps/route.hash,$(LAYOUT_THREADS))
+
+$(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_DIR)/stamps/floorplan.hash $(LAYOUT_NETLIST)
+	$(call layout_stage,floorplan)
+
+$(LAYOUT_DIR)/scan_swap.odb: $(LAYOUT_DIR)/stamps/scan_swap.hash $(LAYOUT_DIR)/floorplan.odb
+	$(call layout_stage,scan_swap)
+
+$(LAYOUT_DIR)/pdn.odb: $(LAYOUT_DIR)/stamps/pdn.hash $(LAYOUT_DIR)/scan_swap.odb
+	$(call layout_stage,pdn)
+
+$(LAYOUT_DIR)/place.odb: $(LAYOUT_DIR)/stamps/place.hash $(LAYOUT_DIR)/pdn.odb
+	$(call layout_stage,place)
+
+$(LAYOUT_DIR)/scan_stitch.odb: $(LAYOUT_DIR)/stamps/scan_stitch.hash $(LAYOUT_DIR)/place.odb
+	$(call layout_stage,scan_stitch)
+
+$(LAYOUT_DIR)/detail_place.odb: $(LAYOUT_DIR)/stamps/detail_place.hash $(LAYOUT_DIR)/scan_stitch.odb
+	$(call layout_stage,detail_place)
+
+$(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/stamps/cts.hash $(LAYOUT_DIR)/detail_place.odb
+	$(call layout_stage,cts)
+
+$(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/stamps/route.hash $(LAYOUT_DIR)/cts.odb
+	$(call layout_stage,route)
+
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/stamps/finish.hash $(LAYOUT_DIR)/route.odb
+	$(call layout_stage,finish)
+
+$(LAYOUT_DIR)/eco.odb: flow/eco.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/final.odb $(ECO_SCRIPT)
+	$(call layout_stage,eco)
+
+# The finish stage writes final.def and final.spef beside its database.
+# The stream's technology names the LEFs relative to the DEF's folder.
+LAYOUT_LEFS = $(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS) $(LAYOUT_MACRO_LEFS)
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb
+	@echo "layout: gds"
+	@$(LAYOUT_STREAM_TECH) --template $(LAYOUT_KLAYOUT_TECH) --output $(LAYOUT_DIR)/klayout.lyt \
+	  --lef-files $(LAYOUT_LEFS) --reference-dir $(LAYOUT_DIR) > $(LAYOUT_DIR)/logs/gds.log 2>&1
+	@GDS_ALLOW_EMPTY='fake.*' $(LAYOUT_STREAM) -rd design_name=ragwort_dbp -rd in_def=$(LAYOUT_DIR)/final.def \
+	  -rd in_files="$(LAYOUT_GDS_FILES)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(LAYOUT_DIR)/klayout.lyt \
+	  -rd layer_map="" -r $(LAYOUT_STREAM_SCRIPT) >> $(LAYOUT_DIR)/logs/gds.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/logs/gds.log; exit 1; }
+
+$(LAYOUT_DIR)/reports/%.rpt: flow/report.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/%.odb
+	@mkdir -p $(LAYOUT_DIR)/logs
+	@echo "layout: report $*"
+	@$(LAYOUT_ENV) REPORT_STAGE=$* $(LAYOUT_RUN) flow/report.tcl > $(LAYOUT_DIR)/logs/report_$*.log 2>&1 \
+	  || { tail -n 30 $(LAYOUT_DIR)/logs/report_$*.log; exit 1; }
+
+# CHECKS AND VIEWS
+signoff/bumps.toml: flow/bumps.tcl $(LAYOUT_DIR)/pdn.odb
+	@$(LAYOUT_ENV) BUMPS_TOML=$@ $(LAYOUT_RUN) flow/bumps.tcl > $(LAYOUT_DIR)/logs/bumps.log 2>&1 \
+	  || { tail -n 30 $(LAYOUT_DIR)/logs/bumps.log; exit 1; }
+
+$(LAYOUT_DIR)/placed.png: flow/image.tcl $(LAYOUT_DIR)/detail_place.odb
+	@IMAGE_DEF=$(LAYOUT_DIR)/detail_place.def IMAGE_FILE=$@ $(LAYOUT_VIEW) flow/image.tcl > $(LAYOUT_DIR)/logs/image.log 2>&1 \
+	  || { tail -n 30 $(LAYOUT_DIR)/logs/image.log; exit 1; }
+
+.PHONY: layout-final
+layout-final: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/reports/final.rpt signoff/bumps.toml
+
+.PHONY: layout-placed layout-check layout-image layout-clean
+layout-placed: $(LAYOUT_DIR)/reports/detail_place.rpt
+
+layout-check: $(LAYOUT_DIR)/detail_place.odb
+	$(call layout_stage,check_floorplan)
+
+layout-image: $(LAYOUT_DIR)/placed.png
+
+layout-clean:
+	rm -rf $(LAYOUT_DIR)
