@@ -35,6 +35,7 @@ FLOORPLAN_CHECK ?= $(MAKE) layout-check
 include tools/tools.mk
 -include tools/layout.mk
 -include flow/flow.mk
+-include tools/checks.mk
 
 # BENCH
 # The runs follow sign-off's, with unknowns drawn at random from seed 1. Sign-off models the
@@ -83,9 +84,13 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/ci/so_early
 	$(FLOORPLAN_CHECK)
 
+# The whole sign-off run, then the project's own checks, which run even when it fails.
 signoff:
 	$(MAKE) $(LAYOUT_FULL_TARGET)
-	signoff run $(SIGNOFF_CONFIG)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 model:
 	@test -f model/model.mk || { echo "model/model.mk is missing"; exit 1; }
