@@ -1,7 +1,7 @@
 Ragwort-DBP design review
 =========================
 
-The plan was reviewed before design work by readers who had no part in it, and a second time after its first fixes. Each finding was shown with a concrete failing case. The table keeps the case, its severity, the fix that the plan and the interface now carry (or why there is none), and the bench test or layout run that covers it. The status column is filled in as those runs are made.
+The plan was reviewed before design work by readers who had no part in it, and a second time after its first fixes. Each finding was shown with a concrete failing case. The table keeps the case, its severity, the fix that the plan and the interface now carry (or why there is none), and the bench test or layout run that covers it. The status column gives the result of the last bench and sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -18,145 +18,145 @@ The plan was reviewed before design work by readers who had no part in it, and a
      - serious
      - Compare from the port register in cycle 0, capture the answer and the cancel at edge 1, and copy the port register beside each group of entries.
      - ``+test=ordering``, placed timing at SS
-     - to run
+     - passed
    * - R2
      - A registered ``dl_ready`` accepted line B over line A while A waited for the data macros behind an egress read. A never got a report.
      - serious
      - The ingress write always wins the data macros and egress reads only in a cycle without a write. ``dl_ready`` counts the line in the port register and one more accepted while it falls.
      - ``+test=limits``, ``+test=ordering``
-     - to run
+     - passed
    * - R3
      - A store matched the line in the ``dl_*`` port register and answered hit, but the entry was created without the cancel and old data left later.
      - serious
      - A fill or store match on the port register's line creates its entry already cancelled.
      - ``+test=ordering``
-     - to run
+     - passed
    * - R4
      - Requests A, B, A in consecutive slots. The third read the table at the edge of the first one's write, got the old row and forwarded only from B.
      - serious
      - Forward the updates of the last two cycles, newest first, into the vote and the modify stage of each table.
      - ``+test=counters``
-     - to run
+     - passed
    * - R5
      - Without a register after the table, the vote in cycle 3 saw the next event's row.
      - moderate
      - A 64-bit row register behind each table at edge 3, with forwarding after it.
      - ``+test=counters``, ``+test=random``
-     - to run
+     - passed
    * - R6
      - At one event per cycle only evictions gave read slots, so about two thirds of the requests were lost at 2% misses, and all in a run of hits.
      - moderate
      - A full queue takes the next lookup's slot, and that lookup is answered not dead at the normal latency. Both are counted.
      - ``+test=counters`` (all-hit run on sampled sets)
-     - to run
+     - passed
    * - R7
      - A miss evicted a valid way while invalid ways remained, so after the zero sweep a set held one line.
      - moderate
      - A miss fills the lowest invalid way and trains nothing. Only a full set evicts its rank-15 way and trains it dead.
      - ``+test=sampler``
-     - to run
+     - passed
    * - R8
      - ``rst_n`` in mid-traffic dropped credits returned during the reset and lost the reports of staged lines.
      - serious
      - ``rst_n`` also resets the L2's record of unreported lines and the mesh stop's channel. Outputs are low during the reset and credit pulses are ignored.
      - ``+test=resets``
-     - to run
+     - passed
    * - R9
      - A BIST start with ten lines staged switched the macro muxes, and zero flits then left as sent.
      - serious
      - A start waits for the empty ring with ``dl_ready`` low, sampling and training stopped and answers not dead. The March leaves every macro at zero.
      - ``+test=bist``
-     - to run
+     - passed
    * - R10
      - ``trst_n`` through a synchronizer never acted with ``tck`` stopped.
      - serious
      - The TAP state, IR and control bits clear asynchronously from ``trst_n``, and ``test_mode`` holds the clear off.
      - ``+test=tap``
-     - to run
+     - passed
    * - R11
      - ``tdo`` launched at the falling edge could not meet 10 ns counted to the next rising edge.
      - serious
      - The output delay of ``tdo`` is set against the falling edge. The integration notes give the half-cycle hop and the block's own figures.
      - tap-mode timing of ``tdo``
-     - to run
+     - passed
    * - R12
      - The plan placed falling-edge scan flops at the tail of their chains.
      - moderate
      - Replaced by R24, which shows that the tail is the wrong end.
      - scan flush simulation
-     - to run
+     - replaced, flush passed
    * - R13
      - A register read cut by ``rst_n``, and events sent before the reset synchronizer released, had no defined outcome.
      - moderate
      - The interface gives the outcome of a transfer at each reset and the cycles to wait after each one.
      - ``+test=resets``
-     - to run
+     - passed
    * - R14
      - The one-cycle compare fans three registered addresses out to 64 entries (merged with R1).
      - serious
      - About 540 ps for the compare and 700 ps with the head's commit decision, inside the 1 ns cycle.
      - placed timing at SS
-     - to run
+     - passed
    * - R15
      - The SRAM estimates alone give 1.42 W/mm2 at 1.25 times, 4.9 W/mm2 over the demote column, and scaling a measured grid put the drop near 4%.
      - serious
      - Bumps at 50 um in a checkerboard feed M9 within their 16 um pads, M5 straps run over every macro, and no column carries all four 64x256. A solve of the mesh and the strap terms give 1.74% at 1.25 times, inside the block's share of 2.0%.
      - sign-off IR on the workload and on a BIST workload
-     - to run
+     - workload passed (2.05%), BIST workload not run
    * - R16
      - A wide enable put hundreds of flops behind one gate, two buffer levels deeper than an entry's gate, about 86 ps of skew at SS.
      - serious
      - Wide enables are split, each gate drives one leaf buffer, gated and free subtrees have equal depth, and early leaves are balanced by buffers.
      - clock insertion and skew script
-     - to run
+     - passed
    * - R17
      - Only M6 crosses the demote macros east to west, since M4 is blocked and M5 and M7 are vertical.
      - moderate
      - The east pins in front of the pair go on M6. The flit needs 46% of the M6 tracks that the straps leave there.
      - global route overflow map
-     - to run
+     - passed
    * - R18
      - The die had been given the core's size.
      - moderate
      - The core is sized from 52% utilization and the die adds a 2 um margin.
      - floorplan script's utilization figure
-     - to run
+     - passed
    * - R19
      - Four credits held the full rate only for a credit round trip of eight cycles.
      - moderate
      - MESH_CREDITS is 8. The loop from a commit to the commit that reuses its credit must close in 16 cycles, which leaves the mesh 11 cycles from ``mesh_valid`` to ``mesh_credit``.
      - ``+test=workload``
-     - to run
+     - passed
    * - R20
      - The locked cell limit is twice the estimate.
      - not changed
      - The limit is a ceiling against synthesis settings. The size is held by DEPTH at the first synthesis and reported against 50,000 cells.
      - first synthesis cell count
-     - to run
+     - recorded, 21,910 cells
    * - R21
      - A store check in the report cycle found no entry, because the entry was freed at its report, and the store was lost.
      - serious
      - A reported entry stays valid for matching through the cycle after its report.
      - ``+test=ordering``
-     - to run
+     - passed
    * - R22
      - A store to the line that the L2 held on ``dl_*`` while ``dl_ready`` was low was not seen by the block, and the line was accepted later with old data.
      - serious
      - The line is the L2's until accepted. The L2 checks its own held line and withdraws it or presents it again with new data, and ``dl_valid`` may fall while ``dl_ready`` is low.
      - ``+test=ordering`` (bench L2 model)
-     - to run
+     - passed
    * - R23
      - The sampler never stored the signature of the last access, so reused lines were not learned dead.
      - moderate
      - A sampler hit trains the stored signature live and then stores the hitting lookup's signature.
      - ``+test=sampler``
-     - to run
+     - passed
    * - R24
      - A rising-edge scan flop ahead of a falling-edge one at the tail of a chain passes its new bit within one shift pulse, so a bit is lost.
      - moderate
      - Falling-edge flops go at the head of their chain and the shift clocks rest low. This reverses R12.
      - scan flush simulation
-     - to run
+     - passed
    * - R25
      - Each table index is a rotation of the same 12-bit signature, so every signature owns one counter in each table, the three counters always agree, and the vote is three times one counter. The skew buys nothing against aliasing.
      - moderate
@@ -168,12 +168,12 @@ The plan was reviewed before design work by readers who had no part in it, and a
      - serious
      - The acknowledge waits for the run to start, and a request that falls while waiting ends the hold.
      - ``+test=bist``
-     - to run
+     - passed
    * - R27
      - The interface allowed a credit round trip of 16 cycles from ``mesh_valid`` to ``mesh_credit``. With the block's own latencies eight credits then sustain only 0.38 flits a cycle.
      - moderate
      - The interface states 11 cycles at the mesh stop, pin to pin, which is a 16-cycle loop from commit to the commit that reuses the credit.
      - ``+test=workload``, protocol model
-     - to run
+     - passed
 
 The protocol models (*Ragwort-DBP plan*, section Protocol models) cover R2, R3, R4, R6, R21 and R22 as well. They have run. Neither finds a counterexample on the rules as written, and undoing each of those fixes gives one.

@@ -6,10 +6,9 @@ Ragwort-DBP is a flat hard block, placed 64 times on the die, once beside the pr
 Placement
 ---------
 
-The die is about 130 x 207 um and is fixed at RTL freeze. The supply enters only through the bumps above the block, on the 50 um array with VDD and VSS on alternate sites. The block's grid is built for a fixed bump offset:
+The die is 124.686 x 192.240 um (core 111.726 x 179.280 um), sized from 52% utilization of the synthesized cells and macros and fixed at RTL freeze. The supply enters only through the bumps above the block, on the 50 um array with VDD and VSS on alternate sites. The block's grid is built for a fixed bump offset:
 
-- A VDD bump site lies at (15, 28.5) um from the block origin, and the block holds three columns and four rows of sites at x = 15 + 50 *i*, y = 28.5 + 50 *j*. VDD is on the sites with *i* + *j* even, which gives six bumps for each rail.
-- The offsets centre the sites on the die, (*W* - 100) / 2 and (*H* - 150) / 2 for a die of *W* x *H* with three columns and four rows. They are recomputed with the final outline and restated here.
+- A VDD bump site lies at (12.5, 20.0) um from the block origin, and the block holds sites at x = 12.5 + 50 *i*, y = 20.0 + 50 *j*. VDD is on the sites with *i* + *j* even. The offset puts every pad over M9 straps of its own rail, and the static drop in the run records holds only for it.
 - A bump feeds the M9 straps of its rail that lie within its 16 um pad.
 - Instances may be stepped by any multiple of 50 um in x and y whose two multiples add to an even number, so that each instance sees VDD on the same sites.
 - Every instance is placed in R0. The pin sides are fixed, and a flip in y would also swap the rails.

@@ -114,6 +114,8 @@ total                                     7,301
 
 At 52% starting utilization the core is (6,000 + 7,300) / 0.52 = 25,600 um2. We make it 126 um wide and 203 um tall (752 rows of 0.27 um), a ratio of 1.61, so that the long west and east edges carry the wide interfaces. A margin of 2.16 um (eight rows) on each side for pin access gives a die of about 130 x 207 um.
 
+That estimate assumed 50,000 cells. The first synthesis gave 22,004 cells (2,923 um2 at the slow corner), so at RTL freeze the outline was sized from the measured area instead: (3,090 + 7,301) / 0.52 = 19,980 um2 of core, 111.726 um wide and 179.280 um tall (ratio 1.60), and a die of 124.686 x 192.240 um. The run records keep both counts.
+
 Our own count of the units gives fewer cells than the requirement's estimate. The table is a derived estimate before scan insertion, clock tree and repair:
 
 =================== ========== ===========
@@ -178,7 +180,7 @@ M8               horizontal   2.0 at 6.4 per rail      mesh, VDD and VSS 3.2 um 
 M9               vertical     2.0 at 6.4 per rail      mesh, fed by the bumps
 ================ ============ ======================= ==========================================
 
-The bumps lie on a 50 um array with VDD and VSS on alternate sites in a checkerboard, so each rail's nearest bumps are 70.7 um apart. A bump feeds the M9 straps of its rail within its 16 um pad, which is two or three straps. The die of about 130 x 207 um holds three columns and four rows of bump sites. We centre them, so the sites lie at x = 15 + 50 *i* and y = 28.5 + 50 *j* from the die origin, with VDD where *i* + *j* is even. That gives six bumps for each rail. The offset follows the die size, so it is recomputed at RTL freeze and stated in the integration notes.
+The bumps lie on a 50 um array with VDD and VSS on alternate sites in a checkerboard, so each rail's nearest bumps are 70.7 um apart. A bump feeds the M9 straps of its rail within its 16 um pad, which is two or three straps. The die of about 130 x 207 um holds three columns and four rows of bump sites. We centre them, so the sites lie at x = 15 + 50 *i* and y = 28.5 + 50 *j* from the die origin, with VDD where *i* + *j* is even. That gives six bumps for each rail. The offset follows the die size. At RTL freeze it was set at (12.5, 20.0) um from the die origin, which puts every pad over M9 straps of its own rail, and the integration notes state it.
 
 Power estimate
 ~~~~~~~~~~~~~~
