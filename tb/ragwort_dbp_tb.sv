@@ -744,7 +744,7 @@ module ragwort_dbp_tb;
     longint    answers_end, flits_end, cycle_end, time_end;
     power_on();
     wait_sweep();
-    credit_delay = 4;
+    credit_delay = 11;                  // the longest mesh stop return that the interface allows
     gen.fill_pools(48, 64);
 
     for (int i = 0; i < warm + window + 2; i++) begin
