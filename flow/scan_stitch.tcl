@@ -185,6 +185,39 @@ for {set c 0} {$c < $SCAN_CHAINS} {incr c} {
   puts "scan stitch: chain $c ends on $name in place of $tail"
 }
 
+# DOMAIN CHANGES
+# A lockup latch hangs on the flop before each change of domain, so that flop
+# must not be a synchronizer first stage either. It swaps with the nearest
+# earlier flop of its domain that sits inside a run of that domain.
+for {set c 0} {$c < $SCAN_CHAINS} {incr c} {
+  set chain [lindex $chains $c]
+  for {set i 0} {$i < [llength $chain] - 1} {incr i} {
+    set name [lindex $chain $i]
+    set domain [dict get $cells $name domain]
+    if {$domain eq [dict get $cells [lindex $chain [expr {$i + 1}]] domain]} {
+      continue
+    }
+    if {[lsearch -exact $first_stages $name] < 0} {
+      continue
+    }
+    for {set j [expr {$i - 1}]} {$j >= 0} {incr j -1} {
+      set other [lindex $chain $j]
+      if {[dict get $cells $other domain] eq $domain
+          && [dict get $cells [lindex $chain [expr {$j + 1}]] domain] eq $domain
+          && [lsearch -exact $first_stages $other] < 0} {
+        break
+      }
+    }
+    if {$j < 0} {
+      error "chain $c changes domain after a synchronizer first stage ($name)"
+    }
+    lset chain $i $other
+    lset chain $j $name
+    puts "scan stitch: chain $c changes domain after $other in place of $name"
+  }
+  lset chains $c $chain
+}
+
 # STITCH
 # The cells that DFT adds are kept as built once the stitch is done.
 set kept {}

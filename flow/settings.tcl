@@ -98,7 +98,7 @@ set CLOCK_ALIGN_BUFFER BUFx4_ASAP7_75t_L
 set CLOCK_ALIGN_TOLERANCE 10           ;# ps
 set CLOCK_ALIGN_MAX 16
 set MACRO_CLOCK_LEAD 30                ;# ps, SRAM clock pins ahead of their registers
-set HOLD_REPAIR_MARGIN 10              ;# ps, besides the 8 ps of hold uncertainty
+set HOLD_REPAIR_MARGIN 15              ;# ps, besides the 8 ps of hold uncertainty
 
 # ROUTING
 set ROUTE_SETUP_MARGIN 20              ;# ps
