@@ -12,7 +12,8 @@ Each row is a run that reached the stage named. Slack is at the slow corner in t
 4  whole sign-off, 23:01 layout  sign-off         0.000     0      -0.046     0        0      3,947            fails listed in sign-off record 1
 5  grid, trees, test_mode fix    sign-off groups  0.000     0      +0.007     0        0      3,842            slack, electrical, IR pass (IR 2.05%)
 6  placed, current netlist       detailed place   +0.102    0      n/a        7        n/a    3,766            placed goal met (-0.05 ns)
-7  final and ECO round           GDS              +0.103    0      +0.013     0        0      see record 2     whole sign-off record 2
+7  final, current netlist        sign-off         0.000     0      -0.0001    0        0      3,845            record 2, two checks failed
+8  stitch and hold margin fix    sign-off         0.000     0      +0.0007    0        0      3,885            record 3, SIGNOFF PASS
 == ============================= ================ ========= ====== ========== ======== ====== ================ ============================================
 
 Sign-off reports a setup slack of exactly 0 because the worst endpoints are the lockup latches, which borrow time. Every flop endpoint has positive slack.
