@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-open_stage final
+open_stage filled
 
 set block [ord::get_db_block]
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
@@ -73,4 +73,13 @@ detailed_route -output_drc $REPORT_DIR/eco_drc.rpt \
 filler_placement $FILL_CELLS
 global_connect
 check_placement -verbose
-save_stage eco
+
+# PARASITICS
+# The database and its DEF are written ahead of extraction, which drops
+# the router's patches.
+save_stage final
+extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
+write_spef $LAYOUT_DIR/final.spef
+read_spef $LAYOUT_DIR/final.spef
+report_worst_slack -max
+report_worst_slack -min

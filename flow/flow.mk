@@ -54,6 +54,9 @@ $(LAYOUT_DIR)/stamps/route.hash: $(LAYOUT_DIR)/stamps/cts.hash FORCE
 $(LAYOUT_DIR)/stamps/finish.hash: $(LAYOUT_DIR)/stamps/route.hash FORCE
 	$(call content_hash,flow/finish.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/stamps/route.hash,$(LAYOUT_THREADS))
 
+$(LAYOUT_DIR)/stamps/eco.hash: $(LAYOUT_DIR)/stamps/finish.hash FORCE
+	$(call content_hash,flow/eco.tcl $(LAYOUT_COMMON) $(ECO_SCRIPT) $(LAYOUT_DIR)/stamps/finish.hash,$(LAYOUT_THREADS))
+
 $(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_DIR)/stamps/floorplan.hash $(LAYOUT_NETLIST)
 	$(call layout_stage,floorplan)
 
@@ -78,13 +81,13 @@ $(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/stamps/cts.hash $(LAYOUT_DIR)/detail_place.
 $(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/stamps/route.hash $(LAYOUT_DIR)/cts.odb
 	$(call layout_stage,route)
 
-$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/stamps/finish.hash $(LAYOUT_DIR)/route.odb
+$(LAYOUT_DIR)/filled.odb: $(LAYOUT_DIR)/stamps/finish.hash $(LAYOUT_DIR)/route.odb
 	$(call layout_stage,finish)
 
-$(LAYOUT_DIR)/eco.odb: flow/eco.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/final.odb $(ECO_SCRIPT)
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/stamps/eco.hash $(LAYOUT_DIR)/filled.odb
 	$(call layout_stage,eco)
 
-# The finish stage writes final.def and final.spef beside its database.
+# The ECO stage writes final.def and final.spef beside its database.
 # The stream's technology names the LEFs relative to the DEF's folder.
 LAYOUT_LEFS = $(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS) $(LAYOUT_MACRO_LEFS)
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb

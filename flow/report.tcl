@@ -1,8 +1,8 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set stage $::env(REPORT_STAGE)
-set routed [expr {$stage in {route final eco}}]
-set ::clock_tree_built [expr {$stage in {cts route final eco}}]
+set routed [expr {$stage in {route filled final}}]
+set ::clock_tree_built [expr {$stage in {cts route filled final}}]
 open_stage $stage
 
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
