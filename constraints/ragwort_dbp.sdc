@@ -62,8 +62,12 @@ if {$constraint_mode eq "bist"} {
 }
 
 # PORT DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 10 [all_outputs]
+# The timing views leave both out, since the model would count a driving cell
+# into every arc from an input.
+if {![info exists constraint_view] || !$constraint_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+  set_load 10 [all_outputs]
+}
 
 # MEAN CLOCK ARRIVALS
 set clk_edge [at_mean_arrival clk]

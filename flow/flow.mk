@@ -113,6 +113,27 @@ $(LAYOUT_DIR)/placed.png: flow/image.tcl $(LAYOUT_DIR)/detail_place.odb
 	@IMAGE_DEF=$(LAYOUT_DIR)/detail_place.def IMAGE_FILE=$@ $(LAYOUT_VIEW) flow/image.tcl > $(LAYOUT_DIR)/logs/image.log 2>&1 \
 	  || { tail -n 30 $(LAYOUT_DIR)/logs/image.log; exit 1; }
 
+# HAND-OFF VIEWS
+# A session for each corner, the slow one last since it also writes the abstract,
+# the netlist, the constraints and the pin order.
+VIEW_DIR ?= $(BUILD)/views
+PIN_ORDER_DIR ?= views
+VIEW_INPUTS = flow/views.tcl $(LAYOUT_COMMON) $(LAYOUT_CONSTRAINTS) $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds
+
+$(VIEW_DIR)/ragwort_dbp_FF.lib: $(VIEW_INPUTS)
+	@mkdir -p $(VIEW_DIR) $(LAYOUT_DIR)/logs
+	@echo "views: fast"
+	@$(LAYOUT_ENV) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=fast PIN_ORDER_DIR=$(PIN_ORDER_DIR) $(LAYOUT_RUN) flow/views.tcl \
+	  > $(LAYOUT_DIR)/logs/views_fast.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/logs/views_fast.log; exit 1; }
+
+$(VIEW_DIR)/ragwort_dbp_SS.lib: $(VIEW_INPUTS) $(VIEW_DIR)/ragwort_dbp_FF.lib
+	@echo "views: slow"
+	@$(LAYOUT_ENV) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=slow PIN_ORDER_DIR=$(PIN_ORDER_DIR) $(LAYOUT_RUN) flow/views.tcl \
+	  > $(LAYOUT_DIR)/logs/views_slow.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/logs/views_slow.log; exit 1; }
+
+.PHONY: views
+views: $(VIEW_DIR)/ragwort_dbp_SS.lib
+
 .PHONY: layout-final
 layout-final: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/reports/final.rpt signoff/bumps.toml
 
