@@ -13,6 +13,7 @@ BENCH_TOP := $(call design,d["bench"]["top"])
 BENCH_FILES := $(call design," ".join(d["bench"]["files"]))
 PERIOD_NS := $(call design,"%g" % d["clocks"][0]["period_ns"])
 SIGNOFF_CONFIG = signoff/ragwort_dbp.toml
+SIGNOFF_BIST_CONFIG = signoff/ragwort_dbp_bist.toml
 
 # Each stage's stamp holds a hash of its inputs' content and settings, and is rewritten only
 # when that changes. build/ is kept across checkouts, which give every source a new date.
@@ -84,12 +85,15 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/ci/so_early
 	$(FLOORPLAN_CHECK)
 
-# The whole sign-off run, then the project's own checks, which run even when it fails.
+# The whole sign-off run, the power and IR drop with every BIST engine running, the
+# project's own checks and the hand-off views. Each runs even when one before it fails.
 signoff:
 	$(MAKE) $(LAYOUT_FULL_TARGET)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_BIST_CONFIG) --only power,ir --out $(BUILD)/signoff_bist || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) views || status=1; \
 	exit $$status
 
 model:

@@ -1,0 +1,9 @@
+include = ["signoff/ragwort_dbp.limits.toml", "signoff/bumps.toml", "signoff/ragwort_dbp.common.toml"]
+
+# POWER
+# All eight BIST engines running, with no traffic, between the figures that the testbench prints.
+[power]
+mode = "bist"
+workload = "test=bist_power"
+from_ns = "window_from_ns"
+to_ns = "window_to_ns"
