@@ -134,6 +134,10 @@ $(VIEW_DIR)/ragwort_dbp_SS.lib: $(VIEW_INPUTS) $(VIEW_DIR)/ragwort_dbp_FF.lib
 .PHONY: views
 views: $(VIEW_DIR)/ragwort_dbp_SS.lib
 
+$(LAYOUT_DIR)/final.png: flow/image.tcl $(LAYOUT_DIR)/final.odb
+	@IMAGE_DEF=$(LAYOUT_DIR)/final.def IMAGE_FILE=$@ $(LAYOUT_VIEW) flow/image.tcl > $(LAYOUT_DIR)/logs/image_final.log 2>&1 \
+	  || { tail -n 30 $(LAYOUT_DIR)/logs/image_final.log; exit 1; }
+
 .PHONY: layout-final
 layout-final: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/reports/final.rpt signoff/bumps.toml
 
@@ -143,7 +147,7 @@ layout-placed: $(LAYOUT_DIR)/reports/detail_place.rpt
 layout-check: $(LAYOUT_DIR)/detail_place.odb
 	$(call layout_stage,check_floorplan)
 
-layout-image: $(LAYOUT_DIR)/placed.png
+layout-image: $(LAYOUT_DIR)/placed.png $(LAYOUT_DIR)/final.png
 
 layout-clean:
 	rm -rf $(LAYOUT_DIR)
