@@ -81,7 +81,6 @@
       "+test=regs",
       "+test=tap",
       "+test=bist",
-      "+test=bist_power",
       "+test=faults",
       "+test=limits",
       "+test=random +seed=1",

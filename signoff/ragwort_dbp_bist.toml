@@ -1,9 +1,10 @@
 include = ["signoff/ragwort_dbp.limits.toml", "signoff/bumps.toml", "signoff/ragwort_dbp.common.toml"]
 
 # POWER
-# All eight BIST engines running, with no traffic, between the figures that the testbench prints.
+# All eight BIST engines running, with no traffic, between the figures that the testbench prints
+# in the first run of the BIST test.
 [power]
 mode = "bist"
-workload = "test=bist_power"
+workload = "test=bist"
 from_ns = "window_from_ns"
 to_ns = "window_to_ns"

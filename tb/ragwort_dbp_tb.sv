@@ -786,48 +786,6 @@ module ragwort_dbp_tb;
     $display("FIGURE cycles %0d", now);
   endtask
 
-  // BIST POWER
-  // All eight engines run together, with no traffic, through a window that ends before
-  // the shortest engine does. The window starts once dl_ready has fallen and the request
-  // has had time to cross into clk.
-  task automatic test_bist_power();
-    int          settle = 30;
-    int          window = 500;
-    longint      time_start, time_end;
-    logic [72:0] status;
-    power_on();
-    wait_sweep();
-    tap_idle(2);
-
-    bist_start(8'hFF);
-    fork
-      bist_release();
-      begin
-        align();
-        while (dl_ready !== 1'b0)
-          tick();
-        tick(settle);
-        time_start = longint'($realtime);
-        reg_expect(16'h0010, 32'h7);
-        align();
-        while (longint'($realtime) < time_start + longint'(window * clk_period))
-          tick();
-        time_end = longint'($realtime);
-        if (dl_ready !== 1'b0)
-          fail("BIST ended inside the power window");
-      end
-    join
-    bist_wait(status);
-    bist_expect(status_word(8'hFF, 8'hFF, '0));
-    $display("FIGURE window_from_ns %0d", time_start);
-    $display("FIGURE window_to_ns %0d", time_end);
-
-    random_traffic(300);
-    quiet(40);
-    wait_ring_empty();
-    check_counters();
-  endtask
-
   // CHECK ORDERING
   // One line and one check at a chosen offset. Lines behind it keep the port register busy
   // and push the commit later, which gives every row of the outcome table a few cycles.
@@ -1608,21 +1566,37 @@ module ragwort_dbp_tb;
   task automatic test_bist();
     logic [72:0] status;
     bit   [55:0] fail_addr;
+    longint      time_start, time_end;
     power_on();
     wait_sweep();
     tap_idle(2);
 
     // clean macros pass
+    // With no traffic this run is also the power workload of all eight engines. Its window
+    // starts once dl_ready has fallen and the request has crossed into clk, and ends before
+    // the shortest engine does.
     bist_start(8'hFF);
     fork
       bist_release();
       begin
-        tick(200);
+        align();
+        while (dl_ready !== 1'b0)
+          tick();
+        tick(30);
+        time_start = longint'($realtime);
         reg_expect(16'h0010, 32'h7);
+        align();
+        while (longint'($realtime) < time_start + longint'(500 * clk_period))
+          tick();
+        time_end = longint'($realtime);
+        if (dl_ready !== 1'b0)
+          fail("BIST ended inside the power window");
       end
     join
     bist_wait(status);
     bist_expect(status_word(8'hFF, 8'hFF, '0));
+    $display("FIGURE window_from_ns %0d", time_start);
+    $display("FIGURE window_to_ns %0d", time_end);
 
     // a stuck bit in the upper data macro fails engine 6 at its address
     dbp_fault_pkg::fault_inst  = "u_sram_dat1";
@@ -1977,7 +1951,7 @@ module ragwort_dbp_tb;
     started = 1'b1;
     case (test_name)
       "workload", "ordering", "counters", "sampler", "resets",
-      "regs", "tap", "bist", "bist_power", "faults", "limits", "random": ;
+      "regs", "tap", "bist", "faults", "limits", "random": ;
       default: begin
         fail({"unknown test ", test_name});
         finish_run();
@@ -2050,14 +2024,6 @@ module ragwort_dbp_tb;
     wait (started);
     if (test_name == "bist") begin
       test_bist();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "bist_power") begin
-      test_bist_power();
       finish_run();
     end
   end
