@@ -1739,6 +1739,48 @@ module ragwort_dbp_tb;
     quiet(40);
     wait_ring_empty();
     check_counters();
+
+    // header engine in test mode
+    // test_mode opens the clock gate of dl_done_addr, which then follows the read port of the
+    // header macro. The engine reads nothing in its write elements, so while it runs the pins
+    // show the last report or March data, and never the headers of the staged lines.
+    begin : header_test_mode
+      logic [45:0] report_addr;
+      bit          watching;
+      for (int i = 0; i < 8; i++) begin
+        gen.put_random_line(16'(random.next()));
+        tick();
+        while (gen.stim.dl_valid)
+          tick();
+      end
+      quiet(40);
+      wait_ring_empty();
+      wait_credits_home();
+      gen.stim.test_mode = 1'b1;
+      tick(4);
+      report_addr = dl_done_addr;
+      watching    = 1'b1;
+      fork
+        begin
+          bist_start(8'h80);
+          bist_release();
+          bist_wait(status);
+          watching = 1'b0;
+        end
+        while (watching) begin
+          @(negedge clk);
+          if (dl_done_addr !== report_addr && dl_done_addr !== 46'h0
+              && dl_done_addr !== 46'h3FFF_FFFF_FFFF && dl_done_addr !== 46'h1555_5555_5555)
+            fail($sformatf("dl_done_addr %h in test mode while the header engine runs", dl_done_addr));
+        end
+      join
+      gen.stim.test_mode = 1'b0;
+      tick(4);
+      jtag.status_expected = status_word(8'h80, 8'h80, '0);
+      jtag.status_care     = engine_fields(8'h80) | 73'd1;
+      dut_dr(73, '0, status);
+      jtag.status_care     = '0;
+    end
   endtask
 
   // STUCK BITS IN EVERY MACRO
@@ -1764,6 +1806,19 @@ module ragwort_dbp_tb;
     align();
   endtask
 
+  // Status after a run of the engines in a mask with a stuck bit at one word of every macro
+  function automatic bit [72:0] fault_status(bit [7:0] mask, int position, int word);
+    bit [72:0] expected = last_status;
+    for (int k = 0; k < 8; k++)
+      if (mask[k]) begin
+        bit fails = position < ((k >= 3 && k <= 6) ? 256 : 64);
+        expected[1 + k]           = 1'b1;
+        expected[9 + k]           = !fails;
+        expected[17 + 7 * k +: 7] = fails ? 7'(word) : 7'd0;
+      end
+    return expected;
+  endfunction
+
   // A stuck bit at one word of all eight macros fails every engine that runs and reaches
   // that bit. The first eight runs take every engine, the next eight one engine each, and
   // every run moves the bit to another place within its 16-bit group.
@@ -1773,24 +1828,28 @@ module ragwort_dbp_tb;
     tap_idle(2);
     dbp_fault_pkg::fault_inst = "u_sram_";
     for (int run = 0; run < 16; run++) begin
-      bit [7:0]  mask = run < 8 ? 8'hFF : 8'(1 << (run - 8));
-      bit        wide = run < 8 ? run % 2 == 1 : (run >= 11 && run <= 14);
-      int        group = wide ? 4 + (run * 5) % 12 : (run / 2 + 1) % 4;
-      int        position = 16 * group + (run * 7 + 3) % 16;
-      int        word = 1 + random.below(63);
-      bit [72:0] expected = last_status;
-      for (int k = 0; k < 8; k++)
-        if (mask[k]) begin
-          bit fails = position < ((k >= 3 && k <= 6) ? 256 : 64);
-          expected[1 + k]           = 1'b1;
-          expected[9 + k]           = !fails;
-          expected[17 + 7 * k +: 7] = fails ? 7'(word) : 7'd0;
-        end
+      bit [7:0] mask = run < 8 ? 8'hFF : 8'(1 << (run - 8));
+      bit       wide = run < 8 ? run % 2 == 1 : (run >= 11 && run <= 14);
+      int       group = wide ? 4 + (run * 5) % 12 : (run / 2 + 1) % 4;
+      int       position = 16 * group + (run * 7 + 3) % 16;
+      int       word = 1 + random.below(63);
       dbp_fault_pkg::fault_addr  = word;
       dbp_fault_pkg::fault_bit   = position;
       dbp_fault_pkg::fault_value = run % 3 == 0;
       dbp_fault_pkg::fault_on    = 1'b1;
-      fault_run(mask, expected);
+      fault_run(mask, fault_status(mask, position, word));
+    end
+
+    // wide engines together
+    // Only the four 256-bit engines run, so each run checks one more bit of every one of their
+    // compares. The bit steps through groups 3, 7, 11 and 15.
+    for (int run = 0; run < 4; run++) begin
+      int position = 16 * (4 * run + 3) + (5 * run + 10) % 16;
+      int word = 1 + random.below(63);
+      dbp_fault_pkg::fault_addr  = word;
+      dbp_fault_pkg::fault_bit   = position;
+      dbp_fault_pkg::fault_value = run % 2 == 1;
+      fault_run(8'h78, fault_status(8'h78, position, word));
     end
     dbp_fault_pkg::fault_on = 1'b0;
 
