@@ -48,6 +48,19 @@ def lef_files(macro_names):
     return files
 
 
+# The modes may stand in a file that the configuration includes.
+def listed_modes(config):
+    with open(config, "rb") as file:
+        table = tomllib.load(file)
+    included = table.get("include", [])
+    if isinstance(included, str):
+        included = [included]
+    entries = list(table.get("mode", []))
+    for path in included:
+        entries += listed_modes(path)
+    return entries
+
+
 def modes(config, overrides):
     if overrides:
         found = []
@@ -55,8 +68,7 @@ def modes(config, overrides):
             name, _, files = item.partition("=")
             found.append({"name": name, "sdc": files.split(","), "vars": {}})
         return found
-    with open(config, "rb") as file:
-        entries = tomllib.load(file).get("mode", [])
+    entries = listed_modes(config)
     if not entries:
         raise Failure(f"{config} names no mode")
     return [{"name": entry["name"], "sdc": entry["sdc"], "vars": entry.get("vars", {})} for entry in entries]
