@@ -164,7 +164,7 @@ east  203         578  ``mesh_credit``, ``mesh_valid``,         over the pair M6
 south 126         124  register port 85, TAP 5, test 34         2,625 M5 tracks, pins at 1 um
 ===== =========== ==== ======================================== ===================================
 
-The west pins are ordered from north to south as the event pins, the check pins, ``clk`` and ``rst_n``, and the ``dl_*`` group. The east pins in front of the demote pair are on M6 because M4 is blocked over the macros and M5 and M7 are vertical. The 578 flit wires need 37 um of M6 tracks over the 93.6 um of the pair, which is 46% of what the straps leave free. The pin order files for both neighbours are generated from the floorplan script, as *Ragwort-DBP integration notes* describe.
+The west pins are ordered from north to south as the event pins, the check pins, ``clk`` and ``rst_n``, and the ``dl_*`` group. The east pins in front of the demote pair are on M6 because M4 is blocked over the macros and M5 and M7 are vertical. The 578 flit wires need 37 um of M6 tracks over the 93.6 um of the pair, which is 46% of what the straps leave free. The pin order files for both neighbours are written from the final layout with the other views, as *Ragwort-DBP integration notes* describe.
 
 Power grid
 ~~~~~~~~~~

@@ -14,6 +14,7 @@ Each row is a run that reached the stage named. Slack is at the slow corner in t
 6  placed, current netlist       detailed place   +0.102    0      n/a        7        n/a    3,766            placed goal met (-0.05 ns)
 7  final, current netlist        sign-off         0.000     0      -0.0001    0        0      3,845            record 2, two checks failed
 8  stitch and hold margin fix    sign-off         0.000     0      +0.0007    0        0      3,885            record 3, SIGNOFF PASS
+9  ECO stage last                sign-off         0.000     0      +0.0178    0        0      3,944            record 4, SIGNOFF PASS
 == ============================= ================ ========= ====== ========== ======== ====== ================ ============================================
 
 Sign-off reports a setup slack of exactly 0 because the worst endpoints are the lockup latches, which borrow time. Every flop endpoint has positive slack.
