@@ -724,16 +724,16 @@ module ragwort_dbp_tb;
     return {fail_addr, pass, done, 1'b0};
   endfunction
 
-  // BIST_STATUS against a value, read after ACTIVE was seen at 0
+  // BIST_STATUS against a value where care is set, read after ACTIVE was seen at 0
   bit [72:0] last_status = '0;        // value of the last such read
 
-  task automatic bist_expect(bit [72:0] value);
+  task automatic bist_expect(bit [72:0] value, bit [72:0] care = '1);
     logic [72:0] status;
     jtag.status_expected = value;
-    jtag.status_care     = '1;
+    jtag.status_care     = care;
     dut_dr(73, '0, status);
     jtag.status_care     = '0;
-    last_status          = value;
+    last_status          = (value & care) | (73'(status) & ~care);
   endtask
 
   // SUSTAINED WORKLOAD
@@ -1770,7 +1770,8 @@ module ragwort_dbp_tb;
         while (watching) begin
           @(negedge clk);
           if (dl_done_addr !== report_addr && dl_done_addr !== 46'h0
-              && dl_done_addr !== 46'h3FFF_FFFF_FFFF && dl_done_addr !== 46'h1555_5555_5555)
+              && dl_done_addr !== 46'h3FFF_FFFF_FFFF && dl_done_addr !== 46'h1555_5555_5555
+              && dl_done_addr !== 46'h2AAA_AAAA_AAAA)
             fail($sformatf("dl_done_addr %h in test mode while the header engine runs", dl_done_addr));
         end
       join
@@ -1787,7 +1788,7 @@ module ragwort_dbp_tb;
   // One run of the engines in a mask, with clk stopped while the TAP shifts. The request
   // is handed over with both clocks running, or ACTIVE stays high. The run has ended once
   // dl_ready is back, so the status is read once, without polling.
-  task automatic fault_run(bit [7:0] mask, bit [72:0] expected);
+  task automatic fault_run(bit [7:0] mask, bit [72:0] expected, bit [72:0] care = '1);
     clk_running = 1'b0;
     bist_start(mask);
     clk_running = 1'b1;
@@ -1801,7 +1802,7 @@ module ragwort_dbp_tb;
     tick(20);
     clk_running = 1'b0;
     ir_scan(I_BIST_STATUS);
-    bist_expect(expected);
+    bist_expect(expected, care);
     clk_running = 1'b1;
     align();
   endtask
@@ -1852,6 +1853,35 @@ module ragwort_dbp_tb;
       fault_run(8'h78, fault_status(8'h78, position, word));
     end
     dbp_fault_pkg::fault_on = 1'b0;
+
+    // stuck write-mask pins
+    // Each run of the four register file engines has one mask pin stuck in one macro, at 1 or 0
+    // and on an even or odd bit. A pin stuck at 0 keeps its bit at the zero of the last run, so
+    // the first read that differs is that of up r1 w0 at word 0. A pin stuck at 1 shows only in
+    // the mask elements, whose order the interface leaves open, so its FAIL_ADDR is not checked.
+    begin : mask_pins
+      string    macros [4]    = '{"u_sram_tbl0", "u_sram_tbl1", "u_sram_tbl2", "u_sram_hdr"};
+      int       engines [4]   = '{0, 1, 2, 7};
+      int       positions [4] = '{38, 13, 50, 7};
+      bit       values [4]    = '{1'b1, 1'b1, 1'b0, 1'b0};
+      for (int run = 0; run < 4; run++) begin
+        bit [72:0] expected = last_status;
+        bit [72:0] care = '1;
+        foreach (engines[k]) begin
+          expected[1 + engines[k]]           = 1'b1;
+          expected[9 + engines[k]]           = k != run;
+          expected[17 + 7 * engines[k] +: 7] = 7'd0;
+        end
+        if (values[run])
+          care[17 + 7 * engines[run] +: 7] = 7'd0;
+        dbp_fault_pkg::mask_fault_inst  = macros[run];
+        dbp_fault_pkg::mask_fault_bit   = positions[run];
+        dbp_fault_pkg::mask_fault_value = values[run];
+        dbp_fault_pkg::mask_fault_on    = 1'b1;
+        fault_run(8'h87, expected, care);
+      end
+      dbp_fault_pkg::mask_fault_on = 1'b0;
+    end
 
     // clean macros again, then predictions from the tables that the runs left at zero
     fault_run(8'hFF, status_word(8'hFF, 8'hFF, '0));

@@ -1,4 +1,4 @@
-// Behavioural model of the 128x64 register file macro with a stuck-at fault.
+// Behavioural model of the 128x64 register file macro with stuck-at cell and write-mask faults.
 module fakeregfile_128x64 (
   input  logic        rclk,
   input  logic        ren_in,
@@ -22,10 +22,19 @@ module fakeregfile_128x64 (
     return word;
   endfunction
 
+  function automatic logic [63:0] pin_mask(input logic [63:0] mask);
+    logic [63:0] pins;
+    pins = mask;
+    if (dbp_fault_pkg::mask_fault_hits($sformatf("%m"))
+        && dbp_fault_pkg::mask_fault_bit >= 0 && dbp_fault_pkg::mask_fault_bit < 64)
+      pins[dbp_fault_pkg::mask_fault_bit] = dbp_fault_pkg::mask_fault_value;
+    return pins;
+  endfunction
+
   // WRITE PORT
   always_ff @(posedge wclk) begin
     if (wen_in)
-      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      mem[waddr_in] <= (mem[waddr_in] & ~pin_mask(wmask_in)) | (wdata_in & pin_mask(wmask_in));
   end
 
   // READ PORT
