@@ -35,6 +35,7 @@ module dbp_mbist_1r1w #(
   logic          busy;
   logic          sweep_only;
   logic [2:0]    element;
+  logic          second;         // mask elements with the odd bits
   logic [AW-1:0] addr;
   logic [1:0]    tail;
   logic          reads;
@@ -55,12 +56,12 @@ module dbp_mbist_1r1w #(
   assign writes       = (element != R0_UP);
   assign write_value  = (element == R0W1_UP) || (element == R0W1_DN) || (element == WALT_UP);
   assign mask_alt     = (element == WALT_UP);
-  assign expect_value = (element == R1W0_UP) || (element == R1W0_DN);
+  assign expect_value = (element == R1W0_UP) || (element == R1W0_DN) || ((element == RALTW0_UP) && second);
   assign expect_alt   = (element == RALTW0_UP);
   assign down         = (element == R0W1_DN) || (element == R1W0_DN);
   assign turn         = (element == R1W0_UP) || (element == R1W0_DN);
   assign element_end  = down ? (addr == '0) : (addr == '1);
-  assign last_element = sweep_only ? (element == W0_UP) : (element == RALTW0_UP);
+  assign last_element = sweep_only ? (element == W0_UP) : ((element == RALTW0_UP) && second);
 
   // SEQUENCER
   always_ff @(posedge clk) begin
@@ -68,6 +69,7 @@ module dbp_mbist_1r1w #(
       busy       <= 1'b0;
       sweep_only <= 1'b0;
       element    <= W0_UP;
+      second     <= 1'b0;
       addr       <= '0;
       tail       <= 2'd0;
       done       <= 1'b0;
@@ -76,6 +78,7 @@ module dbp_mbist_1r1w #(
       busy       <= 1'b1;
       sweep_only <= !start;
       element    <= W0_UP;
+      second     <= 1'b0;
       addr       <= '0;
       tail       <= 2'd0;
       if (start) begin
@@ -92,6 +95,9 @@ module dbp_mbist_1r1w #(
             busy <= 1'b0;
             if (!sweep_only)
               tail <= 2'd3;
+          end else if (element == RALTW0_UP) begin
+            element <= WALT_UP;
+            second  <= 1'b1;
           end else begin
             element <= element + 3'd1;
           end
@@ -115,7 +121,7 @@ module dbp_mbist_1r1w #(
   assign bist_wr_en   = busy && writes;
   assign bist_wr_addr = addr;
   assign bist_wr_data = {DW{write_value}};
-  assign bist_wr_mask = mask_alt ? ALT_MASK : '1;
+  assign bist_wr_mask = mask_alt ? (second ? ~ALT_MASK : ALT_MASK) : '1;
 
   // COMPARE
   dbp_mbist_check #(

@@ -8,7 +8,7 @@ module dbp_mbist_check #(
   input  logic          clear,
   input  logic          check,          // read on the macro pins
   input  logic          expect_value,
-  input  logic          expect_alt,     // ones on even bits, zeros on odd
+  input  logic          expect_alt,     // ones on even bits, or on odd bits with expect_value
   input  logic [AW-1:0] addr,
   input  logic [DW-1:0] rd_data,
   output logic          failed,
@@ -28,7 +28,7 @@ module dbp_mbist_check #(
 
   // EXPECTED WORD
   for (genvar i = 0; i < DW; i++) begin : g_expected
-    assign expected[i] = data_alt ? 1'(i % 2 == 0) : data_value;
+    assign expected[i] = data_alt ? 1'(i % 2 == 0) ^ data_value : data_value;
   end
 
   // READ DATA CYCLE
