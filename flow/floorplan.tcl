@@ -28,13 +28,15 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 
-set core_area [expr {($cell_area + $macro_area) / $CORE_UTILIZATION}]
-set sites [expr {round(sqrt($core_area / $CORE_ASPECT_RATIO) / $site_width)}]
+set sites [expr {round($CORE_WIDTH / $site_width)}]
 set core_width [expr {$sites * $site_width}]
 # Eight rows make 2.16 um, a multiple of the M4 pitch, which keeps the
 # north edge on the macro grid below.
-set rows [expr {8 * round($core_width * $CORE_ASPECT_RATIO / $row_height / 8)}]
+set rows [expr {8 * round($CORE_HEIGHT / $row_height / 8)}]
 set core_height [expr {$rows * $row_height}]
+if {abs($core_width - $CORE_WIDTH) > 1e-6 || abs($core_height - $CORE_HEIGHT) > 1e-6} {
+  error "outline $CORE_WIDTH x $CORE_HEIGHT um is off the site and row grids"
+}
 
 set core_x0 $CORE_MARGIN
 set core_y0 $CORE_MARGIN

@@ -43,6 +43,10 @@ set HOLD_CELLS {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 # FLOORPLAN
 set PLACE_SITE asap7sc7p5t
 set CORE_UTILIZATION 0.52              ;# cells and macros over the core, before scan
+# The outline was sized at RTL freeze from CORE_UTILIZATION of the measured
+# cell and macro area, and stays fixed when the netlist changes.
+set CORE_WIDTH 111.726
+set CORE_HEIGHT 179.280
 set CORE_ASPECT_RATIO 1.6              ;# height over width
 set CORE_MARGIN 6.48                   ;# die edge to core, on the row and M4 track grids
 set MACRO_HALO_X 1.08
