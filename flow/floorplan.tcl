@@ -200,22 +200,47 @@ for {set i 0} {$i < $SCAN_CHAINS} {incr i} {
   place_pin -pin_name "scan_in\[$i\]" -layer M5 -location [list [expr {$x - 0.48}] 0] -force_to_die_boundary
   place_pin -pin_name "scan_out\[$i\]" -layer M5 -location [list [expr {$x + 0.48}] 0] -force_to_die_boundary
 }
-set south_ports [get_ports {reg_* tck tms tdi tdo trst_n test_mode scan_en}]
-set_io_pin_constraint -pin_names $south_ports -region bottom:*
 
-# WEST PINS
-# The clock enters at the middle of the west edge, inside the band of the
-# line data, with the event and check ports north of it.
-set middle [expr {$die_height / 2}]
-place_pin -pin_name clk -layer M4 -location [list 0 $middle] -force_to_die_boundary
-place_pin -pin_name rst_n -layer M4 -location [list 0 [expr {$middle - 1.2}]] -force_to_die_boundary
-set_io_pin_constraint -pin_names [get_ports dl_*] \
-  -region left:[expr {0.25 * $die_height}]-[expr {0.75 * $die_height}]
-set_io_pin_constraint -pin_names [get_ports {ev_* chk_*}] \
-  -region left:[expr {0.76 * $die_height}]-[expr {$die_height - 2.0}]
+# WEST AND SOUTH PINS
+# Once the pin order is handed over, each pin stands where its file puts it,
+# so that the order holds when the netlist changes. Before that the placer
+# chooses within the regions below.
+set order_files [lmap edge {west south} {file join $PIN_ORDER_DIR ragwort_dbp.$edge.pins}]
+if {[file exists [lindex $order_files 0]] && [file exists [lindex $order_files 1]]} {
+  foreach order_file $order_files {
+    set stream [open $order_file]
+    foreach line [split [read $stream] "\n"] {
+      if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+      }
+      lassign $line port layer offset
+      set location [expr {[string match *south* $order_file] ? [list $offset 0] : [list 0 $offset]}]
+      place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+    }
+    close $stream
+  }
+  foreach bterm [$block getBTerms] {
+    if {![[$bterm getNet] isSpecial] && [llength [$bterm getBPins]] == 0} {
+      error "[$bterm getName] is in no pin order file"
+    }
+  }
+} else {
+  set south_ports [get_ports {reg_* tck tms tdi tdo trst_n test_mode scan_en}]
+  set_io_pin_constraint -pin_names $south_ports -region bottom:*
 
-place_pins -hor_layers $PIN_LAYERS_HORIZONTAL -ver_layers $PIN_LAYERS_VERTICAL \
-  -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
+  # The clock enters at the middle of the west edge, inside the band of the
+  # line data, with the event and check ports north of it.
+  set middle [expr {$die_height / 2}]
+  place_pin -pin_name clk -layer M4 -location [list 0 $middle] -force_to_die_boundary
+  place_pin -pin_name rst_n -layer M4 -location [list 0 [expr {$middle - 1.2}]] -force_to_die_boundary
+  set_io_pin_constraint -pin_names [get_ports dl_*] \
+    -region left:[expr {0.25 * $die_height}]-[expr {0.75 * $die_height}]
+  set_io_pin_constraint -pin_names [get_ports {ev_* chk_*}] \
+    -region left:[expr {0.76 * $die_height}]-[expr {$die_height - 2.0}]
+
+  place_pins -hor_layers $PIN_LAYERS_HORIZONTAL -ver_layers $PIN_LAYERS_VERTICAL \
+    -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
+}
 
 save_stage floorplan
 

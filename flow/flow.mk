@@ -27,8 +27,11 @@ endef
 # stage before it changes. Dates alone move with every new checkout.
 LAYOUT_CONSTRAINTS := $(wildcard constraints/*.sdc constraints/modes/*.sdc)
 
+PIN_ORDER_DIR ?= views
+PIN_ORDER_FILES = $(foreach edge,west south,$(PIN_ORDER_DIR)/ragwort_dbp.$(edge).pins)
+
 $(LAYOUT_DIR)/stamps/floorplan.hash: FORCE
-	$(call content_hash,flow/floorplan.tcl $(LAYOUT_COMMON) $(LAYOUT_CONSTRAINTS),$(LAYOUT_THREADS))
+	$(call content_hash,flow/floorplan.tcl $(LAYOUT_COMMON) $(LAYOUT_CONSTRAINTS) $(wildcard $(PIN_ORDER_FILES)),$(LAYOUT_THREADS))
 
 $(LAYOUT_DIR)/stamps/scan_swap.hash: $(LAYOUT_DIR)/stamps/floorplan.hash FORCE
 	$(call content_hash,flow/scan_swap.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/stamps/floorplan.hash,$(LAYOUT_THREADS))
@@ -117,22 +120,48 @@ $(LAYOUT_DIR)/placed.png: flow/image.tcl $(LAYOUT_DIR)/detail_place.odb
 # A session for each corner, the slow one last since it also writes the abstract,
 # the netlist, the constraints and the pin order.
 VIEW_DIR ?= $(BUILD)/views
-PIN_ORDER_DIR ?= views
 VIEW_INPUTS = flow/views.tcl $(LAYOUT_COMMON) $(LAYOUT_CONSTRAINTS) $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds
 
 $(VIEW_DIR)/ragwort_dbp_FF.lib: $(VIEW_INPUTS)
 	@mkdir -p $(VIEW_DIR) $(LAYOUT_DIR)/logs
 	@echo "views: fast"
-	@$(LAYOUT_ENV) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=fast PIN_ORDER_DIR=$(PIN_ORDER_DIR) $(LAYOUT_RUN) flow/views.tcl \
+	@$(LAYOUT_ENV) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=fast $(LAYOUT_RUN) flow/views.tcl \
 	  > $(LAYOUT_DIR)/logs/views_fast.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/logs/views_fast.log; exit 1; }
 
 $(VIEW_DIR)/ragwort_dbp_SS.lib: $(VIEW_INPUTS) $(VIEW_DIR)/ragwort_dbp_FF.lib
 	@echo "views: slow"
-	@$(LAYOUT_ENV) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=slow PIN_ORDER_DIR=$(PIN_ORDER_DIR) $(LAYOUT_RUN) flow/views.tcl \
+	@$(LAYOUT_ENV) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=slow $(LAYOUT_RUN) flow/views.tcl \
 	  > $(LAYOUT_DIR)/logs/views_slow.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/logs/views_slow.log; exit 1; }
 
 .PHONY: views
 views: $(VIEW_DIR)/ragwort_dbp_SS.lib
+
+# PIN ORDER
+# The layout must put every pin where the committed order puts it.
+PINS_CHECKED ?= $(VIEW_DIR)
+
+check-pins: $(VIEW_DIR)/ragwort_dbp_SS.lib
+	@for edge in west east south; do \
+	  cmp -s $(PIN_ORDER_DIR)/ragwort_dbp.$$edge.pins $(PINS_CHECKED)/ragwort_dbp.$$edge.pins \
+	    || { echo "check-pins: FAIL (the $$edge edge of $(PINS_CHECKED) differs from $(PIN_ORDER_DIR))"; exit 1; }; \
+	done; \
+	echo "check-pins: PASS (every pin of the layout stands where $(PIN_ORDER_DIR) puts it)"
+
+# Two west pins swapped in a copy of the layout's own order
+check-pins-bad: $(VIEW_DIR)/ragwort_dbp_SS.lib
+	@rm -rf $(BUILD)/checks/pins_bad && mkdir -p $(BUILD)/checks/pins_bad
+	@cp $(VIEW_DIR)/*.pins $(BUILD)/checks/pins_bad/
+	@awk 'NR == 3 { held = $$0; next } NR == 4 { print; print held; next } { print }' \
+	  $(VIEW_DIR)/ragwort_dbp.west.pins > $(BUILD)/checks/pins_bad/ragwort_dbp.west.pins
+	@if out=$$($(MAKE) --no-print-directory check-pins PINS_CHECKED=$(BUILD)/checks/pins_bad 2>&1); then \
+	  echo "$$out"; echo "check-pins-bad: FAIL (the check passed two swapped west pins)"; exit 1; \
+	elif echo "$$out" | grep -q 'check-pins: FAIL (the west edge'; then \
+	  echo "$$out"; echo "check-pins-bad: PASS (the check caught the swapped pins)"; \
+	else \
+	  echo "$$out"; echo "check-pins-bad: FAIL (the check failed for another reason)"; exit 1; \
+	fi
+
+.PHONY: check-pins check-pins-bad
 
 $(LAYOUT_DIR)/final.png: flow/image.tcl $(LAYOUT_DIR)/final.odb
 	@IMAGE_DEF=$(LAYOUT_DIR)/final.def IMAGE_FILE=$@ $(LAYOUT_VIEW) flow/image.tcl > $(LAYOUT_DIR)/logs/image_final.log 2>&1 \

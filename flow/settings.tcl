@@ -63,6 +63,7 @@ set PIN_LAYERS_HORIZONTAL {M4 M6}
 set PIN_LAYERS_VERTICAL {M5 M7}
 set MESH_PIN_LAYER M6
 set MESH_PIN_TRACKS 2                  ;# M6 tracks per mesh pin beside the macro column
+set PIN_ORDER_DIR views                 ;# committed pin order of the west and south edges
 
 # POWER GRID
 set RAIL_WIDTH 0.018
