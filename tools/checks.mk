@@ -159,7 +159,7 @@ check-vt-bad:
 	fi
 
 # ALL
-CHECKS = check-xprop check-scan check-clocks check-clock-slew check-vt
+CHECKS = check-xprop check-scan check-clocks check-clock-slew check-vt check-pins
 
 checks:
 	@failed=0; for check in $(CHECKS); do $(CHECKS_MAKE) $$check || failed=1; done; exit $$failed
