@@ -175,5 +175,11 @@ The plan was reviewed before design work by readers who had no part in it, and a
      - The interface states 11 cycles at the mesh stop, pin to pin, which is a 16-cycle loop from commit to the commit that reuses the credit.
      - ``+test=workload``, protocol model
      - passed
+   * - R28
+     - The write-mask element of the 1R1W engines wrote ones under a mask of the even bits only. A mask pin stuck at 1 on an even bit changed nothing there, and March C- writes with a full mask, so 32 of the 128 stuck-at faults of a mask passed BIST.
+     - moderate
+     - The write-mask pair runs a second time with a mask of the odd bits and the complementary pattern. This is the only RTL change after freeze.
+     - ``+test=faults`` (stuck mask pins)
+     - passed
 
 The protocol models (*Ragwort-DBP plan*, section Protocol models) cover R2, R3, R4, R6, R21 and R22 as well. They have run. Neither finds a counterexample on the rules as written, and undoing each of those fixes gives one.

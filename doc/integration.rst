@@ -33,7 +33,7 @@ The clock insertion delay of the block is at most 350 ps (aim 300 ps) with skew 
 Pin order
 ---------
 
-``make views`` writes the pin order of each edge from the final layout into ``views/``: ``ragwort_dbp.west.pins`` for the L2, ``ragwort_dbp.east.pins`` for the mesh stop and ``ragwort_dbp.south.pins`` for the register port, the TAP and the test ports. Each line gives a pin, its layer and the centre of its shape from the block origin, from north to south on the west and east edges and from west to east on the south edge. The order is:
+The pin order of each edge is kept in ``views/``: ``ragwort_dbp.west.pins`` for the L2, ``ragwort_dbp.east.pins`` for the mesh stop and ``ragwort_dbp.south.pins`` for the register port, the TAP and the test ports. Each line gives a pin, its layer and the centre of its shape along the edge from the block origin, from north to south on the west and east edges and from west to east on the south edge. The floorplan places the west and south pins from these files, and the east pins by a fixed rule in front of the macros that feed them, so the order holds when the netlist changes. ``make views`` writes the order of the final layout again, and the pin check fails unless it equals the files. The order is:
 
 - West, from north to south: ``ev_*`` and the answers, the three check ports with their answers, ``clk`` and ``rst_n``, then ``dl_valid``, ``dl_ready``, ``dl_addr``, ``dl_meta``, ``dl_data`` and ``dl_done_*``. Pins alternate between M4 and M6.
 - East: ``mesh_credit``, ``mesh_valid`` and ``mesh_flit``, on M6, in front of the demote macros.
@@ -44,20 +44,20 @@ TAP chain
 
 The tester drives all 64 TAPs as one daisy chain. ``tdo`` changes on the falling edge of ``tck`` and the next TAP samples ``tdi`` on the rising edge, so one hop of the chain is a half-cycle path of 10 ns at 50 MHz. The hop must hold the block's clock-to-``tdo``, the wire and any buffer between the two blocks, the next block's ``tdi`` setup, and the ``tck`` skew between the two blocks.
 
-The figures below are measured from the ``tck`` edge at the block's own pin, with extracted wires and 5% OCV and no clock uncertainty, by ``make views`` on the layout built from a clean checkout of commit bbccabf. Each is the worse of the SS and FF corners.
+The figures below are measured from the ``tck`` edge at the block's own pin, with extracted wires and 5% OCV and no clock uncertainty, by ``make views`` on the layout built from a clean checkout of commit eb17e37. Each is the worse of the SS and FF corners.
 
 =========================================== ========== ========
 Figure                                      Value      Corner
 =========================================== ========== ========
-clock-to-``tdo``, latest                    422 ps     SS
-clock-to-``tdo``, earliest                  191 ps     FF
-``tdi`` setup to the rising edge            182 ps     SS
-``tdi`` hold after the rising edge          66 ps      SS
-``tms`` setup to the rising edge            237 ps     SS
-``tms`` hold after the rising edge          45 ps      FF
+clock-to-``tdo``, latest                    387 ps     SS
+clock-to-``tdo``, earliest                  175 ps     FF
+``tdi`` setup to the rising edge            127 ps     SS
+``tdi`` hold after the rising edge          135 ps     SS
+``tms`` setup to the rising edge            253 ps     SS
+``tms`` hold after the rising edge          92 ps      SS
 =========================================== ========== ========
 
-A hop between two blocks therefore takes 0.61 ns of the 10 ns before wire, buffers and ``tck`` skew. Hold has nearly the half cycle to spare, since ``tdo`` changes next about 10 ns after the rising edge that the next TAP samples on.
+A hop between two blocks therefore takes 0.51 ns of the 10 ns before wire, buffers and ``tck`` skew. Hold has nearly the half cycle to spare, since ``tdo`` changes next about 10 ns after the rising edge that the next TAP samples on.
 
 The IDCODE manufacturer field is the parameter MANUFACTURER, which integration sets. Every instance shares the part number 0xDB01.
 
@@ -120,6 +120,7 @@ File                                      Contents
 ``ragwort_dbp.sdc``                       functional constraints as the block was closed
 ``ragwort_dbp.scan_chains.tsv``           order of every chain, with its lockup latches
 ``tap_SS.rpt``, ``tap_FF.rpt``            the TAP figures above
+``ragwort_dbp.*.pins``                    pin order of the final layout, equal to ``views/``
 ========================================= =============================================
 
 The timing models are written without the driving cell and load that the block's own constraints put on its ports, so the parent's drivers and loads count once. They rest on the SRAMs' typical-only Liberty, so arcs through a macro are estimates.

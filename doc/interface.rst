@@ -210,7 +210,7 @@ Engine       Macro             Function
 7            64x64 1R1W        demote header
 ============ ================= ========================
 
-Each engine runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) with solid data. The 1R1W engines then write ones under a mask of alternating bits, read back the pattern, and write zero. Every tested macro ends at zero.
+Each engine runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) with solid data. The 1R1W engines then write ones under a mask of the even bits, read back the pattern and write zero, and repeat this with a mask of the odd bits, so that every write-mask pin is tested at both values. Every tested macro ends at zero.
 
 Resets
 ------

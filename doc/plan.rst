@@ -116,6 +116,8 @@ At 52% starting utilization the core is (6,000 + 7,300) / 0.52 = 25,600 um2. We 
 
 That estimate assumed 50,000 cells. The first synthesis gave 22,004 cells (2,923 um2 at the slow corner), so at RTL freeze the outline was sized from the measured area instead: (3,090 + 7,301) / 0.52 = 19,980 um2 of core, 111.726 um wide and 179.280 um tall (ratio 1.60), and a die of 124.686 x 192.240 um. The run records keep both counts.
 
+The RTL was frozen at commit de5a708 with this outline. Since then it has changed once, at commit 339a092, where the write-mask test of the 1R1W BIST engines gained the complementary mask (design review R28, with a failing bench test as its reason). The outline stayed as it was.
+
 Our own count of the units gives fewer cells than the requirement's estimate. The table is a derived estimate before scan insertion, clock tree and repair:
 
 =================== ========== ===========

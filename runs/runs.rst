@@ -15,6 +15,9 @@ Each row is a run that reached the stage named. Slack is at the slow corner in t
 7  final, current netlist        sign-off         0.000     0      -0.0001    0        0      3,845            record 2, two checks failed
 8  stitch and hold margin fix    sign-off         0.000     0      +0.0007    0        0      3,885            record 3, SIGNOFF PASS
 9  ECO stage last                sign-off         0.000     0      +0.0178    0        0      3,944            record 4, SIGNOFF PASS
+10 write-mask fix, outline held  sign-off         0.000     0      +0.0150    0        0      3,903            SIGNOFF PASS, 625 pins moved
+11 pins from committed order     sign-off         0.000     0      +0.0176    0        0      3,950            trst_n lost its port buffer
+12 port buffers kept             sign-off         0.000     0      +0.0173    0        0      3,917            record 5, SIGNOFF PASS
 == ============================= ================ ========= ====== ========== ======== ====== ================ ============================================
 
 Sign-off reports a setup slack of exactly 0 because the worst endpoints are the lockup latches, which borrow time. Every flop endpoint has positive slack.

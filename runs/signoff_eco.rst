@@ -51,7 +51,7 @@ The first part of the ``bist`` testbench run starts all eight engines on clean m
     PASS  ir           2 of 2 items passed, 318 s
     SIGNOFF PARTIAL ragwort_dbp_bist (not signed off): 2 passed; ...
 
-A separate testbench run for this window was tried first, and the design check refused it, since the bench may hold twelve runs at most.
+A separate testbench run for this window was tried first, and the design check refused it, since the bench may hold twelve runs at most. The window was meant to end before the shortest engine does, but with this RTL the header engine ran only 512 cycles and ended at 7,574 ns, so the last 22 ns of the window had seven engines. Record 5 repeats the run with the header engine at 640 cycles.
 
 IR drop against the plan
 ------------------------
