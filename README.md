@@ -40,7 +40,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off checks of the lock, the design description, the testbench, coverage and mutants, then synthesis and the layout flow through detailed placement, the equivalence check of the placed netlist against the RTL, the early sign-off run on the placed layout, and the floorplan and scan check. It takes about eight minutes.
+It runs the sign-off checks of the lock, the design description, the testbench, coverage and mutants, then synthesis and the layout flow through detailed placement, the equivalence check of the placed netlist against the RTL, the early sign-off run on the placed layout, and the floorplan and scan check. It takes about four minutes.
 
 - `make bench` runs the twelve testbench runs in the simulator.
 - `make signoff` rebuilds from synthesis to GDS and runs the whole sign-off, the power and IR checks of the BIST workload, the project's own checks (`make checks`: four-state reset, scan flush, clock insertion and skew, clock-tree slew, SLVT share and utilization, and the pin order) and then the views. It takes about 20 minutes.
