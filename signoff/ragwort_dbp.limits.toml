@@ -1,7 +1,7 @@
 # Ragwort-DBP sign-off limits, from the specification
 kind = "block"
 kit = "asap7"
-cells = 100000                           # ceiling, twice the planned 50,000 cells
+cells = 50000                            # ceiling, about twice the 22,157 cells of the frozen RTL
 
 [limits]
 ir_drop_pct = 2.4                        # 3% at 1.25 times the workload power; static drop scales with current
@@ -140,3 +140,10 @@ min = 1.0
 [[goal]]
 figure = "bench_demote_rate"             # lines sent on the mesh per cycle in the sustained workload
 min = 0.5
+
+# OUTLINE
+# Frozen at RTL freeze from 52% starting utilization: core 111.726 x 179.280 um,
+# die 124.686 x 192.240 um (23,969.6 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 23970
