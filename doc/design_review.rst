@@ -1,7 +1,7 @@
 Ragwort-DBP design review
 =========================
 
-The plan was reviewed before design work by readers who had no part in it, and a second time after its first fixes. Each finding was shown with a concrete failing case. The table keeps the case, its severity, the fix that the plan and the interface now carry (or why there is none), and the bench test or layout run that covers it. The status column gives the result of the last bench and sign-off runs.
+The plan was reviewed before design work by readers who had no part in it, a second time after its first fixes, and a third time, by one reader with the requirements and the plan alone, when the table indices changed after freeze (R29 to R34). Each finding was shown with a concrete failing case. The table keeps the case, its severity, the fix that the plan and the interface now carry (or why there is none), and the bench test or layout run that covers it. The status column gives the result of the last bench and sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -159,10 +159,10 @@ The plan was reviewed before design work by readers who had no part in it, and a
      - passed
    * - R25
      - Each table index is a rotation of the same 12-bit signature, so every signature owns one counter in each table, the three counters always agree, and the vote is three times one counter. The skew buys nothing against aliasing.
-     - moderate
-     - None yet. The architecture fixes the index as a permutation of the signature; a different hash of the PC for each table would need an architecture change and its own review.
-     - open, listed
-     - open
+     - serious
+     - Tables 1 and 2 add two different folds of the line's address bits 24..4 (its sampled set and partial tag) to the signature, and lookup and training form the indices from the same bits. The forwarding compares each table's own index. This changes the RTL after freeze, and the changed plan was reviewed again (R29 to R34).
+     - ``+test=counters`` (two lines of one signature, forwarding on one table's index), pipeline model
+     - pending
    * - R26
      - A BIST request that waited for the ring was acknowledged at once, so the TAP dropped it and ``trst_n`` could no longer withdraw it. The block stayed in its BIST hold.
      - serious
@@ -178,8 +178,45 @@ The plan was reviewed before design work by readers who had no part in it, and a
    * - R28
      - The write-mask element of the 1R1W engines wrote ones under a mask of the even bits only. A mask pin stuck at 1 on an even bit changed nothing there, and March C- writes with a full mask, so 32 of the 128 stuck-at faults of a mask passed BIST.
      - moderate
-     - The write-mask pair runs a second time with a mask of the odd bits and the complementary pattern. This is the only RTL change after freeze.
+     - The write-mask pair runs a second time with a mask of the odd bits and the complementary pattern. This was the first RTL change after freeze.
      - ``+test=faults`` (stuck mask pins)
      - passed
+
+   * - R29
+     - One PC streams through fresh lines from reset. Table 0 reaches 3 after three sampled evictions, but a line's counters in tables 1 and 2 are trained only by sampled lines with the same ``addr[24:4]``, which leave the sampler about 1 MB of traffic later. The sum stays near 3, under the reset THRESHOLD of 8, and a sketch of sampler and tables answered nothing dead for the first 11 MB.
+     - serious
+     - None in the RTL. The address folds in tables 1 and 2 are what R25 asks for, and PC bits beyond the signature would need wider sampler ways. The plan states the consequence, and THRESHOLD is a register that software can lower for streaming code.
+     - not tested, no bench run measures learning time
+     - open
+   * - R30
+     - The pipeline model let one table stand for three and had two signatures without addresses, so per-table forwarding was not model-checked. The directed case for a lookup two slots after an update spoke of the same signature only.
+     - moderate
+     - The model has three tables with an index per table for each slot, and a seeded fault forwards on table 0's match alone. The directed case names the same line and signature and adds a lookup that shares one table's index.
+     - pipeline model, ``+test=counters``
+     - pending
+   * - R31
+     - The plan named only the compare of the read stage with the update stage. Requests A, B, A in consecutive slots, matching in table 1 alone, then lose A's update, because the third read takes the old row at the edge of A's write.
+     - moderate
+     - The plan states six compares, the read stage against the update stage and against the newer forwarding register in each table, each qualified by that stage's valid flag.
+     - ``+test=counters`` (A, B, A in each table alone)
+     - pending
+   * - R32
+     - A set is filled with 16 misses and BIST runs with MASK 0x10 (engine 4 alone). Ways 8 to 15 are zeroed while ways 0 to 7 keep ranks 15 to 8, so the next miss gives two ways of one rank and the full-set victim is undefined.
+     - moderate
+     - A run whose MASK includes any of engines 0 to 4 is followed by the zero sweep of all five predictor and sampler macros, with ``STATUS.INIT_DONE`` at 0 until it ends. This changes the RTL after freeze.
+     - ``+test=bist`` (partial mask after a full set)
+     - pending
+   * - R33
+     - The plan put the index logic at one gate level. Each index bit is the XOR of a signature bit and two address bits, which is two XOR2 levels in the kit.
+     - minor
+     - The plan states two XOR2 levels, formed from registers in parallel with the read-slot decision.
+     - placed timing at SS, queue and event registers to the table address pins
+     - pending
+   * - R34
+     - The plan said in one section that the RTL had changed once since freeze and in another that the table indices changed after freeze.
+     - minor
+     - The plan lists every change since freeze in one place.
+     - none, a document fix
+     - fixed
 
 The protocol models (*Ragwort-DBP plan*, section Protocol models) cover R2, R3, R4, R6, R21 and R22 as well. They have run. Neither finds a counterexample on the rules as written, and undoing each of those fixes gives one.

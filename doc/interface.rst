@@ -80,7 +80,17 @@ Prediction
 
 An event is a lookup or fill (``ev_type`` 0 or 1), which gets an answer, or an eviction (2), which gets none. Type 3 is ignored. A lookup or fill in cycle 0 is answered with ``ev_pred_valid`` = 1 in cycle 4, exactly, and every cycle can carry one event.
 
-The signature is the 12-bit XOR fold of the PC, ``sig = pc[11:0] ^ pc[23:12] ^ pc[35:24] ^ pc[47:36]``. Each of the three tables holds 4,096 two-bit counters, 32 to a row of 128 rows. Table *k* rotates the signature left by 4*k* bits, ``p = rotl(sig, 4k)``, and takes the counter in column ``p[4:0]`` of row ``p[11:5]``. Every counter is 0 after the initial sweep.
+The signature is the 12-bit XOR fold of the PC, ``sig = pc[11:0] ^ pc[23:12] ^ pc[35:24] ^ pc[47:36]``. Each of the three tables holds 4,096 two-bit counters, 32 to a row of 128 rows. A counter is named by its 12-bit index *p*, which gives the column ``p[4:0]`` of row ``p[11:5]``. The index of each table is formed from the signature and from address bits 24..4 of the line, written here as ``a = addr[24:4]`` (``a[5:0]`` is the sampled set and ``a[20:6]`` the partial tag):
+
+=========== ================================================================================
+Table       Index
+=========== ================================================================================
+0           ``p0 = sig``
+1           ``p1 = rotl(sig, 4) ^ a[11:0] ^ {3'b000, a[20:12]}``
+2           ``p2 = rotl(sig, 8) ^ {a[5:0], a[11:6]} ^ {a[20:12], 3'b000}``
+=========== ================================================================================
+
+A lookup or fill forms the indices from its own ``ev_pc`` and ``ev_addr``. A training request forms them from the signature it trains and from the set and stored partial tag of its way, which are the same address bits of the same line. Two lines with one signature therefore share the counter of table 0, and share the counters of tables 1 and 2 only if they agree in ``addr[24:4]``: the two folds together determine those 21 bits. Every counter is 0 after the initial sweep.
 
 The answer is dead when ``c0 + c1 + c2 >= THRESHOLD``, ``CONTROL.PREDICT_EN`` is 1, the initial sweep has ended, no BIST is waiting or running, and the event's read slot was not taken by training. Otherwise the answer is not dead.
 
@@ -100,20 +110,20 @@ miss, set full     train the signature of the way of rank 15 dead, replace that 
                    to every other rank
 ================== ======================================================================================
 
-Live subtracts 1 from the counter of the signature in each table, saturating at 0. Dead adds 1, saturating at 3.
+Live subtracts 1 from the request's counter in each table, saturating at 0. Dead adds 1, saturating at 3. A hit trains the stored signature with the line's own set and tag. A full-set miss trains the signature and the stored tag of the way of rank 15.
 
 A sampled lookup in cycle 0 reads its set in cycle 1 and compares in cycle 2, and its training request, if any, joins the queue in cycle 3. The sampler takes one sampled lookup in any three consecutive cycles. A sampled lookup in cycle 1 or 2 after an accepted one is skipped and counted in ``SKIPPED``. Two sampled lookups to the same set three or more cycles apart see each other's update.
 
 Each event has a read slot in its cycle 1, when the three table addresses are chosen. The training queue holds four requests. The slot goes to the oldest request when the queue is full, or when it is not empty and the event is not a lookup or fill (an eviction, an ignored type or no event). Otherwise the lookup or fill takes it. A lookup or fill whose slot a full queue took is answered not dead at the normal latency and counted in ``FORCED``. Every request that takes a slot is counted in ``TRAINED``.
 
-An update is seen by every lookup, fill or request whose slot comes later than the update's own slot, in the next cycle included. Lookups never change a counter.
+An update of a counter is seen by every lookup, fill or request whose slot comes later than the update's own slot, in the next cycle included, and that has the same index in that table. The three tables are taken separately: a later slot sees the update in each table whose index it shares, whatever its indices in the other two. Lookups never change a counter.
 
 Initialization and BIST hold
 ----------------------------
 
 After ``rst_n`` the three tables and both sampler macros are swept to zero, which takes at most 140 cycles. ``STATUS.INIT_DONE`` rises when it ends. During the sweep every answer is not dead and nothing is sampled.
 
-A BIST run is started from the TAP. The request waits until the demote buffer is empty, and then starts the chosen engines. While the request waits and the run lasts, ``dl_ready`` is low, nothing is sampled, the training queue is emptied and no request takes a slot, and every answer is not dead. The run leaves each tested macro at zero, so the predictor restarts from its initialized state.
+A BIST run is started from the TAP. The request waits until the demote buffer is empty, and then starts the chosen engines. While the request waits and the run lasts, ``dl_ready`` is low, nothing is sampled, the training queue is emptied and no request takes a slot, and every answer is not dead. The run leaves each tested macro at zero. When its MASK includes any of engines 0 to 4, the three tables and both sampler macros are then swept to zero as after ``rst_n``, so the predictor restarts from its initialized state even when only some of them were tested. ``STATUS.INIT_DONE`` is 0 from the end of the run until the sweep ends, at most 140 cycles later, and every answer stays not dead and nothing is sampled until then. ``dl_ready`` may rise at the end of the run.
 
 Demote buffer
 -------------

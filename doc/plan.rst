@@ -27,7 +27,13 @@ Two streams pass through the block. The event stream enters on the west edge, fo
 
 The demote stream also enters on the west edge. A line is captured in the ``dl_*`` port register and written into the data and header macros at the east side. When it reaches the head of the ring and a mesh credit is free, it is read out into the flit register and leaves on the east edge. The check ports compare the partial tag of every staged line in flip-flops, west of centre, so that the answer returns to the west edge in the next cycle.
 
-Because each table index is a rotation of the same 12-bit signature, every signature has a counter of its own in each table, and all three receive the same updates. The three counters of a signature therefore always hold the same value, and the vote is three times one counter. This is a known weakness of the architecture, listed in the design review: a skewed predictor needs a different hash of the PC for each table. The tables still differ in which signatures share a row, which matters for the masked writes and for forwarding tests.
+Each table is indexed by a different function of the signature and of the line-address bits that the sampler keeps for the line, its set (``addr[9:4]``) and partial tag (``addr[24:10]``). Table 0 takes the signature alone. Tables 1 and 2 rotate it and add one of two folds of ``addr[24:4]``, so that two lines with one signature can own different counters there. Lookup and training form the three indices from the same bits: a lookup from its own address, and a training request from the set and the stored partial tag of the way that it trains. The functions are given in *Ragwort-DBP interface*, section Prediction.
+
+The two folds were chosen so that no two lines that differ in ``addr[24:4]`` share their counter in both tables 1 and 2 when they share a signature. Stacked, the two folds are a linear map of rank 21 on those 21 bits, so only equal bits give equal indices in both tables. Each index bit is the XOR of a signature bit and at most two address bits, all from registers. That is two levels of XOR2, since the kit has no three-input XOR, and they are formed in parallel with the read-slot decision, ahead of its select and the BIST mux at the table's address pins.
+
+The change follows RTL freeze, with design review R25 as its reason. Before it the index of table *k* was a rotation of the signature alone, so the three counters of a signature were always trained together and the vote was one table counted three times.
+
+Tables 1 and 2 now learn per line address, so they help only where lines of one signature are used again. For a signature whose lines are each used once (a stream), they learn only through sampled lines of the same ``addr[24:4]`` or through aliases, while table 0 saturates after three dead trainings. At the reset THRESHOLD of 8 such a stream is answered not dead until tables 1 and 2 have been trained at its indices. THRESHOLD stays a register, so software can give table 0 more weight. The design review keeps this as R29.
 
 Pipelines
 ---------
@@ -52,7 +58,9 @@ Training read-modify-write
 
 A request that takes the slot of cycle *s* follows the same stages. Its table read is captured at edge *s+1*, its row register at edge *s+2*, its counters are modified in cycle *s+2*, and the masked write lands at edge *s+3*. The slot of cycle *s+1* reads before that write, and the slot of cycle *s+2* reads at the same edge and gets the old row. Both later slots therefore take the counter from the forwarding registers, newest first, which hold the updates modified in the previous two cycles. The forwarding registers are staged by cycle, so they are empty two cycles after the last update, after a BIST run and after ``rst_n``.
 
-The forwarding compares the full 12-bit index of the counter, not the row alone. Forwarding a whole row image would lose an update when two signatures share a row in one table.
+Each table's forwarding compares that table's own 12-bit index of the counter, not the row alone and not the signature. An update therefore reaches the next slot in a table whose index it shares, even when the other two indices differ. Forwarding a whole row image would lose an update when two indices share a row in one table.
+
+A training request carries its signature, set and partial tag from the sampler, 34 bits with its direction, and waits in the queue in that form. The three indices are formed from the queue head and from the event stage's registers in parallel, and the read-slot select then chooses between the two sets of indices. The read stage's index is compared a cycle early with the update stage's and with the newer forwarding register's, in each table on its own, which is six 12-bit compares qualified by the valid flag of the stage compared with. The match bits are registered, so the loop from one update into the next modify is still only the three-way select and the saturating step.
 
 Sampler
 ~~~~~~~
@@ -116,7 +124,11 @@ At 52% starting utilization the core is (6,000 + 7,300) / 0.52 = 25,600 um2. We 
 
 That estimate assumed 50,000 cells. The first synthesis gave 22,004 cells (2,923 um2 at the slow corner), so at RTL freeze the outline was sized from the measured area instead: (3,090 + 7,301) / 0.52 = 19,980 um2 of core, 111.726 um wide and 179.280 um tall (ratio 1.60), and a die of 124.686 x 192.240 um. The run records keep both counts.
 
-The RTL was frozen at commit de5a708 with this outline. Since then it has changed once, at commit 339a092, where the write-mask test of the 1R1W BIST engines gained the complementary mask (design review R28, with a failing bench test as its reason). The outline stayed as it was.
+The RTL was frozen at commit de5a708 with this outline. Since then it has changed for these reasons, and the outline stayed as it was:
+
+- At commit 339a092 the write-mask test of the 1R1W BIST engines gained the complementary mask (design review R28, with a failing bench test as its reason).
+- The table indices take address folds in tables 1 and 2 (design review R25), with per-table forwarding and a 34-bit queue entry, about 160 flip-flops more.
+- A BIST run whose MASK includes a predictor or sampler engine is followed by the zero sweep of all five of those macros (design review R32).
 
 Our own count of the units gives fewer cells than the requirement's estimate. The table is a derived estimate before scan insertion, clock tree and repair:
 
@@ -429,8 +441,10 @@ store to the held line  A on ``dl_*`` while ``dl_ready`` is low, and a store to 
                         or presents new data, and the flit of A carries the stored data.
 commit in the check     line A accepted in cycle 1 commits in cycle 3. A fill of A in cycle 2 is answered
 cycle                   ``sent`` alone in cycle 4, and A reports sent in cycle 5.
-lookup two slots after  a request takes the read slot of an idle cycle *s*, and a lookup of the same
-an update               signature takes the slot of *s+2*. Its vote sees the update (also *s+1* and *s+3*).
+lookup two slots after  a request takes the read slot of an idle cycle *s*, and a lookup of the same line
+an update               and signature takes the slot of *s+2*. Its vote sees the update in all three
+                        tables (also *s+1* and *s+3*). A lookup that shares only one table's index sees
+                        the update in that table alone.
 full queue              lookups in every cycle and a sampled request every three cycles. The queue
                         reaches four, the next lookup is answered not dead and ``FORCED`` counts it.
 burst without credits   lines on ``dl_*`` in every cycle with ``mesh_credit`` held low. Exactly DEPTH lines
