@@ -627,6 +627,9 @@ module ragwort_dbp_tb;
     tap_run(tms_bits, tdi_bits, tdo_bits);
   endtask
 
+  int ir_shift_bits = 0;         // length of the last Shift-IR
+  int dr_shift_bits = 0;         // length of the last Shift-DR
+
   // From Run-Test/Idle to Run-Test/Idle
   task automatic ir_scan(bit [3:0] instruction);
     bit   tms_bits[$];
@@ -639,6 +642,7 @@ module ragwort_dbp_tb;
     end
     tms_path(tms_bits, tdi_bits, 8'b0000_0001, 2);
     tap_run(tms_bits, tdi_bits, tdo_bits);
+    ir_shift_bits = 4 * CHAIN;
   endtask
 
   // Shift the whole chain from Run-Test/Idle, with bits in and out in shift order
@@ -653,6 +657,7 @@ module ragwort_dbp_tb;
     end
     tms_path(tms_bits, tdi_bits, 8'b0000_0001, 2);
     tap_run(tms_bits, tdi_bits, tdo_bits);
+    dr_shift_bits = length;
     bits_out = '0;
     for (int k = 0; k < length; k++)
       bits_out[k] = tdo_bits[3 + k];
@@ -670,11 +675,30 @@ module ragwort_dbp_tb;
       captured[j] = bits_out[AFTER + j];
   endtask
 
+  logic [31:0] idcode_read = '0;
+
   task automatic read_idcode();
     logic [72:0] captured;
     dut_dr(32, '0, captured);
+    idcode_read = captured[31:0];
     if (captured[31:0] !== IDCODE)
       fail($sformatf("IDCODE %h, expected %h", captured[31:0], IDCODE));
+  endtask
+
+  // A pattern shifted through a chain of one-bit registers comes out behind the captured 0
+  // of every TAP, so the block's own register is the delay less the 63 bypass TAPs.
+  task automatic report_one_bit(string name, logic [255:0] bits_out, int width, bit [7:0] pattern);
+    int delay = 0;
+    bit whole = 1'b1;
+    while (delay < dr_shift_bits && bits_out[delay] === 1'b0)
+      delay++;
+    for (int j = 0; j < width; j++)
+      if (delay + j >= dr_shift_bits || bits_out[delay + j] !== pattern[j])
+        whole = 1'b0;
+    $display("REPORT tap %s: %0d-bit register, 0x%0h out after %0d captured zeros of %0d TAPs, DR shift %0d bits",
+             name, delay - (CHAIN - 1), pattern, delay, CHAIN, dr_shift_bits);
+    if (delay != CHAIN || !whole)
+      fail($sformatf("%s pattern %h came out after %0d bits, expected %0d", name, pattern, delay, CHAIN));
   endtask
 
   task automatic pulse_trst();
@@ -689,6 +713,16 @@ module ragwort_dbp_tb;
   endtask
 
   // BIST THROUGH THE TAP
+  string engine_names [8] = '{"predictor table 0", "predictor table 1", "predictor table 2",
+                              "sampler ways 0-7", "sampler ways 8-15", "demote data 255..0",
+                              "demote data 511..256", "demote header"};
+  string engine_macros [8] = '{"u_sram_tbl0", "u_sram_tbl1", "u_sram_tbl2", "u_sram_smp0",
+                               "u_sram_smp1", "u_sram_dat0", "u_sram_dat1", "u_sram_hdr"};
+
+  function automatic string engine_label(int engine);
+    return $sformatf("engine %0d (%s, %s)", engine, engine_names[engine], engine_macros[engine]);
+  endfunction
+
   task automatic bist_start(bit [7:0] mask);
     logic [72:0] captured;
     ir_scan(I_BIST_CTRL);
@@ -725,7 +759,8 @@ module ragwort_dbp_tb;
   endfunction
 
   // BIST_STATUS against a value where care is set, read after ACTIVE was seen at 0
-  bit [72:0] last_status = '0;        // value of the last such read
+  bit   [72:0] last_status = '0;      // value of the last such read
+  logic [72:0] status_read = '0;      // bits of that read as shifted out
 
   task automatic bist_expect(bit [72:0] value, bit [72:0] care = '1);
     logic [72:0] status;
@@ -734,7 +769,26 @@ module ragwort_dbp_tb;
     dut_dr(73, '0, status);
     jtag.status_care     = '0;
     last_status          = (value & care) | (73'(status) & ~care);
+    status_read          = status;
   endtask
+
+  // RESULT LINES
+  function automatic void report_clean();
+    for (int k = 0; k < 8; k++) begin
+      $display("REPORT bist clean %s: done %b pass %b", engine_label(k), status_read[1 + k], status_read[9 + k]);
+      if (status_read[1 + k] !== 1'b1 || status_read[9 + k] !== 1'b1)
+        fail($sformatf("engine %0d on a clean macro read DONE %b PASS %b", k, status_read[1 + k], status_read[9 + k]));
+    end
+  endfunction
+
+  function automatic void report_fault(int engine, int word, int position, bit value);
+    logic [6:0] reported = status_read[17 + 7 * engine +: 7];
+    $display("REPORT bist fault %s address 0x%02h bit %0d stuck at %0d: fail reported at address 0x%02h, done %b pass %b",
+             engine_label(engine), 7'(word), position, value, reported, status_read[1 + engine], status_read[9 + engine]);
+    if (status_read[1 + engine] !== 1'b1 || status_read[9 + engine] !== 1'b0 || reported !== 7'(word))
+      fail($sformatf("engine %0d read DONE %b PASS %b FAIL_ADDR %h for a stuck bit at %h", engine,
+                     status_read[1 + engine], status_read[9 + engine], reported, 7'(word)));
+  endfunction
 
   // SUSTAINED WORKLOAD
   task automatic test_workload();
@@ -1492,6 +1546,8 @@ module ragwort_dbp_tb;
   task automatic test_tap();
     logic [255:0] bits_out;
     logic [72:0]  captured;
+    logic [7:0]   mask_first;
+    string        trst_state;
     bit   [3:0]   codes[4] = '{4'b0000, 4'b0011, 4'b0101, 4'b1110};
     power_on();
 
@@ -1501,26 +1557,39 @@ module ragwort_dbp_tb;
 
     // IDCODE after reset, then through the chain with the others in BYPASS
     read_idcode();
+    $display("REPORT tap IDCODE after reset: 0x%08h, expected 0x%08h, DR shift %0d bits",
+             idcode_read, IDCODE, dr_shift_bits);
     ir_scan(I_BYPASS);
     chain_dr(CHAIN + 8, {192'd0, 64'hA5}, bits_out);
+    report_one_bit("BYPASS", bits_out, 8, 8'hA5);
     ir_scan(I_IDCODE);
     read_idcode();
+    $display("REPORT tap chain %0d: IDCODE 0x%08h read with %0d TAPs in BYPASS, IR shift %0d bits, DR shift %0d bits",
+             CHAIN, idcode_read, CHAIN - 1, ir_shift_bits, dr_shift_bits);
 
     // other codes select a one-bit register
     foreach (codes[i]) begin
       ir_scan(codes[i]);
       chain_dr(CHAIN + 4, {248'd0, 8'h9}, bits_out);
+      report_one_bit($sformatf("code %4b", codes[i]), bits_out, 4, 8'h9);
     end
 
     // BIST_CTRL keeps MASK, BIST_STATUS reads inactive
     ir_scan(I_BIST_CTRL);
     dut_dr(9, {64'd0, 1'b0, 8'hA5}, captured);
     dut_dr(9, {64'd0, 1'b0, 8'h3C}, captured);
+    mask_first = captured[7:0];
     dut_dr(9, {64'd0, 1'b0, 8'h3C}, captured);
+    $display("REPORT tap BIST_CTRL: MASK 0x%02h then 0x%02h read back, START %b", mask_first, captured[7:0], captured[8]);
+    if (mask_first !== 8'hA5 || captured[8:0] !== 9'h03C)
+      fail($sformatf("BIST_CTRL read %h then %h, expected a5 then 03c", mask_first, captured[8:0]));
     jtag.status_expected = '0;
     jtag.status_care     = 73'd1;
     ir_scan(I_BIST_STATUS);
     dut_dr(73, '0, captured);
+    $display("REPORT tap BIST_STATUS: ACTIVE %b", captured[0]);
+    if (captured[0] !== 1'b0)
+      fail("BIST_STATUS.ACTIVE is 1 with no run");
 
     // every state and arc, then TMS-high reset from the state reached
     for (int walk = 0; walk < 4; walk++) begin
@@ -1540,6 +1609,7 @@ module ragwort_dbp_tb;
       tap_reset();
       read_idcode();
     end
+    $display("REPORT tap walk: %0d of 32 arcs, IDCODE 0x%08h after TMS reset", jtag.arcs_covered(), idcode_read);
 
     // TRST with TCK stopped in the middle of a shift, then IDCODE
     ir_scan(I_BIST_CTRL);
@@ -1548,16 +1618,22 @@ module ragwort_dbp_tb;
     tap_step(1'b0);
     tap_step(1'b0);
     tap_step(1'b0);
+    trst_state = jtag.state.name();
     pulse_trst();
     read_idcode();
     ir_scan(I_BIST_CTRL);
     dut_dr(9, '0, captured);
+    $display("REPORT tap trst_n in %s: IDCODE 0x%08h, MASK 0x%02h after 0x5a", trst_state, idcode_read, captured[7:0]);
+    if (captured[8:0] !== 9'h000)
+      fail($sformatf("BIST_CTRL %h after trst_n", captured[8:0]));
     ir_scan(I_BYPASS);
     tap_step(1'b1);
     tap_step(1'b1);
     tap_step(1'b0);
+    trst_state = jtag.state.name();
     pulse_trst();
     read_idcode();
+    $display("REPORT tap trst_n in %s: IDCODE 0x%08h", trst_state, idcode_read);
     clk_running = 1'b1;
     tick(20);
   endtask
@@ -1595,6 +1671,7 @@ module ragwort_dbp_tb;
     join
     bist_wait(status);
     bist_expect(status_word(8'hFF, 8'hFF, '0));
+    report_clean();
     $display("FIGURE window_from_ns %0d", time_start);
     $display("FIGURE window_to_ns %0d", time_end);
 
@@ -1610,6 +1687,7 @@ module ragwort_dbp_tb;
     fail_addr = '0;
     fail_addr[6 * 7 +: 7] = 7'd37;
     bist_expect(status_word(8'hFF, 8'hBF, fail_addr));
+    report_fault(6, 37, 200, 1'b1);
 
     // The next run covers engine 2 alone, so the other engines keep their results.
     dbp_fault_pkg::fault_inst  = "u_sram_tbl2";
@@ -1621,6 +1699,7 @@ module ragwort_dbp_tb;
     bist_wait(status);
     fail_addr[2 * 7 +: 7] = 7'd90;
     bist_expect(status_word(8'hFF, 8'hBB, fail_addr));
+    report_fault(2, 90, 33, 1'b0);
 
     // a stuck-at-1 in the upper sampler macro, engine 4 alone
     dbp_fault_pkg::fault_inst  = "u_sram_smp1";
@@ -1632,6 +1711,7 @@ module ragwort_dbp_tb;
     bist_wait(status);
     fail_addr[4 * 7 +: 7] = 7'd58;
     bist_expect(status_word(8'hFF, 8'hAB, fail_addr));
+    report_fault(4, 58, 17, 1'b1);
     dbp_fault_pkg::fault_on = 1'b0;
 
     // a start in mid-traffic waits for the ring to empty and loses no line
@@ -1820,30 +1900,34 @@ module ragwort_dbp_tb;
     return expected;
   endfunction
 
-  // A stuck bit at one word of all eight macros fails every engine that runs and reaches
-  // that bit. The first eight runs take every engine, the next eight one engine each, and
-  // every run moves the bit to another place within its 16-bit group.
+  // A stuck bit at one word fails every engine that runs and reaches that bit. The first
+  // eight runs take every engine with the bit stuck in all eight macros. The next eight take
+  // one engine each with the bit stuck in that engine's macro alone, so an engine tied to
+  // another macro passes. Every run moves the bit to another place within its 16-bit group.
   task automatic test_faults();
     power_on();
     wait_sweep();
     tap_idle(2);
-    dbp_fault_pkg::fault_inst = "u_sram_";
     for (int run = 0; run < 16; run++) begin
       bit [7:0] mask = run < 8 ? 8'hFF : 8'(1 << (run - 8));
       bit       wide = run < 8 ? run % 2 == 1 : (run >= 11 && run <= 14);
       int       group = wide ? 4 + (run * 5) % 12 : (run / 2 + 1) % 4;
       int       position = 16 * group + (run * 7 + 3) % 16;
       int       word = 1 + random.below(63);
+      dbp_fault_pkg::fault_inst  = run < 8 ? "u_sram_" : engine_macros[run - 8];
       dbp_fault_pkg::fault_addr  = word;
       dbp_fault_pkg::fault_bit   = position;
       dbp_fault_pkg::fault_value = run % 3 == 0;
       dbp_fault_pkg::fault_on    = 1'b1;
       fault_run(mask, fault_status(mask, position, word));
+      if (run >= 8)
+        report_fault(run - 8, word, position, run % 3 == 0);
     end
 
     // wide engines together
     // Only the four 256-bit engines run, so each run checks one more bit of every one of their
     // compares. The bit steps through groups 3, 7, 11 and 15.
+    dbp_fault_pkg::fault_inst = "u_sram_";
     for (int run = 0; run < 4; run++) begin
       int position = 16 * (4 * run + 3) + (5 * run + 10) % 16;
       int word = 1 + random.below(63);
