@@ -118,11 +118,17 @@ $(LAYOUT_DIR)/placed.png: flow/image.tcl $(LAYOUT_DIR)/detail_place.odb
 
 # HAND-OFF VIEWS
 # A session for each corner, the slow one last since it also writes the abstract,
-# the netlist, the constraints and the pin order.
+# the constraints of each mode, the netlist, the SPEF and the pin order. The folder
+# is emptied first, so that no view of an earlier layout is left beside them.
 VIEW_DIR ?= $(BUILD)/views
-VIEW_INPUTS = flow/views.tcl $(LAYOUT_COMMON) $(LAYOUT_CONSTRAINTS) $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds
+VIEW_INPUTS = flow/views.tcl $(LAYOUT_COMMON) $(LAYOUT_CONSTRAINTS) $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds \
+  $(LAYOUT_DIR)/final.spef
+
+# The ECO stage writes the SPEF with its database.
+$(LAYOUT_DIR)/final.spef: $(LAYOUT_DIR)/final.odb ;
 
 $(VIEW_DIR)/ragwort_dbp_FF.lib: $(VIEW_INPUTS)
+	@rm -rf $(VIEW_DIR)
 	@mkdir -p $(VIEW_DIR) $(LAYOUT_DIR)/logs
 	@echo "views: fast"
 	@$(LAYOUT_ENV) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=fast $(LAYOUT_RUN) flow/views.tcl \

@@ -57,11 +57,42 @@ if {$corner ne "slow"} {
   exit
 }
 
-# ABSTRACT AND CONSTRAINTS
+# ABSTRACT
+# The power grid makes block pins of the M9 straps alone. The M8 straps are
+# added to them here, so that a parent can also strap to the block on M8.
+# The database is not written back.
+set block [ord::get_db_block]
+foreach supply {VDD VSS} {
+  set bpin [lindex [[$block findBTerm $supply] getBPins] 0]
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M8"} {
+        odb::dbBox_create $bpin [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+      }
+    }
+  }
+}
 write_abstract_lef -bloat_occupied_layers $VIEW_DIR/ragwort_dbp.lef
-set_mode func
-write_sdc -mode func -no_timestamp $VIEW_DIR/ragwort_dbp.sdc
+
+# MODE CONSTRAINTS
+# Each mode is read again into a scene of its own with the SPEF, as sign-off
+# reads it. Its port budgets then count from the mean clock arrival, which a
+# mode without a scene at reading time cannot measure. A scene made after
+# read_spef gets no parasitics unless it names them.
+read_spef -name final $LAYOUT_DIR/final.spef
+foreach mode {func shift capture bist tap} {
+  set_mode view_$mode
+  define_scene view_${mode}_$corner -mode view_$mode -liberty [dict get $LIB_FILES $corner] -spef final
+  set ::constraint_mode $mode
+  foreach sdc $SDC_FILES {
+    read_sdc -mode view_$mode $sdc
+  }
+  write_sdc -mode view_$mode -no_timestamp $VIEW_DIR/ragwort_dbp.$mode.sdc
+}
+
+# NETLIST, PARASITICS AND LAYOUT
 file copy -force $LAYOUT_DIR/final.v $VIEW_DIR/ragwort_dbp.v
+file copy -force $LAYOUT_DIR/final.spef $VIEW_DIR/ragwort_dbp.spef
 file copy -force $LAYOUT_DIR/final.gds $VIEW_DIR/ragwort_dbp.gds
 file copy -force $REPORT_DIR/scan_chains.tsv $VIEW_DIR/ragwort_dbp.scan_chains.tsv
 
@@ -69,7 +100,6 @@ file copy -force $REPORT_DIR/scan_chains.tsv $VIEW_DIR/ragwort_dbp.scan_chains.t
 # One file for each neighbour and one for the south edge, each pin with
 # its layer and the middle of its shape along the edge, from north to south
 # or west to east.
-set block [ord::get_db_block]
 set die [$block getDieArea]
 set edges {west {} east {} south {} north {}}
 foreach bterm [$block getBTerms] {
