@@ -158,8 +158,33 @@ check-vt-bad:
 	  echo "$$out" | tail -5; echo "check-vt-bad: FAIL (the check failed for another reason)"; exit 1; \
 	fi
 
+# HAND-OFF VIEWS
+# The views read into a parent of one instance. The bad case swaps the names of the first two
+# west pins of the committed order in a copy of the abstract.
+VIEWS_CHECKED ?= $(VIEW_DIR)
+VIEWS_BAD = $(CHECKS_DIR)/views_bad
+VIEWS_CHECK = python3 checks/views.py --views $(VIEWS_CHECKED) --pin-order $(PIN_ORDER_DIR) \
+  --command "$(CHECKS_TIMER)" --threads $(CHECKS_THREADS)
+
+check-views: $(VIEW_DIR)/ragwort_dbp_SS.lib
+	@$(VIEWS_CHECK) --work $(CHECKS_DIR)/views
+
+check-views-bad: $(VIEW_DIR)/ragwort_dbp_SS.lib
+	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
+	@first=$$(grep -v '^#' $(PIN_ORDER_DIR)/ragwort_dbp.west.pins | sed -n 1p | cut -d' ' -f1); \
+	second=$$(grep -v '^#' $(PIN_ORDER_DIR)/ragwort_dbp.west.pins | sed -n 2p | cut -d' ' -f1); \
+	awk -v a="$$first" -v b="$$second" '($$1 == "PIN" || $$1 == "END") && ($$2 == a || $$2 == b) { $$2 = ($$2 == a ? b : a) } { print }' \
+	  $(VIEWS_CHECKED)/ragwort_dbp.lef > $(VIEWS_BAD)/ragwort_dbp.lef; \
+	if out=$$($(VIEWS_CHECK) --lef $(VIEWS_BAD)/ragwort_dbp.lef --work $(VIEWS_BAD)/work 2>&1); then \
+	  echo "$$out" | tail -1; echo "check-views-bad: FAIL (the check passed $$first and $$second swapped)"; exit 1; \
+	elif echo "$$out" | grep -qF "check-views: FAIL (pin order: $$first stands at"; then \
+	  echo "$$out" | tail -1; echo "check-views-bad: PASS (the check caught $$first and $$second swapped)"; \
+	else \
+	  echo "$$out" | tail -5; echo "check-views-bad: FAIL (the check failed for another reason)"; exit 1; \
+	fi
+
 # ALL
-CHECKS = check-xprop check-scan check-clocks check-clock-slew check-vt check-pins
+CHECKS = check-xprop check-scan check-clocks check-clock-slew check-vt check-pins check-views
 
 checks:
 	@failed=0; for check in $(CHECKS); do $(CHECKS_MAKE) $$check || failed=1; done; exit $$failed
@@ -170,4 +195,4 @@ checks-bad:
 
 .PHONY: check-xprop check-xprop-rtl check-xprop-netlist xprop-netlist xprop-case check-xprop-bad \
   check-scan check-scan-bad check-clocks check-clocks-bad check-clock-slew check-clock-slew-bad \
-  check-vt check-vt-bad checks checks-bad
+  check-vt check-vt-bad check-views check-views-bad checks checks-bad
