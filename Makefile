@@ -100,6 +100,10 @@ model:
 	@test -f model/model.mk || { echo "model/model.mk is missing"; exit 1; }
 	$(MAKE) -f model/model.mk
 
+# The chain table of the test document comes from the layout's stitch report, not the RTL.
+scan-table:
+	python3 checks/scan_table.py $(LAYOUT_DIR)/reports/scan_chains.tsv doc/scan_chains.rst
+
 FORCE:
 
-.PHONY: bench synth equiv ci signoff model FORCE
+.PHONY: bench synth equiv ci signoff model scan-table FORCE

@@ -13,6 +13,34 @@ The die is 124.686 x 192.240 um (core 111.726 x 179.280 um), sized from 52% util
 - Instances may be stepped by any multiple of 50 um in x and y whose two multiples add to an even number, so that each instance sees VDD on the same sites.
 - Every instance is placed in R0. The pin sides are fixed, and a flip in y would also swap the rails.
 
+Supplies and clock
+------------------
+
+The block's grid ends in a mesh of 2.0 um straps on M8 (horizontal) and M9 (vertical), with VDD and VSS alternating 3.0 um apart, centre to centre, so that each rail repeats every 6.0 um. The abstract makes pins of the M8 and M9 straps and blocks every layer up to M9 over the rest of the die. The supply reaches the block from the bumps above the M9 straps, at the offset given under Placement, and a parent may also strap to the M8 pins.
+
+==== ====== ===== ================================== ================
+Pin  Use    Layer Straps, centre x (um)              Extent in y (um)
+==== ====== ===== ================================== ================
+VDD  power  M9    18, at 10.48 + 6 *i* (*i* = 0..17) 6.471 to 185.769
+VSS  ground M9    19, at 7.48 + 6 *i* (*i* = 0..18)  6.471 to 185.769
+==== ====== ===== ================================== ================
+
+The M8 straps of both rails run east to west at the same 6.0 um pitch and are pins too. The ``ragwort_dbp.lef`` of the views gives their exact places.
+
+The interface budgets count from the mean arrival of ``clk`` at the block's own registers, so the parent's tree must reach the ``clk`` pin earlier than the neighbours' flops by the block's insertion delay. The figures below are from the same run.
+
+===================================== ======= ====================================
+Figure                                Value   Measured by
+===================================== ======= ====================================
+``clk`` insertion, mean               205 ps  sign-off
+``clk`` insertion, latest pin         238 ps  the project's clock check at SS, with
+                                              the macro clock pins
+``clk`` skew                          45 ps   sign-off
+``clk`` skew with the macro pins      59 ps   the project's clock check at SS
+===================================== ======= ====================================
+
+The limits are 350 ps of insertion and 80 ps of skew. The SS timing model also gives the clock tree path of each clock pin (``min_clock_tree_path`` and ``max_clock_tree_path``) against the input slew, for a parent tool that balances from the model. The reset lengths and the order at power-up are given under Resets.
+
 Interface budgets
 -----------------
 
@@ -59,7 +87,7 @@ clock-to-``tdo``, earliest                  175 ps     FF
 
 A hop between two blocks therefore takes 0.51 ns of the 10 ns before wire, buffers and ``tck`` skew. Hold has nearly the half cycle to spare, since ``tdo`` changes next about 10 ns after the rising edge that the next TAP samples on.
 
-The IDCODE manufacturer field is the parameter MANUFACTURER, which integration sets. Every instance shares the part number 0xDB01.
+The IDCODE manufacturer field is the top-level parameter MANUFACTURER. It is fixed when the hard block is synthesized, so integration must give its code before the block is built for the die. The released views are built with the default of 0, and every instance shares the part number 0xDB01.
 
 Resets
 ------
@@ -105,6 +133,8 @@ Test access
 
 ``test_mode`` and ``scan_en`` are static. Scan shift runs at 100 MHz on all three clock ports in phase, with the clocks resting low between pulses, through 16 chains from ``scan_in`` to ``scan_out``. The TAP instructions and the BIST registers are given in *Ragwort-DBP interface*.
 
+The chains and their order file, the BIST runs, the TAP instructions and the tester's sequence for one block in the chain of 64 are described in *Ragwort-DBP test and debug*.
+
 Hand-off views
 --------------
 
@@ -114,13 +144,19 @@ Hand-off views
 File                                      Contents
 ========================================= =============================================
 ``ragwort_dbp.gds``                       the layout
-``ragwort_dbp.lef``                       abstract, every used layer blocked over the die
+``ragwort_dbp.lef``                       abstract, supply pins on M8 and M9, every other
+                                          used layer blocked over the die
 ``ragwort_dbp_SS.lib``, ``_FF.lib``       timing models at each corner
 ``ragwort_dbp.v``                         final netlist
-``ragwort_dbp.sdc``                       functional constraints as the block was closed
+``ragwort_dbp.MODE.sdc``                  constraints of each mode (``func``, ``shift``,
+                                          ``capture``, ``bist``, ``tap``) as the block was
+                                          closed, budgets from the mean clock arrival
+``ragwort_dbp.spef``                      parasitics of the final extraction
 ``ragwort_dbp.scan_chains.tsv``           order of every chain, with its lockup latches
 ``tap_SS.rpt``, ``tap_FF.rpt``            the TAP figures above
 ``ragwort_dbp.*.pins``                    pin order of the final layout, equal to ``views/``
 ========================================= =============================================
 
 The timing models are written without the driving cell and load that the block's own constraints put on its ports, so the parent's drivers and loads count once. They rest on the SRAMs' typical-only Liberty, so arcs through a macro are estimates.
+
+``make check-views`` reads the views into a parent netlist of one instance, with the kit's technology LEF and each corner's Liberty. It fails where a port differs in name, direction or width between the LEF, the Liberty and the netlist, where a LEF pin stands elsewhere than the committed pin order puts it, where the LEF leaves a signal layer (M1 to M7) open over the block or lacks the M8 and M9 supply pins, and where a port's setup or hold slack at SS in the parent differs by more than 10 ps from the block's own timing of that port with its SPEF. The ports that only ``set_max_delay`` bounds (the three resets and ``scan_in[5]``) cannot be carried by a Liberty arc, and the check names them instead of comparing them. A parent must apply the block's 5% OCV derates to the model, since its delay arcs are nominal.

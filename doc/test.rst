@@ -1,0 +1,206 @@
+Ragwort-DBP test and debug
+==========================
+
+Ragwort-DBP is tested through its south edge. Full scan covers the logic in 16 chains, a March C- engine tests each of the eight SRAM macros, and an IEEE 1149.1 TAP starts the engines and reads their results. The die carries 64 copies of the block, and their TAPs form one daisy chain. The ports and registers are specified in *Ragwort-DBP interface*, and the timing of a hop of the TAP chain is given in *Ragwort-DBP integration notes*, section TAP chain.
+
+Scan
+----
+
+The chains are stitched by the layout flow after placement, so only the final netlist (``ragwort_dbp.v`` of the hand-off views) contains them. In the RTL ``scan_out`` is held at 0. Patterns must therefore be generated from the netlist of the views together with its chain order file. Every flop of the block is on a chain, and the SRAM macros are left to BIST.
+
+Falling-edge flops stand at the head of their chain, because the shift clocks rest low. Where a chain changes clock domain, a lockup latch (a DLL cell, transparent while its clock is low) follows the last flop of the old domain and takes that flop's clock. A chain shifts in as many cycles as it has flops, since the lockup latches add no cycle. The scan check of the clean-checkout run measured 312 to 313 shift cycles on chains of 312 to 313 flops (*Sign-off record 5*, section Clean checkout).
+
+The kit's scan flops have only a QN output, which drives the next scan input, and the lockup latches and the scan port buffers do not invert. A chain with an odd number of flops therefore shows at ``scan_out`` the inverse of each bit shifted in, as the column Inverts of the chain table gives.
+
+Shift and capture
+~~~~~~~~~~~~~~~~~
+
+================================= ============================== ======================================
+Setting                           Shift                          Capture
+================================= ============================== ======================================
+``test_mode``                     1                              1
+``scan_en``                       1                              0
+``clk``, ``reg_clk``, ``tck``     100 MHz, all three pulsed in   at their mission periods (1.0 GHz,
+                                  phase, resting low             200 MHz, 50 MHz), capture on ``clk``
+``rst_n``, ``reg_rst_n``          high                           synchronous inputs of their domains
+``trst_n``                        high, no effect                no effect
+================================= ============================== ======================================
+
+``test_mode`` opens every clock gate, bypasses the two reset synchronizers and holds off the TAP's asynchronous clear (*Ragwort-DBP interface*, section Ports). In capture, ``rst_n`` and ``reg_rst_n`` therefore reach their flops as ordinary synchronous inputs, and ``trst_n`` cannot disturb the TAP flops on their chain. The scan flush simulation holds all three resets high.
+
+``scan_in`` and ``scan_out`` are timed against ``clk``, and the tester is given 40% of the period at each end of a chain, which is 4 ns at the 100 MHz shift clock.
+
+Chain order file
+~~~~~~~~~~~~~~~~
+
+``ragwort_dbp.scan_chains.tsv`` in the views is a copy of the stitch report of the final layout. It is tab-separated, with one header line and then one row for each cell of every chain, chain by chain, in shift order from ``scan_in`` to ``scan_out``.
+
+============ ================================================================================
+Column       Contents
+============ ================================================================================
+``chain``    0 to 15, the bit of ``scan_in`` and ``scan_out`` that the chain uses
+``position`` flop index from ``scan_in``, 0 for the flop that ``scan_in`` feeds
+``instance`` instance name in the final netlist, with a backslash before each bracket that is
+             part of the name (``u_tap.status_held\[31\]$_DFFE_PP_``)
+``kind``     ``flop`` or ``lockup``
+``domain``   clock port and active edge of the flop (``clk rise``, ``tck fall``)
+============ ================================================================================
+
+Positions count flops only. A lockup row stands just before the flop that the latch feeds and carries that flop's position. Its domain is that of the flop before it, whose clock the latch takes. ``scan_in`` reaches the first flop through a buffer, and the last flop drives ``scan_out`` through a buffer.
+
+Chains
+~~~~~~
+
+The table below is written by ``make scan-table`` from the stitch report of the layout in ``build/layout``. It must be written again after every layout run, because the chains follow placement and change with the netlist. The present table comes from the layout that ``make signoff`` built from a clean checkout of commit eb17e37 (*Sign-off record 5*, section Clean checkout).
+
+.. include:: scan_chains.rst
+
+Memory BIST
+-----------
+
+Each macro has its own engine, and a run starts any set of them together. The engines are timed at the mission clock with ``test_mode`` at 0 (the bist mode of the constraints), and they hold the demote buffer and the predictor while they wait and run (*Ragwort-DBP interface*, section Initialization and BIST hold).
+
+====== =============== ====================== ==================== ============ ==== ==== =========
+Engine Instance        Macro                  Contents             Run (cycles) DONE PASS FAIL_ADDR
+====== =============== ====================== ==================== ============ ==== ==== =========
+0      ``u_sram_tbl0`` ``fakeregfile_128x64`` predictor table 0    1,280        1    9    23..17
+1      ``u_sram_tbl1`` ``fakeregfile_128x64`` predictor table 1    1,280        2    10   30..24
+2      ``u_sram_tbl2`` ``fakeregfile_128x64`` predictor table 2    1,280        3    11   37..31
+3      ``u_sram_smp0`` ``fakeram7_64x256``    sampler ways 0-7     640          4    12   44..38
+4      ``u_sram_smp1`` ``fakeram7_64x256``    sampler ways 8-15    640          5    13   51..45
+5      ``u_sram_dat0`` ``fakeram7_64x256``    demote data 255..0   640          6    14   58..52
+6      ``u_sram_dat1`` ``fakeram7_64x256``    demote data 511..256 640          7    15   65..59
+7      ``u_sram_hdr``  ``fakeregfile_64x64``  demote header        640          8    16   72..66
+====== =============== ====================== ==================== ============ ==== ==== =========
+
+The DONE, PASS and FAIL_ADDR columns give bit positions in BIST_STATUS. FAIL_ADDR is the first word at which a read differed. The engines of the 64-word macros fill only its low six bits and leave the top bit at 0.
+
+Elements
+~~~~~~~~
+
+Every engine runs March C- with solid data, in this order:
+
+======= ========= ===========================
+Element Direction Operations on each word
+======= ========= ===========================
+1       up        write 0
+2       up        read 0, write 1
+3       up        read 1, write 0
+4       down      read 0, write 1
+5       down      read 1, write 0
+6       up        read 0
+======= ========= ===========================
+
+The four 1R1W engines (tables and header) then test the write mask with a complementary pair, each element going up:
+
+======= ===============================================================
+Element Operations on each word
+======= ===============================================================
+7       write ones under the mask of the even bits (``0x5555...5555``)
+8       read ``0x5555...5555``, write 0 with the full mask
+9       write ones under the mask of the odd bits (``0xAAAA...AAAA``)
+10      read ``0xAAAA...AAAA``, write 0 with the full mask
+======= ===============================================================
+
+A 1R1W engine reads and writes the same word in one cycle, and the read returns the old word. A single-port engine spends a read cycle and then a write cycle on each word of elements 2 to 5. Both kinds therefore take 10 cycles a word:
+
+- 1R1W, 10 elements of one cycle a word, 10 x 128 = 1,280 cycles for a table and 10 x 64 = 640 for the header
+- single-port, 1 + 4 x 2 + 1 = 10 cycles a word, 10 x 64 = 640
+
+DONE and PASS are set four cycles after the last read, because the compare is pipelined. A run ends when its longest engine ends, so a run with a table engine takes about 1,300 ``clk`` cycles from Update-DR on a block with an empty buffer, which is 1.3 us at 1.0 GHz or 65 ``tck`` cycles at 50 MHz. The figures follow from the RTL and agree with the run lengths in *Sign-off record 5*.
+
+After ``rst_n`` the engines of the tables and the sampler run element 1 alone, which is the initial sweep, and report nothing. A run whose MASK includes any of engines 0 to 4 is followed by the same sweep (*Ragwort-DBP interface*, section Initialization and BIST hold). A run waits until ``STATUS.INIT_DONE`` is set, so a second run starts only after the sweep of the first has ended.
+
+Starting and reading a run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A run can be started and read only through the TAP:
+
+1. Load BIST_CTRL and shift its 9 bits, with MASK in bits 7..0 (bit *k* starts engine *k*) and START = 1 in bit 8. Update-DR makes the request. ``0x1FF`` starts all eight engines.
+2. Keep ``clk`` and ``tck`` running. The request crosses into ``clk``, waits for the empty demote buffer and the end of the initial sweep, and then starts the masked engines together.
+3. Load BIST_STATUS and shift its 73 bits with zeros until bit 0 (ACTIVE) reads 0. A capture in which ACTIVE reads 0 holds the final DONE, PASS and FAIL_ADDR of the run.
+
+The rules for ignored updates, withdrawal by ``trst_n`` and the fields' lifetime are in *Ragwort-DBP interface*, section TAP.
+
+The register port can neither start a run nor read its results. It shows ``STATUS.BIST_ACTIVE`` (bit 1 of 0x010), which is 1 from the arrival of the request in the ``clk`` domain until the last engine ends, and ``STATUS.INIT_DONE`` (bit 0). During that time ``dl_ready`` is low.
+
+Stuck write-mask pins
+~~~~~~~~~~~~~~~~~~~~~
+
+A write-mask pin of a register file stuck at 0 keeps its bit from ever changing. Elements 2 and 3 expect 0 and then 1 at word 0, so one of the two reads fails there. A mask pin stuck at 1 passes March C-, which writes with the full mask, and shows only in the mask elements. On an odd bit it is written by element 7 and fails in element 8, and on an even bit it is written by element 9 and fails in element 10, each at word 0. Without the second pair, a mask pin stuck at 1 on an even bit would pass (*Ragwort-DBP design review*, R28).
+
+Either way the engine reports PASS = 0 and FAIL_ADDR = 0. A failing cell of word 0 gives the same result, so FAIL_ADDR alone cannot tell a mask pin from a cell.
+
+TAP
+---
+
+The instruction register is 4 bits long, and Capture-IR loads 0101. Data registers shift LSB first on the rising edge of ``tck``, and ``tdo`` changes on the falling edge.
+
+============= ====== =============== ====== ========================================================
+Instruction   Code   Shifted in      Length Captured
+============= ====== =============== ====== ========================================================
+IDCODE        0001   1, 0, 0, 0      32     ``0x1DB01001``
+BIST_CTRL     1000   0, 0, 0, 1      9      MASK in bits 7..0, 0 in bit 8 (START)
+BIST_STATUS   1001   1, 0, 0, 1      73     ACTIVE in bit 0, then DONE, PASS and FAIL_ADDR as in
+                                            the engine table
+BYPASS        1111   1, 1, 1, 1      1      0
+any other                            1      0, as BYPASS
+============= ====== =============== ====== ========================================================
+
+The opcode is shifted into a TAP LSB first, and the "Shifted in" column gives that order.
+
+============ ============== =========== ==========================================================
+Bits         Field          Value       Source
+============ ============== =========== ==========================================================
+31..28       version        0x1         parameter VERSION
+27..12       part number    0xDB01      parameter PART_NUMBER
+11..1        manufacturer   0x000       parameter MANUFACTURER
+0            fixed          1           IEEE 1149.1
+============ ============== =========== ==========================================================
+
+MANUFACTURER is a parameter of ``ragwort_dbp``. The hard block is built with the default of 0, so every copy on the die returns ``0x1DB01001``. A different manufacturer code needs a new synthesis and layout of the block with that parameter (*Ragwort-DBP integration notes*, section TAP chain).
+
+Reset
+~~~~~
+
+=========================================== ================ ========== =============================
+Event                                       Controller       IR         MASK and a pending request
+=========================================== ================ ========== =============================
+``trst_n`` low, asynchronous, ``tck`` may   Test-Logic-Reset IDCODE     cleared
+be stopped
+five rising edges of ``tck`` with ``tms`` 1 Test-Logic-Reset IDCODE     kept
+``trst_n`` low with ``test_mode`` at 1      unchanged        unchanged  unchanged
+=========================================== ================ ========== =============================
+
+``test_mode`` holds the clear off so that ``trst_n`` cannot corrupt the TAP flops while they shift as part of a scan chain. ``tdo`` is not reset. It is 0 outside Shift-IR and Shift-DR from the first falling edge of ``tck``.
+
+One TAP in the chain of 64
+--------------------------
+
+We number the TAPs 0 to 63 from the tester's ``tdi``, so that TAP 0 takes ``tdi`` and TAP 63 drives the tester's ``tdo``. This is the order in which a chain driver lists them (*dumpling.Drivers package*, section dumpling.Drivers.JTAG module, ``add_tap``). The target is TAP *k*, and the other 63 are put in BYPASS. Bits are counted in shift order from 0, and the first bit shifted in ends nearest ``tdo``.
+
+Every scan starts and ends in Run-Test/Idle. ``tms`` is 1 on the last bit only, so that the last bit shifts as the TAPs leave Shift-IR or Shift-DR (the untitled article on the TAP state machine, sections 一、从 spi 到 jtag, "from SPI to JTAG", and 实际应用, "practical use"). The padding follows the rule of the chain driver (*dumpling.Drivers package*, section dumpling.Drivers.JTAG module, ``jtag_set_ir`` and ``jtag_set_dr``).
+
+============ ======== ===================================================================================
+Scan         Length   Bits in shift order
+============ ======== ===================================================================================
+IR           256      4 x (63 - *k*) ones for TAPs 63 to *k* + 1, the target's opcode LSB first, then
+                      4 x *k* ones for TAPs *k* - 1 to 0
+DR           63 + *L* 63 - *k* padding bits for the bypass registers of TAPs 63 to *k* + 1, the target's
+                      *L* bits LSB first, then *k* padding bits for TAPs *k* - 1 to 0
+============ ======== ===================================================================================
+
+The padding bits of a DR scan may have any value, and we shift zeros. Every bypass register captures 0, so the target's captured register appears on ``tdo`` in bits 63 - *k* to 62 - *k* + *L*, the same bits that carry its new value in, with zeros on both sides. During an IR scan every TAP sends its captured 0101, so ``tdo`` shows 1, 0, 1, 0 sixty-four times, which checks the length of the chain.
+
+============= ==== ============
+Register      *L*  DR scan
+============= ==== ============
+IDCODE        32   95
+BIST_CTRL     9    72
+BIST_STATUS   73   136
+BYPASS        1    64
+============= ==== ============
+
+For TAP 16, for example, a run of all eight engines is started by an IR scan of 188 ones, then 0, 0, 0, 1, then 64 ones, and a DR scan of 47 zeros, nine ones and 16 zeros. The testbench (``+test=tap`` and ``+test=bist``) runs the block as TAP 16 of 64, with bypass models for the other 63.
+
+After ``trst_n`` or a TMS reset every TAP selects IDCODE, so one DR scan of 64 x 32 = 2,048 bits reads all 64 codes, TAP 63 first. Several TAPs can be addressed in one scan by putting each one's opcode and register in place of its BYPASS bits, and the lengths add.
