@@ -10,6 +10,7 @@ MODEL_FAULTS := \
   protocol.CHECK_PORT_LINE.false \
   protocol.L2_REFRESH.false \
   pipeline.FORWARD_DEPTH.1 \
+  pipeline.FORWARD_PER_TABLE.false \
   pipeline.FULL_QUEUE_TAKES_SLOT.false \
   pipeline.COMMIT_BYPASS.false \
   pipeline.READY_COUNTS_PORT.false \

@@ -1,8 +1,14 @@
 const
   -- PREDICTOR
-  NSIG: 2;
+  TABLES: 3;
+  NINDEX: 2;              -- index values of each table
   QUEUE: 4;
+  MODIFY_AGE: 2;          -- cycles from a request's slot to its modify
+  -- The forwarding registers hold versions 3 and 4 at the vote, so every older
+  -- update can share version 5. With 4 a missed older register goes unseen.
+  SETTLED: 5;
   FORWARD_DEPTH: 2;       -- updates forwarded into the vote and the modify stage
+  FORWARD_PER_TABLE: true;  -- each table's forwarding compares its own index
   FULL_QUEUE_TAKES_SLOT: true;  -- a full queue takes the slot of a lookup or fill
 
   -- RING
@@ -16,28 +22,24 @@ const
 type
   unit_t: enum {predictor, ring};
 
-  sig_t: 0..NSIG-1;
-  count_t: 0..3;
-  qpos_t: 0..QUEUE-1;
+  table_t: 0..TABLES-1;
+  index_t: 0..NINDEX-1;
+  version_t: 0..SETTLED;  -- cycles since the slot of the last update
   owner_t: enum {none, lookup, request};
-
-  request_t: record
-    sig: sig_t;
-    dead: boolean;
-  end;
+  indices_t: array[table_t] of index_t;
+  versions_t: array[table_t] of version_t;
 
   stage_t: record         -- an event or request after its read slot
     owner: owner_t;
-    sig: sig_t;
-    dead: boolean;
-    row: count_t;         -- macro output, then row register
-    expect: count_t;      -- ghost, the counter that the slot must see
+    index: indices_t;
+    row: versions_t;      -- macro output, then row register
+    expect: versions_t;   -- ghost, the versions that the slot must see
   end;
 
   update_t: record
     valid: boolean;
-    sig: sig_t;
-    value: count_t;
+    index: indices_t;
+    value: versions_t;
   end;
 
   slot_t: 0..DEPTH-1;
@@ -108,9 +110,11 @@ var
   unit: unit_t;
 
   -- PREDICTOR
-  table: array[sig_t] of count_t;     -- one table stands for all three
-  reference: array[sig_t] of count_t; -- ghost, updated in slot order
-  queue: array[qpos_t] of request_t;
+  -- A counter holds the version of its last update instead of a 2-bit value.
+  -- Forwarding never looks at the value, and an update that leaves a counter
+  -- unchanged (saturated) would hide a wrong select.
+  table: array[table_t] of array[index_t] of version_t;
+  reference: array[table_t] of array[index_t] of version_t;  -- ghost, written in slot order
   queued: 0..QUEUE;
   sampler_wait: 0..2;
   read_stage: stage_t;                -- cycle after the slot, macro output
@@ -147,14 +151,20 @@ var
 
 -- PREDICTOR FUNCTIONS
 
-function step_counter(c: count_t; dead: boolean): count_t;
+function takes_slot(event: boolean): boolean;
 begin
-  if dead then
-    if c = 3 then return 3; endif;
-    return c+1;
-  endif;
-  if c = 0 then return 0; endif;
-  return c-1;
+  return FULL_QUEUE_TAKES_SLOT & queued = QUEUE | queued > 0 & !event;
+end;
+
+function aged(v: version_t): version_t;
+begin
+  if v = SETTLED then return SETTLED; endif;
+  return v+1;
+end;
+
+procedure age_versions(var v: versions_t);
+begin
+  for t: table_t do v[t] := aged(v[t]); end;
 end;
 
 procedure clear_stage(var s: stage_t);
@@ -167,6 +177,26 @@ procedure clear_update(var u: update_t);
 begin
   undefine u;
   u.valid := false;
+end;
+
+procedure age_predictor();
+begin
+  for t: table_t do
+    for i: index_t do
+      table[t][i] := aged(table[t][i]);
+      reference[t][i] := aged(reference[t][i]);
+    end;
+  end;
+  if read_stage.owner != none then
+    age_versions(read_stage.row);
+    age_versions(read_stage.expect);
+  endif;
+  if vote_stage.owner != none then
+    age_versions(vote_stage.row);
+    age_versions(vote_stage.expect);
+  endif;
+  if newest.valid then age_versions(newest.value); endif;
+  if older.valid then age_versions(older.value); endif;
 end;
 
 -- RING FUNCTIONS
@@ -282,7 +312,6 @@ procedure clear_predictor();
 begin
   undefine table;
   undefine reference;
-  undefine queue;
   undefine queued;
   undefine sampler_wait;
   undefine read_stage;
@@ -297,11 +326,12 @@ end;
 startstate "predictor"
   unit := predictor;
   clear_ring();
-  for s: sig_t do
-    table[s] := 0;
-    reference[s] := 0;
+  for t: table_t do
+    for i: index_t do
+      table[t][i] := SETTLED;
+      reference[t][i] := SETTLED;
+    end;
   end;
-  undefine queue;
   queued := 0;
   sampler_wait := 0;
   clear_stage(read_stage);
@@ -343,67 +373,66 @@ end;
 end;
 
 -- PREDICTOR CYCLE
--- event: 0 eviction, ignored type or none, 1+s lookup or fill of signature s
--- train: 0 none, 1+2s+d request for signature s, dead when d = 1
-ruleset event: 0..NSIG; train: 0..2*NSIG do
+-- event: a lookup or fill (else an eviction, an ignored type or none)
+-- i0, i1, i2: indices of the slot owner in tables 0, 1 and 2, all 0 for an empty slot
+-- train: the sampler queues a request
+-- The queue never looks at a request, so a request draws its indices when it
+-- takes the slot rather than when it joins the queue.
+ruleset event: boolean; i0: index_t; i1: index_t; i2: index_t; train: boolean do
 rule "predictor cycle"
-  unit = predictor & (train = 0 | sampler_wait = 0)
+  unit = predictor & (!train | sampler_wait = 0) &
+  (takes_slot(event) | event | i0 = 0 & i1 = 0 & i2 = 0)
 ==>
 var
   slot: stage_t;
-  value: count_t;
-  taken: request_t;
+  value: version_t;
+  key: table_t;
   next_newest: update_t;
 begin
   -- READ SLOT
   clear_stage(slot);
-  if FULL_QUEUE_TAKES_SLOT & queued = QUEUE | queued > 0 & event = 0 then
-    taken := queue[0];
-    for q: qpos_t do
-      if q < QUEUE-1 then queue[q] := queue[q+1]; endif;
-    end;
-    undefine queue[QUEUE-1];
+  if takes_slot(event) then
     queued := queued - 1;
     slot.owner := request;
-    slot.sig := taken.sig;
-    slot.dead := taken.dead;
-  elsif event > 0 then
+  elsif event then
     slot.owner := lookup;
-    slot.sig := event-1;
   endif;
   if slot.owner != none then
-    slot.expect := reference[slot.sig];
-    if slot.owner = request then
-      reference[slot.sig] := step_counter(reference[slot.sig], slot.dead);
-    endif;
-    slot.row := table[slot.sig];
+    slot.index[0] := i0;
+    slot.index[1] := i1;
+    slot.index[2] := i2;
+    for t: table_t do
+      slot.row[t] := table[t][slot.index[t]];
+      slot.expect[t] := reference[t][slot.index[t]];
+      if slot.owner = request then reference[t][slot.index[t]] := 0; endif;
+    end;
   endif;
 
   -- VOTE AND MODIFY
   clear_update(next_newest);
   if vote_stage.owner != none then
-    value := vote_stage.row;
-    if FORWARD_DEPTH >= 2 & older.valid then
-      if older.sig = vote_stage.sig then value := older.value; endif;
-    endif;
-    if FORWARD_DEPTH >= 1 & newest.valid then
-      if newest.sig = vote_stage.sig then value := newest.value; endif;
-    endif;
-    if value != vote_stage.expect then error "counter update not seen by a later slot"; endif;
-    if vote_stage.owner = request then
-      value := step_counter(value, vote_stage.dead);
-      table[vote_stage.sig] := value;
-      next_newest.valid := true;
-      next_newest.sig := vote_stage.sig;
-      next_newest.value := value;
-    endif;
+    for t: table_t do
+      key := FORWARD_PER_TABLE ? t : 0;
+      value := vote_stage.row[t];
+      if FORWARD_DEPTH >= 2 & older.valid then
+        if older.index[key] = vote_stage.index[key] then value := older.value[t]; endif;
+      endif;
+      if FORWARD_DEPTH >= 1 & newest.valid then
+        if newest.index[key] = vote_stage.index[key] then value := newest.value[t]; endif;
+      endif;
+      if value != vote_stage.expect[t] then error "slot misses an earlier update or sees another"; endif;
+      if vote_stage.owner = request then
+        table[t][vote_stage.index[t]] := MODIFY_AGE;
+        next_newest.valid := true;
+        next_newest.index[t] := vote_stage.index[t];
+        next_newest.value[t] := MODIFY_AGE;
+      endif;
+    end;
   endif;
 
   -- TRAINING QUEUE
-  if train > 0 then
+  if train then
     if queued = QUEUE then error "training queue overflow"; endif;
-    queue[queued].sig := (train-1)/2;
-    queue[queued].dead := (train-1)%2 = 1;
     queued := queued + 1;
     sampler_wait := 2;
   elsif sampler_wait > 0 then
@@ -415,6 +444,14 @@ begin
   read_stage := slot;
   older := newest;
   newest := next_newest;
+  age_predictor();
+
+  -- Clear the forwarding registers that no stage will read. This merges
+  -- states and changes no vote.
+  if vote_stage.owner = none then
+    clear_update(older);
+    if read_stage.owner = none then clear_update(newest); endif;
+  endif;
 end;
 end;
 
@@ -692,12 +729,14 @@ end;
 end;
 
 -- PROPERTIES
-invariant "table equals the reference once no update is in flight"
+invariant "each table equals the reference once no update is in flight"
   unit = predictor ->
-  forall s: sig_t do
-    (read_stage.owner = request & read_stage.sig = s) |
-    (vote_stage.owner = request & vote_stage.sig = s) |
-    table[s] = reference[s]
+  forall t: table_t do
+    forall i: index_t do
+      (read_stage.owner = request & read_stage.index[t] = i) |
+      (vote_stage.owner = request & vote_stage.index[t] = i) |
+      table[t][i] = reference[t][i]
+    end
   end;
 
 invariant "an entry is never both committed and cancelled"
