@@ -55,9 +55,18 @@ proc read_constraints {} {
 
 # The kit's delay cells serve hold repair alone: elsewhere repair would
 # take them for buffers.
-proc repair_hold {} {
+# Options of the hold repair that only the make include's tool knows, such as one that
+# keeps no slack in hand beyond the margin, come from the tool setup lines.
+if {![info exists ::hold_repair_options]} {
+  set ::hold_repair_options {}
+}
+
+proc repair_hold {{margin ""}} {
+  if {$margin eq ""} {
+    set margin $::HOLD_REPAIR_MARGIN
+  }
   unset_dont_use $::HOLD_CELLS
-  repair_timing -hold -hold_margin $::HOLD_REPAIR_MARGIN
+  repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
   set_dont_use $::HOLD_CELLS
 }
 

@@ -27,7 +27,7 @@ if {[info exists ::env(ECO_SCRIPT)] && $::env(ECO_SCRIPT) ne ""} {
   source $::env(ECO_SCRIPT)
 }
 repair_timing -setup -setup_margin $ROUTE_SETUP_MARGIN
-repair_hold
+repair_hold $HOLD_ECO_MARGIN
 
 # LEGALISATION
 # Cells that the ECO left alone are locked, so only new and resized cells

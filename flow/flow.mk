@@ -9,7 +9,7 @@ LAYOUT_DIR ?= build/layout
 LAYOUT_THREADS ?= 4
 LAYOUT_NETLIST ?= build/synth/ragwort_dbp.v
 LAYOUT_SDC ?= constraints/ragwort_dbp.sdc
-LAYOUT_COMMON := flow/settings.tcl flow/common.tcl
+LAYOUT_COMMON := flow/settings.tcl flow/common.tcl tools/layout.mk
 
 ECO_SCRIPT ?=
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC_FILES="$(LAYOUT_SDC)" THREADS=$(LAYOUT_THREADS) \

@@ -11,7 +11,7 @@ set_wire_rc -clock -layer $CLOCK_WIRE_LAYER
 global_route -congestion_report_file $REPORT_DIR/route_congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $ROUTE_SETUP_MARGIN
-repair_hold
+repair_hold $HOLD_ROUTE_MARGIN
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $REPORT_DIR/route_congestion.rpt

@@ -103,7 +103,16 @@ set CLOCK_ALIGN_BUFFER BUFx4_ASAP7_75t_L
 set CLOCK_ALIGN_TOLERANCE 10           ;# ps
 set CLOCK_ALIGN_MAX 16
 set MACRO_CLOCK_LEAD 30                ;# ps, SRAM clock pins ahead of their registers
+# Hold is repaired to this margin once the tree stands, with placement wires.
+# Routed wires move hold by a few ps either way, and the later stages repair
+# only to a small margin, since each extra ps there costs delay cells on
+# hundreds of SRAM inputs that already meet their 50 ps hold.
 set HOLD_REPAIR_MARGIN 15              ;# ps, besides the 8 ps of hold uncertainty
+set HOLD_ROUTE_MARGIN 5                ;# ps, global-route wires
+# The ECO stage times extracted wires, which gave the same fast-corner hold as
+# sign-off to 0.1 ps. Its new cells are routed after the repair, which took up
+# to 3 ps back in trial runs.
+set HOLD_ECO_MARGIN 10                 ;# ps
 
 # ROUTING
 set ROUTE_SETUP_MARGIN 20              ;# ps
