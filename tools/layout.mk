@@ -11,6 +11,8 @@ LAYOUT_STREAM_TECH = $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py
 LAYOUT_STREAM = klayout -zz
 LAYOUT_STREAM_SCRIPT = $(FLOW_HOME)/util/def2stream.py
 
-# Lines of laypnr's own, run at the start of every stage.
-LAYOUT_TOOL_SETUP ?=
+# Lines of laypnr's own, run at the start of every stage. Its hold repair pads ends
+# that already meet the margin unless told to mend only the ends that miss it, which
+# cost about 700 delay cells at global route and 1,100 in the ECO stage.
+LAYOUT_TOOL_SETUP ?= set ::hold_repair_options -hold_missed_only
 export LAYOUT_TOOL_SETUP
