@@ -161,8 +161,8 @@ The plan was reviewed before design work by readers who had no part in it, a sec
      - Each table index is a rotation of the same 12-bit signature, so every signature owns one counter in each table, the three counters always agree, and the vote is three times one counter. The skew buys nothing against aliasing.
      - serious
      - Tables 1 and 2 add two different folds of the line's address bits 24..4 (its sampled set and partial tag) to the signature, and lookup and training form the indices from the same bits. The forwarding compares each table's own index. This changes the RTL after freeze, and the changed plan was reviewed again (R29 to R34).
-     - ``+test=counters`` (two lines of one signature, forwarding on one table's index), pipeline model
-     - pending
+     - ``+test=counters`` (two lines of one signature, forwarding on one table's index, A, B, A' in each table), pipeline model
+     - passed
    * - R26
      - A BIST request that waited for the ring was acknowledged at once, so the TAP dropped it and ``trst_n`` could no longer withdraw it. The block stayed in its BIST hold.
      - serious
@@ -192,26 +192,26 @@ The plan was reviewed before design work by readers who had no part in it, a sec
      - The pipeline model let one table stand for three and had two signatures without addresses, so per-table forwarding was not model-checked. The directed case for a lookup two slots after an update spoke of the same signature only.
      - moderate
      - The model has three tables with an index per table for each slot, and a seeded fault forwards on table 0's match alone. The directed case names the same line and signature and adds a lookup that shares one table's index.
-     - pipeline model, ``+test=counters``
-     - pending
+     - pipeline model (``FORWARD_PER_TABLE`` fault), ``+test=counters``
+     - passed
    * - R31
      - The plan named only the compare of the read stage with the update stage. Requests A, B, A in consecutive slots, matching in table 1 alone, then lose A's update, because the third read takes the old row at the edge of A's write.
      - moderate
      - The plan states six compares, the read stage against the update stage and against the newer forwarding register in each table, each qualified by that stage's valid flag.
-     - ``+test=counters`` (A, B, A in each table alone)
-     - pending
+     - ``+test=counters`` (A, B, A' sharing one table's index)
+     - passed
    * - R32
      - A set is filled with 16 misses and BIST runs with MASK 0x10 (engine 4 alone). Ways 8 to 15 are zeroed while ways 0 to 7 keep ranks 15 to 8, so the next miss gives two ways of one rank and the full-set victim is undefined.
      - moderate
      - A run whose MASK includes any of engines 0 to 4 is followed by the zero sweep of all five predictor and sampler macros, with ``STATUS.INIT_DONE`` at 0 until it ends. This changes the RTL after freeze.
-     - ``+test=bist`` (partial mask after a full set)
-     - pending
+     - ``+test=bist`` (partial mask after a full set), ``+test=faults`` (engines 0 to 4 alone)
+     - passed
    * - R33
      - The plan put the index logic at one gate level. Each index bit is the XOR of a signature bit and two address bits, which is two XOR2 levels in the kit.
      - minor
      - The plan states two XOR2 levels, formed from registers in parallel with the read-slot decision.
-     - placed timing at SS, queue and event registers to the table address pins
-     - pending
+     - sign-off timing at SS, every path into the tables at +191 ps or more (update_index to wdata_in the worst)
+     - passed
    * - R34
      - The plan said in one section that the RTL had changed once since freeze and in another that the table indices changed after freeze.
      - minor

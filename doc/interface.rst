@@ -16,7 +16,7 @@ Name           Value    Meaning
 ============== ======== ==================================================
 DEPTH          64       demote buffer entries (32 to 64 allowed)
 MESH_CREDITS   8        free buffers of the mesh stop after ``rst_n``
-MANUFACTURER   11'h000  IDCODE manufacturer field, set by integration
+MANUFACTURER   11'h000  IDCODE manufacturer field, fixed when the block is built
 PART_NUMBER    16'hDB01 IDCODE part number
 VERSION        4'h1     IDCODE version
 ============== ======== ==================================================
@@ -72,6 +72,8 @@ Port                                Dir   Width Clock        Meaning
 =================================== ===== ===== ============ =====================================================
 
 In the RTL the scan chains are not yet stitched, so ``scan_out`` is held at 0 and ``scan_in`` and ``scan_en`` are unread. ``test_mode`` is 0 in mission mode. It forces every clock gate open, bypasses the reset synchronizers and holds off the asynchronous clear of the TAP.
+
+With ``test_mode`` at 1 and ``scan_en`` at 0 the clocks may run at their mission periods, and the registers behind clock gates then load in every cycle. The outputs that a valid qualifies (``dl_done_addr`` and ``mesh_flit``) may therefore change while their valid is 0, and the neighbours must ignore them. ``dl_done_addr`` then shows the header macro's read word of the cycle before. During a BIST run of the header engine alone, with the demote buffer empty, it shows only the address of the last report or a data word of the engine (all zeros, all ones, ``0x1555_5555_5555`` or ``0x2AAA_AAAA_AAAA`` in its 46 bits), never the header of another line.
 
 The flit carries the header in bits 63..0 (``dl_addr`` in 45..0, ``dl_meta`` in 63..46), ``dl_data[255:0]`` in 319..64 and ``dl_data[511:256]`` in 575..320.
 

@@ -187,11 +187,11 @@ Power grid
 Layer            Direction    Width and pitch (um)    Use
 ================ ============ ======================= ==========================================
 M1, M2           rails        0.018, row pitch         cell rails
-M5               vertical     0.12 at 5.4             over every macro and the logic
+M5               vertical     0.216 at 2.7            over every macro and the logic
 M6               horizontal   0.288 at 5.4            also over the demote pair
-M7               vertical     0.544 at 10.8
-M8               horizontal   2.0 at 6.4 per rail      mesh, VDD and VSS 3.2 um apart
-M9               vertical     2.0 at 6.4 per rail      mesh, fed by the bumps
+M7               vertical     0.544 at 5.4
+M8               horizontal   2.0 at 6.0 per rail      mesh, VDD and VSS 3.0 um apart
+M9               vertical     2.0 at 6.0 per rail      mesh, fed by the bumps
 ================ ============ ======================= ==========================================
 
 The bumps lie on a 50 um array with VDD and VSS on alternate sites in a checkerboard, so each rail's nearest bumps are 70.7 um apart. A bump feeds the M9 straps of its rail within its 16 um pad, which is two or three straps. The die of about 130 x 207 um holds three columns and four rows of bump sites. We centre them, so the sites lie at x = 15 + 50 *i* and y = 28.5 + 50 *j* from the die origin, with VDD where *i* + *j* is even. That gives six bumps for each rail. The offset follows the die size. At RTL freeze it was set at (12.5, 20.0) um from the die origin, which puts every pad over M9 straps of its own rail, and the integration notes state it.
@@ -219,7 +219,9 @@ The macros alone give 36 mW at 1.25 times, which is 1.42 W/mm2 over the core, an
 IR drop budget
 ~~~~~~~~~~~~~~
 
-The requirement allows 3% per rail at 1.25 times the workload power. We share it between the block's own grid and the bump and package above it, because their drops add. The locked limit checks the grid from the bump sites down, at the workload's power, and is 2.4% (3% at 1.25 times, since a static drop scales with the current). It is therefore looser than our own share.
+The requirement allows 3% per rail at 1.25 times the workload power, measured from the bumps. The locked limit checks the grid from the bump sites down, at the workload's power, and is 2.4% (3% at 1.25 times, since a static drop scales with the current).
+
+Drops of the levels of a hierarchy add, so a limit is shared out between them. Here no level of the die lies between a bump and this block's cells, because the bumps land on the block's own M9 straps. The bump and the package lie above the point from which the requirement measures. The whole 3% at 1.25 times therefore belongs to the block's grid. An earlier version of this plan kept 1.0% of it for the bump and package, and so held the block to 2.0% at 1.25 times (1.6% at the workload). That share had no figure behind it, and it is withdrawn.
 
 At 1.25 times the block draws 61 mW at 0.63 V, which is 97 mA in each rail, or 16 mA a bump on average. A disc estimate around one bump gives only part of the drop, because the die corners lie 71 to 80 um from the nearest bump of one rail. We therefore solved the M8 and M9 mesh as a resistive sheet on a 1 um grid, with the straps of each bump pad held at the supply and the macro and logic currents placed as in the floorplan. M8 and M9 have 0.4 ohm per square (0.01 kohm/um at their 0.04 um minimum width, as sign-off takes them). The solver agrees within 4% with the closed form for one bump in a square.
 
@@ -233,7 +235,7 @@ M8 and M9 straps (per rail)      Bump offset Mesh at 1.25 x Mesh, workload
 1.6 um at 10.8 um, die 139 x 216 centred     2.58%          2.07%
 ================================ =========== ============== ==============
 
-The worst point in every case is a die corner far from its rail's bumps, not the macros. M8 and M9 allow 2.0 um at most, and wide metal on a long run needs 1.0 um of spacing, so we take 2.0 um straps at 6.4 um per rail with a 1.2 um gap between VDD and VSS. Centring the sites on the die takes 0.5% to 0.8% off the corners.
+The worst point in every case is a die corner far from its rail's bumps, not the macros. M8 and M9 allow 2.0 um at most, and wide metal on a long run needs 1.0 um of spacing, so we take 2.0 um straps at 6.0 um per rail with a 1.0 um gap between VDD and VSS, a little denser than the 6.4 um row of the table. Centring the sites on the die takes 0.5% to 0.8% off the corners.
 
 Below the mesh the drop is set by the strap segments between crossings and by the via arrays, with the kit's layer and via resistances. The largest single term is the V5 array where an M5 strap crosses M6, about 0.6 mV under logic. Over the demote pair the macros draw 6.4 uA/um2 against 3.6 on average, so the path from their M4 pins up to M6 drops about 1.9 mV.
 
@@ -245,13 +247,11 @@ M7 and M6 straps, V6 to V8                    0.12%              0.15%
 M5 straps, V1 to V5 and the rails under logic 0.17%
 M4 macro pins to M6 over the demote pair      0.30%
 worst of the two above                        0.30%              0.35%
-margin                                                           0.10%
-block grid, worst terms added                 1.74%              2.00%
-bump and package                                                 1.00%
-rail                                                             3.00%
+margin                                                           1.10%
+block grid from the bumps, worst terms added  1.74%              3.00%
 ============================================= ================== ======
 
-The block's share of 2.0% at 1.25 times is 1.6% at the workload's power, which is 10 mV, and the estimate there is 1.4%. The BIST run draws 35 mW with the macros at their full estimate, and its mesh drop solves to 0.76%. M6 stays at the 5.4 um pitch, since doubling it would add about 0.25% below the mesh. Both runs are measured by the sign-off IR check on the routed database, with the bump sites as feed points.
+The block's share of 3.0% at 1.25 times is 2.4% at the workload's power, which is 15 mV, and the estimate there is 1.4%. The BIST run draws 35 mW with the macros at their full estimate, and its mesh drop solves to 0.76%. M6 stays at the 5.4 um pitch, since doubling it would add about 0.25% below the mesh. Both runs are measured by the sign-off IR check on the routed database, with the bump sites as feed points. Sign-off takes each macro at the kit view's own power plus the specification's estimate, so its macros draw about twice this estimate, and its drops come out near 2.0%. The run records give the worst points.
 
 Clocking
 --------
@@ -349,7 +349,7 @@ Two Murphi models check the ordering rules before the RTL. ``make model`` genera
 
 The message model (``model/protocol.m``) has the L2, the block and the mesh stop at the smallest size at which requests collide: two entries, two addresses, one credit. Both start states are explored, with the two addresses on one partial tag and on two. Each rule is one clock cycle. The L2 presents, withdraws and renews lines, stores to lines it holds, fills lines it has dropped, snoops, and drops a line at its sent report when it has not stored to it since acceptance. The block follows the rules of *Ragwort-DBP interface*, with ``dl_ready`` free to stay low (as while BIST waits). The mesh returns its credit after any delay.
 
-The pipeline model (``model/pipeline.m``) follows the predictor and the demote ring cycle by cycle, with their macros and only the stalls and bypasses that the interface states. The predictor part has two signatures, the training queue of four and forwarding two deep, with read-old macro reads. The ring part has the port register, the flags, the data and header macros, the egress stages and the credit pipeline. The two parts share no state, so one start state checks each.
+The pipeline model (``model/pipeline.m``) follows the predictor and the demote ring cycle by cycle, with their macros and only the stalls and bypasses that the interface states. The predictor part has the three tables with two index values each, and every lookup or request draws its index in each table independently, so any pattern of shared and separate counters can occur. It has the training queue of four, which takes the slot of a lookup or fill when it is full, forwarding two deep in each table on that table's own index, and read-old macro reads. The queue never reads its entries, so a request draws its indices when it takes the slot. A counter holds the version of its last update, counted in cycles since that update's slot, instead of a 2-bit value. Version 5 stands for every update older than both forwarding registers, which is the smallest value that still exposes a missed older register. We dropped the values because the model with 2-bit counters had not finished after 600 s (about 31 million states). The ring part has the port register, the flags, the data and header macros, the egress stages and the credit pipeline. The two parts share no state, so one start state checks each.
 
 Both models check the same properties. An answer, report or flit that the L2 or the mesh does not expect is an error.
 
@@ -357,13 +357,13 @@ Both models check the same properties. An answer, report or flit that the L2 or 
 - Data. A line matched by a fill or store that answered ``hit`` is never sent, and every check answer agrees with the reports that follow it. A flit and its report name the same line.
 - Order. Reports come in acceptance order, one for each accepted line.
 - Deadlock. From every state the ring can drain and a flit can still leave.
-- Counters. Every slot sees the updates of all earlier slots and no others, and the table equals the slot-order reference once no update is in flight.
+- Counters. In each table, every slot sees the updates of all earlier slots to its own index in that table and no others, and each table equals the slot-order reference once no update is in flight.
 
 ================== ========== ============= ================
 Model              States     Rules fired   Time, 2 threads
 ================== ========== ============= ================
 message model      767,400    11,145,456    about 90 s
-pipeline model     1,089,916  5,758,080     about 20 s
+pipeline model     300,510    4,077,154     about 30 s
 ================== ========== ============= ================
 
 Neither model finds a counterexample on the rules as written. Each seeded fault gives one, and each trace is a directed case of the bench:
@@ -376,6 +376,7 @@ Fault                           Counterexample                                Be
 ``L2_REFRESH`` false            L2 drops a line that left with old data       ``+test=ordering`` (bench L2)
 ``FORWARD_DEPTH`` 1             lookup two slots after an update misses it    ``+test=counters``
 ``FULL_QUEUE_TAKES_SLOT`` false training queue overflows under lookups        ``+test=counters``
+``FORWARD_PER_TABLE`` false     next slot sees an update to another index     ``+test=counters``
 ``COMMIT_BYPASS`` false         fill in the commit cycle cancels a commit     ``+test=ordering``
 ``READY_COUNTS_PORT`` false     a third line is accepted into two entries     ``+test=limits``
 ``CREDIT_PULSES_COUNTED`` false no flit leaves after the first credit         ``+test=workload``
@@ -386,9 +387,9 @@ What the models leave out:
 - Both models let the L2 have one check in flight, and one check port act in a cycle. The three ports compare and cancel independently, so their combinations add nothing new at this size.
 - The message model keeps each line's data in its entry, without macros. The pipeline model's L2 neither drops nor refills lines, and its ``dl_ready`` follows the formula alone.
 - The sampler's own set read-modify-write is left out. Requests arrive at most one in three cycles, from any event.
-- One table stands for three, since the three counters of a signature are always equal. Row sharing and the masked write are left to the bench.
+- Each table has two index values, and every slot draws its three indices freely, so the hash functions, row sharing and the masked write are left to the bench. Counters hold versions, so saturation, the training direction and the vote sum are left to the bench too.
 - Resets, BIST, the register port, the TAP and the answer's dead threshold are left out, as is the throughput of the mesh channel, which we checked by a cycle count of the credit loop.
-- The sizes are two entries, two addresses, one credit and two signatures. Data are a ghost flag that says whether a copy equals the L2's own.
+- The sizes are two entries, two addresses, one credit and two index values in each table. Data are a ghost flag that says whether a copy equals the L2's own.
 
 Test plan
 ---------
@@ -408,7 +409,9 @@ Run                Covers
                    is low, reports in acceptance order
 ``+test=counters`` update visibility for slots 1, 2 and 3 after an update (A, B, A and A, A, A),
                    signatures sharing a row in one table only, saturation, full queue taking a lookup
-                   slot with ``FORCED`` and ``TRAINED``, all-hit run on sampled sets, lookups after BIST
+                   slot with ``FORCED`` and ``TRAINED``, all-hit run on sampled sets, lookups after BIST,
+                   two lines of one signature on different counters, forwarding on one table's index,
+                   A, B, A' sharing one table's index
 ``+test=sampler``  hit trains the stored signature live and stores the new one, miss fills the lowest
                    invalid way, 17th tag evicts rank 15 dead, skipped lookups counted
 ``+test=resets``   each reset alone and together at its minimum length, in mid-traffic, from a random
@@ -419,7 +422,8 @@ Run                Covers
 ``+test=tap``      IDCODE after ``trst_n`` with ``tck`` stopped, TMS reset from a random state, BYPASS in
                    a chain, every instruction and its capture value
 ``+test=bist``     clean macros pass, a fault injected into each macro reports its address, a start in
-                   mid-traffic waits for the empty ring, predictor restarts from zero
+                   mid-traffic waits for the empty ring, predictor restarts from zero, the sweep after a
+                   run of one sampler engine on a full set
 ``+test=limits``   ring filled to DEPTH by a burst with credits withheld, credit counter at
                    MESH_CREDITS, queue full, reports in consecutive cycles
 ``+test=random``   random traffic on every port against the reference model (``+seed=1`` in CI)
@@ -447,6 +451,15 @@ an update               and signature takes the slot of *s+2*. Its vote sees the
                         the update in that table alone.
 full queue              lookups in every cycle and a sampled request every three cycles. The queue
                         reaches four, the next lookup is answered not dead and ``FORCED`` counts it.
+two lines, one          line X is evicted dead three times, line Y has X's signature and another
+signature               ``addr[24:4]``. At THRESHOLD 8 X is answered dead (sum 9) and Y not dead (sum 3).
+forwarding on one       a request takes slot *s*, and a probe that shares its index in table *k* alone
+table                   takes slot *s-1*, *s+1*, *s+2* or *s+3*. At THRESHOLD 1 the first is not dead and
+                        the others are dead, and at THRESHOLD 2 all are not dead (*k* = 0, 1, 2).
+A, B, A' in one table   three requests in consecutive slots, A' sharing A's index in table *k* alone. At
+                        THRESHOLD 4 A is answered dead from *s+3* on (2 + 1 + 1).
+sweep after a partial   set 9 is filled with 16 misses and BIST runs with MASK 0x10. INIT_DONE falls and
+BIST                    rises, the next 16 misses train nothing, and the 17th trains its victim dead.
 burst without credits   lines on ``dl_*`` in every cycle with ``mesh_credit`` held low. Exactly DEPTH lines
                         are accepted before ``dl_ready`` falls, and none is lost.
 credit return           one flit, its credit returned, then a second line. The second flit leaves, and

@@ -154,6 +154,13 @@ module dbp_mbist (
       end else if (!run_start && all_done) begin
         running <= 1'b0;
         active  <= 1'b0;
+        // A run that tested part of the predictor and sampler leaves the others as
+        // they were, and half a sampler set breaks the LRU ranks, so all five are
+        // swept to zero again.
+        if (|run_mask[4:0]) begin
+          sweep_start <= 1'b1;
+          init_done   <= 1'b0;
+        end
       end
     end
   end

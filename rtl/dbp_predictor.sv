@@ -5,8 +5,12 @@ module dbp_predictor (
   input  logic        test_mode,
   input  logic        e1_answer,
   input  logic [11:0] e1_sig,
+  input  logic [5:0]  e1_set,
+  input  logic [14:0] e1_tag,
   input  logic        trn_valid,
   input  logic [11:0] trn_sig,
+  input  logic [5:0]  trn_set,
+  input  logic [14:0] trn_tag,
   input  logic        trn_dead,
   input  logic [3:0]  cfg_threshold,
   input  logic        cfg_predict_en,
@@ -43,26 +47,22 @@ module dbp_predictor (
   localparam int TABLES = 3;
   localparam int QUEUE_DEPTH = 4;
 
-  // Table k keeps the counter of signature s at p = rotl(s, 4k), column p[4:0] of row p[11:5].
-  function automatic logic [11:0] table_index(input logic [11:0] sig, input int k);
+  // The counter of index p is column p[4:0] of row p[11:5]. Tables 1 and 2 add two
+  // folds of address bits 24..4 ({tag, set}) that together determine all 21 bits.
+  function automatic logic [11:0] table_index(input logic [11:0] sig, input logic [5:0] set,
+                                              input logic [14:0] tag, input int k);
+    logic [20:0] line;
+    line = {tag, set};
     case (k)
-      1:       return {sig[7:0], sig[11:8]};
-      2:       return {sig[3:0], sig[11:4]};
+      1:       return {sig[7:0], sig[11:8]} ^ line[11:0] ^ {3'b000, line[20:12]};
+      2:       return {sig[3:0], sig[11:4]} ^ {line[5:0], line[11:6]} ^ {line[20:12], 3'b000};
       default: return sig;
     endcase
   endfunction
 
-  function automatic logic [6:0] table_row(input logic [11:0] sig, input int k);
-    return 7'(table_index(sig, k) >> 5);
-  endfunction
-
-  function automatic logic [4:0] table_column(input logic [11:0] sig, input int k);
-    return 5'(table_index(sig, k));
-  endfunction
-
   // TRAINING QUEUE
-  logic [QUEUE_DEPTH-1:0][12:0] queue;        // {dead, sig}, entry 0 oldest
-  logic [QUEUE_DEPTH-1:0][12:0] queue_moved;
+  logic [QUEUE_DEPTH-1:0][33:0] queue;        // {dead, tag, set, sig}, entry 0 oldest
+  logic [QUEUE_DEPTH-1:0][33:0] queue_moved;
   logic [2:0]                   queue_count;
   logic [2:0]                   queue_tail;
   logic                         queue_push;
@@ -74,7 +74,7 @@ module dbp_predictor (
   assign queue_busy = (queue_count != 3'd0);
   assign queue_push = trn_valid && !pred_hold;
   assign queue_tail = queue_count - {2'b00, take_request};
-  assign queue_moved = take_request ? {13'd0, queue[QUEUE_DEPTH-1:1]} : queue;
+  assign queue_moved = take_request ? {34'd0, queue[QUEUE_DEPTH-1:1]} : queue;
 
   always_ff @(posedge clk) begin
     if (!rst_n || pred_hold) begin
@@ -90,7 +90,7 @@ module dbp_predictor (
   always_ff @(posedge clk) begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       if (queue_tail == 3'(i)) begin
-        queue[i] <= {trn_dead, trn_sig};
+        queue[i] <= {trn_dead, trn_tag, trn_set, trn_sig};
       end else begin
         queue[i] <= queue_moved[i];
       end
@@ -98,14 +98,24 @@ module dbp_predictor (
   end
 
   // SLOT ARBITRATION
+  // Both sets of indices are formed ahead of the select, so the index logic runs in
+  // parallel with the queue's slot decision.
   logic        slot_read;
   logic        slot_forced;
-  logic [11:0] slot_sig;
+  logic [11:0] slot_index [TABLES];
 
   assign take_request = !pred_hold && (queue_full || (queue_busy && !e1_answer));
   assign slot_forced  = take_request && e1_answer;
   assign slot_read    = take_request || e1_answer;
-  assign slot_sig     = take_request ? queue[0][11:0] : e1_sig;
+
+  for (genvar k = 0; k < TABLES; k++) begin : g_slot
+    logic [11:0] request_index;
+    logic [11:0] event_index;
+
+    assign request_index = table_index(queue[0][11:0], queue[0][17:12], queue[0][32:18], k);
+    assign event_index   = table_index(e1_sig, e1_set, e1_tag, k);
+    assign slot_index[k] = take_request ? request_index : event_index;
+  end
 
   // READ STAGE
   logic        read_valid;
@@ -114,7 +124,7 @@ module dbp_predictor (
   logic        read_forced;
   logic        read_hold;
   logic        read_dead;
-  logic [11:0] read_sig;
+  logic [11:0] read_index [TABLES];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -133,8 +143,8 @@ module dbp_predictor (
   end
 
   always_ff @(posedge clk) begin
-    read_sig  <= slot_sig;
-    read_dead <= queue[0][12];
+    read_index <= slot_index;
+    read_dead  <= queue[0][33];
   end
 
   assign cnt_trained = read_request;
@@ -143,18 +153,17 @@ module dbp_predictor (
   // UPDATE STAGE
   // The forwarding matches are compared a cycle early and registered, so the
   // loop from the newest update into the next modify is only the 3:1 select
-  // and the saturating step. Each table index is a rotation of the signature,
-  // so one signature compare stands for the row and column match in all three.
+  // and the saturating step. Each table compares its own index.
   logic        update_answer;
   logic        update_request;
   logic        update_forced;
   logic        update_hold;
   logic        update_dead;
-  logic [11:0] update_sig;
-  logic        match_newer;            // update modified in the previous cycle
-  logic        match_older;            // update modified two cycles before
+  logic [11:0] update_index [TABLES];
+  logic        match_newer  [TABLES]; // update modified in the previous cycle
+  logic        match_older  [TABLES]; // update modified two cycles before
   logic        newer_valid;
-  logic [11:0] newer_sig;
+  logic [11:0] newer_index  [TABLES];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -162,24 +171,26 @@ module dbp_predictor (
       update_request <= 1'b0;
       update_forced  <= 1'b0;
       update_hold    <= 1'b0;
-      match_newer    <= 1'b0;
-      match_older    <= 1'b0;
+      match_newer    <= '{default: 1'b0};
+      match_older    <= '{default: 1'b0};
       newer_valid    <= 1'b0;
     end else begin
       update_answer  <= read_answer;
       update_request <= read_request;
       update_forced  <= read_forced;
       update_hold    <= read_hold || pred_hold;
-      match_newer    <= update_request && (read_sig == update_sig);
-      match_older    <= newer_valid && (read_sig == newer_sig);
+      for (int k = 0; k < TABLES; k++) begin
+        match_newer[k] <= update_request && (read_index[k] == update_index[k]);
+        match_older[k] <= newer_valid && (read_index[k] == newer_index[k]);
+      end
       newer_valid    <= update_request;
     end
   end
 
   always_ff @(posedge clk) begin
-    update_sig  <= read_sig;
-    update_dead <= read_dead;
-    newer_sig   <= update_sig;
+    update_index <= read_index;
+    update_dead  <= read_dead;
+    newer_index  <= update_index;
   end
 
   // TABLES
@@ -203,7 +214,7 @@ module dbp_predictor (
     logic [1:0]  newer_count;
     logic [1:0]  older_count;
 
-    assign rd_addr[k] = table_row(slot_sig, k);
+    assign rd_addr[k] = slot_index[k][11:5];
 
     // row register
     dbp_icg u_row_icg (
@@ -218,9 +229,9 @@ module dbp_predictor (
     end
 
     // column select and forwarding
-    assign column = table_column(update_sig, k);
+    assign column = update_index[k][4:0];
     assign stored = row[{column, 1'b0} +: 2];
-    assign counter[k] = match_newer ? newer_count : (match_older ? older_count : stored);
+    assign counter[k] = match_newer[k] ? newer_count : (match_older[k] ? older_count : stored);
 
     // saturating step
     always_comb begin
@@ -237,7 +248,7 @@ module dbp_predictor (
     end
 
     // masked write
-    assign wr_addr[k] = table_row(update_sig, k);
+    assign wr_addr[k] = update_index[k][11:5];
     assign wr_data[k] = {32{updated}};
     assign wr_mask[k] = 64'd3 << {column, 1'b0};
   end

@@ -10,6 +10,8 @@ module dbp_sampler (
   input  logic         pred_hold,
   output logic         trn_valid,
   output logic [11:0]  trn_sig,
+  output logic [5:0]   trn_set,
+  output logic [14:0]  trn_tag,
   output logic         trn_dead,
   output logic         cnt_skipped,
   output logic         smp_ce,
@@ -56,6 +58,7 @@ module dbp_sampler (
   logic [31:0]     way       [WAYS];
   logic [3:0]      way_rank  [WAYS];
   logic [11:0]     way_sig   [WAYS];
+  logic [14:0]     way_tag   [WAYS];
   logic [WAYS-1:0] way_valid;
   logic [WAYS-1:0] way_hit;
   logic [WAYS-1:0] way_oldest;
@@ -64,8 +67,9 @@ module dbp_sampler (
     assign way[w]        = smp_rdata[32*w +: 32];
     assign way_valid[w]  = way[w][31];
     assign way_sig[w]    = way[w][15:4];
+    assign way_tag[w]    = way[w][30:16];
     assign way_rank[w]   = way[w][3:0];
-    assign way_hit[w]    = way_valid[w] && (way[w][30:16] == compare_tag);
+    assign way_hit[w]    = way_valid[w] && (way_tag[w] == compare_tag);
     assign way_oldest[w] = way_valid[w] && (way_rank[w] == 4'd15);
   end
 
@@ -77,6 +81,7 @@ module dbp_sampler (
   logic [3:0]      hit_rank;
   logic [11:0]     hit_sig;
   logic [11:0]     oldest_sig;
+  logic [14:0]     oldest_tag;
 
   assign set_hit  = |way_hit;
   assign set_full = &way_valid;
@@ -87,10 +92,12 @@ module dbp_sampler (
     hit_rank   = 4'd0;
     hit_sig    = 12'd0;
     oldest_sig = 12'd0;
+    oldest_tag = 15'd0;
     for (int w = 0; w < WAYS; w++) begin
       hit_rank   = hit_rank | ({4{way_hit[w]}} & way_rank[w]);
       hit_sig    = hit_sig | ({12{way_hit[w]}} & way_sig[w]);
       oldest_sig = oldest_sig | ({12{way_oldest[w]}} & way_sig[w]);
+      oldest_tag = oldest_tag | ({15{way_oldest[w]}} & way_tag[w]);
     end
   end
 
@@ -98,6 +105,8 @@ module dbp_sampler (
   assign trn_valid = compare_valid && !pred_hold && (set_hit || set_full);
   assign trn_dead  = !set_hit;
   assign trn_sig   = set_hit ? hit_sig : oldest_sig;
+  assign trn_set   = compare_set;
+  assign trn_tag   = set_hit ? compare_tag : oldest_tag;
 
   // NEW ROW
   logic [511:0] row_next;

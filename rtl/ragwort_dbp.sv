@@ -1,6 +1,7 @@
 // Dead-block predictor and demote buffer beside one core's private L2.
 module ragwort_dbp #(
-  parameter int DEPTH = 64
+  parameter int          DEPTH        = 64,
+  parameter logic [10:0] MANUFACTURER = 11'h000      // IDCODE field, fixed when the block is built
 ) (
   // L2 EVENT PORT
   input  logic         clk,
@@ -115,6 +116,8 @@ module ragwort_dbp #(
   // TRAINING REQUEST
   logic        trn_valid;
   logic [11:0] trn_sig;
+  logic [5:0]  trn_set;
+  logic [14:0] trn_tag;
   logic        trn_dead;
 
   // MATCH AND RING
@@ -214,8 +217,12 @@ module ragwort_dbp #(
     .test_mode      (test_mode),
     .e1_answer      (e1_answer),
     .e1_sig         (e1_sig),
+    .e1_set         (e1_set),
+    .e1_tag         (e1_tag),
     .trn_valid      (trn_valid),
     .trn_sig        (trn_sig),
+    .trn_set        (trn_set),
+    .trn_tag        (trn_tag),
     .trn_dead       (trn_dead),
     .cfg_threshold  (cfg_threshold),
     .cfg_predict_en (cfg_predict_en),
@@ -260,6 +267,8 @@ module ragwort_dbp #(
     .pred_hold   (pred_hold),
     .trn_valid   (trn_valid),
     .trn_sig     (trn_sig),
+    .trn_set     (trn_set),
+    .trn_tag     (trn_tag),
     .trn_dead    (trn_dead),
     .cnt_skipped (cnt_skipped),
     .smp_ce      (smp_ce),
@@ -390,7 +399,9 @@ module ragwort_dbp #(
   );
 
   // TAP
-  dbp_tap u_tap (
+  dbp_tap #(
+    .MANUFACTURER (MANUFACTURER)
+  ) u_tap (
     .tck         (tck),
     .trst_n      (trst_n),
     .test_mode   (test_mode),

@@ -89,6 +89,7 @@ package dbp_model;
 
   typedef struct {
     bit [11:0]   sig;
+    bit [20:0]   line;
     bit          dead;
     longint      due;
   } request_t;
@@ -134,10 +135,23 @@ package dbp_model;
     return pc[11:0] ^ pc[23:12] ^ pc[35:24] ^ pc[47:36];
   endfunction
 
-  function automatic bit [11:0] table_index(bit [11:0] sig, int k);
+  function automatic bit [11:0] rotate_left(bit [11:0] value, int n);
     bit [23:0] doubled;
-    doubled = {sig, sig};
-    return doubled[23 - 4 * k -: 12];
+    doubled = {value, value};
+    return doubled[23 - n -: 12];
+  endfunction
+
+  // Address bits 24..4 of a line, the sampled set in 5..0 and the partial tag in 20..6
+  function automatic bit [20:0] line_of(bit [45:0] addr);
+    return addr[24:4];
+  endfunction
+
+  function automatic bit [11:0] table_index(bit [11:0] sig, bit [20:0] line, int k);
+    if (k == 0)
+      return sig;
+    if (k == 1)
+      return rotate_left(sig, 4) ^ line[11:0] ^ {3'b000, line[20:12]};
+    return rotate_left(sig, 8) ^ {line[5:0], line[11:6]} ^ {line[20:12], 3'b000};
   endfunction
 
   function automatic bit [575:0] flit_of(bit [511:0] data, bit [45:0] addr, bit [17:0] meta);
@@ -196,7 +210,7 @@ package dbp_model;
 
     function new();
       clear_tables();
-      clear_sampler(2'b11);
+      clear_sampler();
       drop_all();
       clear_counts();
     endfunction
@@ -215,17 +229,10 @@ package dbp_model;
           counter[k][p] = 2'd0;
     endfunction
 
-    function void clear_table(int k);
-      for (int p = 0; p < 4096; p++)
-        counter[k][p] = 2'd0;
-    endfunction
-
-    // halves bit 0 is ways 0-7, bit 1 ways 8-15
-    function void clear_sampler(bit [1:0] halves);
+    function void clear_sampler();
       for (int s = 0; s < 64; s++)
         for (int w = 0; w < 16; w++)
-          if (halves[w / 8])
-            ways[s][w] = '{valid: 1'b0, tag: '0, sig: '0, rank: '0};
+          ways[s][w] = '{valid: 1'b0, tag: '0, sig: '0, rank: '0};
     endfunction
 
     function void drop_all();
@@ -234,16 +241,20 @@ package dbp_model;
       last_accept = -100;
     endfunction
 
-    function int vote(bit [11:0] sig);
+    function int vote(bit [11:0] sig, bit [20:0] line);
       int sum = 0;
       for (int k = 0; k < 3; k++)
-        sum += int'(counter[k][table_index(sig, k)]);
+        sum += int'(counter[k][table_index(sig, line, k)]);
       return sum;
+    endfunction
+
+    function bit [1:0] counter_of(bit [11:0] sig, bit [20:0] line, int k);
+      return counter[k][table_index(sig, line, k)];
     endfunction
 
     function void train(request_t r);
       for (int k = 0; k < 3; k++) begin
-        bit [11:0] p = table_index(r.sig, k);
+        bit [11:0] p = table_index(r.sig, r.line, k);
         if (r.dead && counter[k][p] != 2'd3)
           counter[k][p] = counter[k][p] + 2'd1;
         else if (!r.dead && counter[k][p] != 2'd0)
@@ -276,7 +287,7 @@ package dbp_model;
       if (!answerable(e))
         return 1'b0;
       begin
-        int  sum    = vote(signature(e.pc));
+        int  sum    = vote(signature(e.pc), line_of(e.addr));
         bit  dead_a = !take && cfg_a.predict_en && sum >= int'(cfg_a.threshold);
         bit  dead_b = !take && cfg_b.predict_en && sum >= int'(cfg_b.threshold);
         if (take)
@@ -332,7 +343,7 @@ package dbp_model;
 
       if (hit_way >= 0) begin
         bit [3:0] old_rank = ways[set][hit_way].rank;
-        pending.push_back('{sig: ways[set][hit_way].sig, dead: 1'b0, due: t + 3});
+        pending.push_back('{sig: ways[set][hit_way].sig, line: {tag, 6'(set)}, dead: 1'b0, due: t + 3});
         for (int w = 0; w < 16; w++)
           if (ways[set][w].valid && ways[set][w].rank < old_rank)
             ways[set][w].rank++;
@@ -348,7 +359,8 @@ package dbp_model;
         for (int w = 0; w < 16; w++)
           if (ways[set][w].rank == 4'd15)
             victim = w;
-        pending.push_back('{sig: ways[set][victim].sig, dead: 1'b1, due: t + 3});
+        pending.push_back('{sig: ways[set][victim].sig, line: {ways[set][victim].tag, 6'(set)},
+                            dead: 1'b1, due: t + 3});
         for (int w = 0; w < 16; w++)
           if (w != victim)
             ways[set][w].rank++;
@@ -534,6 +546,7 @@ package dbp_model;
     longint      bist_end;
     longint      bist_deadline;
     bit [7:0]    bist_mask;
+    bit          bist_sweep;          // the run is followed by the zero sweep
 
     snapshot_t   history [HISTORY];
     string       hazards[$];
@@ -557,6 +570,7 @@ package dbp_model;
       window_end   = 0;
       bist_seen    = 1'b0;
       bist_phase   = 0;
+      bist_sweep   = 1'b0;
       ready_expected = 1'b0;
       mismatches     = 0;
       for (int i = 0; i < 16; i++) begin
@@ -578,10 +592,16 @@ package dbp_model;
           result = MAYBE;
         else if (c < bist_release)
           result = HELD;
-        else if (c < bist_end + 20)
+        else if (c < bist_end + (bist_sweep ? SWEEP_LIMIT + 20 : 20))
           result = MAYBE;
       end
       return result;
+    endfunction
+
+    // The sweep after a run ends at most SWEEP_LIMIT cycles after the run, which ends by the
+    // time dl_ready returns.
+    function bit bist_sweeping(longint c);
+      return bist_seen && bist_sweep && c >= bist_release && c < bist_end + SWEEP_LIMIT + 6;
     endfunction
 
     function void config_pair(longint c, output config_t a, output config_t b);
@@ -632,7 +652,7 @@ package dbp_model;
           bit active;
           bit active_known;
           bit empty;
-          init_known   = !(cycle >= reset_end && cycle < sweep_until);
+          init_known   = !(cycle >= reset_end && cycle < sweep_until) && !bist_sweeping(cycle);
           init_done    = cycle >= sweep_until;
           active_known = !bist_seen || bist_phase == 2 || (bist_phase == 0 && cycle >= bist_end + 20);
           active       = bist_phase == 2;
@@ -737,6 +757,7 @@ package dbp_model;
       bist_held    = NEVER;
       bist_release = NEVER;
       bist_end     = NEVER;
+      bist_sweep   = 1'b0;
     endfunction
 
     // The run, if any, may end from now on. ran = 0 when the request was cleared unrun.
@@ -749,11 +770,11 @@ package dbp_model;
       bist_release  = cycle + 2;
       bist_phase    = 3;
       bist_deadline = cycle + (ran ? 4000 : 40);
-      if (ran) begin
-        for (int k = 0; k < 3; k++)
-          if (bist_mask[k])
-            pred.clear_table(k);
-        pred.clear_sampler(bist_mask[4:3]);
+      // A run of any predictor or sampler engine is followed by the sweep of all five macros.
+      bist_sweep = ran && bist_mask[4:0] != 0;
+      if (bist_sweep) begin
+        pred.clear_tables();
+        pred.clear_sampler();
       end
     endfunction
 
@@ -921,7 +942,7 @@ package dbp_model;
     function void reset_all();
       in_reset = 1'b1;
       pred.clear_tables();
-      pred.clear_sampler(2'b11);
+      pred.clear_sampler();
       pred.drop_all();
       pred.clear_counts();
       ring.clear();
@@ -935,6 +956,7 @@ package dbp_model;
       reset_end    = NEVER;
       bist_seen    = 1'b0;
       bist_phase   = 0;
+      bist_sweep   = 1'b0;
       // A write in flight is done after the reset, on the reset registers.
       if (window_open) begin
         cfg_prev = CONFIG_RESET;

@@ -156,21 +156,33 @@ package dbp_traffic;
       return addr;
     endfunction
 
-    function bit signatures_apart(bit [11:0] a, bit [11:0] b);
-      for (int k = 0; k < 3; k++)
-        if (table_index(a, k) == table_index(b, k))
-          return 1'b0;
-      return 1'b1;
+    // An event on the given line that is never sampled. A lookup takes the low bits of
+    // another SAMPLE_SELECT and a fill takes random ones.
+    function bit [45:0] line_addr(bit [20:0] line, bit [1:0] kind);
+      bit [45:0] addr = 46'(random.next());
+      addr[24:4] = line;
+      if (kind == 2'd0)
+        addr[3:0] = model.cfg.sample_select ^ 4'h8;
+      return addr;
     endfunction
 
-    // distinct signatures that share no counter in any table
+    function void line_event(bit [1:0] kind, bit [11:0] sig, bit [20:0] line);
+      bit [45:0] addr;
+      bit [47:0] pc;
+      addr = line_addr(line, kind);
+      pc   = pc_with(sig);
+      put_event(kind, addr, pc);
+    endfunction
+
+    // Distinct signatures, which share no counter of table 0. The other tables also take the
+    // address, so lines of these signatures seldom share a counter there.
     function void pick_signatures(int count, ref bit [11:0] sigs[$]);
       sigs.delete();
       while (sigs.size() < count) begin
         bit [11:0] candidate = 12'(random.next());
         bit        clear = 1'b1;
         foreach (sigs[i])
-          if (!signatures_apart(candidate, sigs[i]))
+          if (candidate == sigs[i])
             clear = 1'b0;
         if (clear)
           sigs.push_back(candidate);

@@ -151,6 +151,17 @@ module ragwort_dbp_tb;
   longint    credit_due[$];
   bit        store_on_report = 1'b0;
 
+  // answers that a directed case expects, in cycle order
+  typedef struct {
+    longint cycle;
+    bit     dead;
+    string  what;
+  } expected_t;
+  expected_t expected_answers[$];
+  bit        answer_logging = 1'b0;
+  bit        answer_log [longint];      // ev_pred_dead by cycle, while logging
+  int        expected_checked = 0;
+
   // REPORTING
   function automatic void fail(string text);
     errors++;
@@ -164,6 +175,8 @@ module ragwort_dbp_tb;
       $display("cycles %0d answers %0d dead %0d trained %0d forced %0d skipped %0d lines %0d sent %0d cancelled %0d",
                now, model.pred.lookups, model.pred.dead, model.pred.trained, model.pred.forced,
                model.pred.skipped, model.ring.serial, model.ring.sent, model.ring.cancelled);
+    if (expected_checked > 0)
+      $display("directed answers %0d", expected_checked);
     if (model != null)
       $display("matches port %0d live %0d committed %0d reported %0d cancelled %0d",
                model.ring.matched[0], model.ring.matched[1], model.ring.matched[2],
@@ -173,6 +186,22 @@ module ragwort_dbp_tb;
     else
       $display("BENCH FAIL %s: %0d errors", test_name, errors);
     $finish;
+  endfunction
+
+  function automatic void check_expected(expected_t e, outputs_t o);
+    answer_t a;
+    if (e.cycle != model.cycle || !model.answers.exists(e.cycle)) begin
+      fail($sformatf("%s: no answer in cycle %0d", e.what, e.cycle));
+      return;
+    end
+    a = model.answers[e.cycle];
+    expected_checked++;
+    if (a.allow1 != e.dead || a.allow0 != !e.dead)
+      fail($sformatf("%s: model allows dead %b and not dead %b, the case expects dead %b",
+                     e.what, a.allow1, a.allow0, e.dead));
+    if (o.ev_pred_valid !== 1'b1 || o.ev_pred_dead !== e.dead)
+      fail($sformatf("%s: ev_pred_valid %b ev_pred_dead %b, expected dead %b",
+                     e.what, o.ev_pred_valid, o.ev_pred_dead, e.dead));
   endfunction
 
   // CLOCKS
@@ -214,6 +243,8 @@ module ragwort_dbp_tb;
       if (model.cycle >= 4)
         checking = 1'b1;
       if (checking) begin
+        while (expected_answers.size() > 0 && expected_answers[0].cycle <= model.cycle)
+          check_expected(expected_answers.pop_front(), o);
         model.check(o);
         while (model.errors.size() > 0)
           fail(model.errors.pop_front());
@@ -223,6 +254,8 @@ module ragwort_dbp_tb;
       gen.seen = o;
       if (o.ev_pred_valid === 1'b1)
         answers_total++;
+      if (answer_logging && o.ev_pred_valid === 1'b1)
+        answer_log[model.cycle] = o.ev_pred_dead === 1'b1;
       if (o.mesh_valid === 1'b1)
         flits_total++;
 
@@ -743,6 +776,12 @@ module ragwort_dbp_tb;
     model.bist_may_end(1'b1);
   endtask
 
+  // Sampled lookups wait until the hold and any sweep after a run have ended.
+  task automatic wait_hold_over();
+    while (model.bist_phase != 0 || model.hold_class(now + 1) != FREE)
+      tick();
+  endtask
+
   task automatic bist_wait(output logic [72:0] status, input int polls = 20);
     jtag.status_care = '0;
     ir_scan(I_BIST_STATUS);
@@ -973,52 +1012,293 @@ module ragwort_dbp_tb;
       end
   endtask
 
+  // LINES AND THEIR COUNTERS
+  bit [11:0] planned_sigs[$];       // lines of the current case, kept apart from each other
+  bit [20:0] planned_lines[$];
+
+  function automatic bit untrained(bit [11:0] sig, bit [20:0] line, bit [2:0] tables);
+    for (int k = 0; k < 3; k++)
+      if (tables[k] && model.pred.counter_of(sig, line, k) != 2'd0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Another line than each planned one, with no index in common outside the shared tables
+  function automatic bit apart(bit [11:0] sig, bit [20:0] line, bit [2:0] shared);
+    foreach (planned_sigs[i]) begin
+      if (line == planned_lines[i])
+        return 1'b0;
+      for (int k = 0; k < 3; k++)
+        if (!shared[k] && table_index(sig, line, k) == table_index(planned_sigs[i], planned_lines[i], k))
+          return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // A new line of the set (of any set when set is negative), untrained and apart from the
+  // planned lines
+  function automatic void plan_line(input int set, output bit [11:0] sig, output bit [20:0] line);
+    do begin
+      sig  = 12'(random.next());
+      line = 21'(random.next());
+      if (set >= 0)
+        line[5:0] = 6'(set);
+    end while (!apart(sig, line, 3'b000) || !untrained(sig, line, 3'b111));
+    planned_sigs.push_back(sig);
+    planned_lines.push_back(line);
+  endfunction
+
+  // A new line whose index equals that of the given one in table k alone. The line is drawn and
+  // the signature solved from the index of table k:
+  //   p0 = sig
+  //   p1 = rotl(sig, 4) ^ a[11:0] ^ {3'b000, a[20:12]}
+  //   p2 = rotl(sig, 8) ^ {a[5:0], a[11:6]} ^ {a[20:12], 3'b000}
+  function automatic void plan_sharing(input bit [11:0] sig, input bit [20:0] line, input int k,
+                                       input int set, output bit [11:0] new_sig, output bit [20:0] new_line);
+    bit [11:0] target = table_index(sig, line, k);
+    bit [2:0]  shared = 3'(1 << k);
+    do begin
+      new_line = 21'(random.next());
+      if (set >= 0)
+        new_line[5:0] = 6'(set);
+      if (k == 0)
+        new_sig = sig;
+      else if (k == 1)
+        new_sig = rotate_left(target ^ new_line[11:0] ^ {3'b000, new_line[20:12]}, 8);
+      else
+        new_sig = rotate_left(target ^ {new_line[5:0], new_line[11:6]} ^ {new_line[20:12], 3'b000}, 4);
+    end while (!apart(new_sig, new_line, shared) || !untrained(new_sig, new_line, ~shared));
+    if (table_index(new_sig, new_line, k) != target)
+      fail($sformatf("bench solver gave index %h in table %0d, expected %h", table_index(new_sig, new_line, k), k, target));
+    planned_sigs.push_back(new_sig);
+    planned_lines.push_back(new_line);
+  endfunction
+
+  function automatic void expect_victim(int set, bit [11:0] sig, bit [20:0] line);
+    for (int w = 0; w < 16; w++)
+      if (model.pred.ways[set][w].valid && model.pred.ways[set][w].rank == 4'd15) begin
+        if (model.pred.ways[set][w].sig != sig || model.pred.ways[set][w].tag != line[20:6])
+          fail($sformatf("bench setup, set %0d evicts signature %h tag %h, not %h tag %h", set,
+                         model.pred.ways[set][w].sig, model.pred.ways[set][w].tag, sig, line[20:6]));
+        return;
+      end
+    fail($sformatf("bench setup, set %0d is not full", set));
+  endfunction
+
+  // DIRECTED ANSWERS
+  // A lookup or fill of a line, answered as given here. The model must expect the same.
+  function automatic void probe(bit [11:0] sig, bit [20:0] line, bit dead, string what);
+    gen.line_event(random.chance(50) ? 2'd0 : 2'd1, sig, line);
+    expected_answers.push_back('{cycle: now + 5, dead: dead, what: what});
+  endfunction
+
+  task automatic fill_lines(int set, bit [11:0] sigs[$], bit [20:0] lines[$]);
+    foreach (sigs[i])
+      sampled_lookup(set, lines[i][20:6], sigs[i], 1'b0);
+    wait_training_idle();
+  endtask
+
+  task automatic miss(int set);
+    bit [11:0] sig;
+    bit [20:0] line;
+    plan_line(set, sig, line);
+    sampled_lookup(set, line[20:6], sig, 1'b0);
+  endtask
+
+  // The requests of sampled misses wait behind fills, and then take the slots of the idle
+  // cycles that follow in order.
+  task automatic queue_misses(int set, int count);
+    for (int i = 0; i < count; i++) begin
+      bit [11:0] sig;
+      bit [20:0] line;
+      plan_line(set, sig, line);
+      sampled_lookup(set, line[20:6], sig, 1'b1);
+    end
+    gen.unsampled_event(2'd1, 12'(random.next()));
+    tick();
+  endtask
+
+  // A sampled miss evicts the rank-15 way of a full set, and its dead request takes the slot of
+  // the idle cycle s. The probe line takes the slots of s-1, s+1, s+2 and s+3.
+  task automatic update_around(int set, bit [11:0] sig, bit [20:0] line, bit dead_after, string what);
+    bit [11:0] miss_sig;
+    bit [20:0] miss_line;
+    wait_training_idle();
+    tick(3);
+    plan_line(set, miss_sig, miss_line);
+    gen.sampled_event(set, miss_line[20:6], miss_sig);
+    tick();
+    probe(sig, line, 1'b0, {what, ", slot s-1"});
+    tick();
+    gen.put_event(2'd2, 46'(random.next()), 48'(random.next()));
+    tick();
+    for (int i = 1; i <= 3; i++) begin
+      probe(sig, line, dead_after, $sformatf("%s, slot s+%0d", what, i));
+      tick();
+    end
+  endtask
+
+  task automatic probe_lines(bit [11:0] sigs[$], bit [20:0] lines[$], int rounds);
+    repeat (rounds)
+      foreach (sigs[i]) begin
+        gen.line_event(random.chance(70) ? 2'd0 : 2'd1, sigs[i], lines[i]);
+        tick();
+      end
+  endtask
+
   task automatic test_counters();
     bit [11:0] sigs[$];
     bit [14:0] tags[$];
+    bit [11:0] primed_sigs[$];
+    bit [20:0] primed_lines[$];
     power_on();
     wait_sweep();
 
-    // A, B, A and A, A, A in consecutive slots, then lookups
-    for (int pattern = 0; pattern < 2; pattern++) begin
-      bit [11:0] a, b, z;
-      bit [11:0] order[$];
-      gen.pick_signatures(3, sigs);
-      a = sigs[0];
-      b = sigs[1];
-      z = sigs[2];
-      order = pattern == 0 ? '{a, b, a} : '{a, a, a};
-      for (int i = 3; i < 16; i++)
-        order.push_back(z);
-      reg_write(16'h0008, pattern == 0 ? 32'd6 : 32'd9);
-      fill_set(next_set, order, tags);
-      queue_evictions(next_set, 3, z);
-      next_set++;
-      tick(3);
-      lookups_of('{a, b}, 6);
+    // two lines of one signature
+    // X is evicted dead three times and Y, of X's signature, never. Tables 1 and 2 keep them
+    // apart, so only X reaches the threshold.
+    begin
+      int        set = next_set++;
+      bit [11:0] x_sig, y_sig, sig;
+      bit [20:0] x_line, y_line, line;
+      bit [11:0] order_sigs[$];
+      bit [20:0] order_lines[$];
+      planned_sigs.delete();
+      planned_lines.delete();
+      plan_line(set, x_sig, x_line);
+      plan_sharing(x_sig, x_line, 0, -1, y_sig, y_line);
+      order_sigs.push_back(x_sig);
+      order_lines.push_back(x_line);
+      for (int i = 0; i < 15; i++) begin
+        plan_line(set, sig, line);
+        order_sigs.push_back(sig);
+        order_lines.push_back(line);
+      end
+      fill_lines(set, order_sigs, order_lines);
+      for (int round = 0; round < 3; round++) begin
+        if (round > 0) begin
+          sampled_lookup(set, x_line[20:6], x_sig, 1'b0);
+          repeat (15)
+            miss(set);
+        end
+        wait_training_idle();
+        expect_victim(set, x_sig, x_line);
+        miss(set);
+      end
       wait_training_idle();
+      for (int threshold = 8; threshold >= 4; threshold -= 4) begin
+        reg_write(16'h0008, 32'(threshold));
+        for (int i = 0; i < 2; i++) begin
+          probe(x_sig, x_line, 1'b1, $sformatf("line X at THRESHOLD %0d", threshold));
+          tick();
+          probe(y_sig, y_line, 1'b0, $sformatf("line Y at THRESHOLD %0d", threshold));
+          tick();
+        end
+      end
+      primed_sigs  = '{x_sig, y_sig};
+      primed_lines = '{x_line, y_line};
     end
 
-    // a lookup in each cycle around an update
-    for (int threshold = 3; threshold <= 9; threshold += 3) begin
-      bit [11:0] a, z;
-      bit [11:0] order[$];
-      gen.pick_signatures(2, sigs);
-      a = sigs[0];
-      z = sigs[1];
-      order = '{a, a, a};
-      for (int i = 3; i < 16; i++)
-        order.push_back(z);
-      reg_write(16'h0008, 32'(threshold));
-      fill_set(next_set, order, tags);
-      queue_evictions(next_set, 3, z);
-      next_set++;
-      for (int i = 0; i < 3; i++) begin
-        tick();
-        lookups_of('{a}, 1 + i);
+    // an update seen in the slots after it
+    // Each probe shares one table's index with the trained line, or is that line itself. At
+    // THRESHOLD 1 a probe that misses the update in its table answers not dead, and at 2 one
+    // that takes the update in another table answers dead.
+    begin
+      int        set = next_set++;
+      bit [11:0] victim_sigs[$];
+      bit [20:0] victim_lines[$];
+      bit [11:0] sig;
+      bit [20:0] line;
+      planned_sigs.delete();
+      planned_lines.delete();
+      for (int i = 0; i < 16; i++) begin
+        plan_line(set, sig, line);
+        victim_sigs.push_back(sig);
+        victim_lines.push_back(line);
       end
-      lookups_of('{a}, 4);
-      wait_training_idle();
+      fill_lines(set, victim_sigs, victim_lines);
+      for (int threshold = 1; threshold <= 2; threshold++) begin
+        reg_write(16'h0008, 32'(threshold));
+        for (int k = 0; k < 3; k++) begin
+          int victim = 3 * (threshold - 1) + k;
+          plan_sharing(victim_sigs[victim], victim_lines[victim], k, -1, sig, line);
+          expect_victim(set, victim_sigs[victim], victim_lines[victim]);
+          update_around(set, sig, line, threshold == 1,
+                        $sformatf("probe on table %0d alone at THRESHOLD %0d", k, threshold));
+          if (k == 0 && threshold == 1) begin
+            primed_sigs.push_back(sig);
+            primed_lines.push_back(line);
+          end
+        end
+      end
+      reg_write(16'h0008, 32'd3);
+      expect_victim(set, victim_sigs[6], victim_lines[6]);
+      update_around(set, victim_sigs[6], victim_lines[6], 1'b1, "probe of the trained line");
+      primed_sigs.push_back(victim_sigs[6]);
+      primed_lines.push_back(victim_lines[6]);
+    end
+
+    // requests A, B, A' and then A2, A2', A2'' in consecutive slots
+    // A', A2, A2' and A2'' share A's index in table k alone, and B shares none. Table k counts
+    // A and A' to 2 through the older forwarding register, and then saturates at 3.
+    begin
+      int        sets [3];
+      bit [11:0] a_sigs [3];
+      bit [20:0] a_lines [3];
+      bit [11:0] b_sigs [3];
+      bit [20:0] b_lines [3];
+      bit [11:0] copy_sigs [3];
+      bit [20:0] copy_lines [3];
+      planned_sigs.delete();
+      planned_lines.delete();
+      for (int k = 0; k < 3; k++) begin
+        bit [11:0] order_sigs[$];
+        bit [20:0] order_lines[$];
+        bit [11:0] sig;
+        bit [20:0] line;
+        sets[k] = next_set++;
+        plan_line(sets[k], a_sigs[k], a_lines[k]);
+        plan_line(sets[k], b_sigs[k], b_lines[k]);
+        order_sigs  = '{a_sigs[k], b_sigs[k]};
+        order_lines = '{a_lines[k], b_lines[k]};
+        for (int i = 0; i < 4; i++) begin
+          plan_sharing(a_sigs[k], a_lines[k], k, sets[k], sig, line);
+          order_sigs.push_back(sig);
+          order_lines.push_back(line);
+          if (i == 1) begin
+            copy_sigs[k]  = sig;
+            copy_lines[k] = line;
+          end
+        end
+        for (int i = 0; i < 10; i++) begin
+          plan_line(sets[k], sig, line);
+          order_sigs.push_back(sig);
+          order_lines.push_back(line);
+        end
+        fill_lines(sets[k], order_sigs, order_lines);
+      end
+      for (int round = 0; round < 2; round++) begin
+        reg_write(16'h0008, 32'(4 + round));
+        for (int k = 0; k < 3; k++) begin
+          string what = $sformatf("line A of table %0d after A, B, A'", k);
+          if (round == 1)
+            what = $sformatf("line A of table %0d after A2, A2', A2''", k);
+          expect_victim(sets[k], round == 0 ? a_sigs[k] : copy_sigs[k], round == 0 ? a_lines[k] : copy_lines[k]);
+          queue_misses(sets[k], 3);
+          tick(3);
+          probe(a_sigs[k], a_lines[k], 1'b1, {what, ", slot s+3"});
+          tick();
+          probe(a_sigs[k], a_lines[k], 1'b1, {what, ", slot s+4"});
+          tick();
+          wait_training_idle();
+          probe(b_sigs[k], b_lines[k], 1'b0, $sformatf("line B of table %0d", k));
+          tick();
+          probe(a_sigs[k], a_lines[k], 1'b1, what);
+          tick();
+        end
+      end
+      primed_sigs  = {primed_sigs, a_sigs[0], b_sigs[1]};
+      primed_lines = {primed_lines, a_lines[0], b_lines[1]};
     end
 
     // full queue takes lookup slots
@@ -1040,24 +1320,26 @@ module ragwort_dbp_tb;
       wait_training_idle();
     end
 
-    // threshold and PREDICT_EN on primed counters
+    // threshold and PREDICT_EN on primed counters, whose sums run from 1 to 9
     for (int threshold = 0; threshold <= 10; threshold++) begin
       reg_write(16'h0008, 32'(threshold));
-      lookups_of(sigs, 4);
+      probe_lines(primed_sigs, primed_lines, 1);
+      lookups_of(sigs, 1);
     end
     reg_write(16'h0008, 32'd0);
     reg_write(16'h0004, 32'h2);
-    lookups_of(sigs, 4);
+    probe_lines(primed_sigs, primed_lines, 1);
     reg_write(16'h0004, 32'h3);
-    lookups_of(sigs, 4);
+    probe_lines(primed_sigs, primed_lines, 1);
 
     // saturation at both ends
     begin
-      bit [11:0] a, z;
+      bit [11:0] a;
       bit [11:0] order[$];
+      bit [20:0] lines[$];
+      bit [11:0] same[$];
       gen.pick_signatures(2, sigs);
       a = sigs[0];
-      z = sigs[1];
       order = '{};
       for (int i = 0; i < 16; i++)
         order.push_back(a);
@@ -1065,13 +1347,17 @@ module ragwort_dbp_tb;
       fill_set(next_set, order, tags);
       queue_evictions(next_set, 5, a);
       wait_training_idle();
-      lookups_of('{a, z}, 2);
+      for (int i = 0; i < 10; i++) begin
+        lines.push_back({tags[i], 6'(next_set)});
+        same.push_back(a);
+      end
+      probe_lines(same, lines, 1);
       // hits train the stored signature live, down to zero
       reg_write(16'h0008, 32'd4);
       for (int i = 5; i < 10; i++) begin
         sampled_lookup(next_set, tags[i], a, 1'b0);
         wait_training_idle();
-        lookups_of('{a, z}, 2);
+        probe_lines(same, lines, 1);
       end
       next_set++;
     end
@@ -1096,27 +1382,39 @@ module ragwort_dbp_tb;
     reg_write(16'h0008, 32'd3);
 
     // 16 tags in one set, then evictions
+    // A victim is trained with its own stored tag, so its line answers dead at THRESHOLD 3.
     begin
       bit [11:0] order[$];
+      bit [20:0] lines[$];
+      int        victims[4] = '{0, 2, 3, 4};
       gen.pick_signatures(20, sigs);
       for (int i = 0; i < 16; i++)
         order.push_back(sigs[i]);
       fill_set(next_set, order, tags);
+      for (int i = 0; i < 16; i++)
+        lines.push_back({tags[i], 6'(next_set)});
       lookups_of(sigs, 1);
-      // a hit makes way 1 the most recent, so the next misses evict ways 0, 2 and 3
+      // a hit makes way 1 the most recent, so the next misses evict ways 0, 2, 3 and 4
       sampled_lookup(next_set, tags[1], sigs[1], 1'b0);
       for (int i = 0; i < 4; i++) begin
         sampled_lookup(next_set, 15'(random.next()), sigs[16 + i], 1'b0);
         wait_training_idle();
         lookups_of(sigs, 1);
+        for (int j = 0; j <= i; j++) begin
+          probe(sigs[victims[j]], lines[victims[j]], 1'b1, $sformatf("way %0d after its eviction", victims[j]));
+          tick();
+        end
+        probe(sigs[1], lines[1], 1'b0, "way 1 after its hit");
+        tick();
       end
       next_set++;
     end
 
-    // first touch at P1, second touch at P2, then death trains P2
+    // first touch at P1, second touch at P2, then death trains P2 with the line
     begin
       bit [11:0] order[$];
       bit [14:0] line_tag = 15'(random.next());
+      bit [20:0] line = {line_tag, 6'(next_set)};
       gen.pick_signatures(3, sigs);
       sampled_lookup(next_set, line_tag, sigs[0], 1'b0);
       sampled_lookup(next_set, line_tag, sigs[1], 1'b0);
@@ -1127,6 +1425,10 @@ module ragwort_dbp_tb;
       sampled_lookup(next_set, 15'(random.next()), sigs[2], 1'b0);
       wait_training_idle();
       lookups_of(sigs, 2);
+      probe(sigs[1], line, 1'b1, "line of P2 after its eviction");
+      tick();
+      probe(sigs[0], line, 1'b0, "line of P1 after its eviction");
+      tick();
       next_set++;
     end
 
@@ -1701,18 +2003,104 @@ module ragwort_dbp_tb;
     bist_expect(status_word(8'hFF, 8'hBB, fail_addr));
     report_fault(2, 90, 33, 1'b0);
 
-    // a stuck-at-1 in the upper sampler macro, engine 4 alone
-    dbp_fault_pkg::fault_inst  = "u_sram_smp1";
-    dbp_fault_pkg::fault_addr  = 58;
-    dbp_fault_pkg::fault_bit   = 17;
-    dbp_fault_pkg::fault_value = 1'b1;
-    bist_start(8'h10);
-    bist_release();
-    bist_wait(status);
-    fail_addr[4 * 7 +: 7] = 7'd58;
-    bist_expect(status_word(8'hFF, 8'hAB, fail_addr));
-    report_fault(4, 58, 17, 1'b1);
-    dbp_fault_pkg::fault_on = 1'b0;
+    // a stuck-at-1 in the upper sampler macro, engine 4 alone, with one sampled set full
+    // The run is followed by the sweep of all five predictor and sampler macros. INIT_DONE falls
+    // until the sweep ends, lookups at THRESHOLD 0 are answered not dead until then, and the
+    // set then fills again from empty.
+    begin : sweep_after_engine_4
+      int        set = 9;
+      bit [11:0] sig, first_sig, before_sig;
+      bit [20:0] line, first_line, before_line;
+      bit [31:0] trained;
+      bit        seen_low = 1'b0;
+      bit        seen_high = 1'b0;
+      bit        polling;
+      longint    low_read = 0;
+      int        held = 0;
+      wait_hold_over();
+      planned_sigs.delete();
+      planned_lines.delete();
+      repeat (16)
+        miss(set);
+      wait_training_idle();
+      before_sig  = planned_sigs[0];
+      before_line = planned_lines[0];
+      reg_write(16'h0008, 32'd0);
+      dbp_fault_pkg::fault_inst  = "u_sram_smp1";
+      dbp_fault_pkg::fault_addr  = 58;
+      dbp_fault_pkg::fault_bit   = 17;
+      dbp_fault_pkg::fault_value = 1'b1;
+      answer_log.delete();
+      answer_logging = 1'b1;
+      bist_start(8'h10);
+      polling = 1'b1;
+      fork
+        bist_release();
+        begin
+          for (int i = 0; i < 60 && !seen_high; i++) begin
+            reg_result_t result;
+            reg_transfer(1'b0, 16'h0010, '0, result);
+            if (!model.read_matches(16'h0010, result.rdata, result.first - 3, result.last + 6))
+              fail($sformatf("register 0010 read %h, model %h", result.rdata, model_value(16'h0010)));
+            if (!result.rdata[0]) begin
+              seen_low = 1'b1;
+              low_read = result.first;
+            end else if (seen_low)
+              seen_high = 1'b1;
+          end
+          polling = 1'b0;
+        end
+        while (polling) begin
+          gen.unsampled_event(2'd0, 12'(random.next()));
+          tick();
+        end
+      join
+      tick(6);
+      answer_logging = 1'b0;
+      $display("REPORT bist sweep after engine 4: INIT_DONE seen low %b, then high %b", seen_low, seen_high);
+      if (!seen_low || !seen_high)
+        fail($sformatf("STATUS.INIT_DONE around the run of engine 4: seen low %b, then high %b", seen_low, seen_high));
+
+      // The last read of INIT_DONE at 0 began in the sweep, so lookups from dl_ready's return
+      // to a few cycles before that read are answered not dead.
+      foreach (answer_log[cycle])
+        if (cycle - 4 >= model.bist_end && cycle - 4 <= low_read - 13) begin
+          held++;
+          if (answer_log[cycle])
+            fail($sformatf("lookup answered dead in cycle %0d, inside the sweep after engine 4", cycle));
+        end
+      $display("REPORT bist sweep after engine 4: %0d lookups answered while INIT_DONE was still 0", held);
+      if (held == 0)
+        fail("no lookup was placed inside the sweep after engine 4");
+      reg_write(16'h0008, 32'd3);
+      bist_wait(status);
+      fail_addr[4 * 7 +: 7] = 7'd58;
+      bist_expect(status_word(8'hFF, 8'hAB, fail_addr));
+      report_fault(4, 58, 17, 1'b1);
+      dbp_fault_pkg::fault_on = 1'b0;
+
+      // 16 misses fill the set and train nothing, and the 17th trains the first dead
+      wait_hold_over();
+      reg_read(16'h0028, trained);
+      for (int i = 0; i < 16; i++) begin
+        plan_line(set, sig, line);
+        if (i == 0) begin
+          first_sig  = sig;
+          first_line = line;
+        end
+        sampled_lookup(set, line[20:6], sig, 1'b0);
+      end
+      wait_training_idle();
+      reg_expect(16'h0028, trained);
+      expect_victim(set, first_sig, first_line);
+      miss(set);
+      wait_training_idle();
+      reg_expect(16'h0028, trained + 1);
+      probe(first_sig, first_line, 1'b1, "first line after the sweep, evicted by the 17th miss");
+      tick();
+      probe(before_sig, before_line, 1'b0, "first line before the run");
+      tick(5);
+    end
 
     // a start in mid-traffic waits for the ring to empty and loses no line
     reg_write(16'h0008, 32'd0);
@@ -1900,6 +2288,20 @@ module ragwort_dbp_tb;
     return expected;
   endfunction
 
+  // The first of 17 misses into an empty set is trained dead once, so its three counters are 1.
+  task automatic prime_line(int set, output bit [11:0] sig, output bit [20:0] line);
+    planned_sigs.delete();
+    planned_lines.delete();
+    repeat (16)
+      miss(set);
+    wait_training_idle();
+    sig  = planned_sigs[0];
+    line = planned_lines[0];
+    expect_victim(set, sig, line);
+    miss(set);
+    wait_training_idle();
+  endtask
+
   // A stuck bit at one word fails every engine that runs and reaches that bit. The first
   // eight runs take every engine with the bit stuck in all eight macros. The next eight take
   // one engine each with the bit stuck in that engine's macro alone, so an engine tied to
@@ -1907,13 +2309,28 @@ module ragwort_dbp_tb;
   task automatic test_faults();
     power_on();
     wait_sweep();
+    reg_write(16'h0008, 32'd1);
     tap_idle(2);
     for (int run = 0; run < 16; run++) begin
-      bit [7:0] mask = run < 8 ? 8'hFF : 8'(1 << (run - 8));
-      bit       wide = run < 8 ? run % 2 == 1 : (run >= 11 && run <= 14);
-      int       group = wide ? 4 + (run * 5) % 12 : (run / 2 + 1) % 4;
-      int       position = 16 * group + (run * 7 + 3) % 16;
-      int       word = 1 + random.below(63);
+      bit [7:0]  mask = run < 8 ? 8'hFF : 8'(1 << (run - 8));
+      bit        wide = run < 8 ? run % 2 == 1 : (run >= 11 && run <= 14);
+      int        group = wide ? 4 + (run * 5) % 12 : (run / 2 + 1) % 4;
+      int        position = 16 * group + (run * 7 + 3) % 16;
+      int        word = 1 + random.below(63);
+      bit        predictor_engine = run >= 8 && run <= 12;
+      bit [11:0] sig;
+      bit [20:0] line;
+
+      // A run of one predictor or sampler engine is followed by the sweep of all five macros,
+      // so a line trained before it answers not dead at THRESHOLD 1 after it.
+      if (predictor_engine) begin
+        dbp_fault_pkg::fault_on = 1'b0;
+        wait_hold_over();
+        prime_line(16 + run, sig, line);
+        probe(sig, line, 1'b1, $sformatf("line trained before engine %0d runs alone", run - 8));
+        tick(6);
+      end
+
       dbp_fault_pkg::fault_inst  = run < 8 ? "u_sram_" : engine_macros[run - 8];
       dbp_fault_pkg::fault_addr  = word;
       dbp_fault_pkg::fault_bit   = position;
@@ -1922,6 +2339,13 @@ module ragwort_dbp_tb;
       fault_run(mask, fault_status(mask, position, word));
       if (run >= 8)
         report_fault(run - 8, word, position, run % 3 == 0);
+
+      if (predictor_engine) begin
+        dbp_fault_pkg::fault_on = 1'b0;
+        wait_hold_over();
+        probe(sig, line, 1'b0, $sformatf("line trained before engine %0d ran alone", run - 8));
+        tick(6);
+      end
     end
 
     // wide engines together
