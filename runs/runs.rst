@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a run that reached the stage named. Slack is at the slow corner in the functional mode unless noted, from the flow's own report up to routing and from the sign-off command after it. Hold is the worst of both corners. Overflow counts global-route edges over capacity, and DRC counts the router's markers (sign-off's deck for the whole runs).
+Each row is a run that reached the stage named. Slack is at the slow corner in the functional mode unless noted, from the flow's own report up to routing and from the sign-off command after it. Hold is the worst of both corners. Overflow counts global-route edges over capacity, and DRC counts the router's markers (sign-off's deck for the whole runs). From row 13 the overflow column counts the gcells that the global route's congestion report lists, which the router then cleared (the report of run 12 listed 25). Rows 13 to 20 give the flow's own figures on the extracted final layout.
 
 == ============================= ================ ========= ====== ========== ======== ====== ================ ============================================
 #  Run                           Stage reached    WNS (ns)  TNS    Hold (ns)  Overflow DRC    Cell area (um2)  Outcome
@@ -18,6 +18,14 @@ Each row is a run that reached the stage named. Slack is at the slow corner in t
 10 write-mask fix, outline held  sign-off         0.000     0      +0.0150    0        0      3,903            SIGNOFF PASS, 625 pins moved
 11 pins from committed order     sign-off         0.000     0      +0.0176    0        0      3,950            trst_n lost its port buffer
 12 port buffers kept             sign-off         0.000     0      +0.0173    0        0      3,917            record 5, SIGNOFF PASS
+13 per-table indices, old flow   final layout     +0.112    0      +0.018     30       0      4,155            3,919 hold cells, runs/hold_repair.rst
+14 port leaves up, macro aim     final layout     +0.121    0      +0.015     26       0      4,109            clk skew 181 ps, dropped
+15 macro aim, later margins 5 ps final layout     +0.093    0      +0.014     28       0      4,088            2,593 hold cells
+16 later margins 5 ps            final layout     +0.111    0      +0.013     25       0      4,089            2,563 hold cells
+17 run 15, missed ends only      final layout     +0.098    0      +0.004     29       0      4,037            1,264 hold cells
+18 run 16, missed ends only      final layout     +0.130    0      +0.002     21       0      4,009            1,043 hold cells
+19 run 18, data port leaves up   final layout     +0.146    0      +0.009     36       0      4,032            1,015 hold cells, no gain
+20 run 18, port leaves split     final layout     +0.131    0      +0.010     32       0      4,026            1,112 hold cells, dropped
 == ============================= ================ ========= ====== ========== ======== ====== ================ ============================================
 
 Sign-off reports a setup slack of exactly 0 because the worst endpoints are the lockup latches, which borrow time. Every flop endpoint has positive slack.
