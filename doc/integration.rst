@@ -27,16 +27,16 @@ VSS  ground M9    19, at 7.48 + 6 *i* (*i* = 0..18)  6.471 to 185.769
 
 The M8 straps of both rails run east to west at the same 6.0 um pitch and are pins too. The ``ragwort_dbp.lef`` of the views gives their exact places.
 
-The interface budgets count from the mean arrival of ``clk`` at the block's own registers, so the parent's tree must reach the ``clk`` pin earlier than the neighbours' flops by the block's insertion delay. The figures below are from the same run.
+The interface budgets count from the mean arrival of ``clk`` at the block's own registers, so the parent's tree must reach the ``clk`` pin earlier than the neighbours' flops by the block's insertion delay. The figures below are from the release run (*Sign-off record 6*).
 
 ===================================== ======= ====================================
 Figure                                Value   Measured by
 ===================================== ======= ====================================
-``clk`` insertion, mean               205 ps  sign-off
-``clk`` insertion, latest pin         238 ps  the project's clock check at SS, with
+``clk`` insertion, mean               200 ps  sign-off
+``clk`` insertion, latest pin         246 ps  the project's clock check at SS, with
                                               the macro clock pins
-``clk`` skew                          45 ps   sign-off
-``clk`` skew with the macro pins      59 ps   the project's clock check at SS
+``clk`` skew                          41 ps   sign-off
+``clk`` skew with the macro pins      58 ps   the project's clock check at SS
 ===================================== ======= ====================================
 
 The limits are 350 ps of insertion and 80 ps of skew. The SS timing model also gives the clock tree path of each clock pin (``min_clock_tree_path`` and ``max_clock_tree_path``) against the input slew, for a parent tool that balances from the model. The reset lengths and the order at power-up are given under Resets.
@@ -72,20 +72,20 @@ TAP chain
 
 The tester drives all 64 TAPs as one daisy chain. ``tdo`` changes on the falling edge of ``tck`` and the next TAP samples ``tdi`` on the rising edge, so one hop of the chain is a half-cycle path of 10 ns at 50 MHz. The hop must hold the block's clock-to-``tdo``, the wire and any buffer between the two blocks, the next block's ``tdi`` setup, and the ``tck`` skew between the two blocks.
 
-The figures below are measured from the ``tck`` edge at the block's own pin, with extracted wires and 5% OCV and no clock uncertainty, by ``make views`` on the layout built from a clean checkout of commit eb17e37. Each is the worse of the SS and FF corners.
+The figures below are measured from the ``tck`` edge at the block's own pin, with extracted wires and 5% OCV and no clock uncertainty, by ``make views`` in the release run (*Sign-off record 6*). Each is the worse of the SS and FF corners.
 
 =========================================== ========== ========
 Figure                                      Value      Corner
 =========================================== ========== ========
-clock-to-``tdo``, latest                    387 ps     SS
-clock-to-``tdo``, earliest                  175 ps     FF
-``tdi`` setup to the rising edge            127 ps     SS
-``tdi`` hold after the rising edge          135 ps     SS
-``tms`` setup to the rising edge            253 ps     SS
-``tms`` hold after the rising edge          92 ps      SS
+clock-to-``tdo``, latest                    451 ps     SS
+clock-to-``tdo``, earliest                  202 ps     FF
+``tdi`` setup to the rising edge            80 ps      SS
+``tdi`` hold after the rising edge          125 ps     SS
+``tms`` setup to the rising edge            245 ps     SS
+``tms`` hold after the rising edge          115 ps     SS
 =========================================== ========== ========
 
-A hop between two blocks therefore takes 0.51 ns of the 10 ns before wire, buffers and ``tck`` skew. Hold has nearly the half cycle to spare, since ``tdo`` changes next about 10 ns after the rising edge that the next TAP samples on.
+A hop between two blocks therefore takes 0.53 ns of the 10 ns before wire, buffers and ``tck`` skew. Hold has nearly the half cycle to spare, since ``tdo`` changes next about 10 ns after the rising edge that the next TAP samples on.
 
 The IDCODE manufacturer field is the top-level parameter MANUFACTURER. It is fixed when the hard block is synthesized, so integration must give its code before the block is built for the die. The released views are built with the default of 0, and every instance shares the part number 0xDB01.
 

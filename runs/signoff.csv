@@ -4,16 +4,16 @@ ragwort_dbp,bench_demote_rate,0.5
 ragwort_dbp,bench_event_rate,1
 ragwort_dbp,bench_window_from_ns,361
 ragwort_dbp,bench_window_to_ns,2361
-ragwort_dbp,cell_area_um2,3916.51
+ragwort_dbp,cell_area_um2,3930.97
 ragwort_dbp,core_area_um2,20030.2
 ragwort_dbp,die_area_um2,23969.6
-ragwort_dbp,excepted_endpoints,5314
+ragwort_dbp,excepted_endpoints,5330
 ragwort_dbp,exceptions,7
-ragwort_dbp,hold_slack_ns,0.017321
+ragwort_dbp,hold_slack_ns,0.008424
 ragwort_dbp,max_delays_ns,11
 ragwort_dbp,period_ns,1
-ragwort_dbp,power_mw,71.3714
+ragwort_dbp,power_mw,71.5852
 ragwort_dbp,setup_slack_ns,0
-ragwort_dbp,synth_cells,22157
-ragwort_dbp,timed_endpoints,62037
-ragwort_dbp,wire_length_um,248542
+ragwort_dbp,synth_cells,22868
+ragwort_dbp,timed_endpoints,63637
+ragwort_dbp,wire_length_um,255962
