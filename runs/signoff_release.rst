@@ -89,8 +89,8 @@ The gate-level runs of the final netlist are sign-off's own (``gatesim/final`` i
 
 ``run.test=faults.seed1.log`` injects into each macro alone, for example::
 
-    REPORT bist fault engine 0 (predictor table 0, u_sram_tbl0) address 0x17 bit 27 stuck at 0: fail reported at address 0x17, done 1 pass 0
-    REPORT bist fault engine 7 (demote header, u_sram_hdr) address 0x33 bit 12 stuck at 1: fail reported at address 0x33, done 1 pass 0
+    REPORT bist fault engine 0 (predictor table 0, u_sram_tbl0) address 0x28 bit 27 stuck at 0: fail reported at address 0x28, done 1 pass 0
+    REPORT bist fault engine 7 (demote header, u_sram_hdr) address 0x13 bit 12 stuck at 1: fail reported at address 0x13, done 1 pass 0
 
 ``run.test=tap.seed1.log``::
 
@@ -113,5 +113,16 @@ Whole run
     SIGNOFF PASS ragwort_dbp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The BIST configuration's power and IR checks passed (68.3 mW, 2.05%), and so did every own check: four-state reset, scan flush, clock insertion and skew (246 ps and 58 ps with the macro pins), clock-tree slew (124 ps of 227 ps), SLVT at 0.8% of cells, the pin order and the views read into a parent (port arcs within 0.6 ps of the block's own timing).
+
+Clean checkout
+--------------
+
+``make signoff`` on a fresh clone of commit 0c0d630, with an empty ``build/``, rebuilt synthesis, every layout stage and the GDS in 18 minutes, and every step passed::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS ragwort_dbp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    check-views: PASS (the views read into a parent; arcs at SS within 10 ps of the layout)
+
+Its figures, the report lines quoted above and the setup table equal those of the run on the working tree. This is release 1.0.
 
 Not run or not measured: the learning time of the new indices (R29) and any pattern generation for the scan chains.
