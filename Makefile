@@ -100,10 +100,53 @@ model:
 	@test -f model/model.mk || { echo "model/model.mk is missing"; exit 1; }
 	$(MAKE) -f model/model.mk
 
+# LEARNING TIME
+# One PC streaming through fresh lines from reset, at several thresholds (design review R29).
+# A measurement outside sign-off: it prints the figures of runs/learning_time.rst. The bad case
+# writes a THRESHOLD that the register cannot hold, and the run must fail.
+LEARNING_DIR = $(BUILD)/learning
+LEARNING_FILES = tb/models/dbp_fault_pkg.sv tb/models/fakeram7_64x256.sv tb/models/fakeregfile_128x64.sv \
+  tb/models/fakeregfile_64x64.sv tb/learning_tb.sv
+LEARNING_THRESHOLDS = 8 6 4 3
+LEARNING_MB = 16
+
+$(LEARNING_DIR)/inputs.hash: FORCE
+	$(call content_hash,$(RTL) $(BENCH_CELLS) $(LEARNING_FILES),$(shell $(VERILATOR) --version))
+
+$(LEARNING_DIR)/obj/learning: $(LEARNING_DIR)/inputs.hash
+	rm -rf $(LEARNING_DIR)/obj
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique \
+	  -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
+	  --top-module learning_tb -Mdir $(LEARNING_DIR)/obj -o learning $(RTL) $(BENCH_CELLS) $(LEARNING_FILES) \
+	  > $(LEARNING_DIR)/build.log 2>&1 \
+	  || { tail -30 $(LEARNING_DIR)/build.log; exit 1; }
+
+learning: $(LEARNING_DIR)/obj/learning
+	@rm -f $(LEARNING_DIR)/learning.txt
+	@for t in $(LEARNING_THRESHOLDS); do \
+	  log=$(LEARNING_DIR)/threshold_$$t.log; \
+	  timeout 300 $(LEARNING_DIR)/obj/learning +verilator+seed+1 +threshold=$$t +mb=$(LEARNING_MB) < /dev/null > $$log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] || grep -q 'LEARNING FAIL\|%Error' $$log || ! grep -qx 'LEARNING DONE' $$log; then \
+	    tail -5 $$log; echo "learning: FAIL at threshold $$t (exit $$status)"; exit 1; \
+	  fi; \
+	  grep '^LEARNING threshold' $$log >> $(LEARNING_DIR)/learning.txt; \
+	done
+	@grep 'summary' $(LEARNING_DIR)/learning.txt
+	@echo "learning: $(LEARNING_DIR)/learning.txt"
+
+learning-bad: $(LEARNING_DIR)/obj/learning
+	@log=$(LEARNING_DIR)/bad.log; \
+	timeout 300 $(LEARNING_DIR)/obj/learning +verilator+seed+1 +threshold=16 +mb=1 < /dev/null > $$log 2>&1; \
+	if grep -q 'LEARNING FAIL: THRESHOLD reads' $$log && ! grep -qx 'LEARNING DONE' $$log; then \
+	  grep -m1 'LEARNING FAIL' $$log; echo "learning-bad: PASS (the run failed on a THRESHOLD of 16)"; \
+	else \
+	  tail -5 $$log; echo "learning-bad: FAIL (the run did not fail on a THRESHOLD of 16)"; exit 1; \
+	fi
+
 # The chain table of the test document comes from the layout's stitch report, not the RTL.
 scan-table:
 	python3 checks/scan_table.py $(LAYOUT_DIR)/reports/scan_chains.tsv doc/scan_chains.rst
 
 FORCE:
 
-.PHONY: bench synth equiv ci signoff model scan-table FORCE
+.PHONY: bench synth equiv ci signoff model scan-table learning learning-bad FORCE

@@ -29,3 +29,5 @@ Each row is a run that reached the stage named. Slack is at the slow corner in t
 == ============================= ================ ========= ====== ========== ======== ====== ================ ============================================
 
 Sign-off reports a setup slack of exactly 0 because the worst endpoints are the lockup latches, which borrow time. Every flop endpoint has positive slack.
+
+Runs of the RTL that decided something have records of their own: ``learning_time.rst`` measures how long a streaming PC takes to be answered dead (design review R29).

@@ -59,19 +59,20 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off checks of the lock, the design description, the testbench, coverage and mutants, then synthesis and the layout flow through detailed placement, the equivalence check of the placed netlist against the RTL, the early sign-off run on the placed layout, and the floorplan and scan check. It takes about CITIME minutes.
+It runs the sign-off checks of the lock, the design description, the testbench, coverage and mutants, then synthesis and the layout flow through detailed placement, the equivalence check of the placed netlist against the RTL, the early sign-off run on the placed layout, and the floorplan and scan check. It took 6 minutes on a clean checkout of commit bf4a169, with a whole sign-off run beside it.
 
 - `make bench` runs the twelve testbench runs in the simulator.
 - `make signoff` rebuilds from synthesis to GDS and runs the whole sign-off, the power and IR checks of the BIST workload, the project's own checks (`make checks`: four-state reset, scan flush, clock insertion and skew, clock-tree slew, SLVT share and utilization, the pin order and the views read into a parent) and then the views. It takes about 20 minutes.
 - `make views` writes the hand-off views into `build/views`: the GDS, the abstract LEF with supply pins on M8 and M9, Liberty models at SS and FF, the netlist, the SPEF, the constraints of each of the five modes and the scan chain order. It also writes the pin order of the final layout there, which `make check-pins` compares with the committed order in `views/`.
 - `make model` runs the two protocol models (Debian's rumur, outside CI).
 - `make scan-table` writes the chain table of the test document from the layout's stitch report.
+- `make learning` measures how long one streaming PC takes to be answered dead at several thresholds (outside CI and sign-off).
 
 Required tools: the `signoff` command (the project's sign-off), Verilator, OpenROAD, KLayout, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, plus the synthesis, place-and-route, simulation and equivalence tools listed with their versions and steps in [tools/README.rst](tools/README.rst).
 
 ## What is open
 
-- Tables 1 and 2 now learn per line address (design review R29). For code whose lines are used once, they learn only through sampled lines of the same address bits, so at the reset THRESHOLD of 8 such a stream is answered not dead for a long time. No run measures the learning time.
+- Tables 1 and 2 now learn per line address (design review R29). For code whose lines are used once, they learn only through sampled lines of the same address bits, so at the reset THRESHOLD of 8 such a stream is answered not dead for a long time. `make learning` measured it on the RTL: one PC streaming through consecutive fresh lines was first answered dead after 11.0 MB at THRESHOLD 8 (9.9 and 12.0 MB from two other start addresses), 3.5 MB at 4 and 1.0 MB at 3 (`runs/learning_time.rst`). This follows from the architecture and is not changed; software can lower THRESHOLD for streaming code. Streams that are not sequential were not run.
 - Hold repair still places about 800 delay cells after the clock tree, 1,178 in all. They sit on the input ports, which are timed from the mean clock arrival with no delay outside, and on the SRAM inputs, which need 50 ps of hold. A clock schedule that clocks the west edge and the SRAMs early was tried in two forms and did not pay (`runs/hold_repair.rst`).
 - Three mutants survive (13, 24 and 108). Each changes nothing at the pins, for the reasons in `runs/signoff_release.rst`.
 - The views were read into a generated parent of one instance by `make check-views`, not into the die's own design. The model's delay arcs are nominal, so a parent must apply the block's 5% OCV.
