@@ -1,23 +1,10 @@
-// Learning time of the predictor for one PC that streams through fresh lines (design review
-// R29). Not part of the sign-off bench: `make learning` runs it at several thresholds and
-// prints the figures. It is written from the interface description alone.
-//
-// From reset, one PC looks up consecutive line addresses, a lookup every other cycle so that
-// training requests take the idle slots and no answer is forced. Each line is used once, so
-// every line is dead. The run prints, for each MB of lines (16,384), the share answered dead,
-// and the line at which the first dead answer and the first MB of at least half and of at
-// least 90% dead answers came. It reads the block's counters at the end and compares them
-// with its own counts.
-//
-// Plusargs: +threshold=N (THRESHOLD, default 8), +mb=N (MB of lines, default 24), +base=H (the
-// first line address in hex, default 1234000).
 `timescale 1ns/1ps
 
 module learning_tb;
 
   localparam int LINES_PER_MB = 16384;       // 64-byte lines
 
-  // Register offsets from the interface description
+  // REGISTERS
   localparam bit [15:0] THRESHOLD = 16'h008;
   localparam bit [15:0] STATUS    = 16'h010;
   localparam bit [15:0] LOOKUPS   = 16'h020;
@@ -72,7 +59,7 @@ module learning_tb;
     errors++;
   endtask
 
-  // Register transfer: request held until reg_ack, then released until reg_ack falls.
+  // REGISTER PORT
   task automatic reg_transfer(bit we, bit [15:0] addr, bit [31:0] wdata, output bit [31:0] rdata);
     int n;
     @(negedge reg_clk);
@@ -104,7 +91,7 @@ module learning_tb;
     reg_transfer(1'b1, addr, data, unused);
   endtask
 
-  // Answers come in the order of their lookups, four cycles after each.
+  // ANSWERS
   longint answers = 0, dead_answers = 0, first_dead = -1;
   longint window_dead[$];
 
@@ -131,6 +118,7 @@ module learning_tb;
     bit [31:0] data, status;
     int n;
 
+    // PLUSARGS
     threshold = 8;
     mb = 24;
     void'($value$plusargs("threshold=%d", threshold));
@@ -139,8 +127,8 @@ module learning_tb;
     void'($value$plusargs("base=%h", base));
     lines = longint'(mb) * LINES_PER_MB;
 
-    // Resets: rst_n for 16 clk cycles, reg_rst_n for 4 reg_clk cycles, the TAP held in
-    // Test-Logic-Reset with tms high.
+    // RESETS
+    // The TAP stays in Test-Logic-Reset with tms high.
     repeat (4) @(negedge reg_clk);
     reg_rst_n = 1'b1;
     repeat (2) @(negedge clk);
@@ -148,7 +136,7 @@ module learning_tb;
     @(negedge tck);
     trst_n = 1'b1;
 
-    // The initial sweep ends within 140 cycles.
+    // INITIAL SWEEP
     n = 0;
     do begin
       reg_read(STATUS, status);
@@ -161,7 +149,9 @@ module learning_tb;
     if (data !== 32'(threshold))
       fail($sformatf("THRESHOLD reads %h", data));
 
-    // The stream: a lookup of the next fresh line every other cycle.
+    // STREAM
+    // A lookup every other cycle, so that training requests take the idle slots and no
+    // answer is forced.
     @(negedge clk);
     for (longint i = 0; i < lines; i++) begin
       ev_valid = 1'b1;
