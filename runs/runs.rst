@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a run that reached the stage named. Slack is at the slow corner in the functional mode unless noted, from the flow's own report up to routing and from the sign-off command after it. Hold is the worst of both corners. Overflow counts global-route edges over capacity, and DRC counts the router's markers (sign-off's deck for the whole runs). From row 13 the overflow column counts the gcells that the global route's congestion report lists, which the router then cleared (the report of run 12 listed 25). Rows 13 to 20 give the flow's own figures on the extracted final layout.
+Each row is a run that reached the stage named. Slack is at the slow corner in the functional mode unless noted, from the flow's own report up to routing and from the sign-off command after it. Hold is the worst of both corners. Overflow counts global-route edges over capacity, and DRC counts the router's markers (sign-off's deck for the whole runs). From row 13 the overflow column counts the gcells that the global route's congestion report lists, which the router then cleared (the report of run 12 listed 25). Rows 13 to 20 give the flow's own figures on the extracted final layout, and row 21 sign-off's.
 
 == ============================= ================ ========= ====== ========== ======== ====== ================ ============================================
 #  Run                           Stage reached    WNS (ns)  TNS    Hold (ns)  Overflow DRC    Cell area (um2)  Outcome
@@ -26,6 +26,7 @@ Each row is a run that reached the stage named. Slack is at the slow corner in t
 18 run 16, missed ends only      final layout     +0.130    0      +0.002     21       0      4,009            1,043 hold cells
 19 run 18, data port leaves up   final layout     +0.146    0      +0.009     36       0      4,032            1,015 hold cells, no gain
 20 run 18, port leaves split     final layout     +0.131    0      +0.010     32       0      4,026            1,112 hold cells, dropped
+21 release, clean checkout       sign-off         0.000     0      +0.0084    21       0      3,931            record 6, SIGNOFF PASS, release 1.0
 == ============================= ================ ========= ====== ========== ======== ====== ================ ============================================
 
 Sign-off reports a setup slack of exactly 0 because the worst endpoints are the lockup latches, which borrow time. Every flop endpoint has positive slack.

@@ -125,4 +125,6 @@ Clean checkout
 
 Its figures, the report lines quoted above and the setup table equal those of the run on the working tree. This is release 1.0.
 
+We ran it once more on a new machine, from a fresh clone of commit bf4a169, which changes only the README and this record after 0c0d630. ``make signoff`` took 33 minutes with CI running beside it. It gave SIGNOFF PASS with the same figures (``hold_slack_ns=0.008424``, ``power_mw=71.585``, ``cell_area_um2=3931``), the record check passed (20 of 20), and the BIST power and IR run, every own check and the views passed, with the lines quoted above unchanged.
+
 Not run or not measured: the learning time of the new indices (R29) and any pattern generation for the scan chains.

@@ -4,7 +4,7 @@ Ragwort-DBP is the dead-block predictor and demote buffer beside the private L2 
 
 <img src="doc/layout.png" width="320" alt="routed layout">
 
-**Status: release 1.0, SIGNOFF PASS.** `make signoff` from a clean checkout of commit 0c0d630 rebuilt the block from the RTL to GDS and gave SIGNOFF PASS (28 checks and the record check passed, `signoff/pending` empty). The power and IR checks with all eight BIST engines running, every project check and the hand-off views passed on the same layout (`runs/signoff_release.rst`). The RTL was frozen at commit de5a708 with the outline below and has changed since for three findings of the design review: the complementary write-mask test of BIST (R28, commit 339a092), the per-table indices of the predictor (R25, commit a802de3) and the sweep after a partial BIST run (R32, same commit). The open points are listed at the end.
+**Status: release 1.0, SIGNOFF PASS.** `make signoff` from a clean checkout of commit 0c0d630 rebuilt the block from the RTL to GDS and gave SIGNOFF PASS (28 checks and the record check passed, `signoff/pending` empty). The power and IR checks with all eight BIST engines running, every project check and the hand-off views passed on the same layout (`runs/signoff_release.rst`). A second clean checkout, of commit bf4a169 on another machine, gave the same result and figures. The RTL was frozen at commit de5a708 with the outline below and has changed since for three findings of the design review: the complementary write-mask test of BIST (R28, commit 339a092), the per-table indices of the predictor (R25, commit a802de3) and the sweep after a partial BIST run (R32, same commit). The open points are listed at the end.
 
 ## Targets
 
