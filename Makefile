@@ -101,14 +101,15 @@ model:
 	$(MAKE) -f model/model.mk
 
 # LEARNING TIME
-# One PC streaming through fresh lines from reset, at several thresholds (design review R29).
+# One PC streaming through fresh lines from reset, consecutive or scattered, at several thresholds
+# (design review R29).
 # A measurement outside sign-off: it prints the figures of runs/learning_time.rst. The bad case
 # writes a THRESHOLD that the register cannot hold, and the run must fail.
 LEARNING_DIR = $(BUILD)/learning
 LEARNING_FILES = tb/models/dbp_fault_pkg.sv tb/models/fakeram7_64x256.sv tb/models/fakeregfile_128x64.sv \
   tb/models/fakeregfile_64x64.sv tb/learning_tb.sv
 LEARNING_THRESHOLDS = 8 6 4 3
-LEARNING_MB = 16
+LEARNING_MB = 48
 
 $(LEARNING_DIR)/inputs.hash: FORCE
 	$(call content_hash,$(RTL) $(BENCH_CELLS) $(LEARNING_FILES),$(shell $(VERILATOR) --version))
@@ -123,13 +124,16 @@ $(LEARNING_DIR)/obj/learning: $(LEARNING_DIR)/inputs.hash
 
 learning: $(LEARNING_DIR)/obj/learning
 	@rm -f $(LEARNING_DIR)/learning.txt
-	@for t in $(LEARNING_THRESHOLDS); do \
-	  log=$(LEARNING_DIR)/threshold_$$t.log; \
-	  timeout 300 $(LEARNING_DIR)/obj/learning +verilator+seed+1 +threshold=$$t +mb=$(LEARNING_MB) < /dev/null > $$log 2>&1; status=$$?; \
-	  if [ $$status -ne 0 ] || grep -q 'LEARNING FAIL\|%Error' $$log || ! grep -qx 'LEARNING DONE' $$log; then \
-	    tail -5 $$log; echo "learning: FAIL at threshold $$t (exit $$status)"; exit 1; \
-	  fi; \
-	  grep '^LEARNING threshold' $$log >> $(LEARNING_DIR)/learning.txt; \
+	@for order in consecutive scattered; do \
+	  for t in $(LEARNING_THRESHOLDS); do \
+	    log=$(LEARNING_DIR)/$${order}_$$t.log; \
+	    timeout 300 $(LEARNING_DIR)/obj/learning +verilator+seed+1 +threshold=$$t +mb=$(LEARNING_MB) \
+	      $$( [ $$order = scattered ] && echo +scattered ) < /dev/null > $$log 2>&1; status=$$?; \
+	    if [ $$status -ne 0 ] || grep -q 'LEARNING FAIL\|%Error' $$log || ! grep -qx 'LEARNING DONE' $$log; then \
+	      tail -5 $$log; echo "learning: FAIL at threshold $$t, $$order lines (exit $$status)"; exit 1; \
+	    fi; \
+	    grep '^LEARNING threshold' $$log >> $(LEARNING_DIR)/learning.txt; \
+	  done; \
 	done
 	@grep 'summary' $(LEARNING_DIR)/learning.txt
 	@echo "learning: $(LEARNING_DIR)/learning.txt"

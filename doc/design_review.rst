@@ -186,7 +186,7 @@ The plan was reviewed before design work by readers who had no part in it, a sec
      - One PC streams through fresh lines from reset. Table 0 reaches 3 after three sampled evictions, but a line's counters in tables 1 and 2 are trained only by sampled lines with the same ``addr[24:4]``, which leave the sampler about 1 MB of traffic later. The sum stays near 3, under the reset THRESHOLD of 8, and a sketch of sampler and tables answered nothing dead for the first 11 MB.
      - serious
      - None in the RTL. The address folds in tables 1 and 2 are what R25 asks for, and PC bits beyond the signature would need wider sampler ways. The plan states the consequence, and THRESHOLD is a register that software can lower for streaming code.
-     - ``make learning`` (outside sign-off): first dead answer after 11.0 MB at THRESHOLD 8, 7.0 MB at 6, 3.5 MB at 4 and 1.0 MB at 3 (``runs/learning_time.rst``)
+     - ``make learning`` (outside sign-off): consecutive lines first answered dead after 11.0 MB at THRESHOLD 8, 7.0 MB at 6, 3.5 MB at 4 and 1.0 MB at 3, scattered lines half dead from MB 12 at THRESHOLD 8 (``runs/learning_time.rst``)
      - open, measured
    * - R30
      - The pipeline model let one table stand for three and had two signatures without addresses, so per-table forwarding was not model-checked. The directed case for a lookup two slots after an update spoke of the same signature only.

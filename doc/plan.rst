@@ -33,7 +33,7 @@ The two folds were chosen so that no two lines that differ in ``addr[24:4]`` sha
 
 The change follows RTL freeze, with design review R25 as its reason. Before it the index of table *k* was a rotation of the signature alone, so the three counters of a signature were always trained together and the vote was one table counted three times.
 
-Tables 1 and 2 now learn per line address, so they help only where lines of one signature are used again. For a signature whose lines are each used once (a stream), they learn only through sampled lines of the same ``addr[24:4]`` or through aliases, while table 0 saturates after three dead trainings. At the reset THRESHOLD of 8 such a stream is answered not dead until tables 1 and 2 have been trained at its indices. THRESHOLD stays a register, so software can give table 0 more weight. On the RTL, one PC streaming through consecutive fresh lines was first answered dead after 10 to 12 MB at THRESHOLD 8, after 3.5 MB at 4 and after 1 MB at 3 (*Learning time of a streaming PC*, a run record). The design review keeps this as R29.
+Tables 1 and 2 now learn per line address, so they help only where lines of one signature are used again. For a signature whose lines are each used once (a stream), they learn only through sampled lines of the same ``addr[24:4]`` or through aliases, while table 0 saturates after three dead trainings. At the reset THRESHOLD of 8 such a stream is answered not dead until tables 1 and 2 have been trained at its indices. THRESHOLD stays a register, so software can give table 0 more weight. On the RTL, one PC streaming through consecutive fresh lines was first answered dead after 10 to 12 MB at THRESHOLD 8, after 3.5 MB at 4 and after 1 MB at 3. Through scattered fresh lines, half of its answers were dead after 12 MB at THRESHOLD 8 and after 3 MB at 4 (*Learning time of a streaming PC*, a run record). The design review keeps this as R29.
 
 Pipelines
 ---------

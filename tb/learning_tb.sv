@@ -114,6 +114,8 @@ module learning_tb;
   initial begin : main
     int threshold, mb;
     bit [45:0] base;
+    bit        scattered;
+    string     order;
     longint lines, half_mb, most_mb;
     bit [31:0] data, status;
     int n;
@@ -125,6 +127,8 @@ module learning_tb;
     void'($value$plusargs("mb=%d", mb));
     base = 46'h123_4000;
     void'($value$plusargs("base=%h", base));
+    scattered = $test$plusargs("scattered");
+    order = scattered ? "scattered" : "consecutive";
     lines = longint'(mb) * LINES_PER_MB;
 
     // RESETS
@@ -157,7 +161,8 @@ module learning_tb;
       ev_valid = 1'b1;
       ev_type  = 2'd0;
       ev_pc    = PC;
-      ev_addr  = base + 46'(i);
+      // An odd multiplier permutes the line numbers below 2^30, so every line stays fresh.
+      ev_addr  = scattered ? base + 46'((i * 64'h9e37_79b1) & 64'h3fff_ffff) : base + 46'(i);
       @(negedge clk);
       ev_valid = 1'b0;
       ev_addr  = '0;
@@ -181,21 +186,21 @@ module learning_tb;
     if (data != 0)
       fail($sformatf("SKIPPED reads %0d", data));
     reg_read(TRAINED, data);
-    $display("LEARNING threshold %0d: %0d lines from line address %h, %0d answered dead, %0d training requests",
-             threshold, lines, base, dead_answers, data);
+    $display("LEARNING threshold %0d: %0d %s lines from line address %h, %0d answered dead, %0d training requests",
+             threshold, lines, order, base, dead_answers, data);
 
     half_mb = -1;
     most_mb = -1;
     foreach (window_dead[w]) begin
-      $display("LEARNING threshold %0d MB %0d: %.1f%% dead", threshold, w + 1,
+      $display("LEARNING threshold %0d %s MB %0d: %.1f%% dead", threshold, order, w + 1,
                100.0 * real'(window_dead[w]) / real'(LINES_PER_MB));
       if (half_mb < 0 && window_dead[w] * 2 >= LINES_PER_MB)
         half_mb = w + 1;
       if (most_mb < 0 && window_dead[w] * 10 >= 9 * LINES_PER_MB)
         most_mb = w + 1;
     end
-    $display("LEARNING threshold %0d summary: first dead answer at line %0d, half dead from MB %0d, 90%% dead from MB %0d (-1: not within %0d MB)",
-             threshold, first_dead, half_mb, most_mb, mb);
+    $display("LEARNING threshold %0d %s summary: first dead answer at line %0d, half dead from MB %0d, 90%% dead from MB %0d (-1: not within %0d MB)",
+             threshold, order, first_dead, half_mb, most_mb, mb);
     if (errors == 0)
       $display("LEARNING DONE");
     $finish;

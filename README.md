@@ -72,7 +72,7 @@ Required tools: the `signoff` command (the project's sign-off), Verilator, OpenR
 
 ## What is open
 
-- Tables 1 and 2 now learn per line address (design review R29). For code whose lines are used once, they learn only through sampled lines of the same address bits, so at the reset THRESHOLD of 8 such a stream is answered not dead for a long time. `make learning` measured it on the RTL: one PC streaming through consecutive fresh lines was first answered dead after 11.0 MB at THRESHOLD 8 (9.9 and 12.0 MB from two other start addresses), 3.5 MB at 4 and 1.0 MB at 3 (`runs/learning_time.rst`). This follows from the architecture and is not changed; software can lower THRESHOLD for streaming code. Streams that are not sequential were not run.
+- Tables 1 and 2 now learn per line address (design review R29). For code whose lines are used once, they learn only through sampled lines of the same address bits, so at the reset THRESHOLD of 8 such a stream is answered not dead for a long time. `make learning` measured it on the RTL. One PC streaming through consecutive fresh lines was first answered dead after 11.0 MB at THRESHOLD 8 (9.9 and 12.0 MB from two other start addresses), 3.5 MB at 4 and 1.0 MB at 3. Through scattered fresh lines at THRESHOLD 8, half of its answers were dead from MB 12 and 90% from MB 35 (`runs/learning_time.rst`). This follows from the architecture and is not changed. Software can lower THRESHOLD for streaming code.
 - Hold repair still places about 800 delay cells after the clock tree, 1,178 in all. They sit on the input ports, which are timed from the mean clock arrival with no delay outside, and on the SRAM inputs, which need 50 ps of hold. A clock schedule that clocks the west edge and the SRAMs early was tried in two forms and did not pay (`runs/hold_repair.rst`).
 - Three mutants survive (13, 24 and 108). Each changes nothing at the pins, for the reasons in `runs/signoff_release.rst`.
 - The views were read into a generated parent of one instance by `make check-views`, not into the die's own design. The model's delay arcs are nominal, so a parent must apply the block's 5% OCV.
