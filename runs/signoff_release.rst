@@ -125,6 +125,6 @@ Clean checkout
 
 Its figures, the report lines quoted above and the setup table equal those of the run on the working tree. This is release 1.0.
 
-We ran it once more on a new machine, from a fresh clone of commit bf4a169, which changes only the README and this record after 0c0d630. ``make signoff`` took 33 minutes with CI running beside it. It gave SIGNOFF PASS with the same figures (``hold_slack_ns=0.008424``, ``power_mw=71.585``, ``cell_area_um2=3931``), the record check passed (20 of 20), and the BIST power and IR run, every own check and the views passed, with the lines quoted above unchanged.
+We ran it twice more on a new machine, from fresh clones of commit bf4a169, which changes only the README and this record after 0c0d630, and of commit 0c5d009, which adds the learning-time bench and its make target. ``make signoff`` took 33 and 34 minutes there. Both gave SIGNOFF PASS with the same figures (``hold_slack_ns=0.008424``, ``power_mw=71.585``, ``cell_area_um2=3931``), the record check passed (20 of 20), and the BIST power and IR run, every own check and the views passed, with the lines quoted above unchanged. The commits after 0c5d009 change only that bench, its make target and documents.
 
 Not run or not measured: the learning time of the new indices (R29) and any pattern generation for the scan chains.

@@ -4,7 +4,7 @@ Ragwort-DBP is the dead-block predictor and demote buffer beside the private L2 
 
 <img src="doc/layout.png" width="320" alt="routed layout">
 
-**Status: release 1.0, SIGNOFF PASS.** `make signoff` from a clean checkout of commit 0c0d630 rebuilt the block from the RTL to GDS and gave SIGNOFF PASS (28 checks and the record check passed, `signoff/pending` empty). The power and IR checks with all eight BIST engines running, every project check and the hand-off views passed on the same layout (`runs/signoff_release.rst`). A second clean checkout, of commit bf4a169 on another machine, gave the same result and figures. The RTL was frozen at commit de5a708 with the outline below and has changed since for three findings of the design review: the complementary write-mask test of BIST (R28, commit 339a092), the per-table indices of the predictor (R25, commit a802de3) and the sweep after a partial BIST run (R32, same commit). The open points are listed at the end.
+**Status: release 1.0, SIGNOFF PASS.** `make signoff` from a clean checkout of commit 0c0d630 rebuilt the block from the RTL to GDS and gave SIGNOFF PASS (28 checks and the record check passed, `signoff/pending` empty). The power and IR checks with all eight BIST engines running, every project check and the hand-off views passed on the same layout (`runs/signoff_release.rst`). Clean checkouts of commits bf4a169 and 0c5d009 on another machine gave the same result and figures. The RTL was frozen at commit de5a708 with the outline below and has changed since for three findings of the design review: the complementary write-mask test of BIST (R28, commit 339a092), the per-table indices of the predictor (R25, commit a802de3) and the sweep after a partial BIST run (R32, same commit). The open points are listed at the end.
 
 ## Targets
 
@@ -59,10 +59,10 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off checks of the lock, the design description, the testbench, coverage and mutants, then synthesis and the layout flow through detailed placement, the equivalence check of the placed netlist against the RTL, the early sign-off run on the placed layout, and the floorplan and scan check. It took 6 minutes on a clean checkout of commit bf4a169, with a whole sign-off run beside it.
+It runs the sign-off checks of the lock, the design description, the testbench, coverage and mutants, then synthesis and the layout flow through detailed placement, the equivalence check of the placed netlist against the RTL, the early sign-off run on the placed layout, and the floorplan and scan check. It took 6 minutes on clean checkouts of commits bf4a169 and 0c5d009.
 
 - `make bench` runs the twelve testbench runs in the simulator.
-- `make signoff` rebuilds from synthesis to GDS and runs the whole sign-off, the power and IR checks of the BIST workload, the project's own checks (`make checks`: four-state reset, scan flush, clock insertion and skew, clock-tree slew, SLVT share and utilization, the pin order and the views read into a parent) and then the views. It takes about 20 minutes.
+- `make signoff` rebuilds from synthesis to GDS and runs the whole sign-off, the power and IR checks of the BIST workload, the project's own checks (`make checks`: four-state reset, scan flush, clock insertion and skew, clock-tree slew, SLVT share and utilization, the pin order and the views read into a parent) and then the views. It took 18 minutes on one machine and 34 on another.
 - `make views` writes the hand-off views into `build/views`: the GDS, the abstract LEF with supply pins on M8 and M9, Liberty models at SS and FF, the netlist, the SPEF, the constraints of each of the five modes and the scan chain order. It also writes the pin order of the final layout there, which `make check-pins` compares with the committed order in `views/`.
 - `make model` runs the two protocol models (Debian's rumur, outside CI).
 - `make scan-table` writes the chain table of the test document from the layout's stitch report.
