@@ -82,19 +82,23 @@ Prediction
 
 An event is a lookup or fill (``ev_type`` 0 or 1), which gets an answer, or an eviction (2), which gets none. Type 3 is ignored. A lookup or fill in cycle 0 is answered with ``ev_pred_valid`` = 1 in cycle 4, exactly, and every cycle can carry one event.
 
-The signature is the 12-bit XOR fold of the PC, ``sig = pc[11:0] ^ pc[23:12] ^ pc[35:24] ^ pc[47:36]``. Each of the three tables holds 4,096 two-bit counters, 32 to a row of 128 rows. A counter is named by its 12-bit index *p*, which gives the column ``p[4:0]`` of row ``p[11:5]``. The index of each table is formed from the signature and from address bits 24..4 of the line, written here as ``a = addr[24:4]`` (``a[5:0]`` is the sampled set and ``a[20:6]`` the partial tag):
+The signature is the 12-bit XOR fold of the PC, ``sig = pc[11:0] ^ pc[23:12] ^ pc[35:24] ^ pc[47:36]``. Each of the three tables holds 4,096 two-bit counters, 32 to a row of 128 rows. A counter is named by its 12-bit index *p*, which gives the column ``p[4:0]`` of row ``p[11:5]``. Tables 1 and 2 add a fold of the line's region, ``addr[24:18]``, which is the top of the partial tag:
 
-=========== ================================================================================
-Table       Index
-=========== ================================================================================
-0           ``p0 = sig``
-1           ``p1 = rotl(sig, 4) ^ a[11:0] ^ {3'b000, a[20:12]}``
-2           ``p2 = rotl(sig, 8) ^ {a[5:0], a[11:6]} ^ {a[20:12], 3'b000}``
-=========== ================================================================================
+=========== ======================================================= ==========================================
+Table       Index                                                   Region boundaries
+=========== ======================================================= ==========================================
+0           ``p0 = sig``                                            none
+1           ``p1 = rotl(sig, 4) ^ {r1, 6'b000000}``                 every 32 MB
+2           ``p2 = rotl(sig, 8) ^ {7'b0000000, r2}``                48 MB, then every 64 MB
+=========== ======================================================= ==========================================
 
-A lookup or fill forms the indices from its own ``ev_pc`` and ``ev_addr``. A training request forms them from the signature it trains and from the set and stored partial tag of its way, which are the same address bits of the same line. Two lines with one signature therefore share the counter of table 0, and share the counters of tables 1 and 2 only if they agree in ``addr[24:4]``: the two folds together determine those 21 bits. Every counter is 0 after the initial sweep.
+Here ``r1 = addr[24:19]`` and ``r2`` is bits 6..2 of the 7-bit sum ``addr[24:18] + 1``, which wraps at 2 GB. A lookup or fill forms the indices from its own ``ev_pc`` and ``ev_addr``. A training request forms them from the signature it trains and from ``addr[24:18]`` of its line, taken from the stored partial tag of its way, or from the lookup's own address on a hit. Lines of one signature therefore share the counter of table 0, share table 1's when they agree in ``addr[24:19]`` and share table 2's when they agree in ``r2``. Lines whose distance modulo 2 GB is at least 64 MB either way own different counters in both tables 1 and 2. Lines in two 16 MB regions of one 32 MB block that no boundary of table 2 splits (``addr[24:18]`` = 4 and 5, for example) share all three, and lines 2 GB apart agree in every bit that the indices use. Every counter is 0 after the initial sweep.
+
+Release 1.0 folded all of ``addr[24:4]`` into tables 1 and 2, with ``p1 = rotl(sig, 4) ^ a[11:0] ^ {3'b000, a[20:12]}`` and ``p2 = rotl(sig, 8) ^ {a[5:0], a[11:6]} ^ {a[20:12], 3'b000}`` for ``a = addr[24:4]``, and its THRESHOLD reset to 8.
 
 The answer is dead when ``c0 + c1 + c2 >= THRESHOLD``, ``CONTROL.PREDICT_EN`` is 1, the initial sweep has ended, no BIST is waiting or running, and the event's read slot was not taken by training. Otherwise the answer is not dead.
+
+THRESHOLD resets to 5. Code whose lines of one signature die in one region trains its three counters to 3 within a few sampled evictions, and its sum stays at 6 or more while table 0 falls. Code of the same signature that keeps a working set in a region whose folds both differ trains that region's counters to 0, and its sum is table 0 alone, at most 3. A sampled line that is not used again is trained dead only when it leaves its sampler set, about 1 MB of traffic after its lookup (1,024 sampled lines of one in 16). A stream that crosses a region boundary of table 1 or 2 therefore meets an untrained counter in that table for up to 1 MB. Its sum there is 3 plus table 0, which stays dead at THRESHOLD 5 while table 0 is 2 or more.
 
 Sampler and training
 --------------------
@@ -112,7 +116,7 @@ miss, set full     train the signature of the way of rank 15 dead, replace that 
                    to every other rank
 ================== ======================================================================================
 
-Live subtracts 1 from the request's counter in each table, saturating at 0. Dead adds 1, saturating at 3. A hit trains the stored signature with the line's own set and tag. A full-set miss trains the signature and the stored tag of the way of rank 15.
+Live subtracts 1 from the request's counter in each table, saturating at 0. Dead adds 1, saturating at 3. A hit trains the stored signature with the region bits of the lookup's own tag. A full-set miss trains the signature and the region bits of the stored tag of the way of rank 15.
 
 A sampled lookup in cycle 0 reads its set in cycle 1 and compares in cycle 2, and its training request, if any, joins the queue in cycle 3. The sampler takes one sampled lookup in any three consecutive cycles. A sampled lookup in cycle 1 or 2 after an accepted one is skipped and counted in ``SKIPPED``. Two sampled lookups to the same set three or more cycles apart see each other's update.
 
@@ -179,7 +183,7 @@ Address Name          Kind Reset      Contents
 ======= ============= ==== ========== ===============================================================
 0x000   ID            RO   0x52444250 block identifier
 0x004   CONTROL       RW   0x00000003 bit 0 PREDICT_EN, bit 1 TRAIN_EN
-0x008   THRESHOLD     RW   0x00000008 bits 3..0, the dead threshold of the counter sum
+0x008   THRESHOLD     RW   0x00000005 bits 3..0, the dead threshold of the counter sum
 0x00C   SAMPLE_SELECT RW   0x00000000 bits 3..0, compared with line address bits 3..0
 0x010   STATUS        RO   0          bit 0 INIT_DONE, bit 1 BIST_ACTIVE, bit 2 RING_EMPTY, bits 14..8
                                       RING_COUNT (valid entries)
@@ -193,7 +197,7 @@ Address Name          Kind Reset      Contents
 0x038   CANCELLED     RO   0          lines reported cancelled
 ======= ============= ==== ========== ===============================================================
 
-A write takes effect in the ``clk`` domain before ``reg_ack`` rises. A changed THRESHOLD, CONTROL or SAMPLE_SELECT applies to every event whose cycle 0 comes after that, and the order with events in the few cycles before is free.
+A write takes effect in the ``clk`` domain, at edge *w*, before ``reg_ack`` rises. A changed SAMPLE_SELECT or ``CONTROL.TRAIN_EN`` applies exactly to every event whose cycle 0 begins at edge *w* or later, because the sampled-set test is made in cycle 0. A request that was sampled or queued before edge *w* still trains after TRAIN_EN falls. A changed THRESHOLD or ``CONTROL.PREDICT_EN`` applies to every event whose cycle 0 begins at edge *w* - 3 or later, since the vote is made in cycle 3. The bench sees edge *w* only through the register port's synchronizers, so it takes the order with events in the few cycles around it as free.
 
 TAP
 ---

@@ -27,13 +27,34 @@ Two streams pass through the block. The event stream enters on the west edge, fo
 
 The demote stream also enters on the west edge. A line is captured in the ``dl_*`` port register and written into the data and header macros at the east side. When it reaches the head of the ring and a mesh credit is free, it is read out into the flit register and leaves on the east edge. The check ports compare the partial tag of every staged line in flip-flops, west of centre, so that the answer returns to the west edge in the next cycle.
 
-Each table is indexed by a different function of the signature and of the line-address bits that the sampler keeps for the line, its set (``addr[9:4]``) and partial tag (``addr[24:10]``). Table 0 takes the signature alone. Tables 1 and 2 rotate it and add one of two folds of ``addr[24:4]``, so that two lines with one signature can own different counters there. Lookup and training form the three indices from the same bits: a lookup from its own address, and a training request from the set and the stored partial tag of the way that it trains. The functions are given in *Ragwort-DBP interface*, section Prediction.
+Each table is indexed by a different function of the signature and of the line's region, the top seven bits of its partial tag (``addr[24:18]``, regions of 16 MB). Table 0 takes the signature alone. Table 1 rotates the signature and adds the 32 MB region (``addr[24:19]``), and table 2 rotates it the other way and adds a 64 MB region that begins 16 MB below each multiple of 64 MB (bits 6..2 of ``addr[24:18] + 1``). Lookup and training form the three indices from the same bits: a lookup from its own address, and a training request from the region bits that it carries. The functions are given in *Ragwort-DBP interface*, section Prediction.
 
-The two folds were chosen so that no two lines that differ in ``addr[24:4]`` share their counter in both tables 1 and 2 when they share a signature. Stacked, the two folds are a linear map of rank 21 on those 21 bits, so only equal bits give equal indices in both tables. Each index bit is the XOR of a signature bit and at most two address bits, all from registers. That is two levels of XOR2, since the kit has no three-input XOR, and they are formed in parallel with the read-slot decision, ahead of its select and the BIST mux at the table's address pins.
+Region folds
+~~~~~~~~~~~~
 
-The change follows RTL freeze, with design review R25 as its reason. Before it the index of table *k* was a rotation of the signature alone, so the three counters of a signature were always trained together and the vote was one table counted three times.
+Release 1.0 added two folds of all of ``addr[24:4]`` in tables 1 and 2 (design review R25), which made them per-line tables. A streamed line trains dead only when it leaves the sampler, about 1 MB of traffic later, and a stream never returns to its lines, so one PC streaming through fresh lines was first answered dead after 10 to 12 MB at the reset THRESHOLD of 8 (R29). Release 1.1 folds region bits only. They are far coarser than the sampler's 1 MB of residence, so a stream is learned as fast as table 0 learns it, while code of one signature that works in two regions at least 64 MB apart (aliased PCs, or one PC on two data structures) still owns different counters in tables 1 and 2.
 
-Tables 1 and 2 now learn per line address, so they help only where lines of one signature are used again. For a signature whose lines are each used once (a stream), they learn only through sampled lines of the same ``addr[24:4]`` or through aliases, while table 0 saturates after three dead trainings. At the reset THRESHOLD of 8 such a stream is answered not dead until tables 1 and 2 have been trained at its indices. THRESHOLD stays a register, so software can give table 0 more weight. On the RTL, one PC streaming through consecutive fresh lines was first answered dead after 10 to 12 MB at THRESHOLD 8, after 3.5 MB at 4 and after 1 MB at 3. Through scattered fresh lines, half of its answers were dead after 12 MB at THRESHOLD 8 and after 3 MB at 4 (*Learning time of a streaming PC*, a run record). The design review keeps this as R29.
+- The boundaries of table 1 lie at multiples of 32 MB and those of table 2 at 48 MB plus multiples of 64 MB, so no boundary changes both indices and the nearest boundaries of the two tables are 16 MB apart.
+- A stream that crosses a boundary meets an untrained counter in one table until its first lines past the boundary train, about 1 MB later. Tables 0 and the other table still give 6 when they are saturated, so the answers stay dead. Where a working set of the same signature holds table 0 below 2, the stream loses up to 1 MB of dead answers at each crossing.
+- Two lines of one signature share table 1's counter when they agree in ``addr[24:19]`` and table 2's when they agree in bits 6..2 of ``addr[24:18] + 1``. Lines whose distance modulo 2 GB is at least 64 MB either way share neither. Two 16 MB regions in one 32 MB block that no boundary of table 2 splits share all three counters, and lines 2 GB apart agree in every stored bit.
+- Two signatures that differ share a counter in table 1 only when they differ in bits 7..2 alone, and in table 2 only when they differ in bits 8..4 alone, each for one pattern of region difference. Table 0 always separates them.
+
+Each index bit of tables 1 and 2 is the XOR of a signature bit and at most one region bit. Table 2's region passes a 7-bit increment first, whose carry into bit 6 is the longest chain. Both are formed in parallel with the read-slot decision, ahead of its select and the BIST mux at the table's address pins.
+
+The reset THRESHOLD is 5. A stream in trained regions sums to at least 6 whatever table 0 holds, and a resident working set of the same signature, whose own region counters are trained live, sums to table 0 alone, at most 3. At 8 the stream's sum stays at 7 or less whenever a working set holds table 0 at 0 or 1, and at 3 or less table 0 alone decides and the working set is answered dead after a stream of its signature. Any value from 4 to 6 separates the two. 5 keeps the working set two counts under the threshold and keeps the stream dead across a boundary while table 0 is 2 or more. THRESHOLD stays a register.
+
+Prediction targets
+~~~~~~~~~~~~~~~~~~
+
+The learning bench (``make learning``) measures these on the RTL at the reset THRESHOLD and SAMPLE_SELECT, with 64-byte lines, from the end of the initial sweep. It sends an event in every cycle, seven lookups and then an eviction of an unrelated line, so that training requests take the eviction's read slot, and it keeps sampled lookups at least three cycles apart. Every run must end with ``SKIPPED`` and ``FORCED`` at 0, and the bench fails on a missed target.
+
+1. One PC streams through consecutive fresh lines from three start addresses, each at least 1 MB below the nearest boundary of either table. It is first answered dead within 1.5 MB, and at least 90% of its answers from MB 2 to MB 48 are dead, crossings included.
+2. The same PC streams through scattered fresh lines spread over 1 GB or more, with the sampled ones still 16 lookups apart. At least 90% of its answers from MB 4 to MB 48 are dead.
+3. The PC of target 1, after its stream, cycles through a 256 KB working set of fresh lines in the 16 MB region where the stream ended, eight passes in all. At most 5% of its answers after the first pass are dead.
+4. Two PCs of one signature are interleaved one to one, with their sampled lookups at least three cycles apart. One streams through consecutive fresh lines and the other cycles through a 256 KB working set, which lies at least 64 MB (modulo 2 GB) from every region that the stream passes. The run is made once with both starting together and once with the stream 2 MB ahead, so that table 0 is saturated dead when the working set starts, and it ends when the stream has gone 48 MB past the working set's start. In each, from 4 MB after the working set starts to the end, at least 80% of the stream's answers are dead and at most 10% of the working set's.
+
+The change is an ECO on the release 1.0 layout, described in *Ragwort-DBP layout ECO of release 1.1*, a run record.
+
 
 Pipelines
 ---------
@@ -60,7 +81,7 @@ A request that takes the slot of cycle *s* follows the same stages. Its table re
 
 Each table's forwarding compares that table's own 12-bit index of the counter, not the row alone and not the signature. An update therefore reaches the next slot in a table whose index it shares, even when the other two indices differ. Forwarding a whole row image would lose an update when two indices share a row in one table.
 
-A training request carries its signature, set and partial tag from the sampler, 34 bits with its direction, and waits in the queue in that form. The three indices are formed from the queue head and from the event stage's registers in parallel, and the read-slot select then chooses between the two sets of indices. The read stage's index is compared a cycle early with the update stage's and with the newer forwarding register's, in each table on its own, which is six 12-bit compares qualified by the valid flag of the stage compared with. The match bits are registered, so the loop from one update into the next modify is still only the three-way select and the saturating step.
+A training request carries its signature and its line's region bits (``addr[24:18]``) from the sampler, 20 bits with its direction, and waits in the queue in that form. Release 1.0 carried the set and the whole partial tag, 34 bits. The three indices are formed from the queue head and from the event stage's registers in parallel, and the read-slot select then chooses between the two sets of indices. The read stage's index is compared a cycle early with the update stage's and with the newer forwarding register's, in each table on its own, which is six 12-bit compares qualified by the valid flag of the stage compared with. The match bits are registered, so the loop from one update into the next modify is still only the three-way select and the saturating step.
 
 Sampler
 ~~~~~~~
@@ -129,6 +150,7 @@ The RTL was frozen at commit de5a708 with this outline. Since then it has change
 - At commit 339a092 the write-mask test of the 1R1W BIST engines gained the complementary mask (design review R28, with a failing bench test as its reason).
 - The table indices take address folds in tables 1 and 2 (design review R25), with per-table forwarding and a 34-bit queue entry, about 160 flip-flops more.
 - A BIST run whose MASK includes a predictor or sampler engine is followed by the zero sweep of all five of those macros (design review R32).
+- Release 1.1 folds region bits only into tables 1 and 2, with a 7-bit increment for table 2, narrows the queue entry to 20 bits (56 flip-flops fewer) and resets THRESHOLD to 5 (design review R29). It is an ECO on the release 1.0 layout, and the RTL of release 1.0 stays as it was.
 
 Our own count of the units gives fewer cells than the requirement's estimate. The table is a derived estimate before scan insertion, clock tree and repair:
 
@@ -451,8 +473,14 @@ an update               and signature takes the slot of *s+2*. Its vote sees the
                         the update in that table alone.
 full queue              lookups in every cycle and a sampled request every three cycles. The queue
                         reaches four, the next lookup is answered not dead and ``FORCED`` counts it.
-two lines, one          line X is evicted dead three times, line Y has X's signature and another
-signature               ``addr[24:4]``. At THRESHOLD 8 X is answered dead (sum 9) and Y not dead (sum 3).
+two regions, one        line X is evicted dead three times, and line Y has X's signature in a region
+signature               whose folds both differ. At the reset THRESHOLD X is answered dead (sum 9) and
+                        Y not dead (sum 3).
+one region, one         line X at 32 to 48 MB (``addr[24:18]`` = 2) is evicted dead three times. Line Y
+signature               has X's signature, another set and tag, and X's region, and is answered dead
+                        (sum 9). Lines of that signature 16 MB above and 32 MB below X share table 1's
+                        or table 2's counter alone and are answered dead (sum 6), and one 64 MB above
+                        shares neither and is answered not dead (sum 3).
 forwarding on one       a request takes slot *s*, and a probe that shares its index in table *k* alone
 table                   takes slot *s-1*, *s+1*, *s+2* or *s+3*. At THRESHOLD 1 the first is not dead and
                         the others are dead, and at THRESHOLD 2 all are not dead (*k* = 0, 1, 2).
