@@ -16,3 +16,6 @@ LAYOUT_STREAM_SCRIPT = $(FLOW_HOME)/util/def2stream.py
 # cost about 700 delay cells at global route and 1,100 in the ECO stage.
 LAYOUT_TOOL_SETUP ?= set ::hold_repair_options -hold_missed_only
 export LAYOUT_TOOL_SETUP
+
+# The functional ECO's netlist change, a command of laypnr's own
+LAYOUT_ECO_HOOK = tools/eco_netlist.tcl
