@@ -37,6 +37,7 @@ include tools/tools.mk
 -include tools/layout.mk
 -include flow/flow.mk
 -include tools/checks.mk
+include eco/eco.mk
 
 # BENCH
 # The runs follow sign-off's, with unknowns drawn at random from seed 1. Sign-off models the
@@ -101,51 +102,139 @@ model:
 	$(MAKE) -f model/model.mk
 
 # LEARNING TIME
-# One PC streaming through fresh lines from reset, consecutive or scattered, at several thresholds
-# (design review R29).
-# A measurement outside sign-off: it prints the figures of runs/learning_time.rst. The bad case
-# writes a THRESHOLD that the register cannot hold, and the run must fail.
+# The four prediction targets of the plan (section Prediction targets), measured by
+# tb/learning_tb.sv, one simulation a run (design review R29, R35 to R38, R40, R42, R44).
+# A measurement outside sign-off. Each run prints one line a figure,
+#   LEARNING target <n> threshold <t> ... PASS|MISS
+# and ends with LEARNING PASS or LEARNING FAIL (nonzero exit) on a miss or a bench error.
+# - learning: every run on the release 1.1 RTL (LEARNING_RTL, the patched copy of eco/) at the
+#   reset THRESHOLD, which must read 5; fails on any miss. A target 3 run streams target 1's
+#   lines first and prints the figures of both, so it stands for the target 1 run as well.
+# - learning-release10: the same runs on the release 1.0 RTL with THRESHOLD written to 5, so
+#   that only the indices differ; it prints every figure and passes only when target 1 misses.
+# - learning-thresholds: the same runs on the release 1.1 RTL at THRESHOLD 3, 4, 6 and 8, a
+#   study for the record that does not fail on a missed target. It still fails on a crash, a
+#   time-out, a bench error or a missing verdict line.
+# - learning-short: the CI form, see its comment.
+# - learning-bad: two bad inputs that the bench must be seen to fail on.
+# Runs go four at a time. Summaries with every figure go to $(LEARNING_DIR)/*.txt.
 LEARNING_DIR = $(BUILD)/learning
+LEARNING_RTL ?= $(ECO_RTL)
 LEARNING_FILES = tb/models/dbp_fault_pkg.sv tb/models/fakeram7_64x256.sv tb/models/fakeregfile_128x64.sv \
   tb/models/fakeregfile_64x64.sv tb/learning_tb.sv
-LEARNING_THRESHOLDS = 8 6 4 3
-LEARNING_MB = 48
+LEARNING_THRESHOLDS = 3 4 6 8
+LEARNING_TIMEOUT = 600
+# One run a word, name/plusargs with the plusargs joined by ':'. Start addresses are line
+# addresses: 1,055 MB and 559 MB lie 1 MB below a boundary of table 1 and of table 2, 1,165 MB
+# 19 MB below one. Target 2 scatters over the 1 GB at 4 GB. Target 4 streams from 1,165 MB with
+# the working set at 640 MB.
+LEARNING_RUNS = t1t3_1055mb/+target=3:+base=107c000 t1t3_559mb/+target=3:+base=8bc000 \
+  t1t3_1165mb/+target=3:+base=1234000 t2/+target=2:+base=4000000 \
+  t4_together/+target=4:+case=together t4_ahead/+target=4:+case=ahead
 
-$(LEARNING_DIR)/inputs.hash: FORCE
-	$(call content_hash,$(RTL) $(BENCH_CELLS) $(LEARNING_FILES),$(shell $(VERILATOR) --version))
-
-$(LEARNING_DIR)/obj/learning: $(LEARNING_DIR)/inputs.hash
-	rm -rf $(LEARNING_DIR)/obj
+# $(call learning_build,directory,RTL files)
+define learning_build
+	rm -rf $(1)/obj
 	$(VERILATOR) --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique \
 	  -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
-	  --top-module learning_tb -Mdir $(LEARNING_DIR)/obj -o learning $(RTL) $(BENCH_CELLS) $(LEARNING_FILES) \
-	  > $(LEARNING_DIR)/build.log 2>&1 \
-	  || { tail -30 $(LEARNING_DIR)/build.log; exit 1; }
+	  --top-module learning_tb -Mdir $(1)/obj -o learning $(2) $(BENCH_CELLS) $(LEARNING_FILES) \
+	  > $(1)/build.log 2>&1 \
+	  || { tail -30 $(1)/build.log; exit 1; }
+endef
+
+# $(call learning_runs,binary,log directory,runs,extra plusargs,summary file)
+# Runs four at a time and writes one status line a run to the log directory's status.txt:
+# PASS, MISS (a missed target, no bench error), ERROR (a bench error), TIMEOUT or CRASH (no
+# verdict line, or an exit status that does not match it). The summary gets every figure.
+define learning_runs
+	@rm -rf $(2) && mkdir -p $(2)
+	@printf '%s\n' $(3) | xargs -P 4 -n 1 bash -c ' \
+	  name=$${1%%/*}; args=$${1#*/}; log=$(2)/$$name.log; start=$$(date +%s); \
+	  timeout $(LEARNING_TIMEOUT) $(1) +verilator+seed+1 $${args//:/ } $(4) < /dev/null > $$log 2>&1; status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  verdict=$$(grep -x "LEARNING PASS\|LEARNING FAIL" $$log | tail -n 1); \
+	  if [ $$status -eq 124 ]; then result=TIMEOUT; \
+	  elif [ -z "$$verdict" ]; then result=CRASH; \
+	  elif grep -q "^LEARNING ERROR" $$log; then result=ERROR; \
+	  elif [ "$$verdict" = "LEARNING PASS" ] && [ $$status -eq 0 ]; then result=PASS; \
+	  elif [ "$$verdict" = "LEARNING FAIL" ] && [ $$status -ne 0 ] && grep -q "^LEARNING target .* MISS$$" $$log; then result=MISS; \
+	  else result=CRASH; fi; \
+	  echo "$$result $$name (exit $$status, $$seconds s)" | tee -a $(2)/status.txt; \
+	  if [ $$result = TIMEOUT ] || [ $$result = CRASH ] || [ $$result = ERROR ]; then tail -5 $$log; fi' learning_run
+	@for run in $(3); do \
+	  log=$(2)/$${run%%/*}.log; echo "# $${run%%/*}: $$(grep -m1 " $${run%%/*} " $(2)/status.txt)"; \
+	  grep -h "^LEARNING \(threshold\|target\|counters\|ERROR\)" $$log || true; \
+	done > $(5)
+	@grep "^LEARNING target" $(5) || true
+	@echo "summary: $(5)"
+endef
+
+$(LEARNING_DIR)/inputs.hash: $(ECO_DESIGN) FORCE
+	$(call content_hash,$(LEARNING_RTL) $(BENCH_CELLS) $(LEARNING_FILES),$(shell $(VERILATOR) --version))
+
+$(LEARNING_DIR)/obj/learning: $(LEARNING_DIR)/inputs.hash
+	$(call learning_build,$(LEARNING_DIR),$(LEARNING_RTL))
+
+$(LEARNING_DIR)/release10/inputs.hash: FORCE
+	$(call content_hash,$(RTL) $(BENCH_CELLS) $(LEARNING_FILES),$(shell $(VERILATOR) --version))
+
+$(LEARNING_DIR)/release10/obj/learning: $(LEARNING_DIR)/release10/inputs.hash
+	$(call learning_build,$(LEARNING_DIR)/release10,$(RTL))
 
 learning: $(LEARNING_DIR)/obj/learning
-	@rm -f $(LEARNING_DIR)/learning.txt
-	@for order in consecutive scattered; do \
-	  for t in $(LEARNING_THRESHOLDS); do \
-	    log=$(LEARNING_DIR)/$${order}_$$t.log; \
-	    timeout 300 $(LEARNING_DIR)/obj/learning +verilator+seed+1 +threshold=$$t +mb=$(LEARNING_MB) \
-	      $$( [ $$order = scattered ] && echo +scattered ) < /dev/null > $$log 2>&1; status=$$?; \
-	    if [ $$status -ne 0 ] || grep -q 'LEARNING FAIL\|%Error' $$log || ! grep -qx 'LEARNING DONE' $$log; then \
-	      tail -5 $$log; echo "learning: FAIL at threshold $$t, $$order lines (exit $$status)"; exit 1; \
-	    fi; \
-	    grep '^LEARNING threshold' $$log >> $(LEARNING_DIR)/learning.txt; \
-	  done; \
-	done
-	@grep 'summary' $(LEARNING_DIR)/learning.txt
-	@echo "learning: $(LEARNING_DIR)/learning.txt"
+	$(call learning_runs,$<,$(LEARNING_DIR)/reset,$(LEARNING_RUNS),,$(LEARNING_DIR)/learning.txt)
+	@n=$$(grep -c "^LEARNING threshold 5 reset " $(LEARNING_DIR)/learning.txt); \
+	if [ "$$n" -ne $(words $(LEARNING_RUNS)) ]; then echo "learning: FAIL (THRESHOLD did not read 5 at reset in every run)"; exit 1; fi
+	@if grep -qv '^PASS ' $(LEARNING_DIR)/reset/status.txt; then \
+	  grep -v '^PASS ' $(LEARNING_DIR)/reset/status.txt; echo "learning: FAIL"; exit 1; fi
+	@echo "learning: PASS ($(words $(LEARNING_RUNS)) runs)"
 
-learning-bad: $(LEARNING_DIR)/obj/learning
-	@log=$(LEARNING_DIR)/bad.log; \
-	timeout 300 $(LEARNING_DIR)/obj/learning +verilator+seed+1 +threshold=16 +mb=1 < /dev/null > $$log 2>&1; \
-	if grep -q 'LEARNING FAIL: THRESHOLD reads' $$log && ! grep -qx 'LEARNING DONE' $$log; then \
-	  grep -m1 'LEARNING FAIL' $$log; echo "learning-bad: PASS (the run failed on a THRESHOLD of 16)"; \
+learning-release10: $(LEARNING_DIR)/release10/obj/learning
+	$(call learning_runs,$<,$(LEARNING_DIR)/release10/runs,$(LEARNING_RUNS),+threshold=5,$(LEARNING_DIR)/release10.txt)
+	@if grep -qv '^PASS \|^MISS ' $(LEARNING_DIR)/release10/runs/status.txt; then \
+	  grep -v '^PASS \|^MISS ' $(LEARNING_DIR)/release10/runs/status.txt; echo "learning-release10: FAIL (a run broke)"; exit 1; fi
+	@if grep -q '^LEARNING target 1 .* MISS$$' $(LEARNING_DIR)/release10.txt; then \
+	  echo "learning-release10: PASS (release 1.0 misses target 1 at THRESHOLD 5)"; \
 	else \
-	  tail -5 $$log; echo "learning-bad: FAIL (the run did not fail on a THRESHOLD of 16)"; exit 1; \
+	  echo "learning-release10: FAIL (release 1.0 did not miss target 1)"; exit 1; \
 	fi
+
+learning-thresholds: $(LEARNING_DIR)/obj/learning
+	$(call learning_runs,$<,$(LEARNING_DIR)/thresholds,$(foreach t,$(LEARNING_THRESHOLDS),$(addsuffix :+threshold=$(t),$(addprefix th$(t)_,$(LEARNING_RUNS)))),,$(LEARNING_DIR)/thresholds.txt)
+	@if grep -qv '^PASS \|^MISS ' $(LEARNING_DIR)/thresholds/status.txt; then \
+	  grep -v '^PASS \|^MISS ' $(LEARNING_DIR)/thresholds/status.txt; echo "learning-thresholds: FAIL (a run broke)"; exit 1; fi
+	@echo "learning-thresholds: done, $$(grep -c '^MISS ' $(LEARNING_DIR)/thresholds/status.txt) runs with a missed target (not a failure)"
+
+# The CI form, a few seconds of simulation: target 1 from 1,055 MB (1 MB below a boundary of
+# table 1) to MB 8, and target 4 with the stream ahead to 12 MB past the working set's start,
+# each failing on a miss of the same bounds over the shorter window. It leaves out targets 2
+# and 3, the other start addresses, the together case and MB 8 to 48 (the later crossings).
+LEARNING_SHORT_RUNS = t1_1055mb_8mb/+target=1:+base=107c000:+mb=8 t4_ahead_12mb/+target=4:+case=ahead:+mb=12
+
+learning-short: LEARNING_TIMEOUT = 120
+learning-short: $(LEARNING_DIR)/obj/learning
+	$(call learning_runs,$<,$(LEARNING_DIR)/short,$(LEARNING_SHORT_RUNS),,$(LEARNING_DIR)/short.txt)
+	@if grep -qv '^PASS ' $(LEARNING_DIR)/short/status.txt; then \
+	  grep -v '^PASS ' $(LEARNING_DIR)/short/status.txt; echo "learning-short: FAIL"; exit 1; fi
+	@echo "learning-short: PASS"
+
+# A THRESHOLD of 16, which the four-bit field reads back as 0, and target 4 with the working
+# set's sampled lookups in the cycle after the stream's (+ws_lag=1), which the sampler skips
+# (R38). Each run must end with LEARNING FAIL on its own error line.
+learning-bad: $(LEARNING_DIR)/obj/learning
+	@status=0; n=0; \
+	for bad in "+threshold=16 +target=1 +mb=1|LEARNING ERROR: THRESHOLD reads" "+target=4 +mb=1 +ws_lag=1|LEARNING ERROR: SKIPPED reads"; do \
+	  n=$$((n + 1)); args=$${bad%%|*}; expect=$${bad#*|}; log=$(LEARNING_DIR)/bad_$$n.log; \
+	  timeout 300 $< +verilator+seed+1 $$args < /dev/null > $$log 2>&1; \
+	  if grep -q "^$$expect" $$log && grep -qx 'LEARNING FAIL' $$log && ! grep -qx 'LEARNING PASS' $$log; then \
+	    grep -m1 "^$$expect" $$log; echo "learning-bad: PASS ($$args failed)"; \
+	  else \
+	    tail -5 $$log; echo "learning-bad: FAIL ($$args did not fail)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+.PHONY: learning-release10 learning-thresholds learning-short
 
 # The chain table of the test document comes from the layout's stitch report, not the RTL.
 scan-table:

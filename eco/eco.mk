@@ -1,0 +1,85 @@
+# RELEASE 1.1 ECO
+# The patch in eco/ changes the RTL and the bench of release 1.0 in a copy. The copy gets its
+# own design description, so that sign-off and the benches run on it while rtl/ and tb/ stay
+# as released.
+ECO_DIR = $(BUILD)/eco
+ECO_SRC = $(ECO_DIR)/src
+ECO_PATCH = eco/regions.patch
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_DESIGN = $(ECO_DIR)/design.json
+ECO_CONFIG = signoff/ragwort_dbp_eco.toml
+
+$(ECO_DIR)/src.hash: FORCE
+	$(call content_hash,$(ECO_PATCH) $(RTL) $(wildcard tb/*.sv tb/models/*.sv tb/cells/*.sv) design.json,)
+
+$(ECO_DESIGN): $(ECO_DIR)/src.hash
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < $(ECO_PATCH)
+	python3 -c 'import json, sys; d = json.load(open("design.json")); \
+	  src = sys.argv[1] + "/"; \
+	  d["files"] = [src + f for f in d["files"]]; \
+	  d["bench"]["files"] = [src + f for f in d["bench"]["files"]]; \
+	  d["model"] = src + d["model"]; \
+	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO_SRC) $@
+
+eco-source: $(ECO_DESIGN)
+
+.PHONY: eco-source
+
+# SYNTHESIS OF THE PATCHED COPY
+# The same synthesis as release 1.0, on the copy's RTL
+ECO_NETLIST = $(ECO_DIR)/synth/ragwort_dbp.v
+
+eco-synth: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_DIR)/synth RTL="$(ECO_RTL)"
+
+# LAYOUT ECO
+# One stage on the routed release 1.0 database. It runs again when its scripts, the
+# patched netlist or the release 1.0 layout change. The views and checks of an earlier
+# ECO layout are removed with it.
+ECO_LAYOUT = $(ECO_DIR)/layout
+ECO_SCRIPTS = flow/eco_regions.tcl flow/eco_scan.tcl flow/eco_netlist.py eco/register_map.py $(LAYOUT_ECO_HOOK)
+
+$(ECO_DIR)/register_map.tsv: eco/register_map.py
+	@mkdir -p $(@D)
+	python3 eco/register_map.py > $@
+
+# The main flow's rules, run in the ECO's folders below, would name the same files.
+ifneq ($(LAYOUT_DIR),$(ECO_LAYOUT))
+$(ECO_LAYOUT)/stamps/eco_regions.hash: eco-synth FORCE
+	$(call content_hash,$(ECO_SCRIPTS) $(LAYOUT_COMMON) $(ECO_NETLIST) $(LAYOUT_DIR)/stamps/eco.hash,$(LAYOUT_THREADS))
+
+$(ECO_LAYOUT)/final.odb: $(ECO_LAYOUT)/stamps/eco_regions.hash $(LAYOUT_DIR)/final.odb $(ECO_DIR)/register_map.tsv
+	@rm -rf $(ECO_LAYOUT)/work $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/reports/final.rpt $(ECO_DIR)/views $(ECO_DIR)/checks
+	@mkdir -p $(ECO_LAYOUT)/work $(ECO_LAYOUT)/logs
+	@echo "layout: eco_regions"
+	@LAYOUT_DIR=$(ECO_LAYOUT) NETLIST=$(ECO_NETLIST) SDC_FILES="$(LAYOUT_SDC)" THREADS=$(LAYOUT_THREADS) \
+	  ECO_START=$(LAYOUT_DIR)/final.odb ECO_WORK=$(ECO_LAYOUT)/work ECO_NETLIST=$(ECO_NETLIST) \
+	  ECO_REGISTER_MAP=$(ECO_DIR)/register_map.tsv ECO_NETLIST_HOOK=$(LAYOUT_ECO_HOOK) \
+	  $(LAYOUT_RUN) flow/eco_regions.tcl > $(ECO_LAYOUT)/logs/eco_regions.log 2>&1 \
+	  || { tail -n 30 $(ECO_LAYOUT)/logs/eco_regions.log; exit 1; }
+	@grep '^eco' $(ECO_LAYOUT)/logs/eco_regions.log | grep -v 'passes from chain'
+endif
+
+# The GDS, reports, views and checks of the ECO layout are the main flow's rules, run with
+# the ECO's folders. Its database is made only by the stage above.
+ECO_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT) VIEW_DIR=$(ECO_DIR)/views \
+  CHECKS_LAYOUT_DIR=$(ECO_LAYOUT) CHECKS_DIR=$(ECO_DIR)/checks CHECKS_RTL="$(ECO_RTL)" \
+  XPROP_NETLISTS="$(ECO_NETLIST) $(ECO_LAYOUT)/final.v" -o $(ECO_LAYOUT)/final.odb
+
+eco-layout: $(ECO_LAYOUT)/final.odb
+	$(ECO_MAKE) $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/reports/final.rpt
+
+eco-views: eco-layout
+	$(ECO_MAKE) views
+
+eco-checks: eco-layout
+	$(ECO_MAKE) checks
+
+# The exceptions of the ECO sign-off's [frozen] table, from the ECO stage's report
+eco-frozen: eco-layout
+	python3 flow/eco_frozen.py $(ECO_LAYOUT)/reports/eco_cells.txt signoff/ragwort_dbp_eco.frozen.toml
+
+.PHONY: eco-synth eco-layout eco-views eco-checks eco-frozen
