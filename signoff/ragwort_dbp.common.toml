@@ -1,10 +1,3 @@
-design = "design.json"
-
-[files]
-synth = "build/synth/ragwort_dbp.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
-
 # MACROS
 [[macro]]
 name = "fakeram7_64x256"

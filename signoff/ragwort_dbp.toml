@@ -1,5 +1,12 @@
 include = ["signoff/ragwort_dbp.limits.toml", "signoff/bumps.toml", "signoff/ragwort_dbp.common.toml"]
 
+design = "design.json"
+
+[files]
+synth = "build/synth/ragwort_dbp.v"
+def = "build/layout/final.def"
+gds = "build/layout/final.gds"
+
 # POWER
 # The sustained part of the workload, between the figures that the testbench prints.
 [power]
