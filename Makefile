@@ -85,10 +85,27 @@ ci:
 	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_DIR=$(BUILD)/ci/equiv
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/ci/so_early
 	$(FLOORPLAN_CHECK)
+	$(MAKE) eco-synth
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/so_eco_bench
+	$(MAKE) equiv RTL="$(ECO_RTL)" SYNTH_DIR=$(ECO_DIR)/synth EQUIV_DIR=$(BUILD)/ci/equiv_eco
+	$(MAKE) learning-short
 
-# The whole sign-off run, the power and IR drop with every BIST engine running, the
-# project's own checks and the hand-off views. Each runs even when one before it fails.
+# Release 1.1: the release 1.0 layout, the ECO on it, then the whole sign-off run of the ECO,
+# its power and IR drop with every BIST engine running, the project's own checks on the ECO
+# layout and the hand-off views from it. Each runs even when one before it fails.
 signoff:
+	$(MAKE) $(LAYOUT_FULL_TARGET)
+	$(MAKE) eco-layout
+	status=0; \
+	signoff run $(ECO_CONFIG) || status=1; \
+	signoff run $(ECO_BIST_CONFIG) --only power,ir --out $(BUILD)/signoff_eco_bist || status=1; \
+	$(MAKE) eco-frozen-check || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	$(MAKE) eco-views || status=1; \
+	exit $$status
+
+# Release 1.0 as it was signed off, on its own layout
+signoff-release10:
 	$(MAKE) $(LAYOUT_FULL_TARGET)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
@@ -242,4 +259,4 @@ scan-table:
 
 FORCE:
 
-.PHONY: bench synth equiv ci signoff model scan-table learning learning-bad FORCE
+.PHONY: bench synth equiv ci signoff signoff-release10 model scan-table learning learning-bad FORCE

@@ -8,6 +8,7 @@ ECO_PATCH = eco/regions.patch
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
 ECO_DESIGN = $(ECO_DIR)/design.json
 ECO_CONFIG = signoff/ragwort_dbp_eco.toml
+ECO_BIST_CONFIG = signoff/ragwort_dbp_eco_bist.toml
 
 $(ECO_DIR)/src.hash: FORCE
 	$(call content_hash,$(ECO_PATCH) $(RTL) $(wildcard tb/*.sv tb/models/*.sv tb/cells/*.sv) design.json,)
@@ -78,8 +79,32 @@ eco-views: eco-layout
 eco-checks: eco-layout
 	$(ECO_MAKE) checks
 
-# The exceptions of the ECO sign-off's [frozen] table, from the ECO stage's report
-eco-frozen: eco-layout
-	python3 flow/eco_frozen.py $(ECO_LAYOUT)/reports/eco_cells.txt signoff/ragwort_dbp_eco.frozen.toml
+# The exceptions of the ECO sign-off's [frozen] table, from the ECO stage's report. The check
+# fails when the committed list is not the one that the ECO layout gives, and its bad case
+# drops one name from a copy.
+ECO_FROZEN = signoff/ragwort_dbp_eco.frozen.toml
+ECO_FROZEN_COMMITTED ?= $(ECO_FROZEN)
 
-.PHONY: eco-synth eco-layout eco-views eco-checks eco-frozen
+eco-frozen: eco-layout
+	python3 flow/eco_frozen.py $(ECO_LAYOUT)/reports/eco_cells.txt $(ECO_FROZEN)
+
+eco-frozen-check: eco-layout
+	@python3 flow/eco_frozen.py $(ECO_LAYOUT)/reports/eco_cells.txt $(ECO_DIR)/frozen.toml > /dev/null
+	@if cmp -s $(ECO_DIR)/frozen.toml $(ECO_FROZEN_COMMITTED); then \
+	  echo "eco-frozen-check: PASS ($$(grep -c "^  '" $(ECO_FROZEN_COMMITTED)) removed cells listed, as the ECO layout gives)"; \
+	else \
+	  diff $(ECO_DIR)/frozen.toml $(ECO_FROZEN_COMMITTED) | head -5; \
+	  echo "eco-frozen-check: FAIL ($(ECO_FROZEN_COMMITTED) differs from the ECO layout's removed cells)"; exit 1; \
+	fi
+
+eco-frozen-check-bad: eco-layout
+	@sed '0,/^  '"'"'/{/^  '"'"'/d}' $(ECO_FROZEN) > $(ECO_DIR)/frozen_bad.toml
+	@if $(MAKE) --no-print-directory eco-frozen-check ECO_FROZEN_COMMITTED=$(ECO_DIR)/frozen_bad.toml > $(ECO_DIR)/frozen_bad.log 2>&1; then \
+	  echo "eco-frozen-check-bad: FAIL (a list without one removed cell passed)"; exit 1; \
+	elif grep -q '^eco-frozen-check: FAIL' $(ECO_DIR)/frozen_bad.log; then \
+	  grep '^eco-frozen-check: FAIL' $(ECO_DIR)/frozen_bad.log; echo "eco-frozen-check-bad: PASS (the check caught the missing name)"; \
+	else \
+	  tail -5 $(ECO_DIR)/frozen_bad.log; echo "eco-frozen-check-bad: FAIL (the check failed for another reason)"; exit 1; \
+	fi
+
+.PHONY: eco-synth eco-layout eco-views eco-checks eco-frozen eco-frozen-check eco-frozen-check-bad

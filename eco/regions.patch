@@ -202,7 +202,7 @@ index e2ce28f..c31dc1d 100644
      .cnt_skipped (cnt_skipped),
      .smp_ce      (smp_ce),
 diff --git a/tb/dbp_model.sv b/tb/dbp_model.sv
-index 512260d..200d1da 100644
+index 512260d..3faa10d 100644
 --- a/tb/dbp_model.sv
 +++ b/tb/dbp_model.sv
 @@ -70,7 +70,7 @@ package dbp_model;
@@ -236,7 +236,7 @@ index 512260d..200d1da 100644
 +    return line[20:14];
 +  endfunction
 +
-+  // Interface, section Prediction:
++  // Index functions
 +  //   p0 = sig
 +  //   p1 = rotl(sig, 4) ^ {r1, 6'b000000}     r1 = addr[24:19]
 +  //   p2 = rotl(sig, 8) ^ {7'b0000000, r2}    r2 = bits 6..2 of the 7-bit sum addr[24:18] + 1
@@ -306,14 +306,14 @@ index 512260d..200d1da 100644
          for (int w = 0; w < 16; w++)
            if (w != victim)
 diff --git a/tb/ragwort_dbp_tb.sv b/tb/ragwort_dbp_tb.sv
-index a048b08..af14f35 100644
+index a048b08..26df942 100644
 --- a/tb/ragwort_dbp_tb.sv
 +++ b/tb/ragwort_dbp_tb.sv
 @@ -10,6 +10,7 @@ module ragwort_dbp_tb;
    localparam int  CHAIN      = 64;
    localparam int  POSITION   = 16;                  // the block is the 17th TAP from TDI
    localparam int  AFTER      = CHAIN - 1 - POSITION; // bypass TAPs between the block and TDO
-+  localparam bit [31:0] THRESHOLD_RESET = 32'd5;   // interface, section Register port
++  localparam bit [31:0] THRESHOLD_RESET = 32'd5;
  
    real clk_period = 1.0;
  
@@ -334,7 +334,7 @@ index a048b08..af14f35 100644
 -  // the signature solved from the index of table k:
 +  // A new line whose index equals that of the given one in table k alone. The line, and with it
 +  // its region a = addr[24:18], is drawn at random and the signature solved from the index of
-+  // table k (interface, section Prediction):
++  // table k:
    //   p0 = sig
 -  //   p1 = rotl(sig, 4) ^ a[11:0] ^ {3'b000, a[20:12]}
 -  //   p2 = rotl(sig, 8) ^ {a[5:0], a[11:6]} ^ {a[20:12], 3'b000}
@@ -499,10 +499,10 @@ index a048b08..af14f35 100644
 -    // X is evicted dead three times and Y, of X's signature, never. Tables 1 and 2 keep them
 -    // apart, so only X reaches the threshold.
 +    // REGION CASES
-+    // Plan, directed cases "two regions, one signature" and "one region, one signature", and
-+    // design review R41 and R43. Each line X is evicted dead three times from a sampled set of
-+    // its own, so its three counters are 3 and nothing else is trained at the indices of the
-+    // probes. A probe of X's signature then sums 3 for table 0 and 3 for each of tables 1 and
++    // Two lines of one signature in two regions and in one region, and the neighbours that
++    // share counters across a 32 MB block and the 2 GB wrap. Each line X is evicted dead three
++    // times from a sampled set of its own, so its three counters are 3 and nothing else is
++    // trained at the indices of the probes. A probe of X's signature then sums 3 for table 0 and 3 for each of tables 1 and
 +    // 2 whose index it shares with X:
 +    //   two regions   X anywhere, Y of X's signature in a region whose folds both differ: 9, 3
 +    //   one region    X at addr[24:18] = 2 (32 to 48 MB); Y in X's region with another set and

@@ -187,8 +187,7 @@ puts "eco scan: after the removed flops leave, [join $lengths { }]"
 
 # BALANCE
 # Flops pass between neighbouring chains only, whose stripes of the main clock
-# domain meet, so each chain keeps to its part of the core. The chains that keep
-# one flop more are those that hold the most now. A flop passed west leaves the
+# domain meet, so each chain keeps to its part of the core. A flop passed west leaves the
 # west end of its chain's stripe, and one passed east the east end, and each goes
 # in where it adds the least wire. Falling-edge flops, flops of other domains and
 # synchronizer first stages stay in their chains.
@@ -277,14 +276,43 @@ proc pass_flop {from to} {
   puts "eco scan: [$inst getName] passes from chain $from to chain $to"
 }
 
+# Which chains keep the extra flop is chosen to pass the fewest flops: the flops
+# that cross the border after chain i are the sum of its and the western chains'
+# surplus, and a dynamic program over the chains and the extras spent so far finds
+# the least total of those crossings.
 set total [expr [join $lengths +]]
 set share [expr {$total / $SCAN_CHAINS}]
 set extra [expr {$total % $SCAN_CHAINS}]
-set targets [lrepeat $SCAN_CHAINS $share]
-set ranked [lsort -integer -decreasing -stride 2 -index 1 [concat {*}[lmap c [lsearch -all $lengths *] {list $c [lindex $lengths $c]}]]]
-foreach {c length} [lrange $ranked 0 [expr {2 * $extra - 1}]] {
-  lset targets $c [expr {$share + 1}]
+set cost [dict create 0 0]
+set choice [dict create]
+set prefix 0
+for {set c 0} {$c < $SCAN_CHAINS} {incr c} {
+  incr prefix [lindex $lengths $c]
+  set next [dict create]
+  dict for {spent so_far} $cost {
+    foreach gets {0 1} {
+      set now [expr {$spent + $gets}]
+      if {$now > $extra} {
+        continue
+      }
+      set crossing [expr {$c < $SCAN_CHAINS - 1 ? abs($prefix - ($c + 1) * $share - $now) : 0}]
+      set total_cost [expr {$so_far + $crossing}]
+      if {![dict exists $next $now] || $total_cost < [dict get $next $now]} {
+        dict set next $now $total_cost
+        dict set choice $c,$now [list $spent $gets]
+      }
+    }
+  }
+  set cost $next
 }
+set targets [lrepeat $SCAN_CHAINS $share]
+set spent $extra
+for {set c [expr {$SCAN_CHAINS - 1}]} {$c >= 0} {incr c -1} {
+  lassign [dict get $choice $c,$spent] before gets
+  lset targets $c [expr {$share + $gets}]
+  set spent $before
+}
+puts "eco scan: chains keep [join $targets { }] flops, [dict get $cost $extra] passes"
 
 set passed 0
 for {set c 0} {$c < $SCAN_CHAINS - 1} {incr c} {

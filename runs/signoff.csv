@@ -17,3 +17,21 @@ ragwort_dbp,setup_slack_ns,0
 ragwort_dbp,synth_cells,22868
 ragwort_dbp,timed_endpoints,63637
 ragwort_dbp,wire_length_um,255962
+ragwort_dbp_eco,bench_cycles,2856
+ragwort_dbp_eco,bench_demote_rate,0.5
+ragwort_dbp_eco,bench_event_rate,1
+ragwort_dbp_eco,bench_window_from_ns,361
+ragwort_dbp_eco,bench_window_to_ns,2361
+ragwort_dbp_eco,cell_area_um2,3886.09
+ragwort_dbp_eco,core_area_um2,20030.2
+ragwort_dbp_eco,die_area_um2,23969.6
+ragwort_dbp_eco,excepted_endpoints,5330
+ragwort_dbp_eco,exceptions,7
+ragwort_dbp_eco,hold_slack_ns,0.008313
+ragwort_dbp_eco,max_delays_ns,11
+ragwort_dbp_eco,period_ns,1
+ragwort_dbp_eco,power_mw,71.5083
+ragwort_dbp_eco,setup_slack_ns,0
+ragwort_dbp_eco,synth_cells,22439
+ragwort_dbp_eco,timed_endpoints,63077
+ragwort_dbp_eco,wire_length_um,255326
