@@ -38,6 +38,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include tools/checks.mk
 include eco/eco.mk
+include tests/proofs/proofs.mk
 
 # BENCH
 # The runs follow sign-off's, with unknowns drawn at random from seed 1. Sign-off models the
@@ -91,7 +92,8 @@ ci:
 	$(MAKE) learning-short
 
 # Release 1.1: the release 1.0 layout, the ECO on it, then the whole sign-off run of the ECO,
-# its power and IR drop with every BIST engine running, the project's own checks on the ECO
+# its power and IR drop with every BIST engine running, the check of the ECO's list of
+# removed cells, the proofs of the surviving mutants, the project's own checks on the ECO
 # layout and the hand-off views from it. Each runs even when one before it fails.
 signoff:
 	$(MAKE) $(LAYOUT_FULL_TARGET)
@@ -100,6 +102,7 @@ signoff:
 	signoff run $(ECO_CONFIG) || status=1; \
 	signoff run $(ECO_BIST_CONFIG) --only power,ir --out $(BUILD)/signoff_eco_bist || status=1; \
 	$(MAKE) eco-frozen-check || status=1; \
+	$(MAKE) mutant-proofs || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) eco-views || status=1; \
 	exit $$status

@@ -186,8 +186,8 @@ The plan was reviewed before design work by readers who had no part in it, a sec
      - One PC streams through fresh lines from reset. Table 0 reaches 3 after three sampled evictions, but in release 1.0 a line's counters in tables 1 and 2 are trained only by sampled lines with the same ``addr[24:4]``, which leave the sampler about 1 MB of traffic later. The sum stays near 3, under the reset THRESHOLD of 8, and the release 1.0 RTL answered the first line dead after 9.9 to 12.0 MB.
      - serious
      - Release 1.1 folds region bits only (``addr[24:18]``) into tables 1 and 2, at 32 MB and at 64 MB shifted by 16 MB, narrows the queue entry to 20 bits and resets THRESHOLD to 5. It is an ECO on the release 1.0 layout.
-     - ``make learning`` on the patched RTL, four prediction targets, and ``make learning-release10``, which must fail target 1 on the release 1.0 RTL
-     - open
+     - ``make learning`` on the patched RTL (first dead answer at 1.0 MB, 100% dead from MB 2), and ``make learning-release10``, which fails target 1 on the release 1.0 RTL at 4 to 5 MB (``runs/learning_time.rst``)
+     - passed
    * - R30
      - The pipeline model let one table stand for three and had two signatures without addresses, so per-table forwarding was not model-checked. The directed case for a lookup two slots after an update spoke of the same signature only.
      - moderate
@@ -223,61 +223,61 @@ The plan was reviewed before design work by readers who had no part in it, a sec
      - serious
      - No boundary of table 1 is a boundary of table 2, so a crossing meets one untrained table. Target 1 starts each stream at least 1 MB below a boundary, and the interface states the loss per crossing.
      - ``make learning``, target 1 from three start addresses, crossings included
-     - open
+     - passed
    * - R36
      - A stream and a resident working set of one signature train table 0 dead and live in turn, so it holds 0 or 1 and the stream sums to 7 or less, never dead at THRESHOLD 8.
      - serious
      - THRESHOLD resets to 5, chosen from 4 to 6.
      - ``make learning``, target 4, and the same bench at THRESHOLD 8
-     - open
+     - passed
    * - R37
      - At THRESHOLD 3 table 0 alone meets targets 1 and 2, and a lone working set never trains dead, so the targets passed while ignoring tables 1 and 2.
      - serious
      - Target 4 adds a run with the stream 2 MB ahead, so that table 0 is saturated when the working set starts. Target 3 follows target 1's stream on the same PC and region, so that it tests unlearning.
      - ``make learning``, target 4 with the stream ahead, and the same bench at THRESHOLD 3
-     - open
+     - passed
    * - R38
      - With the two PCs' sampled lookups two cycles apart the second is always skipped and never trains, and target 4 passes for the wrong reason.
      - moderate
      - Sampled lookups at least three cycles apart, ``SKIPPED`` and ``FORCED`` at 0 in every run, and regions that differ in both folds.
      - ``make learning`` (fails on a nonzero ``SKIPPED`` or ``FORCED``)
-     - open
+     - passed
    * - R39
      - The queue entry keeps 34 bits, of which 14 are unread after the revision, 56 flip-flops with their scan muxes.
      - moderate
      - The request carries the region bits alone (20 bits), and the ECO removes the dead flops and stitches the chains again, balanced within one flop.
-     - ECO sign-off ``frozen`` check, the floorplan check's scan items and the scan flush simulation on the ECO layout
-     - open
+     - ECO sign-off ``frozen`` check (56 flops and 317 gates listed) and the scan flush simulation on the ECO layout (16 chains of 319 to 320 flops)
+     - passed
    * - R40
      - The learning bench sends a lookup in every cycle. A training request then gets no slot of its own, the queue fills, and every later request takes a lookup's slot, about 48,000 forced answers by MB 48.
      - serious
      - The bench sends seven lookups and then an eviction of an unrelated line, whose read slot a request takes.
      - ``make learning`` (``FORCED`` at 0 in every run)
-     - open
+     - passed
    * - R41
      - The directed case for one region put a line 64 MB away in table 1's region, but ``addr[24:19]`` moves by 2 at 64 MB, and which table a line 32 MB away shares depends on where X lies.
      - moderate
      - X lies at ``addr[24:18]`` = 2, and the case names the lines 16 MB above, 32 MB below and 64 MB above with their sums.
      - ``+test=counters`` (one region, one signature)
-     - open
+     - passed
    * - R42
      - Target 4 gave no end to its window, no start addresses and no distance between the working set and the regions that the stream passes. A short window holding one crossing loses 19%.
      - moderate
      - The run ends 48 MB past the working set's start, and the working set lies at least 64 MB, modulo 2 GB, from every region the stream passes.
      - ``make learning``, target 4
-     - open
+     - passed
    * - R43
      - The documents said that regions 64 MB apart never share a counter, but regions at 0 and 2,032 MB share table 2 across the 2 GB wrap, and 16 MB neighbours inside one 32 MB block share all three.
      - minor
      - Both documents state the distance modulo 2 GB and the neighbours that share all three counters.
      - ``+test=counters`` (one region, one signature)
-     - open
+     - passed
    * - R44
      - Scattered lines sampled at random follow each other within two cycles about one time in eight, and ``SKIPPED`` would not stay at 0 in target 2.
      - minor
      - Scattered lines keep their sampled lookups 16 lookups apart.
      - ``make learning``, target 2
-     - open
+     - passed
    * - R45
      - The interface left the order free for events "in the few cycles before" a register write, which a bench cannot check.
      - minor

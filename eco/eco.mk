@@ -47,8 +47,6 @@ $(ECO_DIR)/register_map.tsv: eco/register_map.py
 	@mkdir -p $(@D)
 	python3 eco/register_map.py > $@
 
-# The main flow's rules, run in the ECO's folders below, would name the same files.
-ifneq ($(LAYOUT_DIR),$(ECO_LAYOUT))
 $(ECO_LAYOUT)/stamps/eco_regions.hash: eco-synth FORCE
 	$(call content_hash,$(ECO_SCRIPTS) $(LAYOUT_COMMON) $(ECO_NETLIST) $(LAYOUT_DIR)/stamps/eco.hash,$(LAYOUT_THREADS))
 
@@ -62,16 +60,38 @@ $(ECO_LAYOUT)/final.odb: $(ECO_LAYOUT)/stamps/eco_regions.hash $(LAYOUT_DIR)/fin
 	  $(LAYOUT_RUN) flow/eco_regions.tcl > $(ECO_LAYOUT)/logs/eco_regions.log 2>&1 \
 	  || { tail -n 30 $(ECO_LAYOUT)/logs/eco_regions.log; exit 1; }
 	@grep '^eco' $(ECO_LAYOUT)/logs/eco_regions.log | grep -v 'passes from chain'
-endif
 
-# The GDS, reports, views and checks of the ECO layout are the main flow's rules, run with
-# the ECO's folders. Its database is made only by the stage above.
-ECO_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT) VIEW_DIR=$(ECO_DIR)/views \
+# The stage writes these beside its database.
+$(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.spef $(ECO_LAYOUT)/final.v: $(ECO_LAYOUT)/final.odb ;
+
+$(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.odb $(ECO_LAYOUT)/final.def
+	@echo "layout: eco gds"
+	@$(LAYOUT_STREAM_TECH) --template $(LAYOUT_KLAYOUT_TECH) --output $(ECO_LAYOUT)/klayout.lyt \
+	  --lef-files $(LAYOUT_LEFS) --reference-dir $(ECO_LAYOUT) > $(ECO_LAYOUT)/logs/gds.log 2>&1
+	@GDS_ALLOW_EMPTY='fake.*' $(LAYOUT_STREAM) -rd design_name=ragwort_dbp -rd in_def=$(ECO_LAYOUT)/final.def \
+	  -rd in_files="$(LAYOUT_GDS_FILES)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(ECO_LAYOUT)/klayout.lyt \
+	  -rd layer_map="" -r $(LAYOUT_STREAM_SCRIPT) >> $(ECO_LAYOUT)/logs/gds.log 2>&1 \
+	  || { tail -n 30 $(ECO_LAYOUT)/logs/gds.log; exit 1; }
+
+$(ECO_LAYOUT)/reports/final.rpt: flow/report.tcl $(LAYOUT_COMMON) $(ECO_LAYOUT)/final.odb
+	@echo "layout: eco report"
+	@LAYOUT_DIR=$(ECO_LAYOUT) SDC_FILES="$(LAYOUT_SDC)" THREADS=$(LAYOUT_THREADS) REPORT_STAGE=final \
+	  $(LAYOUT_RUN) flow/report.tcl > $(ECO_LAYOUT)/logs/report_final.log 2>&1 \
+	  || { tail -n 30 $(ECO_LAYOUT)/logs/report_final.log; exit 1; }
+
+$(ECO_LAYOUT)/final.png: flow/image.tcl $(ECO_LAYOUT)/final.def
+	@IMAGE_DEF=$(ECO_LAYOUT)/final.def IMAGE_FILE=$@ $(LAYOUT_VIEW) flow/image.tcl > $(ECO_LAYOUT)/logs/image_final.log 2>&1 \
+	  || { tail -n 30 $(ECO_LAYOUT)/logs/image_final.log; exit 1; }
+
+eco-layout: $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/reports/final.rpt
+
+eco-image: $(ECO_LAYOUT)/final.png
+
+# The views and checks are the main flow's rules, pointed at the ECO's folders. The main
+# layout folder stays LAYOUT_DIR, so no stage of the main flow can run in the ECO's.
+ECO_MAKE = $(MAKE) --no-print-directory VIEW_LAYOUT_DIR=$(ECO_LAYOUT) VIEW_DIR=$(ECO_DIR)/views \
   CHECKS_LAYOUT_DIR=$(ECO_LAYOUT) CHECKS_DIR=$(ECO_DIR)/checks CHECKS_RTL="$(ECO_RTL)" \
-  XPROP_NETLISTS="$(ECO_NETLIST) $(ECO_LAYOUT)/final.v" -o $(ECO_LAYOUT)/final.odb
-
-eco-layout: $(ECO_LAYOUT)/final.odb
-	$(ECO_MAKE) $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/reports/final.rpt
+  XPROP_NETLISTS="$(ECO_NETLIST) $(ECO_LAYOUT)/final.v"
 
 eco-views: eco-layout
 	$(ECO_MAKE) views
@@ -107,4 +127,4 @@ eco-frozen-check-bad: eco-layout
 	  tail -5 $(ECO_DIR)/frozen_bad.log; echo "eco-frozen-check-bad: FAIL (the check failed for another reason)"; exit 1; \
 	fi
 
-.PHONY: eco-synth eco-layout eco-views eco-checks eco-frozen eco-frozen-check eco-frozen-check-bad
+.PHONY: eco-synth eco-layout eco-image eco-views eco-checks eco-frozen eco-frozen-check eco-frozen-check-bad

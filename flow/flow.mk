@@ -121,23 +121,24 @@ $(LAYOUT_DIR)/placed.png: flow/image.tcl $(LAYOUT_DIR)/detail_place.odb
 # the constraints of each mode, the netlist, the SPEF and the pin order. The folder
 # is emptied first, so that no view of an earlier layout is left beside them.
 VIEW_DIR ?= $(BUILD)/views
-VIEW_INPUTS = flow/views.tcl $(LAYOUT_COMMON) $(LAYOUT_CONSTRAINTS) $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds \
-  $(LAYOUT_DIR)/final.spef
+VIEW_LAYOUT_DIR ?= $(LAYOUT_DIR)
+VIEW_INPUTS = flow/views.tcl $(LAYOUT_COMMON) $(LAYOUT_CONSTRAINTS) $(VIEW_LAYOUT_DIR)/final.odb \
+  $(VIEW_LAYOUT_DIR)/final.gds $(VIEW_LAYOUT_DIR)/final.spef
 
 # The ECO stage writes the SPEF with its database.
 $(LAYOUT_DIR)/final.spef: $(LAYOUT_DIR)/final.odb ;
 
 $(VIEW_DIR)/ragwort_dbp_FF.lib: $(VIEW_INPUTS)
 	@rm -rf $(VIEW_DIR)
-	@mkdir -p $(VIEW_DIR) $(LAYOUT_DIR)/logs
+	@mkdir -p $(VIEW_DIR) $(VIEW_LAYOUT_DIR)/logs
 	@echo "views: fast"
-	@$(LAYOUT_ENV) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=fast $(LAYOUT_RUN) flow/views.tcl \
-	  > $(LAYOUT_DIR)/logs/views_fast.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/logs/views_fast.log; exit 1; }
+	@$(LAYOUT_ENV) LAYOUT_DIR=$(VIEW_LAYOUT_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=fast $(LAYOUT_RUN) flow/views.tcl \
+	  > $(VIEW_LAYOUT_DIR)/logs/views_fast.log 2>&1 || { tail -n 30 $(VIEW_LAYOUT_DIR)/logs/views_fast.log; exit 1; }
 
 $(VIEW_DIR)/ragwort_dbp_SS.lib: $(VIEW_INPUTS) $(VIEW_DIR)/ragwort_dbp_FF.lib
 	@echo "views: slow"
-	@$(LAYOUT_ENV) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=slow $(LAYOUT_RUN) flow/views.tcl \
-	  > $(LAYOUT_DIR)/logs/views_slow.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/logs/views_slow.log; exit 1; }
+	@$(LAYOUT_ENV) LAYOUT_DIR=$(VIEW_LAYOUT_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=slow $(LAYOUT_RUN) flow/views.tcl \
+	  > $(VIEW_LAYOUT_DIR)/logs/views_slow.log 2>&1 || { tail -n 30 $(VIEW_LAYOUT_DIR)/logs/views_slow.log; exit 1; }
 
 .PHONY: views
 views: $(VIEW_DIR)/ragwort_dbp_SS.lib

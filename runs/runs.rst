@@ -27,8 +27,10 @@ Each row is a run that reached the stage named. Slack is at the slow corner in t
 19 run 18, data port leaves up   final layout     +0.146    0      +0.009     36       0      4,032            1,015 hold cells, no gain
 20 run 18, port leaves split     final layout     +0.131    0      +0.010     32       0      4,026            1,112 hold cells, dropped
 21 release, clean checkout       sign-off         0.000     0      +0.0084    21       0      3,931            record 6, SIGNOFF PASS, release 1.0
+22 release 1.1 ECO, first        ECO route        -0.085    n/a    +0.0055    n/a      0      n/a              sampler compare loaded by copied gates
+23 release 1.1 ECO, new cells     sign-off         0.000     0      +0.0083    n/a      0      3,886            ECO record, SIGNOFF PASS, release 1.1
 == ============================= ================ ========= ====== ========== ======== ====== ================ ============================================
 
 Sign-off reports a setup slack of exactly 0 because the worst endpoints are the lockup latches, which borrow time. Every flop endpoint has positive slack.
 
-Runs of the RTL that decided something have records of their own: ``learning_time.rst`` measures how long a streaming PC takes to be answered dead (design review R29).
+Rows 22 and 23 are the ECO of release 1.1 on the database of row 21 (``eco_regions.rst``). It routes only the changed nets, so no global-route overflow is reported. Runs of the RTL that decided something have records of their own: ``learning_time.rst`` measures how long a streaming PC takes to be answered dead (design review R29).
