@@ -27,7 +27,7 @@ VSS  ground M9    19, at 7.48 + 6 *i* (*i* = 0..18)  6.471 to 185.769
 
 The M8 straps of both rails run east to west at the same 6.0 um pitch and are pins too. The ``ragwort_dbp.lef`` of the views gives their exact places.
 
-The interface budgets count from the mean arrival of ``clk`` at the block's own registers, so the parent's tree must reach the ``clk`` pin earlier than the neighbours' flops by the block's insertion delay. The figures below are from the release run (*Sign-off record 6*).
+The interface budgets count from the mean arrival of ``clk`` at the block's own registers, so the parent's tree must reach the ``clk`` pin earlier than the neighbours' flops by the block's insertion delay. The figures below are from the release 1.0 run (*Sign-off record 6*), and the release 1.1 ECO gave the same (*Ragwort-DBP layout ECO of release 1.1*).
 
 ===================================== ======= ====================================
 Figure                                Value   Measured by
@@ -72,7 +72,7 @@ TAP chain
 
 The tester drives all 64 TAPs as one daisy chain. ``tdo`` changes on the falling edge of ``tck`` and the next TAP samples ``tdi`` on the rising edge, so one hop of the chain is a half-cycle path of 10 ns at 50 MHz. The hop must hold the block's clock-to-``tdo``, the wire and any buffer between the two blocks, the next block's ``tdi`` setup, and the ``tck`` skew between the two blocks.
 
-The figures below are measured from the ``tck`` edge at the block's own pin, with extracted wires and 5% OCV and no clock uncertainty, by ``make views`` in the release run (*Sign-off record 6*). Each is the worse of the SS and FF corners.
+The figures below are measured from the ``tck`` edge at the block's own pin, with extracted wires and 5% OCV and no clock uncertainty, by ``make views`` in the release 1.0 run (*Sign-off record 6*). The views of the release 1.1 ECO gave the same figures. Each is the worse of the SS and FF corners.
 
 =========================================== ========== ========
 Figure                                      Value      Corner

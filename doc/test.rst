@@ -8,7 +8,7 @@ Scan
 
 The chains are stitched by the layout flow after placement, so only the final netlist (``ragwort_dbp.v`` of the hand-off views) contains them. In the RTL ``scan_out`` is held at 0. Patterns must therefore be generated from the netlist of the views together with its chain order file. Every flop of the block is on a chain, and the SRAM macros are left to BIST.
 
-Falling-edge flops stand at the head of their chain, because the shift clocks rest low. Where a chain changes clock domain, a lockup latch (a DLL cell, transparent while its clock is low) follows the last flop of the old domain and takes that flop's clock. A chain shifts in as many cycles as it has flops, since the lockup latches add no cycle. The scan check of the release run measured 322 to 323 shift cycles on chains of 322 to 323 flops (*Sign-off record 6*).
+Falling-edge flops stand at the head of their chain, because the shift clocks rest low. Where a chain changes clock domain, a lockup latch (a DLL cell, transparent while its clock is low) follows the last flop of the old domain and takes that flop's clock. A chain shifts in as many cycles as it has flops, since the lockup latches add no cycle. The scan check of release 1.1 measured 319 to 320 shift cycles on chains of 319 to 320 flops (*Ragwort-DBP layout ECO of release 1.1*). Release 1.0 had 322 to 323, and the ECO took out 56 flops and passed 292 between neighbouring chains to keep them balanced.
 
 The kit's scan flops have only a QN output, which drives the next scan input, and the lockup latches and the scan port buffers do not invert. A chain with an odd number of flops therefore shows at ``scan_out`` the inverse of each bit shifted in, as the column Inverts of the chain table gives.
 
@@ -51,7 +51,7 @@ Positions count flops only. A lockup row stands just before the flop that the la
 Chains
 ~~~~~~
 
-The table below is written by ``make scan-table`` from the stitch report of the layout in ``build/layout``. It must be written again after every layout run, because the chains follow placement and change with the netlist. The present table comes from the layout of the release run (*Sign-off record 6*).
+The table below is written by ``make scan-table`` from the stitch report of a layout. It must be written again after every layout run, because the chains follow placement and change with the netlist. The present table comes from the release 1.1 ECO layout (``make scan-table LAYOUT_DIR=build/eco/layout``).
 
 .. include:: scan_chains.rst
 

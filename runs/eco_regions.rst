@@ -19,9 +19,11 @@ Runs
 
 The first run routed clean but missed setup by 84.9 ps at SS, from ``u_sampler.compare_tag[7]`` to ``u_sampler.g_row[5].row[34]``. The netlist command had replaced part of the sampler's tag compare with copied gates, which hung on the compare register's output and gave it 18 loads at a 205 ps slew. Repair with every start cell held (``setDoNotTouch``) sized the new cells and buffered their loads (38 endpoints, 31 hold buffers), and the worst setup slack of the flow's extraction became 0 (the lockup latches) with every flop endpoint positive. The second run passed 324 flops between chains, with the extra flops kept by the longest chains, and the dynamic program brought that to 292 and the nets routed again from 1,414 to 1,354.
 
+While the ECO's checks and views first ran, their make rules pointed the main flow's layout folder at the ECO's, and a nested make, which does not inherit ``-o``, ran the main flow's stages there and overwrote the ECO layout in the middle of a sign-off run. The views and checks now take a folder of their own (``VIEW_LAYOUT_DIR``, ``CHECKS_LAYOUT_DIR``) and the ECO has its own GDS and report rules, so no main-flow stage can run in the ECO's folder. Every figure below comes from the clean-checkout run, which had no such overlap.
+
 The first whole sign-off of the ECO failed three checks. ``rtl`` paired the queue's flops by name, but the same name stands for another bit of a 20-bit entry than of a 34-bit one (``64 of 5086 registers' next states differ from the RTL: u_predictor.ev_pred_dead, ...``). The ECO configuration now lists the queue under ``[[retimed]]``, so it is paired by function, and the check passed. ``goals`` could not read the learning figures, because sign-off reads figures from the main bench alone. The start of target 1 stays as an extra bench run that fails on a miss, and the goals bound the ECO's cell changes only. ``record`` had no row for the ECO, and the run with ``--record`` wrote it.
 
-``signoff run signoff/ragwort_dbp_eco.toml --record`` on the layout of commit 1ece20e then gave::
+``signoff run signoff/ragwort_dbp_eco.toml --record`` on the layout of commit 1ece20e then gave the lines below, and ``make signoff`` on a clean checkout of commit e229e5a rebuilt release 1.0 and the ECO and gave the same figures, with the record check passing (20 of 20)::
 
     PASS  frozen       6 of 6 items passed, 241 s
     PASS  slack        99 of 99 items passed, 356 s
@@ -35,7 +37,7 @@ The first whole sign-off of the ECO failed three checks. ``rtl`` paired the queu
 Figures
 -------
 
-Release 1.0 is the clean-checkout run of ``signoff_release.rst``, and release 1.1 the run above, the BIST workload's power and IR run (``signoff/ragwort_dbp_eco_bist.toml``) and ``make eco-checks``.
+Release 1.0 is the clean-checkout run of ``signoff_release.rst``, and release 1.1 the clean-checkout ``make signoff`` of commit e229e5a: the sign-off run above, the BIST workload's power and IR run (``signoff/ragwort_dbp_eco_bist.toml``) and ``make eco-checks``. It took 35 minutes and ended with exit status 0.
 
 =================================== ============================= =============================
 Figure                              Release 1.0                   Release 1.1 ECO
@@ -50,7 +52,7 @@ hold, SS and FF                     +19.0 ps, +8.4 ps             +18.7 ps, +8.3
 clk insertion and skew (sign-off)   200 ps, 41 ps                 199 ps, 41 ps
 clk insertion and skew (own check)  246 ps, 58 ps                 246 ps, 58 ps
 IR drop, workload and BIST          2.07%, 2.05%                  2.07%, 2.05%
-power, workload and BIST            71.6 mW, 68.3 mW              71.5 mW, 68.3 mW
+power, workload and BIST            71.6 mW, 68.3 mW              71.5 mW, 68.2 mW
 cells synthesized, placed           22,868, 26,403                22,439, 26,178
 cell area, utilization              3,931 um2, 56.5%              3,886 um2, 56.2%
 hold delay cells                    1,178                         1,189
@@ -72,6 +74,21 @@ The own checks on the ECO layout (``make eco-checks``)::
     check-views: PASS (the views read into a parent; arcs at SS within 10 ps of the layout)
 
 ``make eco-frozen-check`` compares the committed list of removed cells (``signoff/ragwort_dbp_eco.frozen.toml``, written by ``make eco-frozen``) with the one that the layout gives, and its bad case, a list without one name, fails as it should.
+
+Mutants
+-------
+
+The mutant check of the ECO run caught 28 of 30 and 19 of 20, and the same three mutants as in release 1.0 survive. ``make mutant-proofs`` proves each equal to the design at the ports of its own unit, with every input of that unit free (``tests/proofs/README.rst``), and ``make mutant-proofs-bad`` shows each proof failing on a mutant of the same line that does change those ports::
+
+    mutant-proof-13 reset: PASS (successful proof by k-induction, DONE (PASS, rc=0), 8 s)
+    mutant-proof-13: PASS (successful proof by k-induction, DONE (PASS, rc=0), 1 s)
+    mutant-proof-24: PASS (engine_0 (abc pdr) returned PASS, DONE (PASS, rc=0), 38 s)
+    mutant-proof-108: PASS (Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode reset, ...; 5 s)
+    mutant-proof-13-bad: PASS (the proof failed on the bad mutant at miter.sv:163.9-163.45 step 3, DONE (FAIL, rc=2), 1 s)
+    mutant-proof-24-bad: PASS (the proof failed on the bad mutant at miter.sv:128.11-128.59 step 4, DONE (FAIL, rc=2), 18 s)
+    mutant-proof-108-bad: PASS (Verdict: NOT-EQUIVALENT (exit 1); 6 s)
+
+Mutant 13 writes zero into table 2 under a full mask in the last read element, where the word is already zero. Mutant 24 opens the row register's clock gate in every cycle, which loads values that no vote uses. Mutant 108 toggles ``sweep_only`` of the dat0 engine, which the engine reads only where the toggled value equals the true one. The proof of 13 assumes that the tables are swept after reset and that the predictor reads no table in the first reset cycle, and a second proof on the whole block checks both.
 
 Not done
 --------

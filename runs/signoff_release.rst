@@ -76,6 +76,8 @@ A first run of the mutant check with the new bench caught 27 of 30. Survivor 14 
 - 24 enables the clock gate of the predictor's row register in every cycle. The row is used only after a real read, and the macro output holds between reads, so the extra loads copy the same value.
 - 108 makes ``sweep_only`` of the dat0 engine toggle in every cycle. The engine reads it only at element ends, at odd cycle offsets, where the toggled value equals the true one.
 
+Release 1.1 proves all three equal at the ports of their own units (*Ragwort-DBP layout ECO of release 1.1*, section Mutants).
+
 Coverage is 100% of lines and branches.
 
 Netlist simulations

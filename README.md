@@ -1,21 +1,21 @@
 # Ragwort-DBP
 
-Ragwort-DBP is the dead-block predictor and demote buffer beside the private L2 of one server core. For every lookup and fill it answers, four cycles later, whether the line is likely dead, from three tables of counters indexed by a signature of the PC and by two folds of the line address, and it learns from a sampler of 64 L2 sets. Lines that the L2 demotes are staged in a 64-entry buffer, checked against fills, snoops and stores in the next cycle, and sent east on a credit-based 576-bit mesh channel. The block is one flat ASAP7 hard block at 1.0 GHz with eight SRAM macros, full scan in 16 chains, a March C- BIST engine for each macro and an IEEE 1149.1 TAP. The die carries 64 copies of it.
+Ragwort-DBP is the dead-block predictor and demote buffer beside the private L2 of one server core. For every lookup and fill it answers, four cycles later, whether the line is likely dead, from three tables of counters indexed by a signature of the PC and by two folds of the line's 16 MB region, and it learns from a sampler of 64 L2 sets. Lines that the L2 demotes are staged in a 64-entry buffer, checked against fills, snoops and stores in the next cycle, and sent east on a credit-based 576-bit mesh channel. The block is one flat ASAP7 hard block at 1.0 GHz with eight SRAM macros, full scan in 16 chains, a March C- BIST engine for each macro and an IEEE 1149.1 TAP. The die carries 64 copies of it.
 
 <img src="doc/layout.png" width="320" alt="routed layout">
 
-**Status: release 1.0, SIGNOFF PASS.** `make signoff` from a clean checkout of commit 0c0d630 rebuilt the block from the RTL to GDS and gave SIGNOFF PASS (28 checks and the record check passed, `signoff/pending` empty). The power and IR checks with all eight BIST engines running, every project check and the hand-off views passed on the same layout (`runs/signoff_release.rst`). Clean checkouts of commits bf4a169 and 0c5d009 on another machine gave the same result and figures. The RTL was frozen at commit de5a708 with the outline below and has changed since for three findings of the design review: the complementary write-mask test of BIST (R28, commit 339a092), the per-table indices of the predictor (R25, commit a802de3) and the sweep after a partial BIST run (R32, same commit). The open points are listed at the end.
+**Status: release 1.1, SIGNOFF PASS.** Release 1.1 is release 1.0 with one functional ECO: tables 1 and 2 of the predictor fold the line's region bits (`addr[24:18]`) in place of all of `addr[24:4]`, the training request narrows from 34 to 20 bits, and THRESHOLD resets to 5 (design review R29). One PC streaming through fresh lines is now first answered dead after 1.0 MB, where release 1.0 took 10 to 12 MB at its reset THRESHOLD of 8. The change is a patch in `eco/` and a scripted stage on the routed release 1.0 database (`runs/eco_regions.rst`). `make signoff` on a clean checkout of commit e229e5a rebuilt release 1.0 from the RTL to GDS, ran the ECO on it and gave SIGNOFF PASS on the ECO configuration (29 checks passed, the record check among them, `signoff/pending` empty). On the same layout, the BIST workload's power and IR checks, the check of the ECO's removed cells, the proofs of the three surviving mutants, every project check and the hand-off views passed. Release 1.0's RTL, flow and sign-off stay as they were (`make signoff-release10`), and its figures stay in `runs/signoff_release.rst`. The open points are listed at the end.
 
 ## Targets
 
-Figures are from `make signoff` on a clean checkout of commit 0c0d630: the whole sign-off run (`signoff run signoff/ragwort_dbp.toml`), the BIST workload's power and IR checks (`signoff/ragwort_dbp_bist.toml`), the project's own checks (`make checks`) and the views (`make views`). Power and IR drop rest on the SRAMs' typical-only Liberty and the specification's SRAM power estimates, so they are estimates.
+Figures are from `make signoff` on a clean checkout of commit e229e5a: the whole sign-off run of the ECO (`signoff run signoff/ragwort_dbp_eco.toml`), the BIST workload's power and IR checks (`signoff/ragwort_dbp_eco_bist.toml`), the project's own checks on the ECO layout (`make eco-checks`) and the views (`make eco-views`). Power and IR drop rest on the SRAMs' typical-only Liberty and the specification's SRAM power estimates, so they are estimates. Release 1.0's figures, where they differ, are in brackets.
 
 | Target | Specification | Measured | Met |
 |---|---|---|---|
-| Clock `clk` | 1.0 GHz, SS 0.63 V 100 C with 5% OCV | setup slack >= 0 in every mode and corner (worst register path +140 ps, see below) | yes |
-| Hold, SS and FF | >= 0 | +19.0 ps at SS, +8.4 ps at FF | yes |
+| Clock `clk` | 1.0 GHz, SS 0.63 V 100 C with 5% OCV | setup slack >= 0 in every mode and corner (worst register path +57 ps, see below) | yes |
+| Hold, SS and FF | >= 0 | +18.7 ps at SS, +8.3 ps at FF (+19.0, +8.4) | yes |
 | Register clock, TCK, scan shift | 200 MHz, 50 MHz, 100 MHz | met in every mode | yes |
-| Insertion delay on `clk` | <= 350 ps | 200 ps mean (sign-off), 246 ps worst pin with macros (own check, SS) | yes |
+| Insertion delay on `clk` | <= 350 ps | 199 ps mean (sign-off), 246 ps worst pin with macros (own check, SS) | yes |
 | Skew on `clk` | <= 80 ps | 41 ps (sign-off), 58 ps with macro clock pins (own check, SS) | yes |
 | Answer latency | fixed, <= 7 cycles | 4 cycles after the port register; counter bypass to the next cycle | yes |
 | Event rate | 1 per cycle | 1.0 (`+test=workload`) | yes |
@@ -23,27 +23,41 @@ Figures are from `make signoff` on a clean checkout of commit 0c0d630: the whole
 | Static IR drop, workload | 2.4% (3% at 1.25 times) | 2.07% (13.0 mV), bumps on a 50 um checkerboard | yes |
 | Static IR drop, all BIST engines | 3%, held to the same 2.4% | 2.05% (12.9 mV) | yes |
 | SLVT share | <= 25% of cells | 0.8% | yes |
-| Cells | ceiling 50,000 | 22,868 synthesized, 26,403 placed | yes |
-| Outline | frozen die of 23,970 um2 or less, about 1.6:1 | core 111.7 x 179.3 um (1.60), die 124.7 x 192.2 um (23,970 um2), 56.5% final | yes |
+| Cells | ceiling 50,000 | 22,439 synthesized, 26,178 placed (22,868, 26,403) | yes |
+| Outline | frozen die of 23,970 um2 or less, about 1.6:1 | core 111.7 x 179.3 um (1.60), die 124.7 x 192.2 um (23,970 um2), 56.2% final | yes |
 | Layers | signals M1 to M7, power M8 and M9 | as required | yes |
-| Scan | 16 chains within one flop, lockup latches | 16 chains of 322 to 323 flops, 3 lockup latches, flush through every chain passes | yes |
-| Power | none | 71.6 mW at the workload and 68.3 mW with all BIST engines, 62.6 mW of it in the macros | |
+| Scan | 16 chains within one flop, lockup latches | 16 chains of 319 to 320 flops (322 to 323), 3 lockup latches, flush through every chain passes | yes |
+| Power | none | 71.5 mW at the workload and 68.2 mW with all BIST engines, 62.6 mW of it in the macros | |
 | TAP chain hop | 10 ns half cycle | clock-to-`tdo` 451 ps and `tdi` setup 80 ps at SS | yes |
 | DRC, LVS, routing | clean | 0 markers beyond a stock block's, LVS clean, 0 router markers | yes |
-| Mutants | 85% and 70% | 28 of 30, 19 of 20 | yes |
+| Mutants | 85% and 70% | 28 of 30, 19 of 20; the three survivors proved equal at their unit's ports | yes |
 | Coverage | 90% | 100% of lines and branches | yes |
+| ECO changes (own goals) | no start cell moved or resized; at most 200 cells added and 400 removed | 0 moved, 0 resized, 148 added, 373 removed (56 flops), 1,846 nets routed again | yes |
+| Prediction targets (plan) | see *Ragwort-DBP plan*, section Prediction targets | all four met at THRESHOLD 5; release 1.0 misses target 1 | yes |
 
 Sign-off reports a setup slack of exactly 0 because the lockup latches borrow time. `checks/setup_paths.py` reads the per-endpoint slacks of the sign-off timing at SS and leaves the latches out:
 
 | Mode | Worst register to register | Worst register to SRAM |
 |---|---|---|
-| func, capture, tap | +140 ps, `u_sampler.compare_tag[9]` to `u_sampler.g_row[6].row[32]` | +191 ps, `u_predictor.update_index[2][0]` to `u_sram_tbl2` `wdata_in[63]` |
-| bist | +140 ps, the same path | +243 ps, `u_mbist.u_smp0.element[0]` to `u_sram_smp0` `wd_in[247]` |
-| shift (10 ns) | +4,659 ps, `u_tap.state[1]` to `u_tap.tdo` | +9,191 ps, as in func |
+| func, capture, tap | +57 ps, `u_sampler.compare_tag[7]` to `u_sampler.g_row[5].row[34]` | +134 ps, `u_predictor.queue_count[0]` to `u_sram_tbl2` `raddr_in[0]` |
+| bist | +57 ps, the same path | +244 ps, `u_mbist.u_smp0.element[0]` to `u_sram_smp0` `wd_in[247]` |
+| shift (10 ns) | +4,659 ps, `u_tap.state[1]` to `u_tap.tdo` | +9,134 ps, as in func |
+
+The ECO cost the sampler's compare path 83 ps: the netlist change replaced part of the compare with new gates, which repair could size and buffer but not place beside the old ones (`runs/eco_regions.rst`).
+
+The prediction targets, from `make learning` on the release 1.1 RTL and `make learning-release10` on release 1.0 with THRESHOLD written to 5 (`runs/learning_time.rst`):
+
+| Target | Bound | Release 1.0 | Release 1.1 |
+|---|---|---|---|
+| 1, one PC streaming consecutive fresh lines from three starts | first dead within 1.5 MB, 90% dead from MB 2 to 48 | 4.0 to 5.0 MB (miss), 93.5% | 1.0 MB, 100% |
+| 2, the same PC through scattered lines over 1 GB | 90% dead from MB 4 to 48 | 97.9% | 100% |
+| 3, that PC on a 256 KB working set in its region | at most 5% dead after the first pass | 4.5% | 0.1% |
+| 4, two PCs of one signature, stream and working set, together | 80% of the stream dead, at most 10% of the working set | 75.4% (miss), 0.2% | 96.6%, 0.0% |
+| 4, the same with the stream 2 MB ahead | as above | 97.2%, 0.2% | 100%, 0.0% |
 
 ## Netlist simulations
 
-The final netlist runs the testbench at gate level inside sign-off (`gatesim/final`), and the project's scan check flushes every chain of it. Each line below is quoted from those runs of the release build.
+The final netlist runs the testbench at gate level inside sign-off (`gatesim/final`), and the project's scan check flushes every chain of it. Each line below is quoted from those runs of the release 1.1 build.
 
 | Run | Shows | Line from the report |
 |---|---|---|
@@ -59,33 +73,37 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off checks of the lock, the design description, the testbench, coverage and mutants, then synthesis and the layout flow through detailed placement, the equivalence check of the placed netlist against the RTL, the early sign-off run on the placed layout, and the floorplan and scan check. It took 6 minutes on clean checkouts of commits bf4a169 and 0c5d009.
+It runs the sign-off checks of the lock, the design description, the testbench, coverage and mutants on release 1.0, then synthesis and the layout flow through detailed placement, the equivalence check of the placed netlist against the RTL, the early sign-off run on the placed layout and the floorplan and scan check. For release 1.1 it then synthesizes the patched copy, runs the same bench, coverage and mutant checks on it (the learning bench's start of target 1 included), proves the patched netlist equal to the patched RTL and runs `make learning-short`. It took CITIME on a clean checkout of commit CICOMMIT.
 
-- `make bench` runs the twelve testbench runs in the simulator.
-- `make signoff` rebuilds from synthesis to GDS and runs the whole sign-off, the power and IR checks of the BIST workload, the project's own checks (`make checks`: four-state reset, scan flush, clock insertion and skew, clock-tree slew, SLVT share and utilization, the pin order and the views read into a parent) and then the views. It took 18 minutes on one machine and 34 on another.
-- `make views` writes the hand-off views into `build/views`: the GDS, the abstract LEF with supply pins on M8 and M9, Liberty models at SS and FF, the netlist, the SPEF, the constraints of each of the five modes and the scan chain order. It also writes the pin order of the final layout there, which `make check-pins` compares with the committed order in `views/`.
+- `make bench` runs the twelve testbench runs of release 1.0 in the simulator. `make eco-source` writes the patched copy of release 1.1 into `build/eco/src`, with its own `build/eco/design.json`.
+- `make signoff` builds release 1.0 from synthesis to GDS, runs the ECO on it (`make eco-layout`) and then the whole sign-off of the ECO, the power and IR checks of the BIST workload, the check of the ECO's list of removed cells, the mutant proofs, the project's own checks on the ECO layout (four-state reset, scan flush, clock insertion and skew, clock-tree slew, SLVT share and utilization, the pin order and the views read into a parent) and the views. It took 35 minutes on a clean checkout. `make signoff-release10` signs off release 1.0 alone, as it was released.
+- `make eco-views` writes the hand-off views of release 1.1 into `build/eco/views`: the GDS, the abstract LEF with supply pins on M8 and M9, Liberty models at SS and FF, the netlist, the SPEF, the constraints of each of the five modes and the scan chain order. `make views` does the same for release 1.0 in `build/views`. The pin order, which the ECO keeps, is compared with the committed order in `views/`.
+- `make learning` measures the four prediction targets on release 1.1, `make learning-release10` shows release 1.0 missing target 1, and `make learning-thresholds` repeats the targets at THRESHOLD 3, 4, 6 and 8 (outside sign-off, 30 to 40 s each).
+- `make mutant-proofs` proves the three surviving mutants equal at their unit's ports, and `make mutant-proofs-bad` shows each proof failing on a mutant that does change them (`tests/proofs/README.rst`).
 - `make model` runs the two protocol models (Debian's rumur, outside CI).
-- `make scan-table` writes the chain table of the test document from the layout's stitch report.
-- `make learning` measures how long one streaming PC takes to be answered dead at several thresholds (outside CI and sign-off).
+- `make scan-table` writes the chain table of the test document from a layout's stitch report.
 
-Required tools: the `signoff` command (the project's sign-off), Verilator, OpenROAD, KLayout, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, plus the synthesis, place-and-route, simulation and equivalence tools listed with their versions and steps in [tools/README.rst](tools/README.rst).
+Required tools: the `signoff` command (the project's sign-off), Verilator, SymbiYosys with Yosys and z3, OpenROAD, KLayout, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, plus the synthesis, place-and-route, simulation and equivalence tools listed with their versions and steps in [tools/README.rst](tools/README.rst).
 
 ## What is open
 
-- Tables 1 and 2 now learn per line address (design review R29). For code whose lines are used once, they learn only through sampled lines of the same address bits, so at the reset THRESHOLD of 8 such a stream is answered not dead for a long time. `make learning` measured it on the RTL. One PC streaming through consecutive fresh lines was first answered dead after 11.0 MB at THRESHOLD 8 (9.9 and 12.0 MB from two other start addresses), 3.5 MB at 4 and 1.0 MB at 3. Through scattered fresh lines at THRESHOLD 8, half of its answers were dead from MB 12 and 90% from MB 35 (`runs/learning_time.rst`). This follows from the architecture and is not changed. Software can lower THRESHOLD for streaming code.
-- Hold repair still places about 800 delay cells after the clock tree, 1,178 in all. They sit on the input ports, which are timed from the mean clock arrival with no delay outside, and on the SRAM inputs, which need 50 ps of hold. A clock schedule that clocks the west edge and the SRAMs early was tried in two forms and did not pay (`runs/hold_repair.rst`).
-- Three mutants survive (13, 24 and 108). Each changes nothing at the pins, for the reasons in `runs/signoff_release.rst`.
-- The views were read into a generated parent of one instance by `make check-views`, not into the die's own design. The model's delay arcs are nominal, so a parent must apply the block's 5% OCV.
+- Hold repair still places about 800 delay cells after the clock tree, 1,189 in all in release 1.1 (1,178 in release 1.0). They sit on the input ports, which are timed from the mean clock arrival with no delay outside, and on the SRAM inputs, which need 50 ps of hold. A clock schedule that clocks the west edge and the SRAMs early was tried in two forms and did not pay (`runs/hold_repair.rst`).
+- The ECO's netlist change rebuilt part of the sampler's tag compare with new gates, so the worst register path fell from +140 to +57 ps. It meets timing, but a later ECO has less room there.
+- The rtl check pairs the training queue's flops by function, because the ECO kept their release 1.0 names and the narrower entry gives those names to other bits. The patched netlist is proved equal to the patched RTL in CI, and sign-off's equiv check proves the layout equal to that netlist.
+- Sign-off reads figures from the main bench only, so the prediction targets are not sign-off goals. The start of target 1 runs inside sign-off as an extra bench run that fails on a miss, and all four run in `make learning` and, shortened, in CI. More than two PCs at once were not measured.
+- The three surviving mutants (13, 24 and 108) are proved equal at the ports of their own unit, not of the whole block. The proof of 13 assumes, and a second proof checks, the table sweep after reset. The tables in the proofs are fault-free models.
+- The views were read into a generated parent of one instance by the views check, not into the die's own design. The model's delay arcs are nominal, so a parent must apply the block's 5% OCV.
 - No ATPG was run on the scan chains, and the SRAMs have a typical-only timing view.
 
 ## Documents
 
 - `doc/plan.rst`: the plan, with the floorplan, clocking and derived budgets
-- `doc/layout.png`: the final layout built from commit 0c0d630, drawn by `make layout-image`
+- `doc/layout.png`: the release 1.1 layout, drawn by `make eco-image` from the build of commit e229e5a
 - `doc/interface.rst`: every port, register, cycle and reset rule
 - `doc/integration.rst`: integration notes, including the bump offset, supplies, clock figures and views
 - `doc/test.rst`: scan chains, BIST, the TAP instruction table and the tester sequence for one TAP of 64
 - `doc/design_review.rst`: the design review table
+- `eco/`: the release 1.1 patch of the RTL and bench, and the make rules of the ECO
 - `runs/`: the table of runs and a record of each run that decided something
 - `views/`: the pin order of each edge, which the floorplan follows
 - `signoff/pending`: every target that is not met or not yet run
