@@ -61,6 +61,8 @@ scan chains                         16 of 322 to 323 flops        16 of 319 to 3
 mutants, coverage                   28/30, 19/20, 100%            28/30, 19/20, 100%
 =================================== ============================= =============================
 
+Setup and hold are the same in each of the five modes, since every mode times the same paths at these corners: setup slack is 0 at SS, TT and FF (the lockup latches, every flop positive), and hold is +18.7 ps at SS, +14.0 ps at TT and +8.3 ps at FF, against +19.0 ps at SS and +8.4 ps at FF in release 1.0.
+
 The worst register path is the sampler's compare into the row register, now through the copied gates, and the worst path into a macro runs from the queue count through the slot select to the read address of table 2. Both keep positive slack at SS in every mode (``checks/setup_paths.py`` on the run's timing folder).
 
 The own checks on the ECO layout (``make eco-checks``)::

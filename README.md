@@ -4,7 +4,7 @@ Ragwort-DBP is the dead-block predictor and demote buffer beside the private L2 
 
 <img src="doc/layout.png" width="320" alt="routed layout">
 
-**Status: release 1.1, SIGNOFF PASS.** Release 1.1 is release 1.0 with one functional ECO: tables 1 and 2 of the predictor fold the line's region bits (`addr[24:18]`) in place of all of `addr[24:4]`, the training request narrows from 34 to 20 bits, and THRESHOLD resets to 5 (design review R29). One PC streaming through fresh lines is now first answered dead after 1.0 MB, where release 1.0 took 10 to 12 MB at its reset THRESHOLD of 8. The change is a patch in `eco/` and a scripted stage on the routed release 1.0 database (`runs/eco_regions.rst`). `make signoff` on a clean checkout of commit e229e5a rebuilt release 1.0 from the RTL to GDS, ran the ECO on it and gave SIGNOFF PASS on the ECO configuration (29 checks passed, the record check among them, `signoff/pending` empty). On the same layout, the BIST workload's power and IR checks, the check of the ECO's removed cells, the proofs of the three surviving mutants, every project check and the hand-off views passed. Release 1.0's RTL, flow and sign-off stay as they were (`make signoff-release10`), and its figures stay in `runs/signoff_release.rst`. The open points are listed at the end.
+**Status: release 1.1, SIGNOFF PASS.** Release 1.1 is release 1.0 with one functional ECO: tables 1 and 2 of the predictor fold the line's region bits (`addr[24:18]`) in place of all of `addr[24:4]`, the training request narrows from 34 to 20 bits, and THRESHOLD resets to 5 (design review R29). One PC streaming through fresh lines is now first answered dead after 1.0 MB, where release 1.0 took 10 to 12 MB at its reset THRESHOLD of 8. The change is a patch in `eco/` and a scripted stage on the routed release 1.0 database (`runs/eco_regions.rst`). `make signoff` on a clean checkout of commit e229e5a rebuilt release 1.0 from the RTL to GDS, ran the ECO on it and gave SIGNOFF PASS on the ECO configuration (29 checks passed, the record check among them, `signoff/pending` empty). On the same layout, the BIST workload's power and IR checks, the check of the ECO's removed cells, the proofs of the three surviving mutants, every project check and the hand-off views passed. Release 1.0's RTL, flow and sign-off stay as they were (`make signoff-release10`), and its figures stay in `runs/signoff_release.rst`. Release 1.1 is commit e229e5a. The commits after it change only documents and the list of system packages that `.ci/run` installs. The open points are listed at the end.
 
 ## Targets
 
@@ -73,7 +73,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off checks of the lock, the design description, the testbench, coverage and mutants on release 1.0, then synthesis and the layout flow through detailed placement, the equivalence check of the placed netlist against the RTL, the early sign-off run on the placed layout and the floorplan and scan check. For release 1.1 it then synthesizes the patched copy, runs the same bench, coverage and mutant checks on it (the learning bench's start of target 1 included), proves the patched netlist equal to the patched RTL and runs `make learning-short`. It took CITIME on a clean checkout of commit CICOMMIT.
+It runs the sign-off checks of the lock, the design description, the testbench, coverage and mutants on release 1.0, then synthesis and the layout flow through detailed placement, the equivalence check of the placed netlist against the RTL, the early sign-off run on the placed layout and the floorplan and scan check. For release 1.1 it then synthesizes the patched copy, runs the same bench, coverage and mutant checks on it (the learning bench's start of target 1 included), proves the patched netlist equal to the patched RTL and runs `make learning-short`. It took 8.5 minutes on a clean checkout of commit 5667356, with an empty home folder.
 
 - `make bench` runs the twelve testbench runs of release 1.0 in the simulator. `make eco-source` writes the patched copy of release 1.1 into `build/eco/src`, with its own `build/eco/design.json`.
 - `make signoff` builds release 1.0 from synthesis to GDS, runs the ECO on it (`make eco-layout`) and then the whole sign-off of the ECO, the power and IR checks of the BIST workload, the check of the ECO's list of removed cells, the mutant proofs, the project's own checks on the ECO layout (four-state reset, scan flush, clock insertion and skew, clock-tree slew, SLVT share and utilization, the pin order and the views read into a parent) and the views. It took 35 minutes on a clean checkout. `make signoff-release10` signs off release 1.0 alone, as it was released.
