@@ -34,6 +34,8 @@ The first whole sign-off of the ECO failed three checks. ``rtl`` paired the queu
     figures: ... synth_cells=22439 ... cell_area_um2=3886.1 ... power_mw=71.508 ... setup_slack_ns=0 hold_slack_ns=0.008313
     SIGNOFF PASS ragwort_dbp_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
+The clean-checkout run compared the record as well and ended with ``SIGNOFF PASS ragwort_dbp_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults``.
+
 Figures
 -------
 
