@@ -79,6 +79,11 @@ The own checks on the ECO layout (``make eco-checks``)::
 
 ``make eco-frozen-check`` compares the committed list of removed cells (``signoff/ragwort_dbp_eco.frozen.toml``, written by ``make eco-frozen``) with the one that the layout gives, and its bad case, a list without one name, fails as it should.
 
+Release 1.0 alone
+-----------------
+
+``make signoff-release10`` on the same clean checkout of commit e229e5a signed off release 1.0 as released, in 28 minutes with exit status 0: ``SIGNOFF PASS ragwort_dbp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, with the record check passing (20 of 20), the BIST power and IR run, every own check (``check-scan: PASS (16 chains of 322 to 323 flops ...)``, ``check-vt: PASS (SLVT 0.8% of 26403 cells ...)``) and the views.
+
 Mutants
 -------
 

@@ -4,7 +4,7 @@ Ragwort-DBP is the dead-block predictor and demote buffer beside the private L2 
 
 <img src="doc/layout.png" width="320" alt="routed layout">
 
-**Status: release 1.1, SIGNOFF PASS.** Release 1.1 is release 1.0 with one functional ECO: tables 1 and 2 of the predictor fold the line's region bits (`addr[24:18]`) in place of all of `addr[24:4]`, the training request narrows from 34 to 20 bits, and THRESHOLD resets to 5 (design review R29). One PC streaming through fresh lines is now first answered dead after 1.0 MB, where release 1.0 took 10 to 12 MB at its reset THRESHOLD of 8. The change is a patch in `eco/` and a scripted stage on the routed release 1.0 database (`runs/eco_regions.rst`). `make signoff` on a clean checkout of commit e229e5a rebuilt release 1.0 from the RTL to GDS, ran the ECO on it and gave SIGNOFF PASS on the ECO configuration (30 checks passed, the record check among them, `signoff/pending` empty). On the same layout, the BIST workload's power and IR checks, the check of the ECO's removed cells, the proofs of the three surviving mutants, every project check and the hand-off views passed. Release 1.0's RTL, flow and sign-off stay as they were (`make signoff-release10`), and its figures stay in `runs/signoff_release.rst`. Release 1.1 is commit e229e5a. The commits after it change only documents and the list of system packages that `.ci/run` installs. The open points are listed at the end.
+**Status: release 1.1, SIGNOFF PASS.** Release 1.1 is release 1.0 with one functional ECO: tables 1 and 2 of the predictor fold the line's region bits (`addr[24:18]`) in place of all of `addr[24:4]`, the training request narrows from 34 to 20 bits, and THRESHOLD resets to 5 (design review R29). One PC streaming through fresh lines is now first answered dead after 1.0 MB, where release 1.0 took 10 to 12 MB at its reset THRESHOLD of 8. The change is a patch in `eco/` and a scripted stage on the routed release 1.0 database (`runs/eco_regions.rst`). `make signoff` on a clean checkout of commit e229e5a rebuilt release 1.0 from the RTL to GDS, ran the ECO on it and gave SIGNOFF PASS on the ECO configuration (30 checks passed, the record check among them, `signoff/pending` empty). On the same layout, the BIST workload's power and IR checks, the check of the ECO's removed cells, the proofs of the three surviving mutants, every project check and the hand-off views passed. Release 1.0's RTL, flow and sign-off stay as they were, and `make signoff-release10` on the same clean checkout signed it off again with its recorded figures (SIGNOFF PASS, 29 checks, own checks and views passing). Its figures stay in `runs/signoff_release.rst`. Release 1.1 is commit e229e5a. The commits after it change only documents and the list of system packages that `.ci/run` installs. The open points are listed at the end.
 
 ## Targets
 
