@@ -1,0 +1,104 @@
+# PRODUCTION PATTERNS
+# Generated from the netlist and chain order file of the ECO layout's hand-off views. The
+# generator is compiled here, and every result goes to ATPG_DIR. A stage runs again when the
+# content of its inputs changes.
+ATPG_DIR ?= $(ECO_DIR)/atpg
+ATPG_NETLIST ?= $(ECO_DIR)/views/ragwort_dbp.v
+ATPG_CHAINS ?= $(ECO_DIR)/views/ragwort_dbp.scan_chains.tsv
+ATPG_SDC ?= constraints/modes/capture.sdc
+ATPG_PENDING ?= signoff/pending
+ATPG_THREADS ?= 4
+ATPG_SEED ?= 1
+ATPG_CLASSES ?= chain,stuck,transition,macro
+ATPG_SOURCES = $(wildcard atpg/engine/*.cpp atpg/engine/*.h)
+ATPG_LIBERTY = $(shell python3 checks/scenes.py liberty TT) \
+  $(foreach macro,$(call design," ".join(d["macros"])),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+ATPG_CXXFLAGS = -O2 -std=c++17 -pthread
+
+ATPG_ENGINE = $(ATPG_DIR)/bin/atpg
+
+# The checks of the patterns take the same netlist and STIL file.
+ATPG_STIL = $(ATPG_DIR)/ragwort_dbp.stil
+PATTERNS_NETLIST ?= $(ATPG_NETLIST)
+PATTERNS_STIL ?= $(ATPG_STIL)
+PATTERNS_WORK ?= $(ATPG_DIR)/sim
+FAULTS_NETLIST ?= $(ATPG_NETLIST)
+FAULTS_STIL ?= $(ATPG_STIL)
+FAULTS_LIST ?= $(ATPG_DIR)/faults.tsv
+FAULTS_PATTERNS ?= $(ATPG_DIR)/patterns.txt
+
+$(ATPG_DIR)/bin/sources.hash: FORCE
+	$(call content_hash,$(ATPG_SOURCES),$(ATPG_CXXFLAGS) $(shell g++ -dumpfullversion))
+
+$(ATPG_ENGINE): $(ATPG_DIR)/bin/sources.hash
+	g++ $(ATPG_CXXFLAGS) -o $@ $(filter %.cpp,$(ATPG_SOURCES)) -lcadical
+
+# MASKS
+# Endpoints that the capture mode does not time at their clock's period
+$(ATPG_DIR)/masks.hash: FORCE
+	$(call content_hash,flow/atpg_masks.tcl $(ATPG_NETLIST) $(ATPG_SDC) constraints/ragwort_dbp.sdc,)
+
+$(ATPG_DIR)/masks.tsv: $(ATPG_DIR)/masks.hash
+	@MASKS_LIBERTY="$(ATPG_LIBERTY)" MASKS_NETLIST=$(ATPG_NETLIST) MASKS_SDC=$(ATPG_SDC) MASKS_OUT=$@.new \
+	  $(CHECKS_TIMER) flow/atpg_masks.tcl > $(ATPG_DIR)/masks.log 2>&1 \
+	  || { tail -n 20 $(ATPG_DIR)/masks.log; exit 1; }
+	@grep '^masks:' $(ATPG_DIR)/masks.log
+	@mv $@.new $@
+
+# A multicycle path inside clk, which the script must refuse
+atpg-masks-bad:
+	@mkdir -p $(ATPG_DIR)
+	@if MASKS_LIBERTY="$(ATPG_LIBERTY)" MASKS_NETLIST=$(ATPG_NETLIST) MASKS_SDC=tests/cases/atpg_multicycle/capture.sdc \
+	    MASKS_OUT=$(ATPG_DIR)/masks_bad.tsv $(CHECKS_TIMER) flow/atpg_masks.tcl > $(ATPG_DIR)/masks_bad.log 2>&1; then \
+	  echo "atpg-masks-bad: FAIL (the masks passed a multicycle path inside clk)"; exit 1; \
+	elif grep -q 'exception that the masks do not handle: set_multicycle_path' $(ATPG_DIR)/masks_bad.log; then \
+	  echo "atpg-masks-bad: PASS (the masks refused the multicycle path)"; \
+	else \
+	  tail -n 5 $(ATPG_DIR)/masks_bad.log; echo "atpg-masks-bad: FAIL (the masks failed for another reason)"; exit 1; \
+	fi
+
+# MODEL
+$(ATPG_DIR)/model.hash: FORCE
+	$(call content_hash,atpg/model.py checks/liberty.py checks/scenes.py $(ATPG_NETLIST) $(ATPG_CHAINS),)
+
+$(ATPG_DIR)/model.txt: $(ATPG_DIR)/model.hash
+	python3 atpg/model.py --netlist $(ATPG_NETLIST) --chains $(ATPG_CHAINS) \
+	  --out $@ > $(ATPG_DIR)/model.log 2>&1 || { tail -n 20 $(ATPG_DIR)/model.log; exit 1; }
+	@cat $(ATPG_DIR)/model.log
+
+# GENERATION
+$(ATPG_DIR)/faults.tsv: $(ATPG_ENGINE) $(ATPG_DIR)/model.txt $(ATPG_DIR)/masks.tsv
+	$(ATPG_ENGINE) --model $(ATPG_DIR)/model.txt --masks $(ATPG_DIR)/masks.tsv \
+	  --patterns $(ATPG_DIR)/patterns.txt --faults $@.new --classes $(ATPG_CLASSES) \
+	  --seed $(ATPG_SEED) --threads $(ATPG_THREADS) > $(ATPG_DIR)/generate.log 2>&1 \
+	  || { tail -n 30 $(ATPG_DIR)/generate.log; exit 1; }
+	@mv $@.new $@
+
+$(ATPG_DIR)/patterns.txt: $(ATPG_DIR)/faults.tsv ;
+
+# TESTER VIEW
+$(ATPG_STIL): atpg/stil.py $(ATPG_DIR)/patterns.txt
+	python3 atpg/stil.py --model $(ATPG_DIR)/model.txt --patterns $(ATPG_DIR)/patterns.txt --out $@.new
+	@mv $@.new $@
+
+# COVERAGE
+# Fails on a missed target that signoff/pending does not list
+atpg-report: $(ATPG_STIL)
+	python3 atpg/report.py --model $(ATPG_DIR)/model.txt --faults $(ATPG_DIR)/faults.tsv \
+	  --patterns $(ATPG_DIR)/patterns.txt --masks $(ATPG_DIR)/masks.tsv --pending $(ATPG_PENDING) \
+	  --boundary $(ATPG_DIR)/boundary.tsv --out $(ATPG_DIR)/coverage.rpt
+
+atpg-report-bad:
+	@if out=$$(python3 atpg/report.py --model tests/cases/atpg_port_strobe/model.txt \
+	    --faults tests/cases/atpg_port_strobe/faults.tsv --patterns tests/cases/atpg_port_strobe/patterns.txt \
+	    --pending $(ATPG_PENDING) --out $(BUILD)/atpg_port_strobe.rpt 2>&1); then \
+	  echo "$$out" | tail -3; echo "atpg-report-bad: FAIL (the report passed a transition fault credited at a port)"; exit 1; \
+	elif echo "$$out" | grep -q 'transition detection credited at the port'; then \
+	  echo "$$out" | grep 'credited at the port' | head -1; echo "atpg-report-bad: PASS (the report caught the port strobe)"; \
+	else \
+	  echo "$$out" | tail -5; echo "atpg-report-bad: FAIL (the report failed for another reason)"; exit 1; \
+	fi
+
+atpg: atpg-report
+
+.PHONY: atpg atpg-report atpg-report-bad atpg-masks-bad

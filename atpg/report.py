@@ -1,0 +1,477 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import os
+import re
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
+from model import Failure, ModelFile  # noqa: E402
+import stil  # noqa: E402
+
+MODELS = ("sa0", "sa1", "str", "stf")
+GROUPS = {"stuck": ("sa0", "sa1"), "transition": ("str", "stf")}
+CLASSES = ("DS", "DI", "PD", "AU", "UD", "ND", "BD")
+CAUSES = ("-", "tied", "unused", "blocked", "redundant", "aborted", "not_modelled", "macro_read", "x_input",
+          "scan_path", "clock_tree", "port_in", "port_out")
+TARGETS = {"stuck": ("atpg_stuck_coverage", 98.0), "transition": ("atpg_transition_coverage", 90.0)}
+FIELDS = ("id", "model", "instance", "pin", "celltype", "class", "cause", "pattern", "clock", "observed", "rep")
+WORST_TOGGLES = 10
+
+
+class Fault:
+    __slots__ = ("id", "model", "instance", "pin", "celltype", "cls", "cause", "pattern", "clock", "observed", "rep")
+
+
+# INPUTS
+def read_faults(path):
+    faults = []
+    with open(path) as file:
+        header = None
+        for number, line in enumerate(file, start=1):
+            text = line.rstrip("\n")
+            if not text.strip() or text.lstrip().startswith("#"):
+                continue
+            fields = text.split("\t")
+            if header is None:
+                if tuple(field.strip() for field in fields) != FIELDS:
+                    raise Failure(f"{path} line {number}: the header must be {' '.join(FIELDS)}")
+                header = fields
+                continue
+            if len(fields) != len(FIELDS):
+                raise Failure(f"{path} line {number}: {len(fields)} fields, expected {len(FIELDS)}: {text[:100]}")
+            fault = Fault()
+            (fault.id, fault.model, fault.instance, fault.pin, fault.celltype, fault.cls, fault.cause,
+             pattern, fault.clock, fault.observed, fault.rep) = [field.strip() for field in fields]
+            problem = None
+            if fault.model not in MODELS:
+                problem = f"model {fault.model!r}"
+            elif fault.cls not in CLASSES:
+                problem = f"class {fault.cls!r}"
+            elif fault.cause not in CAUSES:
+                problem = f"cause {fault.cause!r}"
+            elif pattern != "-" and not pattern.isdigit():
+                problem = f"pattern {pattern!r}"
+            elif fault.clock not in ("-", "clk", "reg_clk", "tck"):
+                problem = f"clock {fault.clock!r}"
+            elif not fault.id or not fault.rep or any(not field for field in fields):
+                problem = "an empty field"
+            if problem:
+                raise Failure(f"{path} line {number}: cannot read {problem}: {text[:100]}")
+            fault.pattern = None if pattern == "-" else int(pattern)
+            faults.append((number, fault))
+    if header is None:
+        raise Failure(f"{path}: no header line")
+    return faults
+
+
+def read_pending(path):
+    keys = {}
+    with open(path) as file:
+        for number, line in enumerate(file, start=1):
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            match = re.fullmatch(r'([A-Za-z0-9_.-]+)\s*=\s*"((?:[^"\\]|\\.)*)"\s*(#.*)?', text)
+            if not match:
+                raise Failure(f"{path} line {number}: expected key = \"reason\": {text[:100]}")
+            keys[match.group(1)] = match.group(2)
+    return keys
+
+
+def read_masks(path):
+    masks = set()
+    with open(path) as file:
+        for number, line in enumerate(file, start=1):
+            fields = line.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            if len(fields) < 2 or fields[1] not in ("clk", "reg_clk", "tck"):
+                raise Failure(f"{path} line {number}: expected <instname> <clock> <reason>: {line.strip()[:100]}")
+            masks.add((fields[0].replace("\\", ""), fields[1]))
+    return masks
+
+
+# MACRO SHADOW
+# The pins of the logic from the macro outputs forward to the flops and from the macro inputs
+# back to the flops, with the flop pins at either end.
+def macro_shadow(model):
+    types = model.types
+    driver = {}
+    loads = collections.defaultdict(list)
+    for number, (name, celltype, pins) in enumerate(model.instances):
+        directions = dict(types[celltype][1])
+        for pin, net in pins:
+            if net is None:
+                continue
+            if directions[pin] == "out":
+                driver[net] = (number, pin)
+            else:
+                loads[net].append((number, pin))
+    shadow = set()
+    # forward
+    stack = []
+    for number, (name, celltype, pins) in enumerate(model.instances):
+        if types[celltype][0] == "macro":
+            directions = dict(types[celltype][1])
+            for pin, net in pins:
+                if net is None:
+                    continue
+                if directions[pin] == "out":
+                    stack.append(net)
+    seen = set()
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for number, pin in loads.get(net, ()):
+            name, celltype, pins = model.instances[number]
+            cls = types[celltype][0]
+            if cls == "macro":
+                continue
+            shadow.add((name, pin))
+            if cls == "comb":
+                directions = dict(types[celltype][1])
+                for out_pin, out_net in pins:
+                    if directions[out_pin] == "out" and out_net is not None:
+                        shadow.add((name, out_pin))
+                        stack.append(out_net)
+    # backward
+    stack = []
+    for number, (name, celltype, pins) in enumerate(model.instances):
+        if types[celltype][0] == "macro":
+            directions = dict(types[celltype][1])
+            for pin, net in pins:
+                if net is not None and directions[pin] == "in" and net not in model.clocknets:
+                    stack.append(net)
+    seen = set()
+    while stack:
+        net = stack.pop()
+        if net in seen or net not in driver:
+            continue
+        seen.add(net)
+        number, pin = driver[net]
+        name, celltype, pins = model.instances[number]
+        cls = types[celltype][0]
+        if cls == "macro":
+            continue
+        shadow.add((name, pin))
+        if cls == "comb":
+            directions = dict(types[celltype][1])
+            for in_pin, in_net in pins:
+                if directions[in_pin] == "in" and in_net is not None:
+                    shadow.add((name, in_pin))
+                    stack.append(in_net)
+    return shadow
+
+
+def percent(numerator, denominator):
+    return 100.0 * numerator / denominator if denominator else 0.0
+
+
+# BD leaves both denominators when it is excluded, and counts as not detected otherwise.
+def coverage(counts):
+    total = sum(counts.values())
+    detected = counts["DS"] + counts["DI"]
+    possible = counts["PD"] / 2.0
+    return {
+        "test_excl_bd": percent(detected + possible, total - counts["UD"] - counts["BD"]),
+        "fault_excl_bd": percent(detected, total - counts["BD"]),
+        "test_all": percent(detected + possible, total - counts["UD"]),
+        "fault_all": percent(detected, total),
+    }
+
+
+def table(rows, header):
+    widths = [max(len(str(row[i])) for row in [header] + rows) for i in range(len(header))]
+    lines = ["  ".join(str(cell).rjust(widths[i]) if i else str(cell).ljust(widths[i])
+                       for i, cell in enumerate(row)) for row in [header] + rows]
+    lines.insert(1, "  ".join("-" * width for width in widths))
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Report the ATPG coverage and check its targets.")
+    parser.add_argument("--model", required=True)
+    parser.add_argument("--faults", required=True)
+    parser.add_argument("--patterns", required=True)
+    parser.add_argument("--out", required=True, help="the report to write")
+    parser.add_argument("--boundary", help="file for the sites of the BD class (default: <out>.boundary.tsv)")
+    parser.add_argument("--pending", help="file of key = \"reason\" lines")
+    parser.add_argument("--masks", help="masks.tsv: flops not credited in transition patterns of a clock")
+    arguments = parser.parse_args()
+    boundary_path = arguments.boundary or f"{arguments.out}.boundary.tsv"
+    errors = []
+    try:
+        model = ModelFile(arguments.model)
+        lengths = {chain: length for chain, (length, _, _) in model.chains.items()}
+        patterns = {}
+        for pattern in stil.read_patterns(arguments.patterns, lengths):
+            patterns[pattern.index] = (pattern.cls, pattern.clock, pattern.pulses, pattern.toggles)
+        faults = read_faults(arguments.faults)
+        pending = read_pending(arguments.pending) if arguments.pending else {}
+        masks = read_masks(arguments.masks) if arguments.masks else set()
+    except (Failure, OSError) as error:
+        print(f"report: FAIL ({error})")
+        return 1
+
+    # CONSISTENCY
+    chain_flops = {name for cells in model.scancells.values() for _, name, kind, _, _ in cells if kind == "flop"}
+    instances = {name: celltype for name, celltype, _ in model.instances}
+    port_bits = {bit for bit, _, _ in model.ports}
+    ids = {}
+    for number, fault in faults:
+        if fault.id in ids:
+            errors.append(f"faults line {number}: id {fault.id} appears twice")
+        ids[fault.id] = fault
+    observed_kinds = collections.Counter()
+    for number, fault in faults:
+        where = f"faults line {number}: fault {fault.id} ({fault.model} {fault.instance}/{fault.pin})"
+        celltype = instances.get(fault.instance)
+        if celltype is None:
+            errors.append(f"{where}: no instance {fault.instance} in the model")
+        elif celltype != fault.celltype:
+            errors.append(f"{where}: cell type {fault.celltype}, the model has {celltype}")
+        elif fault.pin not in dict(model.types[celltype][1]):
+            errors.append(f"{where}: {celltype} has no pin {fault.pin}")
+        if fault.rep not in ids:
+            errors.append(f"{where}: representative {fault.rep} is not in the list")
+        elif ids[fault.rep].rep != fault.rep:
+            errors.append(f"{where}: representative {fault.rep} is not its own representative")
+        elif (fault.model in GROUPS["stuck"]) != (ids[fault.rep].model in GROUPS["stuck"]):
+            errors.append(f"{where}: representative {fault.rep} is a fault of the other model")
+        if fault.cls == "DS":
+            if fault.pattern is None:
+                errors.append(f"{where}: DS without a detecting pattern")
+                continue
+            if fault.pattern not in patterns:
+                errors.append(f"{where}: pattern {fault.pattern} is not in the patterns")
+                continue
+            cls, clock, _, _ = patterns[fault.pattern]
+            if fault.clock != ("-" if clock == "none" else clock):
+                errors.append(f"{where}: clock {fault.clock}, pattern {fault.pattern} pulses {clock}")
+            if fault.model in GROUPS["transition"]:
+                if cls not in ("transition", "macro"):
+                    errors.append(f"{where}: transition fault detected by a {cls} pattern ({fault.pattern})")
+                if fault.observed == "-":
+                    errors.append(f"{where}: transition detection credited without an observing flop")
+                    observed_kinds["error: none"] += 1
+                elif fault.observed in port_bits:
+                    errors.append(f"{where}: transition detection credited at the port {fault.observed}")
+                    observed_kinds["error: port"] += 1
+                elif fault.observed not in chain_flops:
+                    errors.append(f"{where}: observed at {fault.observed}, which is not a chain flop")
+                    observed_kinds["error: not a chain flop"] += 1
+                else:
+                    port, edge = model.domains.get(fault.observed, ("?", "?"))
+                    if port != clock:
+                        errors.append(f"{where}: observed at {fault.observed} of clock {port} in a {clock} pattern")
+                        observed_kinds["error: other clock"] += 1
+                    elif (fault.observed, clock) in masks:
+                        errors.append(f"{where}: observed at {fault.observed}, masked for {clock}")
+                        observed_kinds["error: masked flop"] += 1
+                    else:
+                        observed_kinds[f"flop {port} {edge} ({cls})"] += 1
+            elif fault.observed != "-" and fault.observed not in chain_flops:
+                errors.append(f"{where}: observed at {fault.observed}, which is not a chain flop")
+
+    # FIGURES
+    counts = {group: collections.Counter() for group in ("sa0", "sa1", "str", "stf", "stuck", "transition")}
+    collapsed = {group: collections.Counter() for group in counts}
+    causes = collections.Counter()
+    boundary = []
+    for number, fault in faults:
+        group = "stuck" if fault.model in GROUPS["stuck"] else "transition"
+        for key in (fault.model, group):
+            counts[key][fault.cls] += 1
+            if fault.rep == fault.id:
+                collapsed[key][fault.cls] += 1
+        if fault.cls in ("UD", "AU", "ND", "PD"):
+            causes[(group, fault.cls, fault.cause)] += 1
+        if fault.cls == "BD":
+            boundary.append(fault)
+
+    shadow = macro_shadow(model)
+    shadow_counts = {group: {"with": collections.Counter(), "without": collections.Counter()} for group in GROUPS}
+    for number, fault in faults:
+        if (fault.instance, fault.pin) not in shadow:
+            continue
+        group = "stuck" if fault.model in GROUPS["stuck"] else "transition"
+        shadow_counts[group]["with"][fault.cls] += 1
+        # faults.tsv names only the first detecting pattern, so this figure is a lower bound
+        cls = fault.cls
+        if cls == "DS" and fault.pattern in patterns and patterns[fault.pattern][0] == "macro":
+            cls = "ND"
+        shadow_counts[group]["without"][cls] += 1
+
+    pattern_classes = collections.Counter(cls for cls, _, _, _ in patterns.values())
+    pattern_clocks = collections.Counter(f"{cls} {clock}" for cls, clock, _, _ in patterns.values())
+    vectors = collections.Counter()
+    time_ns = 0.0
+    for index in sorted(patterns):
+        cls, clock, pulses, _ = patterns[index]
+        probe = stil.Pattern(index, cls, clock, pulses, 0)
+        for table_name, period in stil.pattern_vectors(probe):
+            vectors[table_name] += 1
+            time_ns += period
+    for table_name, period in stil.closing_vectors():
+        vectors[table_name] += 1
+        time_ns += period
+    total_flops = sum(length for length, _, _ in model.chains.values())
+    worst = sorted(((index, data) for index, data in patterns.items() if data[0] != "chain"),
+                   key=lambda item: (-item[1][3], item[0]))[:WORST_TOGGLES]
+    worst_by_class = {}
+    for index, (cls, clock, _, toggles) in patterns.items():
+        if cls != "chain" and (cls not in worst_by_class or toggles > worst_by_class[cls][1]):
+            worst_by_class[cls] = (index, toggles)
+
+    figures = {group: coverage(counts[group]) for group in counts}
+    collapsed_figures = {group: coverage(collapsed[group]) for group in collapsed}
+
+    # TARGETS
+    verdicts = []
+    for group, (key, target) in TARGETS.items():
+        value = figures[group]["test_excl_bd"]
+        if value >= target:
+            verdicts.append((group, f"met ({value:.2f}% >= {target:.0f}%)", False))
+        elif key in pending:
+            verdicts.append((group, f"missed ({value:.2f}% < {target:.0f}%), pending: {pending[key]}", False))
+        else:
+            verdicts.append((group, f"MISSED ({value:.2f}% < {target:.0f}%), not in the pending file", True))
+
+    # REPORT
+    lines = []
+    out = lines.append
+    out("# ATPG coverage report (atpg/report.py)\n")
+    out(f"# model {arguments.model}\n# faults {arguments.faults}\n# patterns {arguments.patterns}\n\n")
+    out("SUMMARY\n")
+    for group in ("stuck", "transition"):
+        label = "stuck_at" if group == "stuck" else "transition"
+        out(f"{label}_faults_uncollapsed {sum(counts[group].values())}\n")
+        out(f"{label}_faults_collapsed {sum(collapsed[group].values())}\n")
+        out(f"{label}_boundary_faults {counts[group]['BD']}\n")
+        out(f"{label}_test_coverage_excl_bd {figures[group]['test_excl_bd']:.2f}%\n")
+        out(f"{label}_fault_coverage_excl_bd {figures[group]['fault_excl_bd']:.2f}%\n")
+        out(f"{label}_test_coverage_all {figures[group]['test_all']:.2f}%\n")
+        out(f"{label}_fault_coverage_all {figures[group]['fault_all']:.2f}%\n")
+        out(f"{label}_test_coverage_excl_bd_collapsed {collapsed_figures[group]['test_excl_bd']:.2f}%\n")
+        with_macro = coverage(shadow_counts[group]["with"])["test_excl_bd"]
+        without_macro = coverage(shadow_counts[group]["without"])["test_excl_bd"]
+        out(f"{label}_shadow_faults {sum(shadow_counts[group]['with'].values())}\n")
+        out(f"{label}_shadow_test_coverage_without_macro {without_macro:.2f}%\n")
+        out(f"{label}_shadow_test_coverage_with_macro {with_macro:.2f}%\n")
+    out(f"patterns_total {len(patterns)}\n")
+    for cls in ("chain", "stuck", "transition", "macro"):
+        out(f"patterns_{cls} {pattern_classes.get(cls, 0)}\n")
+    out(f"tester_vectors {sum(vectors.values())}\n")
+    out(f"test_time_per_copy_us {time_ns / 1000:.2f}\n")
+    out(f"transition_detections_at_flops {sum(number for kind, number in observed_kinds.items() if kind.startswith('flop'))}\n")
+    out(f"transition_detections_in_error {sum(number for kind, number in observed_kinds.items() if kind.startswith('error'))}\n")
+    if worst:
+        out(f"worst_toggles_at_launch {worst[0][1][3]} (pattern {worst[0][0]}, "
+            f"{percent(worst[0][1][3], total_flops):.1f}% of {total_flops} flops)\n")
+    for group, verdict, _ in verdicts:
+        out(f"target_{group} {verdict}\n")
+    out(f"errors {len(errors)}\n\n")
+
+    out("FAULT COUNTS, uncollapsed (collapsed)\n")
+    rows = []
+    for key in ("sa0", "sa1", "stuck", "str", "stf", "transition"):
+        rows.append([{"stuck": "stuck-at", "transition": "transition"}.get(key, key)]
+                    + [f"{counts[key][cls]} ({collapsed[key][cls]})" for cls in CLASSES]
+                    + [f"{sum(counts[key].values())} ({sum(collapsed[key].values())})"])
+    out(table(rows, ["model"] + list(CLASSES) + ["all"]) + "\n")
+
+    out("FAULTS NOT DETECTED BY CAUSE, uncollapsed (UD undetectable; AU, ND and PD beside)\n")
+    rows = [[group, cls, cause, number] for (group, cls, cause), number in
+            sorted(causes.items(), key=lambda item: (item[0][0], CLASSES.index(item[0][1]), item[0][2]))]
+    out(table(rows, ["model", "class", "cause", "faults"]) if rows else "none\n")
+    out("\n")
+
+    out(f"BOUNDARY CLASS (BD): {counts['stuck']['BD']} stuck-at, {counts['transition']['BD']} transition; "
+        f"sites in {boundary_path}\n\n")
+
+    out("COVERAGE, uncollapsed (collapsed)\n")
+    rows = []
+    for group in ("stuck", "transition"):
+        rows.append(["stuck-at" if group == "stuck" else "transition"]
+                    + [f"{figures[group][key]:.2f}% ({collapsed_figures[group][key]:.2f}%)"
+                       for key in ("test_excl_bd", "fault_excl_bd", "test_all", "fault_all")])
+    out(table(rows, ["model", "test cov. excl. BD", "fault cov. excl. BD", "test cov. all", "fault cov. all"]))
+    for group, verdict, _ in verdicts:
+        out(f"target {group}: {verdict}\n")
+    out("\n")
+
+    out(f"MACRO SHADOW: {len(shadow)} pin sites (fanout of the macro outputs to the flops, fanin of the "
+        f"macro inputs back to the flops)\n")
+    rows = []
+    for group in ("stuck", "transition"):
+        for key, label in (("without", "without macro patterns"), ("with", "with macro patterns")):
+            shadow_classes = shadow_counts[group][key]
+            figure = coverage(shadow_classes)
+            rows.append(["stuck-at" if group == "stuck" else "transition", label, sum(shadow_classes.values()),
+                         shadow_classes["DS"] + shadow_classes["DI"], f"{figure['test_excl_bd']:.2f}%",
+                         f"{figure['fault_excl_bd']:.2f}%"])
+    out(table(rows, ["model", "credit", "faults", "detected", "test cov. excl. BD", "fault cov. excl. BD"]))
+    out("(without: a DS fault first detected by a macro pattern counts as not detected; a lower bound)\n\n")
+
+    out("PATTERNS AND TESTER TIME\n")
+    rows = [[key, number] for key, number in sorted(pattern_clocks.items())]
+    out(table(rows, ["class and clock", "patterns"]))
+    out(f"vectors: {vectors.get('shift', 0)} shift (10 ns), {vectors.get('dead', 0)} dead (10 ns), "
+        + ", ".join(f"{vectors.get(f'capture_{clock}', 0)} capture_{clock} ({stil.CLOCK_PERIOD_NS[clock]:g} ns)"
+                    for clock in ("clk", "reg_clk", "tck"))
+        + f"; {sum(vectors.values())} in all\n")
+    out(f"test time per block copy at the 100 MHz shift: {time_ns / 1000:.2f} us\n\n")
+
+    out("TRANSITION DETECTIONS BY OBSERVATION POINT\n")
+    rows = [[key, number] for key, number in sorted(observed_kinds.items())]
+    out(table(rows, ["observed at", "faults"]) if rows else "none\n")
+    out("\n")
+
+    out(f"WORST TOGGLES AT LAUNCH (of {total_flops} flops)\n")
+    rows = [[index, cls, clock, toggles, f"{percent(toggles, total_flops):.1f}%"]
+            for index, (cls, clock, _, toggles) in worst]
+    out(table(rows, ["pattern", "class", "clock", "toggles", "share"]) if rows else "none\n")
+    for cls, (index, toggles) in sorted(worst_by_class.items()):
+        out(f"worst {cls}: pattern {index}, {toggles} toggles\n")
+    out("\n")
+
+    if errors:
+        out(f"ERRORS ({len(errors)})\n")
+        for error in errors:
+            out(error + "\n")
+
+    for path, text in ((arguments.out, "".join(lines)), (boundary_path, None)):
+        temporary = f"{path}.tmp{os.getpid()}"
+        with open(temporary, "w") as file:
+            if text is not None:
+                file.write(text)
+            else:
+                file.write("id\tmodel\tinstance\tpin\tcelltype\tcause\n")
+                for fault in boundary:
+                    file.write(f"{fault.id}\t{fault.model}\t{fault.instance}\t{fault.pin}\t{fault.celltype}\t"
+                               f"{fault.cause}\n")
+        os.replace(temporary, path)
+
+    for line in lines[lines.index("SUMMARY\n") + 1:]:
+        if line == "\n":
+            break
+        print(line, end="")
+    failed = [f"{group} {verdict}" for group, verdict, bad in verdicts if bad]
+    if errors:
+        for error in errors[:20]:
+            print(f"report: {error}")
+        print(f"report: FAIL ({len(errors)} error(s); first: {errors[0]})")
+        return 1
+    if failed:
+        print(f"report: FAIL (target {'; target '.join(failed)})")
+        return 1
+    print(f"report: PASS ({arguments.out})")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
