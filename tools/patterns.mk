@@ -1,0 +1,126 @@
+# PRODUCTION PATTERNS IN THE SIMULATOR
+# The bench reads the STIL file at run time. Cell models, stubs and the clock-gate and macro
+# models are those of checks.mk, which must be included before this file.
+PATTERNS_NETLIST ?= $(BUILD)/eco/views/ragwort_dbp.v
+PATTERNS_STIL ?= $(BUILD)/eco/views/ragwort_dbp.stil
+PATTERNS_WORK ?= $(BUILD)/eco/atpg/sim
+PATTERNS_SOURCES ?=
+PATTERNS_CELLS ?= $(CHECKS_CELLS)
+PATTERNS_THREADS ?= 2
+PATTERNS_TIMEOUT ?= 1800
+PATTERNS_SERIAL_PER_CLASS ?= 32
+PATTERNS_RANDOM_SEED ?= 1
+PATTERNS_ARGS ?= +mode=parallel +stil=$(abspath $(PATTERNS_STIL))
+
+# Each run builds from the argument file, and the cache keeps the built image, so runs
+# with other plusargs on the same sources start from it.
+# $(1) work folder
+patterns_sim = timeout $(PATTERNS_TIMEOUT) poppy sim --seed 1 --threads $(PATTERNS_THREADS) \
+  --build-threads $(PATTERNS_THREADS) --timescale 1ns/1ps --cache $(abspath $(1))/cache -f $(abspath $(1))/compile.f
+PATTERNS_SIM = $(call patterns_sim,$(PATTERNS_WORK))
+
+# COMPILE
+# $(1) netlist, $(2) work folder, $(3) target name
+define patterns_compile
+	$(call physical_stubs,$(1),$(2)/stubs.v,$(3))
+	@test -f $(PATTERNS_STIL) || { echo "$(3): FAIL (STIL $(PATTERNS_STIL) is missing)"; exit 1; }
+	@python3 checks/patterns_cells.py --stil $(PATTERNS_STIL) --netlist $(1) \
+	  --cells $(PATTERNS_CELLS) --out $(2)/patterns_cells.svh
+	@printf '%s\n' --top patterns_tb +incdir+$(abspath $(2)) \
+	  $(abspath $(PATTERNS_SOURCES) $(1) $(PATTERNS_CELLS) $(2)/stubs.v \
+	  $(CHECKS_ICG) $(CHECKS_MODELS) checks/patterns_tb.sv) > $(2)/compile.f
+	@if $(call patterns_sim,$(2)) --lint-only > $(2)/compile.log 2>&1; then \
+	  echo "$(3): compiled ($(2)/compile.f)"; \
+	else \
+	  tail -5 $(2)/compile.log; echo "$(3): FAIL (compile, log $(2)/compile.log)"; exit 1; \
+	fi
+endef
+
+patterns-compile: $(PATTERNS_CELLS)
+	$(call patterns_compile,$(PATTERNS_NETLIST),$(PATTERNS_WORK),$@)
+
+# RUNS
+# $(1) log name, $(2) plusargs
+define patterns_run
+	@log=$(PATTERNS_WORK)/$(1).log; start=$$(date +%s); \
+	$(PATTERNS_SIM) $(2) > $$log 2>&1; status=$$?; seconds=$$(( $$(date +%s) - start )); \
+	if [ $$status -eq 0 ] && grep -q '^PATTERNS PASS' $$log; then \
+	  echo "$@: PASS ($$(sed -n 's/^PATTERNS PASS: //p' $$log), $$seconds s)"; \
+	else \
+	  grep '^mismatch' $$log | head -8; \
+	  verdict=$$(grep -o 'PATTERNS FAIL: .*' $$log | head -1); \
+	  echo "$@: FAIL ($${verdict:-no verdict, exit $$status}; log $$log)"; exit 1; \
+	fi
+endef
+
+patterns-sim-parallel: patterns-compile
+	$(call patterns_run,parallel,+mode=parallel +stil=$(abspath $(PATTERNS_STIL)))
+
+patterns-sim-serial: patterns-compile
+	$(call patterns_run,serial,+mode=serial +serial_per_class=$(PATTERNS_SERIAL_PER_CLASS) \
+	  +stil=$(abspath $(PATTERNS_STIL)))
+
+patterns-sim-random: patterns-compile
+	$(call patterns_run,random,+mode=random +random_seed=$(PATTERNS_RANDOM_SEED) \
+	  +stil=$(abspath $(PATTERNS_STIL)))
+
+# Any plusargs on the same compile.
+patterns-run: patterns-compile
+	$(call patterns_run,run,$(PATTERNS_ARGS))
+
+# BAD CASE
+# One expected scan_out bit of a copy of the STIL is flipped, in the unload of the last
+# pattern, and the parallel and serial runs must each fail with a mismatch at that flop and no
+# other. The serial choice takes the last pattern of every class and clock that it draws from.
+PATTERNS_BAD = $(PATTERNS_WORK)/bad
+
+patterns-sim-bad: patterns-compile
+	@mkdir -p $(PATTERNS_BAD)
+	@python3 checks/patterns_cells.py --stil $(PATTERNS_STIL) --flip $(PATTERNS_BAD)/flipped.stil \
+	  > $(PATTERNS_BAD)/flip.txt || { cat $(PATTERNS_BAD)/flip.txt; echo "patterns-sim-bad: FAIL (no bit to flip)"; exit 1; }
+	@where=$$(sed -n 's/^flipped: //p' $(PATTERNS_BAD)/flip.txt); \
+	for mode in parallel serial; do \
+	  log=$(PATTERNS_BAD)/$$mode.log; choice=; \
+	  [ $$mode = serial ] && choice=+serial_per_class=$(PATTERNS_SERIAL_PER_CLASS); \
+	  if $(PATTERNS_SIM) +mode=$$mode $$choice +stil=$(abspath $(PATTERNS_BAD))/flipped.stil > $$log 2>&1; then \
+	    echo "patterns-sim-bad: FAIL (the $$mode run passed with $$where flipped; log $$log)"; exit 1; \
+	  elif grep -q "^PATTERNS FAIL: $$mode, 1 mismatches" $$log && grep -qF "mismatch: $$where:" $$log; then \
+	    echo "patterns-sim-bad: the $$mode run caught $$where flipped"; \
+	  else \
+	    grep '^mismatch\|^PATTERNS' $$log | head -5; \
+	    echo "patterns-sim-bad: FAIL (the $$mode run failed for another reason; log $$log)"; exit 1; \
+	  fi; \
+	done; \
+	echo "patterns-sim-bad: PASS (both runs caught the flipped bit and nothing else)"
+
+# PLANTED FAULT
+# One fault of the copy of the netlist that the planted-fault check writes (planted.v there),
+# switched on with the plusargs of that check: +planted=N, serial shifting and a stop at the
+# first mismatch. PATTERNS_STIL may be one of the check's copies with the fault's pattern
+# alone. The fault must make the run fail with a mismatch, and the run with no fault (-1)
+# must pass.
+PATTERNS_PLANTED_NETLIST ?= $(PLANT_WORK)/planted.v
+PATTERNS_PLANTED_WORK ?= $(PATTERNS_WORK)/planted
+PATTERNS_PLANTED ?= -1
+PATTERNS_PLANTED_MODE ?= serial
+
+patterns-sim-planted: $(PATTERNS_CELLS)
+	$(call patterns_compile,$(PATTERNS_PLANTED_NETLIST),$(PATTERNS_PLANTED_WORK),$@)
+	@log=$(PATTERNS_PLANTED_WORK)/fault_$(PATTERNS_PLANTED)_$(PATTERNS_PLANTED_MODE).log; start=$$(date +%s); \
+	$(call patterns_sim,$(PATTERNS_PLANTED_WORK)) +mode=$(PATTERNS_PLANTED_MODE) +stil=$(abspath $(PATTERNS_STIL)) \
+	  +planted=$(PATTERNS_PLANTED) $(if $(filter-out -%,$(PATTERNS_PLANTED)),+max_mismatches=1) > $$log 2>&1; \
+	status=$$?; seconds=$$(( $$(date +%s) - start )); \
+	pass=$$(sed -n 's/^PATTERNS PASS: //p' $$log); fail=$$(sed -n 's/^PATTERNS FAIL: //p' $$log | head -1); \
+	if [ $(PATTERNS_PLANTED) -lt 0 ] && [ $$status -eq 0 ] && [ -n "$$pass" ]; then \
+	  echo "$@: PASS (no fault planted: $$pass, $$seconds s)"; \
+	elif [ $(PATTERNS_PLANTED) -ge 0 ] && [ -n "$$pass" ]; then \
+	  echo "$@: FAIL (fault $(PATTERNS_PLANTED) passes the patterns: $$pass; log $$log)"; exit 1; \
+	elif [ $(PATTERNS_PLANTED) -ge 0 ] && grep -q '^mismatch' $$log && echo "$$fail" | grep -q ', [1-9][0-9]* mismatches'; then \
+	  echo "$@: PASS (fault $(PATTERNS_PLANTED) detected: $$fail, $$seconds s)"; \
+	else \
+	  grep '^mismatch' $$log | head -8; \
+	  echo "$@: FAIL ($${fail:-no verdict, exit $$status}; log $$log)"; exit 1; \
+	fi
+
+.PHONY: patterns-compile patterns-sim-parallel patterns-sim-serial patterns-sim-random patterns-run \
+  patterns-sim-bad patterns-sim-planted
