@@ -1,0 +1,509 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import concurrent.futures
+import os
+import random
+import re
+import subprocess
+import sys
+import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import liberty
+
+
+class Failure(Exception):
+    pass
+
+
+# FAULT LIST
+FAULT_COLUMNS = ["id", "model", "instance", "pin", "celltype", "class", "cause", "pattern", "clock", "observed", "rep"]
+MODELS = ("sa0", "sa1", "str", "stf")
+CLASSES = ("DS", "DI", "PD", "AU", "UD", "ND", "BD")
+
+
+def read_faults(path):
+    if not os.path.exists(path):
+        raise Failure(f"fault list {path} is missing")
+    faults = []
+    header = False
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            text = line.rstrip("\n")
+            if not text.strip():
+                continue
+            if text.lstrip("#").split() == FAULT_COLUMNS:
+                header = True
+                continue
+            if text.startswith("#"):
+                continue
+            if not header:
+                raise Failure(f"{path} line {number}: a fault before the header line")
+            fields = text.split("\t")
+            if len(fields) != len(FAULT_COLUMNS):
+                raise Failure(f"{path} line {number}: {len(fields)} fields, not {len(FAULT_COLUMNS)}")
+            fault = dict(zip(FAULT_COLUMNS, fields))
+            if fault["model"] not in MODELS or fault["class"] not in CLASSES:
+                raise Failure(f"{path} line {number}: unknown model or class in {text!r}")
+            faults.append(fault)
+    if not header:
+        raise Failure(f"{path} has no header line")
+    return faults
+
+
+# NETLIST TEXT
+# Faults are planted by editing the netlist as text, so that every other line stays as the
+# layout wrote it.
+INSTANCE = re.compile(r"^[ \t]*([A-Za-z_][\w$]*)[ \t]+(\\\S+|[A-Za-z_][\w$]*)[ \t]*\(", re.M)
+KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1"}
+
+
+class NetlistText:
+    def __init__(self, path, top):
+        if not os.path.exists(path):
+            raise Failure(f"netlist {path} is missing")
+        with open(path) as file:
+            self.text = file.read()
+        header = re.search(rf"^\s*module\s+{re.escape(top)}\b", self.text, re.M)
+        if not header:
+            raise Failure(f"netlist {path}: no module {top}")
+        self.body = self.text.index(";", header.end()) + 1
+        self.end = self.text.index("endmodule", self.body)
+        self.instances = {}
+        for match in INSTANCE.finditer(self.text, self.body, self.end):
+            master, name = match.groups()
+            if master in KEYWORDS:
+                continue
+            raw = name[1:] if name.startswith("\\") else name
+            self.instances[raw] = (master, match.end(), self.text.index(";", match.end()))
+
+    def master(self, instance):
+        if instance not in self.instances:
+            raise Failure(f"instance {instance} is not in the netlist")
+        return self.instances[instance][0]
+
+    def pin(self, instance, pin):
+        """Span of the expression connected to the pin, or None where the pin is not listed."""
+        self.master(instance)
+        _, start, stop = self.instances[instance]
+        found = re.compile(r"\.\s*" + re.escape(pin) + r"\s*\(").search(self.text, start, stop)
+        if not found:
+            return None
+        depth = 1
+        position = found.end()
+        while depth:
+            character = self.text[position]
+            depth += {"(": 1, ")": -1}.get(character, 0)
+            position += 1
+        return found.end(), position - 1
+
+    def net(self, instance, pin):
+        """The connected expression, with the space that ends an escaped name."""
+        span = self.pin(instance, pin)
+        if span is None:
+            return ""
+        net = self.text[span[0]:span[1]].strip()
+        return net + " " if net.startswith("\\") else net
+
+    def edited(self, pins, declarations, statements):
+        """The netlist with pin expressions replaced and lines added to the top module."""
+        parts = []
+        position = 0
+        edits = sorted([(self.body, self.body, "\n" + "".join(declarations))]
+                       + [(start, stop, text) for (start, stop), text in pins.items()]
+                       + [(self.end, self.end, "".join(statements))])
+        for start, stop, text in edits:
+            parts.append(self.text[position:start])
+            parts.append(text)
+            position = stop
+        parts.append(self.text[position:])
+        return "".join(parts)
+
+
+def escaped(name):
+    return name if re.fullmatch(r"[A-Za-z_][\w$]*", name) else f"\\{name} "
+
+
+# PATTERNS
+# The runs take a copy of the STIL file that holds only the patterns a fault needs. Each
+# pattern block carries its own load and the unload of the pattern before it, so a copy
+# takes every block's loads and capture vectors as written and moves the unloads along.
+ANNOTATION = re.compile(r"^\s*Ann\s*\{\*\s*pattern\s+(\d+)\s+(\S+)\s+(\S+)\s+(\S+)\s*\*\}\s*$")
+CLOSING = re.compile(r"^\s*Ann\s*\{\*\s*unload of the last pattern\s*\*\}\s*$")
+CALL = re.compile(r'^\s*Call\s+"load_unload"\s*\{\s*$')
+UNLOAD = re.compile(r'^(\s*"scan_out\[\d+\]"=)([LHX]+)(;?)\s*$')
+
+
+class Block:
+    def __init__(self, path, lines, header):
+        self.lines = lines
+        self.header = header
+        calls = [number for number, line in enumerate(lines) if CALL.match(line)]
+        if len(calls) != 1:
+            raise Failure(f"{path}: {header.strip()} holds {len(calls)} load_unload calls, not 1")
+        self.unloads = {}
+        number = calls[0] + 1
+        while number < len(lines) and lines[number].strip() != "}":
+            found = UNLOAD.match(lines[number])
+            if found:
+                self.unloads[number] = found
+            number += 1
+        if number == len(lines):
+            raise Failure(f"{path}: the load_unload call of {header.strip()} is not closed")
+        if len(self.unloads) != 16:
+            raise Failure(f"{path}: {header.strip()} unloads {len(self.unloads)} scan outputs, not 16")
+
+    def expects(self):
+        return [found.group(2) for _, found in sorted(self.unloads.items())]
+
+    def text(self, header, expects):
+        """The block with another annotation and the given unload data, X for none."""
+        lines = list(self.lines)
+        lines[0] = header
+        for (number, found), data in zip(sorted(self.unloads.items()), expects or [None] * 16):
+            data = data or "X" * len(found.group(2))
+            lines[number] = f"{found.group(1)}{data}{found.group(3)}\n"
+        return "".join(lines)
+
+
+class Stil:
+    def __init__(self, path):
+        if not os.path.exists(path):
+            raise Failure(f"pattern file {path} is missing")
+        with open(path) as file:
+            lines = file.readlines()
+        starts = [number for number, line in enumerate(lines) if ANNOTATION.match(line) or CLOSING.match(line)]
+        if not starts or not CLOSING.match(lines[starts[-1]]):
+            raise Failure(f"{path}: no unload of the last pattern at the end")
+        ending = max(number for number, line in enumerate(lines) if line.strip() == "}")
+        if ending <= starts[-1] or any(line.strip() for line in lines[ending + 1:]):
+            raise Failure(f"{path}: the pattern block is not closed after the last unload")
+        self.path = path
+        self.preamble = "".join(lines[:starts[0]])
+        self.patterns = {}
+        self.blocks = []
+        for number, stop in zip(starts, starts[1:] + [ending]):
+            block = Block(path, lines[number:stop], lines[number])
+            found = ANNOTATION.match(lines[number])
+            if found:
+                index = int(found.group(1))
+                if index != len(self.blocks):
+                    raise Failure(f"{path}: pattern {index} follows pattern {len(self.blocks) - 1}")
+                self.patterns[index] = {"class": found.group(2), "clock": found.group(3), "pulses": found.group(4)}
+            self.blocks.append(block)
+        self.tail = "".join(lines[ending:])
+        if not self.patterns:
+            raise Failure(f"{path} holds no annotated pattern")
+        if self.patterns[0]["class"] != "chain":
+            raise Failure(f"{path}: pattern 0 is {self.patterns[0]['class']}, not the chain test")
+        if any(self.blocks[0].expects()[chain].strip("X") for chain in range(16)):
+            raise Failure(f"{path}: the first load_unload call unloads data before any pattern")
+
+    def subset(self, selection):
+        """STIL text of the selected patterns, numbered again from 0 in the order given."""
+        parts = [self.preamble]
+        expects = None
+        for number, index in enumerate(selection):
+            kind = self.patterns[index]
+            header = f"  Ann {{* pattern {number} {kind['class']} {kind['clock']} {kind['pulses']} *}}\n"
+            parts.append(self.blocks[index].text(header, expects))
+            expects = self.blocks[index + 1].expects()
+        parts.append(self.blocks[-1].text(self.blocks[-1].header, expects))
+        parts.append(self.tail)
+        return "".join(parts)
+
+
+# SAMPLE
+# Transition delays: longer than the capture period of the clock that detects the fault and
+# shorter than the 30 ns dead time ahead of the launch. A chain test detection needs a delay
+# over the 10 ns shift period and under the 20 ns that the 0011 load holds a value.
+DELAY_NS = {"clk": 1.5, "reg_clk": 7.0, "tck": 25.0, "chain": 15.0}
+CLOCKS = ("clk", "reg_clk", "tck")
+
+
+def plan(fault, stil):
+    """Faults detected by implication are checked with the chain test, whatever pattern the
+    list names."""
+    if fault["class"] == "DI":
+        index = 0
+    elif fault["pattern"] == "-":
+        raise Failure(f"fault {fault['id']} is {fault['class']} without a detecting pattern")
+    else:
+        index = int(fault["pattern"])
+        if index not in stil.patterns:
+            raise Failure(f"fault {fault['id']} names pattern {index}, which the pattern file lacks")
+    kind = stil.patterns[index]
+    if fault["class"] == "DS" and kind["class"] == "chain":
+        raise Failure(f"fault {fault['id']} is DS with the chain test")
+    if kind["class"] != "chain" and kind["clock"] not in CLOCKS:
+        raise Failure(f"pattern {index} has the clock {kind['clock']}")
+    if fault["model"] in ("str", "stf") and kind["class"] == "stuck":
+        raise Failure(f"fault {fault['id']} is a transition fault credited to the stuck-at pattern {index}")
+    clock = "chain" if kind["class"] == "chain" else kind["clock"]
+    return {"index": index, "kind": kind["class"], "clock": clock}
+
+
+def key_of(fault):
+    return fault["model"], fault["kind"], fault["clock"]
+
+
+def sample(faults, stil, count, seed):
+    groups = collections.defaultdict(list)
+    for fault in faults:
+        if fault["class"] in ("DS", "DI"):
+            planned = plan(fault, stil)
+            groups[(fault["model"], planned["kind"], planned["clock"])].append(dict(fault, **planned))
+    available = {key: len(members) for key, members in groups.items()}
+    generator = random.Random(seed)
+    keys = sorted(groups)
+    for key in keys:
+        generator.shuffle(groups[key])
+    chosen = []
+    while len(chosen) < count and any(groups[key] for key in keys):
+        for key in keys:
+            if groups[key] and len(chosen) < count:
+                chosen.append(groups[key].pop())
+    return chosen, available
+
+
+# PLANTING
+FAULT_MODULE = """
+module ragwort_planted_fault #(parameter int FAULT = 0, parameter int MODEL = 0, parameter real DELAY = 1.0)
+  (input a, output y);
+  timeunit 1ns;
+  timeprecision 1ps;
+  bit active = 1'b0;
+  wire late_rise;
+  wire late_fall;
+  initial begin
+    int chosen;
+    if ($value$plusargs("planted=%d", chosen))
+      active = chosen == FAULT;
+  end
+  assign #(DELAY, 0) late_rise = a;
+  assign #(0, DELAY) late_fall = a;
+  assign y = !active ? a : MODEL == 0 ? 1'b0 : MODEL == 1 ? 1'b1 : MODEL == 2 ? late_rise : late_fall;
+endmodule
+"""
+
+
+def plant(netlist, chosen, output_pins):
+    """One copy of the netlist with every chosen fault behind a run-time switch (+planted=N).
+    Faults at one pin are chained, so each passes the others' values while it is off."""
+    by_pin = collections.defaultdict(list)
+    for number, fault in enumerate(chosen):
+        by_pin[(fault["instance"], fault["pin"])].append((number, fault))
+    pins = {}
+    declarations = []
+    statements = []
+    for (instance, pin), entries in sorted(by_pin.items()):
+        span = netlist.pin(instance, pin)
+        net = netlist.net(instance, pin)
+        if not net:
+            raise Failure(f"fault {entries[0][1]['id']}: pin {instance}/{pin} is not connected")
+        is_output = pin in output_pins.get(netlist.master(instance), ())
+        wires = [f"planted_{label(number)}" for number, _ in entries]
+        declarations += [f" wire {wire};\n" for wire in wires]
+        if is_output:
+            chain = wires + [net]
+            pins[span] = wires[0]
+        else:
+            chain = [net] + wires
+            pins[span] = wires[-1]
+        for step, (number, fault) in enumerate(entries):
+            model = MODELS.index(fault["model"])
+            delay = DELAY_NS[fault["clock"]]
+            statements.append(f" ragwort_planted_fault #(.FAULT({number}), .MODEL({model}), .DELAY({delay})) "
+                              f"planted_fault_{label(number)} (.a({chain[step]}), .y({chain[step + 1]}));\n")
+            fault["planted"] = "output" if is_output else "input"
+    return netlist.edited(pins, declarations, statements) + FAULT_MODULE
+
+
+def label(number):
+    return f"{number:04d}"
+
+
+def output_pins(liberty_paths, masters):
+    library = liberty.Library(liberty_paths, wanted=masters)
+    found = {}
+    for master in masters:
+        if master in library.cells:
+            found[master] = {name for name, pin in liberty.pins(library.cell(master)).items()
+                             if pin.attributes.get("direction") == "output"}
+    return found
+
+
+# RUNS
+VERDICT = re.compile(r"^PATTERNS (PASS|FAIL): .*$", re.M)
+FIRST_MISMATCH = re.compile(r"^mismatch: pattern (\d+) \((\w+)\)(?: chain (\d+) position (\d+) (\S+):)?", re.M)
+
+
+def run(command, log_path, timeout):
+    start = time.time()
+    try:
+        result = subprocess.run(command, shell=True, capture_output=True, text=True, timeout=timeout)
+        output, status = result.stdout + result.stderr, result.returncode
+    except subprocess.TimeoutExpired:
+        output, status = f"timed out after {timeout} s\n", None
+    with open(log_path, "w") as log:
+        log.write(f"# {command}\n{output}")
+    seconds = time.time() - start
+    if status is None:
+        return {"outcome": "error", "line": f"timed out after {timeout} s", "seconds": seconds}
+    verdicts = VERDICT.findall(output)
+    if len(verdicts) != 1:
+        return {"outcome": "error", "line": f"exit {status} and {len(verdicts)} verdict lines", "seconds": seconds}
+    line = VERDICT.search(output).group(0)
+    mismatch = FIRST_MISMATCH.search(output)
+    if verdicts[0] == "PASS" and status == 0:
+        return {"outcome": "pass", "line": line, "seconds": seconds}
+    if verdicts[0] == "FAIL" and mismatch and status != 0:
+        return {"outcome": "fail", "line": line, "seconds": seconds, "pattern": int(mismatch.group(1)),
+                "chain": mismatch.group(3), "position": mismatch.group(4), "flop": mismatch.group(5)}
+    return {"outcome": "error", "line": f"exit {status}: {line}", "seconds": seconds}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--faults", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--top", default="ragwort_dbp")
+    parser.add_argument("--stil", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--planted", required=True, help="where the planted netlist goes; the simulate command reads it")
+    parser.add_argument("--simulate", required=True, help="command that runs the pattern testbench on the planted netlist")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--count", type=int, default=200)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--prepare", action="store_true", help="write the planted netlist and the STIL copies only")
+    arguments = parser.parse_args()
+    started = time.time()
+
+    try:
+        for folder in ("runs", "stil"):
+            os.makedirs(os.path.join(arguments.work, folder), exist_ok=True)
+        faults = read_faults(arguments.faults)
+        stil = Stil(arguments.stil)
+        chosen, available = sample(faults, stil, arguments.count, arguments.seed)
+        if not chosen:
+            raise Failure(f"{arguments.faults} has no fault classed DS or DI")
+
+        netlist = NetlistText(arguments.netlist, arguments.top)
+        masters = {netlist.master(fault["instance"]) for fault in chosen}
+        outputs = output_pins(arguments.liberty, masters)
+        for fault in chosen:
+            master = netlist.master(fault["instance"])
+            if master != fault["celltype"]:
+                raise Failure(f"fault {fault['id']}: {fault['instance']} is a {master}, the list says {fault['celltype']}")
+            if master not in outputs:
+                raise Failure(f"fault {fault['id']}: no Liberty for {master}")
+        os.makedirs(os.path.dirname(os.path.abspath(arguments.planted)), exist_ok=True)
+        with open(arguments.planted, "w") as file:
+            file.write(plant(netlist, chosen, outputs))
+
+        # One copy of the STIL for each pattern that a fault needs, and one with all of them
+        # for the runs with no fault.
+        needed = sorted({fault["index"] for fault in chosen})
+        stil_paths = {}
+        for index in needed:
+            stil_paths[index] = os.path.abspath(os.path.join(arguments.work, "stil", f"pattern_{index}.stil"))
+            with open(stil_paths[index], "w") as file:
+                file.write(stil.subset([index]))
+        good_path = os.path.abspath(os.path.join(arguments.work, "stil", "good.stil"))
+        with open(good_path, "w") as file:
+            file.write(stil.subset(needed))
+        with open(os.path.join(arguments.work, "sample.tsv"), "w") as file:
+            columns = ("id", "model", "instance", "pin", "class", "cause", "index", "kind", "clock", "observed", "planted")
+            file.write("number\t" + "\t".join(columns) + "\n")
+            for number, fault in enumerate(chosen):
+                file.write("\t".join([label(number)] + [str(fault[key]) for key in columns]) + "\n")
+    except (Failure, KeyError, ValueError, OSError) as error:
+        print(f"check-planted-faults: FAIL ({error})")
+        return 1
+
+    spread = collections.Counter(key_of(fault) for fault in chosen)
+    print("sample (model, pattern class, clock: planted of detected):")
+    for key in sorted(available):
+        print(f"  {key[0]} {key[1]} {key[2]}: {spread[key]} of {available[key]}")
+    present = {(kind["class"], kind["clock"]) for kind in stil.patterns.values()}
+    wanted = [(kind, clock) for kind in ("stuck", "transition") for clock in CLOCKS] + [("macro", "clk")]
+    missing = [f"{kind} {clock}" for kind, clock in wanted if (kind, clock) not in present]
+    if missing:
+        print(f"  no patterns of {', '.join(missing)}, so no fault of them is planted")
+    print(f"patterns run: {len(needed)} of {len(stil.patterns)}")
+    if arguments.prepare:
+        return 0
+
+    # Every run shifts serially as the tester does, and stops at the first mismatch.
+    def simulate(stil_path, number, name):
+        command = f"{arguments.simulate} +stil={stil_path} +mode=serial +planted={number}"
+        if number >= 0:
+            command += " +max_mismatches=1"
+        return run(command, os.path.join(arguments.work, "runs", f"{name}.log"), arguments.timeout)
+
+    # The copy with every needed pattern must pass with no fault switched on before any fault
+    # counts.
+    good = simulate(good_path, -1, "good")
+    print(f"no fault: {good['line']} ({good['seconds']:.0f} s)")
+    if good["outcome"] != "pass":
+        print(f"check-planted-faults: FAIL (the run with no fault planted gives {good['outcome']}: {good['line']})")
+        return 1
+    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        results = list(pool.map(lambda item: simulate(stil_paths[item[1]["index"]], item[0], label(item[0])),
+                                enumerate(chosen)))
+
+    counts = collections.defaultdict(collections.Counter)
+    passing = []
+    errors = []
+    elsewhere = []
+    print("number  id  model  class  pattern  kind  clock  site  result  first mismatch")
+    for number, (fault, result) in enumerate(zip(chosen, results)):
+        shown = ""
+        if result["outcome"] == "fail":
+            shown = f"chain {result['chain']} position {result['position']} {result['flop']}" if result["flop"] else "port"
+            if result["flop"] and fault["observed"] not in ("-", result["flop"]):
+                elsewhere.append(fault)
+        print(f"{label(number)}  {fault['id']}  {fault['model']}  {fault['class']}  {fault['index']}  {fault['kind']}  "
+              f"{fault['clock']}  {fault['instance']}/{fault['pin']}  {result['outcome']}  {shown}")
+        counts[key_of(fault)][result["outcome"]] += 1
+        if result["outcome"] == "pass":
+            passing.append(fault)
+        elif result["outcome"] == "error":
+            errors.append((fault, result["line"]))
+
+    print("results (model, pattern class, clock):")
+    for key in sorted(counts):
+        print(f"  {key[0]} {key[1]} {key[2]}: {counts[key]['fail']} detected, {counts[key]['pass']} pass the patterns, "
+              f"{counts[key]['error']} without a result")
+    if elsewhere:
+        print(f"note: {len(elsewhere)} faults are first seen at another flop than the list's, "
+              f"{elsewhere[0]['id']} ({elsewhere[0]['observed']}) first")
+    for fault in passing:
+        print(f"generator fault: {fault['id']} {fault['model']} at {fault['instance']}/{fault['pin']} "
+              f"({fault['class']}, pattern {fault['index']} {fault['kind']} {fault['clock']}, observed at "
+              f"{fault['observed']}) passes the patterns")
+    for fault, line in errors:
+        print(f"no result: {fault['id']} {fault['model']} at {fault['instance']}/{fault['pin']}: {line}")
+
+    seconds = [result["seconds"] for result in results]
+    timing = (f"{min(seconds):.0f} to {max(seconds):.0f} s a run, {time.time() - started:.0f} s in all, "
+              f"{arguments.jobs} at a time")
+    print(f"time: {timing}")
+    if passing or errors:
+        reasons = []
+        if passing:
+            reasons.append(f"{len(passing)} of {len(chosen)} planted faults pass the patterns, "
+                           f"{passing[0]['id']} {passing[0]['model']} at {passing[0]['instance']}/{passing[0]['pin']} first")
+        if errors:
+            reasons.append(f"{len(errors)} runs without a result")
+        print(f"check-planted-faults: FAIL ({'; '.join(reasons)})")
+        return 1
+    print(f"check-planted-faults: PASS ({len(chosen)} of {len(chosen)} planted faults fail the patterns; {timing})")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
