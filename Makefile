@@ -38,6 +38,10 @@ include tools/tools.mk
 -include flow/flow.mk
 -include tools/checks.mk
 include eco/eco.mk
+include atpg/atpg.mk
+include atpg/capture_ir.mk
+-include tools/patterns.mk
+-include tools/faults.mk
 include tests/proofs/proofs.mk
 
 # BENCH
@@ -90,11 +94,13 @@ ci:
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/so_eco_bench
 	$(MAKE) equiv RTL="$(ECO_RTL)" SYNTH_DIR=$(ECO_DIR)/synth EQUIV_DIR=$(BUILD)/ci/equiv_eco
 	$(MAKE) learning-short
+	$(MAKE) atpg-ci
 
-# Release 1.1: the release 1.0 layout, the ECO on it, then the whole sign-off run of the ECO,
+# Release 1.2: the release 1.0 layout, the ECO on it, then the whole sign-off run of the ECO,
 # its power and IR drop with every BIST engine running, the check of the ECO's list of
 # removed cells, the proofs of the surviving mutants, the project's own checks on the ECO
-# layout and the hand-off views from it. Each runs even when one before it fails.
+# layout, the hand-off views from it with the production patterns, and the checks of the
+# patterns. Each runs even when one before it fails.
 signoff:
 	$(MAKE) $(LAYOUT_FULL_TARGET)
 	$(MAKE) eco-layout
@@ -105,6 +111,7 @@ signoff:
 	$(MAKE) mutant-proofs || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) eco-views || status=1; \
+	$(MAKE) atpg-checks || status=1; \
 	exit $$status
 
 # Release 1.0 as it was signed off, on its own layout

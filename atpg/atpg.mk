@@ -10,6 +10,8 @@ ATPG_PENDING ?= signoff/pending
 ATPG_THREADS ?= 4
 ATPG_SEED ?= 1
 ATPG_CLASSES ?= chain,stuck,transition,macro
+ATPG_ARGS ?=
+ATPG_REPORT_ARGS ?=
 ATPG_SOURCES = $(wildcard atpg/engine/*.cpp atpg/engine/*.h)
 ATPG_LIBERTY = $(shell python3 checks/scenes.py liberty TT) \
   $(foreach macro,$(call design," ".join(d["macros"])),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
@@ -70,7 +72,7 @@ $(ATPG_DIR)/model.txt: $(ATPG_DIR)/model.hash
 $(ATPG_DIR)/faults.tsv: $(ATPG_ENGINE) $(ATPG_DIR)/model.txt $(ATPG_DIR)/masks.tsv
 	$(ATPG_ENGINE) --model $(ATPG_DIR)/model.txt --masks $(ATPG_DIR)/masks.tsv \
 	  --patterns $(ATPG_DIR)/patterns.txt --faults $@.new --classes $(ATPG_CLASSES) \
-	  --seed $(ATPG_SEED) --threads $(ATPG_THREADS) > $(ATPG_DIR)/generate.log 2>&1 \
+	  --seed $(ATPG_SEED) --threads $(ATPG_THREADS) $(ATPG_ARGS) > $(ATPG_DIR)/generate.log 2>&1 \
 	  || { tail -n 30 $(ATPG_DIR)/generate.log; exit 1; }
 	@mv $@.new $@
 
@@ -86,7 +88,7 @@ $(ATPG_STIL): atpg/stil.py $(ATPG_DIR)/patterns.txt
 atpg-report: $(ATPG_STIL)
 	python3 atpg/report.py --model $(ATPG_DIR)/model.txt --faults $(ATPG_DIR)/faults.tsv \
 	  --patterns $(ATPG_DIR)/patterns.txt --masks $(ATPG_DIR)/masks.tsv --pending $(ATPG_PENDING) \
-	  --boundary $(ATPG_DIR)/boundary.tsv --out $(ATPG_DIR)/coverage.rpt
+	  --boundary $(ATPG_DIR)/boundary.tsv --out $(ATPG_DIR)/coverage.rpt $(ATPG_REPORT_ARGS)
 
 atpg-report-bad:
 	@if out=$$(python3 atpg/report.py --model tests/cases/atpg_port_strobe/model.txt \
@@ -101,4 +103,48 @@ atpg-report-bad:
 
 atpg: atpg-report
 
-.PHONY: atpg atpg-report atpg-report-bad atpg-masks-bad
+# SHORT FORM
+# Stuck-at patterns on the placed release 1.0 netlist with the chain order of its stitch, then
+# the parallel simulation and a few planted faults. The targets are not judged on this set.
+ATPG_CI = $(MAKE) --no-print-directory ATPG_DIR=$(BUILD)/ci/atpg ATPG_NETLIST=$(PLACED_NETLIST) \
+  ATPG_CHAINS=$(LAYOUT_DIR)/reports/scan_chains.tsv ATPG_CLASSES=chain,stuck \
+  ATPG_REPORT_ARGS=--no-targets
+
+atpg-ci:
+	$(ATPG_CI) atpg-report
+	$(ATPG_CI) patterns-sim-parallel
+	$(ATPG_CI) check-planted-faults PLANT_COUNT=8
+
+# Every check of the patterns on the ECO layout's netlist, each run even when one before it
+# fails: coverage and targets, the simulations, planted faults, proofs and capture power,
+# and the bad case of each.
+ATPG_CHECKS = atpg-report atpg-report-bad atpg-masks-bad \
+  patterns-sim-parallel patterns-sim-serial patterns-sim-random patterns-sim-bad \
+  check-planted-faults check-planted-faults-bad check-fault-proofs check-fault-proofs-bad \
+  check-launch-power check-capture-power-bad check-capture-ir-bad
+
+# LAUNCH POWER
+# Patterns over 1.25 times the workload's flop toggles a cycle pass only when the static IR run
+# on the activity of the worst of them passes too. The toggle check must fail for that reason
+# alone.
+check-launch-power:
+	@mkdir -p $(ATPG_DIR)
+	@if $(MAKE) --no-print-directory check-capture-power > $(ATPG_DIR)/launch_power.log 2>&1; then \
+	  grep '^workload:\|^worst\|^check-capture-power' $(ATPG_DIR)/launch_power.log; \
+	  echo "check-launch-power: PASS (no pattern over the limit)"; \
+	elif grep -Eq '^check-capture-power: FAIL \([0-9]+ patterns over [^;]*\)$$' $(ATPG_DIR)/launch_power.log; then \
+	  grep '^workload:\|^worst\|^check-capture-power' $(ATPG_DIR)/launch_power.log; \
+	  $(MAKE) --no-print-directory check-capture-ir \
+	    && echo "check-launch-power: PASS (over the toggle limit, and the IR run of the worst pattern passed)"; \
+	else \
+	  tail -n 5 $(ATPG_DIR)/launch_power.log; echo "check-launch-power: FAIL"; exit 1; \
+	fi
+
+atpg-checks:
+	@status=0; \
+	for target in $(ATPG_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target || { echo "atpg-checks: $$target failed"; status=1; }; \
+	done; \
+	exit $$status
+
+.PHONY: check-launch-power atpg atpg-ci atpg-report atpg-report-bad atpg-masks-bad atpg-checks

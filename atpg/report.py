@@ -73,10 +73,10 @@ def read_pending(path):
             text = line.strip()
             if not text or text.startswith("#"):
                 continue
-            match = re.fullmatch(r'([A-Za-z0-9_.-]+)\s*=\s*"((?:[^"\\]|\\.)*)"\s*(#.*)?', text)
-            if not match:
-                raise Failure(f"{path} line {number}: expected key = \"reason\": {text[:100]}")
-            keys[match.group(1)] = match.group(2)
+            fields = text.split(None, 1)
+            if len(fields) != 2 or not re.fullmatch(r"[A-Za-z0-9_.:*-]+", fields[0]):
+                raise Failure(f"{path} line {number}: expected a key and its reason: {text[:100]}")
+            keys[fields[0]] = fields[1]
     return keys
 
 
@@ -199,13 +199,16 @@ def main():
     parser.add_argument("--patterns", required=True)
     parser.add_argument("--out", required=True, help="the report to write")
     parser.add_argument("--boundary", help="file for the sites of the BD class (default: <out>.boundary.tsv)")
-    parser.add_argument("--pending", help="file of key = \"reason\" lines")
+    parser.add_argument("--pending", help="the sign-off pending list: a key and its reason on each line")
     parser.add_argument("--masks", help="masks.tsv: flops not credited in transition patterns of a clock")
+    parser.add_argument("--no-targets", action="store_true",
+                        help="a short pattern set: give the figures and leave the targets unjudged")
     arguments = parser.parse_args()
     boundary_path = arguments.boundary or f"{arguments.out}.boundary.tsv"
     errors = []
     try:
         model = ModelFile(arguments.model)
+        stil.shift_cycles(model)
         lengths = {chain: length for chain, (length, _, _) in model.chains.items()}
         patterns = {}
         for pattern in stil.read_patterns(arguments.patterns, lengths):
@@ -334,7 +337,11 @@ def main():
     verdicts = []
     for group, (key, target) in TARGETS.items():
         value = figures[group]["test_excl_bd"]
-        if value >= target:
+        if arguments.no_targets:
+            verdicts.append((group, f"not judged ({value:.2f}%, a short pattern set)", False))
+        elif value >= target and key in pending:
+            verdicts.append((group, f"met ({value:.2f}% >= {target:.0f}%), but the pending list still holds {key}", True))
+        elif value >= target:
             verdicts.append((group, f"met ({value:.2f}% >= {target:.0f}%)", False))
         elif key in pending:
             verdicts.append((group, f"missed ({value:.2f}% < {target:.0f}%), pending: {pending[key]}", False))

@@ -7,7 +7,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 from model import Failure, ModelFile  # noqa: E402
 
-SHIFT_CYCLES = 320
+SHIFT_CYCLES = 320                      # the longest chain of the model, see shift_cycles
 CHAINS = 16
 CONTROLS = ("clk", "reg_clk", "tck", "test_mode", "scan_en", "rst_n", "reg_rst_n", "trst_n")
 CLOCK_PERIOD_NS = {"clk": 1.0, "reg_clk": 5.0, "tck": 20.0}
@@ -117,6 +117,12 @@ def read_patterns(path, lengths):
 
 
 # VECTORS
+def shift_cycles(model):
+    global SHIFT_CYCLES
+    SHIFT_CYCLES = max(length for length, _, _ in model.chains.values())
+    return SHIFT_CYCLES
+
+
 # These lists follow the writer below vector by vector, because the report takes its tester
 # time from them.
 def pattern_vectors(pattern):
@@ -328,6 +334,7 @@ STROBE = str.maketrans("01", "LH")
 
 def write_stil(model_path, patterns_path, out_path):
     model = ModelFile(model_path)
+    shift_cycles(model)
     writer = Writer(model)
     temporary = f"{out_path}.tmp{os.getpid()}"
     counts = {}
