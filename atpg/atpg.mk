@@ -132,7 +132,8 @@ check-launch-power:
 	@if $(MAKE) --no-print-directory check-capture-power > $(ATPG_DIR)/launch_power.log 2>&1; then \
 	  grep '^workload:\|^worst\|^check-capture-power' $(ATPG_DIR)/launch_power.log; \
 	  echo "check-launch-power: PASS (no pattern over the limit)"; \
-	elif grep -Eq '^check-capture-power: FAIL \([0-9]+ patterns over [^;]*\)$$' $(ATPG_DIR)/launch_power.log; then \
+	elif grep -Eq "^check-capture-power: FAIL \\([0-9]+ patterns over [0-9.]+ times the workload's [0-9.]+ toggles a cycle, limit [0-9]+; worst [0-9]+ with [0-9]+, [0-9.]+ times\\)$$" \
+	    $(ATPG_DIR)/launch_power.log; then \
 	  grep '^workload:\|^worst\|^check-capture-power' $(ATPG_DIR)/launch_power.log; \
 	  $(MAKE) --no-print-directory check-capture-ir \
 	    && echo "check-launch-power: PASS (over the toggle limit, and the IR run of the worst pattern passed)"; \

@@ -359,9 +359,11 @@ def main():
         for pattern, edge, tally in simulated:
             line = (f"launch of pattern {pattern['index']} ({pattern['class']} {pattern['clock']} {pattern['pulses']}): "
                     f"{pattern['toggles']} toggles in the list, {edge['changed']} in simulation at {edge['time']:.3f} ns")
+            # A count alone can only be higher in simulation, which also counts the flops
+            # that the list leaves unknown.
             if tally is None:
                 print(f"{line} (count only)")
-                if edge["changed"] != pattern["toggles"]:
+                if edge["changed"] < pattern["toggles"]:
                     disagree.append(pattern)
                 continue
             print(f"{line}; of the {len(registers) - tally['outside']} flops the list knows, {tally['agree']} agree, "
