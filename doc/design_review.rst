@@ -1,7 +1,7 @@
 Ragwort-DBP design review
 =========================
 
-The plan was reviewed before design work by readers who had no part in it, a second time after its first fixes, a third time, by one reader with the requirements and the plan alone, when the table indices changed after freeze (R29 to R34), and for release 1.1 twice more: the region folds as first proposed (R35 to R39), and the changed plan and interface before the patch was written (R40 to R46). Each finding was shown with a concrete failing case. The table keeps the case, its severity, the fix that the plan and the interface now carry (or why there is none), and the bench test or layout run that covers it. The status column gives the result of the last bench and sign-off runs.
+The plan was reviewed before design work by readers who had no part in it, a second time after its first fixes, a third time, by one reader with the requirements and the plan alone, when the table indices changed after freeze (R29 to R34), and for release 1.1 twice more: the region folds as first proposed (R35 to R39), and the changed plan and interface before the patch was written (R40 to R46). The plan for production patterns after release 1.1 was read once more, with the requirements and the test document, interface and constraints as built (R47 to R51). Each finding was shown with a concrete failing case. The table keeps the case, its severity, the fix that the plan and the interface now carry (or why there is none), and the bench test or layout run that covers it. The status column gives the result of the last bench and sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -290,5 +290,35 @@ The plan was reviewed before design work by readers who had no part in it, a sec
      - The list has a line for release 1.1.
      - none, a document fix
      - fixed
+   * - R47
+     - A stuck-at 1 at ``wd_in[31]`` of ``u_sram_smp0`` cannot be seen by a pattern of one or two pulses. The macros register their read data, so the word captured after such a pattern is the one that the last shift edge read, which is unknown. The sampler compare, the BIST compare and muxes and the inputs of the row, flit and done-address registers, about a quarter of the logic, would be ATPG untestable.
+     - serious
+     - A third pattern class pulses ``clk`` three times, to write a word, read it and capture the read data, with the at-speed pair on the read and the capture. The generator relies only on a read of a word written earlier in the same pattern.
+     - coverage by class and cause, with the macro shadow's figure without and with the class (*Ragwort-DBP production patterns of release 1.2*)
+     - open: the class of 771 patterns raised the macro shadow from 14.71% to 78.60% of its stuck-at and from 10.74% to 30.62% of its transition faults; both coverage targets are still missed and listed in ``signoff/pending``, with the test change planned (*Ragwort-DBP plan*, section Closing the coverage gap)
+   * - R48
+     - On the die, ``tdi`` of copies 1 to 63 is the previous copy's ``tdo`` flop, which the same pattern loads. A pattern that moves the TAP into Shift-IR with ``tdi`` at 1 captures another value into ``ir_shift[3]`` on those copies, and good dies fail. The functional inputs, which the neighbours drive, have the same fault.
+     - serious
+     - In capture every functional input and ``tdi`` are unknown and every output is masked. Faults that only a port controls or observes form a boundary class, which is counted and left to the die's patterns, and the targets cover every other fault.
+     - the netlist simulation of the patterns with the free inputs driven to random values in capture
+     - fixed: all 11,158 patterns pass with the free inputs random in capture
+   * - R49
+     - ``mesh_valid`` launched by the first pulse and timed at 500 ps by the capture constraints is strobed by the tester tens of nanoseconds later, so a slow buffer would still pass and be credited.
+     - moderate
+     - A transition fault is credited only at a chain flop, and every input is held from the last shift pulse to the end of the pair.
+     - the transition detections by observation point in the coverage report, and its bad case with a port strobe
+     - fixed: 27,227 transition detections, all at chain flops of the pulsed clock, none at a port
+   * - R50
+     - ``test_mode`` opens all 94 clock gates, so all 5,108 flops clock at both pulses of the at-speed pair, against about 3,000 a cycle in the sustained workload, and random fill toggles half of them. The IR analysis covers only the workload and BIST.
+     - moderate
+     - The fill keeps the launch switching low, the worst pattern's flop toggles are compared with the workload's, and a pattern above 1.25 times gets an IR run on its own activity under the same limit.
+     - the toggle comparison in the pattern record
+     - fixed: 492 patterns are over 1.25 times the workload's 704 flop toggles a cycle, and the IR run on the worst one's launch cycle gives 2.17% against 2.4%
+   * - R51
+     - The plan put falling-edge flops at the tail of a chain. Behind a rising-edge flop, a falling-edge flop takes that flop's new bit at the same pulse and the old bit is lost.
+     - moderate
+     - The plan's Test section puts them at the head, as built, and every clock waveform of the patterns returns to zero.
+     - the chain test pattern, shifted serially in the netlist simulation
+     - fixed: the chain test passes, shifted serially through all 16 chains
 
 The protocol models (*Ragwort-DBP plan*, section Protocol models) cover R2, R3, R4, R6, R21 and R22 as well. They have run. Neither finds a counterexample on the rules as written, and undoing each of those fixes gives one.

@@ -135,6 +135,26 @@ Test access
 
 The chains and their order file, the BIST runs, the TAP instructions and the tester's sequence for one block in the chain of 64 are described in *Ragwort-DBP test and debug*.
 
+Production patterns
+~~~~~~~~~~~~~~~~~~~
+
+The production patterns (``ragwort_dbp.stil`` in the ECO views) are the same for every copy. They are generated with the functional inputs and ``tdi`` unknown in capture and every output masked, so a copy passes them whatever its neighbours do while they run. In test the die must drive these pins of every copy:
+
+=============================== ================================================================
+Pin                             Drive
+=============================== ================================================================
+``clk``, ``reg_clk``, ``tck``   the STIL waveforms, 10 ns shift and the capture periods
+``test_mode``                   1 for the whole pattern set
+``scan_en``                     1 in shift, 0 in capture
+``rst_n``, ``reg_rst_n``        the value that each pattern gives, held through its capture
+``trst_n``                      1
+``scan_in[15:0]``               the pattern data
+=============================== ================================================================
+
+Every other input may be left to the neighbours, and every output but ``scan_out[15:0]`` is free. The die can therefore broadcast one ``scan_in`` bus and the controls to all 64 copies and compare each copy's ``scan_out`` with the same expected data, or load them in groups. One copy's patterns take the tester cycles given in *Ragwort-DBP test and debug*, section Production patterns.
+
+Faults that only a port controls or observes form the boundary class. They lie on the paths from the functional inputs and ``tdi`` to the first flop or macro, and from the last flop or macro to the outputs and ``tdo``. The block's patterns do not test them, and the die's own patterns must cover them, with the L2, the mesh stop and the neighbouring copies in the loop. The count is given in the same section, and the list of sites is written by ``make atpg`` beside the coverage report.
+
 Hand-off views
 --------------
 
@@ -153,6 +173,8 @@ File                                      Contents
                                           closed, budgets from the mean clock arrival
 ``ragwort_dbp.spef``                      parasitics of the final extraction
 ``ragwort_dbp.scan_chains.tsv``           order of every chain, with its lockup latches
+``ragwort_dbp.stil``                      production patterns (ECO views only), see
+                                          *Ragwort-DBP test and debug*
 ``tap_SS.rpt``, ``tap_FF.rpt``            the TAP figures above
 ``ragwort_dbp.*.pins``                    pin order of the final layout, equal to ``views/``
 ========================================= =============================================

@@ -29,8 +29,11 @@ Each row is a run that reached the stage named. Slack is at the slow corner in t
 21 release, clean checkout       sign-off         0.000     0      +0.0084    21       0      3,931            record 6, SIGNOFF PASS, release 1.0
 22 release 1.1 ECO, first        ECO route        -0.085    n/a    +0.0055    n/a      0      n/a              sampler compare loaded by copied gates
 23 release 1.1 ECO, new cells     sign-off         0.000     0      +0.0083    n/a      0      3,886            ECO record, SIGNOFF PASS, release 1.1
+24 patterns, no macro class       ATPG             n/a       n/a    n/a        n/a      n/a    n/a              stuck-at 70.55%, transition 25.66%
+25 patterns, release 1.2         ATPG             n/a       n/a    n/a        n/a      n/a    n/a              91.57% and 33.38%, pattern record
+26 launch of pattern 8463        sign-off power   n/a       n/a    n/a        n/a      n/a    n/a              81.3 mW, IR drop 2.17%, passes
 == ============================= ================ ========= ====== ========== ======== ====== ================ ============================================
 
 Sign-off reports a setup slack of exactly 0 because the worst endpoints are the lockup latches, which borrow time. Every flop endpoint has positive slack.
 
-Rows 22 and 23 are the ECO of release 1.1 on the database of row 21 (``eco_regions.rst``). It routes only the changed nets, so no global-route overflow is reported. Runs of the RTL that decided something have records of their own: ``learning_time.rst`` measures how long a streaming PC takes to be answered dead (design review R29).
+Rows 22 and 23 are the ECO of release 1.1 on the database of row 21 (``eco_regions.rst``). It routes only the changed nets, so no global-route overflow is reported. Rows 24 to 26 are runs of the production-pattern generator on the final netlist of row 23 and the IR run on the launch cycle of its worst pattern (``production_patterns.rst``). Runs of the RTL that decided something have records of their own: ``learning_time.rst`` measures how long a streaming PC takes to be answered dead (design review R29).
