@@ -78,6 +78,21 @@ IR drop              2.07% (13.0 mV)    2.17% (13.7 mV)
 
 The drop stays under the locked 2.4%. Most of the power is the macros' estimate, which does not follow the activity, so the margin rests on that estimate. The launch toggles are those of the testbench with the free inputs chosen, and glitches are not counted, since the activity comes from a run without cell delays.
 
+Clean checkout
+--------------
+
+``make signoff`` on a fresh clone of commit b31beda, with an empty ``build/``, took 54 minutes. It rebuilt release 1.0 and the ECO, signed off the ECO with the figures of release 1.1, wrote the views with the STIL file, and ran every pattern check. The generator took 605 s and wrote the same patterns and fault list as the run above::
+
+    SIGNOFF PASS ragwort_dbp_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    patterns-sim-parallel: PASS (parallel, 11158 patterns, 25736672 strobes, 63 s)
+    patterns-sim-serial: PASS (serial, 97 patterns, 315257 strobes, 92 s)
+    check-planted-faults: PASS (200 of 200 planted faults fail the patterns; 1 to 5 s a run, 385 s in all, 2 at a time)
+    check-fault-proofs: PASS (60 of 60 faults proved undetectable; 112 proofs, 3 to 4 s a proof, median 3 s, 184 s in all, 2 at a time)
+    check-capture-ir: power pass, ir pass, 81.31 mW, IR drop 2.175%, 245 s
+    check-launch-power: PASS (over the toggle limit, and the IR run of the worst pattern passed)
+
+The clone stood outside the project's folder, so the lock check had nothing to compare. A lock-only run of the same commit inside it passed.
+
 Review of the test change
 -------------------------
 
