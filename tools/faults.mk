@@ -31,11 +31,17 @@ endef
 # threads, so half of FAULTS_JOBS run at once.
 PLANT_WORK ?= $(FAULTS_WORK)/planted
 PLANT_COUNT ?= 200
+# The coverage ECO's own cells give a share of the sample: its gates, its control flops and
+# the observation flops.
+PLANT_SHARE_CELLS ?= ^eco_tp_|^u_test_points|observe
+PLANT_SHARE ?= 40
 PLANT_JOBS = $(shell expr $(FAULTS_JOBS) / 2 \| 1)
-PLANT_SIM = timeout 600 poppy sim --seed 1 --threads 1 --build-threads 1 --timescale 1ns/1ps \
-  --cache $(abspath $(PLANT_WORK))/cache -I $(abspath $(PLANT_WORK)) \
-  $(abspath $(PLANT_WORK)/planted.v $(CHECKS_CELLS) $(PLANT_WORK)/stubs.v $(CHECKS_ICG) $(CHECKS_MODELS) \
+# $(1) work folder
+plant_sim = timeout 600 poppy sim --seed 1 --threads 1 --build-threads 1 --timescale 1ns/1ps \
+  --cache $(abspath $(1))/cache -I $(abspath $(1)) \
+  $(abspath $(1)/planted.v $(CHECKS_CELLS) $(1)/stubs.v $(CHECKS_ICG) $(CHECKS_MODELS) \
   checks/patterns_tb.sv) --top patterns_tb
+PLANT_SIM = $(call plant_sim,$(PLANT_WORK))
 
 check-planted-faults: $(CHECKS_CELLS)
 	$(call physical_stubs,$(FAULTS_NETLIST),$(PLANT_WORK)/stubs.v,check-planted-faults)
@@ -47,11 +53,41 @@ check-planted-faults: $(CHECKS_CELLS)
 	@python3 checks/plant_faults.py --faults $(FAULTS_LIST) --netlist $(FAULTS_NETLIST) --stil $(FAULTS_STIL) \
 	  --liberty $(FAULTS_LIBERTY) --planted $(PLANT_WORK)/planted.v --work $(PLANT_WORK) \
 	  --count $(PLANT_COUNT) --seed $(FAULTS_SEED) --jobs $(PLANT_JOBS) --timeout 660 --simulate "$(PLANT_SIM)" \
-	  | tee $(PLANT_WORK)/check.log
+	  --share-cells '$(PLANT_SHARE_CELLS)' --share $(PLANT_SHARE) | tee $(PLANT_WORK)/check.log
 
 check-planted-faults-bad:
 	$(call faults_bad,$@,check-planted-faults,FAULTS_LIST=tests/cases/planted_undetectable/faults.tsv \
 	  PLANT_WORK=$(FAULTS_WORK)/planted_bad,generator fault: 99336 sa0 at eco3774/L .* passes the patterns)
+
+# PLANTED CLOCK FAULTS
+# Slow-to-rise and slow-to-fall faults on the clock network: flop clock pins, both pins of the
+# clock gates and the pins of the clock-tree buffers. PLANT_CLOCK_SITES sites of each kind and
+# clock get both edges, and each fault runs alone with PLANT_CLOCK_PATTERNS patterns of every
+# class of its clock, loaded and unloaded in parallel. Every clock-network transition fault that
+# the fault list credits runs with its own pattern and must fail it. The table of all runs is
+# what a clock-network credit may rest on.
+PLANT_CLOCK_WORK ?= $(FAULTS_WORK)/planted_clock
+PLANT_CLOCK_SITES ?= 40
+PLANT_CLOCK_PATTERNS ?= 200
+
+check-planted-clock-faults: $(CHECKS_CELLS)
+	$(call physical_stubs,$(FAULTS_NETLIST),$(PLANT_CLOCK_WORK)/stubs.v,check-planted-clock-faults)
+	@test -f $(FAULTS_STIL) || { echo "check-planted-clock-faults: FAIL (STIL $(FAULTS_STIL) is missing)"; exit 1; }
+	@rm -rf $(PLANT_CLOCK_WORK)/cache $(PLANT_CLOCK_WORK)/runs $(PLANT_CLOCK_WORK)/stil
+	@python3 checks/patterns_cells.py --stil $(FAULTS_STIL) --netlist $(FAULTS_NETLIST) --cells $(CHECKS_CELLS) \
+	  --out $(PLANT_CLOCK_WORK)/patterns_cells.svh > $(PLANT_CLOCK_WORK)/patterns_cells.log \
+	  || { cat $(PLANT_CLOCK_WORK)/patterns_cells.log; echo "check-planted-clock-faults: FAIL (no cell include)"; exit 1; }
+	@python3 checks/plant_faults.py --clock-faults --faults $(FAULTS_LIST) --netlist $(FAULTS_NETLIST) \
+	  --stil $(FAULTS_STIL) --liberty $(FAULTS_LIBERTY) --planted $(PLANT_CLOCK_WORK)/planted.v --work $(PLANT_CLOCK_WORK) \
+	  --count $(PLANT_CLOCK_SITES) --clock-patterns $(PLANT_CLOCK_PATTERNS) --seed $(FAULTS_SEED) --jobs $(PLANT_JOBS) \
+	  --timeout 660 --simulate "$(call plant_sim,$(PLANT_CLOCK_WORK))" --table $(PLANT_CLOCK_WORK)/clock_faults.tsv \
+	  | tee $(PLANT_CLOCK_WORK)/check.log
+
+# The case names a pattern of release 1.2, so it runs on that release's netlist and patterns.
+check-planted-clock-faults-bad:
+	$(call faults_bad,$@,check-planted-clock-faults,FAULTS_LIST=tests/cases/planted_clock_single_pulse/faults.tsv \
+	  FAULTS_NETLIST=$(BUILD)/eco/views/ragwort_dbp.v FAULTS_STIL=$(BUILD)/eco/atpg/ragwort_dbp.stil \
+	  PLANT_CLOCK_SITES=0 PLANT_CLOCK_WORK=$(FAULTS_WORK)/planted_clock_bad,credited clock fault passes: 144279 stf at u_demote.cancelled\[0\]$$_DFF_P_/CLK)
 
 # UNDETECTABLE FAULT PROOFS
 # The netlist with one site stuck is compared with the netlist as built, register by register
@@ -145,5 +181,6 @@ check-atpg-faults: check-planted-faults check-fault-proofs check-capture-power
 
 check-atpg-faults-bad: check-planted-faults-bad check-fault-proofs-bad check-capture-power-bad
 
-.PHONY: check-planted-faults check-planted-faults-bad check-fault-proofs fault-proof check-fault-proofs-bad \
+.PHONY: check-planted-faults check-planted-faults-bad check-planted-clock-faults check-planted-clock-faults-bad \
+  check-fault-proofs fault-proof check-fault-proofs-bad \
   check-capture-power check-capture-power-bad check-atpg-faults check-atpg-faults-bad

@@ -122,5 +122,49 @@ patterns-sim-planted: $(PATTERNS_CELLS)
 	  echo "$@: FAIL ($${fail:-no verdict, exit $$status}; log $$log)"; exit 1; \
 	fi
 
+# STALE TWO-CYCLE PATHS
+# The parallel run once more on a copy of the netlist in which every through-pin of the capture
+# mode's two-cycle paths (the "through" lines of the masks file, or a list of instance/pin)
+# sees, at each capture pulse after the first, the value its net had before the pulse before.
+# A pattern that strobes a value launched through such a pin at the pulse before mismatches.
+# STALE_PATTERNS keeps only the given patterns (indices, or a file of them), and STALE_ARGS
+# takes +stale_window_ps=N to let a pin go N ps after a pulse.
+STALE_THROUGH ?= $(ATPG_DIR)/masks.tsv
+STALE_WORK ?= $(PATTERNS_WORK)/stale
+STALE_PATTERNS ?=
+STALE_ARGS ?=
+STALE_STIL = $(if $(STALE_PATTERNS),$(STALE_WORK)/patterns.stil,$(PATTERNS_STIL))
+
+patterns-sim-stale: $(PATTERNS_CELLS)
+	@mkdir -p $(STALE_WORK)
+	@test -f $(PATTERNS_STIL) || { echo "$@: FAIL (STIL $(PATTERNS_STIL) is missing)"; exit 1; }
+	@python3 checks/stale_paths.py --through $(STALE_THROUGH) --netlist $(PATTERNS_NETLIST) \
+	  --liberty $(shell python3 checks/scenes.py liberty TT) --out $(STALE_WORK)/stale.v \
+	  $(if $(STALE_PATTERNS),--stil $(PATTERNS_STIL) --patterns "$(STALE_PATTERNS)" --stil-out $(STALE_WORK)/patterns.stil)
+	$(call physical_stubs,$(PATTERNS_NETLIST),$(STALE_WORK)/stubs.v,$@)
+	@python3 checks/patterns_cells.py --stil $(PATTERNS_STIL) --netlist $(PATTERNS_NETLIST) \
+	  --cells $(PATTERNS_CELLS) --out $(STALE_WORK)/patterns_cells.svh > $(STALE_WORK)/patterns_cells.log \
+	  || { cat $(STALE_WORK)/patterns_cells.log; echo "$@: FAIL (no cell include)"; exit 1; }
+	@printf '%s\n' --top patterns_tb +incdir+$(abspath $(STALE_WORK)) \
+	  $(abspath $(PATTERNS_SOURCES) $(STALE_WORK)/stale.v $(PATTERNS_CELLS) $(STALE_WORK)/stubs.v \
+	  $(CHECKS_ICG) $(CHECKS_MODELS) checks/patterns_tb.sv) > $(STALE_WORK)/compile.f
+	@python3 checks/stale_paths.py --log $(STALE_WORK)/stale.log --timeout $(PATTERNS_TIMEOUT) \
+	  --simulate "$(call patterns_sim,$(STALE_WORK)) +mode=parallel +stil=$(abspath $(STALE_STIL)) $(STALE_ARGS)"
+
+# The hand-made case holds pins of the release 1.1 netlist whose transition faults the release
+# 1.2 patterns detect, with those patterns, which were generated with every path at one cycle.
+STALE_BAD = tests/cases/stale_fresh
+
+patterns-sim-stale-bad:
+	@if out=$$($(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) patterns-sim-stale \
+	    STALE_THROUGH=$(STALE_BAD)/through.txt STALE_PATTERNS=$(STALE_BAD)/patterns.txt STALE_WORK=$(STALE_WORK)_bad \
+	    PATTERNS_NETLIST=$(BUILD)/eco/views/ragwort_dbp.v PATTERNS_STIL=$(BUILD)/eco/atpg/ragwort_dbp.stil 2>&1); then \
+	  echo "$$out" | tail -3; echo "$@: FAIL (the check passed patterns that rely on fresh values)"; exit 1; \
+	elif echo "$$out" | grep -q '^patterns-sim-stale: FAIL (the patterns rely on a value launched at the pulse before'; then \
+	  echo "$$out" | grep '^mismatch' | head -3; echo "$@: PASS (the check caught the patterns that rely on fresh values)"; \
+	else \
+	  echo "$$out" | tail -5; echo "$@: FAIL (the check failed for another reason)"; exit 1; \
+	fi
+
 .PHONY: patterns-compile patterns-sim-parallel patterns-sim-serial patterns-sim-random patterns-run \
-  patterns-sim-bad patterns-sim-planted
+  patterns-sim-bad patterns-sim-planted patterns-sim-stale patterns-sim-stale-bad
