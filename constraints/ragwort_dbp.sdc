@@ -61,6 +61,28 @@ if {$constraint_mode eq "bist"} {
   set_case_analysis 0 [get_pins {u_mbist.u_*.busy*/QN}]
 }
 
+# COVERAGE TEST POINTS
+# Release 1.3 alone has these cells. In capture a set bypass flop joins a macro's write
+# data to the loads of its read data. The sampler and table paths are longer than one clk
+# period, so they get two, and the patterns rely on such a path only where its write data
+# held at the pulse before, which the pattern set's own check proves. The input hold and
+# bypass flops load only in shift and keep their value through every capture pulse, so
+# their selects and the input registers' scan enables launch nothing in capture either.
+if {$constraint_mode eq "capture"} {
+  # the select gates' inputs stand for the control flops' outputs, since the masks of the
+  # patterns name gate inputs
+  set select_gates [get_cells -quiet {eco_tp_bypass_*_nor eco_tp_input_hold_nor}]
+  set two_cycle_paths [get_pins -quiet {eco_tp_u_sram_smp*_bypass_*/A2 eco_tp_u_sram_tbl*_bypass_*/A2}]
+  if {[llength $select_gates]} {
+    lappend two_cycle_paths {*}[get_pins -of_objects $select_gates -filter "direction == input"]
+  }
+  if {[llength $two_cycle_paths]} {
+    # two clk periods, hold at the launch edge
+    set_multicycle_path 2 -setup -through $two_cycle_paths
+    set_multicycle_path 1 -hold -through $two_cycle_paths
+  }
+}
+
 # PORT DRIVERS AND LOADS
 # The timing views leave both out, since the model would count a driving cell
 # into every arc from an input.

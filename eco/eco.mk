@@ -95,8 +95,8 @@ ECO_MAKE = $(MAKE) --no-print-directory VIEW_LAYOUT_DIR=$(ECO_LAYOUT) VIEW_DIR=$
 
 eco-views: eco-layout
 	$(ECO_MAKE) views
-	$(MAKE) --no-print-directory $(ATPG_STIL)
-	cp $(ATPG_STIL) $(ECO_DIR)/views/
+	$(MAKE) --no-print-directory $(RELEASE12_ATPG) atpg-stil
+	cp $(ECO_DIR)/atpg/ragwort_dbp.stil $(ECO_DIR)/views/
 
 eco-checks: eco-layout
 	$(ECO_MAKE) checks
