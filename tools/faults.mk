@@ -152,7 +152,8 @@ check-fault-proofs-bad:
 # testbench to check their launch toggles.
 POWER_WORK ?= $(FAULTS_WORK)/capture_power
 POWER_SPOT ?= 6
-POWER_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["bench"]["files"]))')
+POWER_DESIGN ?= $(ECO_DESIGN)
+POWER_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(POWER_DESIGN)"))["bench"]["files"]))')
 POWER_SIM = timeout 1800 poppy sim --seed 1 --threads 1 --build-threads 1 --timescale 1ns/1ps \
   --two-state=random:1 --two-state-module ragwort_dbp \
   $(FAULTS_NETLIST) $(CHECKS_CELLS) $(POWER_WORK)/stubs.v $(CHECKS_ICG) $(POWER_BENCH) \
@@ -161,7 +162,7 @@ POWER_PATTERNS_SIM = timeout 1800 poppy sim --seed 1 --threads 1 --build-threads
   -I $(abspath $(POWER_WORK)) $(abspath $(FAULTS_NETLIST) $(CHECKS_CELLS) $(POWER_WORK)/stubs.v $(CHECKS_ICG) \
   $(CHECKS_MODELS) checks/patterns_tb.sv $(POWER_WORK)/launch_monitor.sv) --top patterns_tb --top capture_launch_monitor
 
-check-capture-power: $(CHECKS_CELLS) $(ECO_DESIGN)
+check-capture-power: $(CHECKS_CELLS) $(POWER_DESIGN)
 	$(call physical_stubs,$(FAULTS_NETLIST),$(POWER_WORK)/stubs.v,check-capture-power)
 	@test -f $(FAULTS_STIL) || { echo "check-capture-power: FAIL (STIL $(FAULTS_STIL) is missing)"; exit 1; }
 	@python3 checks/patterns_cells.py --stil $(FAULTS_STIL) --netlist $(FAULTS_NETLIST) --cells $(CHECKS_CELLS) \
