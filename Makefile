@@ -38,6 +38,8 @@ include tools/tools.mk
 -include flow/flow.mk
 -include tools/checks.mk
 include eco/eco.mk
+include eco/coverage.mk
+include eco/coverage_layout.mk
 include atpg/atpg.mk
 include atpg/capture_ir.mk
 -include tools/patterns.mk
@@ -90,18 +92,43 @@ ci:
 	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_DIR=$(BUILD)/ci/equiv
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/ci/so_early
 	$(FLOORPLAN_CHECK)
-	$(MAKE) eco-synth
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/so_eco_bench
-	$(MAKE) equiv RTL="$(ECO_RTL)" SYNTH_DIR=$(ECO_DIR)/synth EQUIV_DIR=$(BUILD)/ci/equiv_eco
+	$(MAKE) eco2-synth
+	signoff run $(ECO2_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/so_eco2_bench
+	$(MAKE) equiv RTL="$(ECO2_RTL)" SYNTH_DIR=$(ECO2_DIR)/synth EQUIV_DIR=$(BUILD)/ci/equiv_eco2
+	$(MAKE) eco2-flops eco2-testpoints
 	$(MAKE) learning-short
 	$(MAKE) atpg-ci
 
-# Release 1.2: the release 1.0 layout, the ECO on it, then the whole sign-off run of the ECO,
-# its power and IR drop with every BIST engine running, the check of the ECO's list of
-# removed cells, the proofs of the surviving mutants, the project's own checks on the ECO
-# layout, the hand-off views from it with the production patterns, and the checks of the
-# patterns. Each runs even when one before it fails.
+# Release 1.3: the release 1.0 layout, the release 1.1 ECO and the coverage ECO on it, then
+# the whole sign-off run of the coverage ECO, its power and IR drop with every BIST engine
+# running, the checks of both ECOs' cell lists, the proofs of the surviving mutants, the test
+# point runs and proofs, the project's own checks on the layout, the path table, the hand-off
+# views with the production patterns, release 1.2's views and patterns (two bad cases of the
+# pattern checks are cases of release 1.2), and the checks of the patterns. Each runs even
+# when one before it fails.
 signoff:
+	$(MAKE) $(LAYOUT_FULL_TARGET)
+	$(MAKE) eco-layout
+	$(MAKE) eco2-layout
+	status=0; \
+	signoff run $(ECO2_CONFIG) || status=1; \
+	signoff run $(ECO2_BIST_CONFIG) --only power,ir --out $(BUILD)/signoff_eco2_bist || status=1; \
+	$(MAKE) eco-frozen-check || status=1; \
+	$(MAKE) eco2-frozen-check eco2-frozen-check-bad || status=1; \
+	$(MAKE) mutant-proofs || status=1; \
+	$(MAKE) eco2-flops eco2-flops-bad || status=1; \
+	$(MAKE) eco2-testpoints eco2-testpoints-bad || status=1; \
+	$(MAKE) eco2-equiv eco2-equiv-bad || status=1; \
+	$(MAKE) check-test-points check-test-points-bad || status=1; \
+	$(MAKE) eco2-checks || status=1; \
+	$(MAKE) eco2-paths || status=1; \
+	$(MAKE) eco2-views || status=1; \
+	$(MAKE) eco-views || status=1; \
+	$(MAKE) atpg-checks || status=1; \
+	exit $$status
+
+# Release 1.2 as it was signed off: release 1.1's layout, views and production patterns
+signoff-release12:
 	$(MAKE) $(LAYOUT_FULL_TARGET)
 	$(MAKE) eco-layout
 	status=0; \
@@ -111,7 +138,7 @@ signoff:
 	$(MAKE) mutant-proofs || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) eco-views || status=1; \
-	$(MAKE) atpg-checks || status=1; \
+	$(MAKE) $(RELEASE12_ATPG) ATPG_CHECKS="$(RELEASE12_CHECKS)" atpg-checks || status=1; \
 	exit $$status
 
 # Release 1.0 as it was signed off, on its own layout

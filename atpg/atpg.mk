@@ -36,7 +36,8 @@ $(ATPG_ENGINE): $(ATPG_DIR)/bin/sources.hash
 	g++ $(ATPG_CXXFLAGS) -o $@ $(filter %.cpp,$(ATPG_SOURCES)) -lcadical
 
 # MASKS
-# Endpoints that the capture mode does not time at their clock's period
+# Endpoints that the capture mode does not time at their clock's period, and the pins of its
+# two-cycle paths
 $(ATPG_DIR)/masks.hash: FORCE
 	$(call content_hash,flow/atpg_masks.tcl $(ATPG_NETLIST) $(ATPG_SDC) constraints/ragwort_dbp.sdc,)
 
@@ -57,6 +58,18 @@ atpg-masks-bad:
 	  echo "atpg-masks-bad: PASS (the masks refused the multicycle path)"; \
 	else \
 	  tail -n 5 $(ATPG_DIR)/masks_bad.log; echo "atpg-masks-bad: FAIL (the masks failed for another reason)"; exit 1; \
+	fi
+
+# A two-cycle path given with -from as well as -through pins, which the script must refuse too
+atpg-masks-through-bad:
+	@mkdir -p $(ATPG_DIR)
+	@if MASKS_LIBERTY="$(ATPG_LIBERTY)" MASKS_NETLIST=$(ATPG_NETLIST) MASKS_SDC=tests/cases/atpg_multicycle_through/capture.sdc \
+	    MASKS_OUT=$(ATPG_DIR)/masks_through_bad.tsv $(CHECKS_TIMER) flow/atpg_masks.tcl > $(ATPG_DIR)/masks_through_bad.log 2>&1; then \
+	  echo "atpg-masks-through-bad: FAIL (the masks passed a multicycle path with -from and -through)"; exit 1; \
+	elif grep -q 'exception that the masks do not handle: set_multicycle_path.*-from' $(ATPG_DIR)/masks_through_bad.log; then \
+	  echo "atpg-masks-through-bad: PASS (the masks refused the multicycle path with -from and -through)"; \
+	else \
+	  tail -n 5 $(ATPG_DIR)/masks_through_bad.log; echo "atpg-masks-through-bad: FAIL (the masks failed for another reason)"; exit 1; \
 	fi
 
 # MODEL
@@ -83,11 +96,17 @@ $(ATPG_STIL): atpg/stil.py $(ATPG_DIR)/patterns.txt
 	python3 atpg/stil.py --model $(ATPG_DIR)/model.txt --patterns $(ATPG_DIR)/patterns.txt --out $@.new
 	@mv $@.new $@
 
+atpg-stil: $(ATPG_STIL)
+
 # COVERAGE
-# Fails on a missed target that signoff/pending does not list
+# Fails on a missed target that signoff/pending does not list. The transition faults of the
+# clock network are credited from the table of planted clock faults where it has been written.
+ATPG_CLOCK_TABLE ?= $(ATPG_DIR)/checks/planted_clock/clock_faults.tsv
+
 atpg-report: $(ATPG_STIL)
 	python3 atpg/report.py --model $(ATPG_DIR)/model.txt --faults $(ATPG_DIR)/faults.tsv \
 	  --patterns $(ATPG_DIR)/patterns.txt --masks $(ATPG_DIR)/masks.tsv --pending $(ATPG_PENDING) \
+	  --log $(ATPG_DIR)/generate.log $(if $(wildcard $(ATPG_CLOCK_TABLE)),--clock-table $(ATPG_CLOCK_TABLE)) \
 	  --boundary $(ATPG_DIR)/boundary.tsv --out $(ATPG_DIR)/coverage.rpt $(ATPG_REPORT_ARGS)
 
 atpg-report-bad:
@@ -118,9 +137,17 @@ atpg-ci:
 # Every check of the patterns on the ECO layout's netlist, each run even when one before it
 # fails: coverage and targets, the simulations, planted faults, proofs and capture power,
 # and the bad case of each.
-ATPG_CHECKS = atpg-report atpg-report-bad atpg-masks-bad \
+# Release 1.2's patterns have no two-cycle path and no clock credit, so they keep their own list.
+RELEASE12_CHECKS = atpg-report atpg-report-bad atpg-masks-bad \
   patterns-sim-parallel patterns-sim-serial patterns-sim-random patterns-sim-bad \
   check-planted-faults check-planted-faults-bad check-fault-proofs check-fault-proofs-bad \
+  check-launch-power check-capture-power-bad check-capture-ir-bad
+
+ATPG_CHECKS ?= check-planted-clock-faults atpg-report atpg-report-bad atpg-masks-bad atpg-masks-through-bad \
+  patterns-sim-parallel patterns-sim-serial patterns-sim-random patterns-sim-bad \
+  patterns-sim-stale patterns-sim-stale-bad \
+  check-planted-faults check-planted-faults-bad check-planted-clock-faults-bad \
+  check-fault-proofs check-fault-proofs-bad \
   check-launch-power check-capture-power-bad check-capture-ir-bad
 
 # LAUNCH POWER
@@ -148,4 +175,4 @@ atpg-checks:
 	done; \
 	exit $$status
 
-.PHONY: check-launch-power atpg atpg-ci atpg-report atpg-report-bad atpg-masks-bad atpg-checks
+.PHONY: check-launch-power atpg atpg-stil atpg-ci atpg-report atpg-report-bad atpg-masks-bad atpg-masks-through-bad atpg-checks

@@ -660,6 +660,111 @@ class Model:
                 else:
                     self.problems.append(f"the clock net {self.names[net]} drives the data pin {name}/{pin}")
 
+    # TEST POINTS
+    def cone_value(self, net, held, depth=6):
+        if net in held:
+            return held[net]
+        if net < 2:
+            return net
+        end = self.driver[net]
+        if depth == 0 or end is None or end[0] == "port":
+            return None
+        _, cell, nets = self.instances[end[0]]
+        if cell.cls != "comb":
+            return None
+        inputs = {pin: self.cone_value(nets[position], held, depth - 1)
+                  for position, (pin, direction) in enumerate(cell.pins)
+                  if direction == "in" and nets[position] is not None}
+        return cell.functions[cell.pins[end[1]][0]].evaluate(inputs)
+
+    def follow_unary(self, start, owner, family):
+        stack = [start]
+        while stack:
+            net = stack.pop()
+            if net in family:
+                continue
+            family[net] = owner
+            for number, _ in self.loads[net]:
+                if number == "port":
+                    continue
+                _, cell, nets = self.instances[number]
+                if cell.cls == "comb" and cell.unary is not None:
+                    output = self.pin_net(number, cell.outputs[0])
+                    if output is not None:
+                        stack.append(output)
+
+    def find_test_points(self):
+        # A control flop takes test_mode & q, so it keeps the value loaded by the chains through
+        # every capture pulse. Its D net is the select, which either joins scan_en in the scan
+        # enable of the input registers (the hold) or steers one macro's read data (a bypass).
+        self.controls = {}
+        self.held_registers = 0
+        if "test_mode" not in self.index:
+            return
+        test_mode = self.index["test_mode"]
+        family = {}
+        for number, (name, cell, nets) in enumerate(self.instances):
+            if cell.cls not in ("sdff_rise", "sdff_fall"):
+                continue
+            data, state = self.pin_net(number, "D"), self.pin_net(number, "QN")
+            if data is None or state is None:
+                continue
+            table = [self.cone_value(data, {state: value, test_mode: mode}) for mode in (0, 1) for value in (0, 1)]
+            if table == [0, 0, 1, 0]:
+                self.follow_unary(data, name, family)
+        if not family:
+            return
+        owners = sorted(set(family.values()))
+
+        macros = collections.defaultdict(set)
+        for name, cell, nets in self.instances:
+            if cell.cls != "macro":
+                continue
+            for (pin, direction), net in zip(cell.pins, nets):
+                if direction != "out" or net is None:
+                    continue
+                for number, _ in self.loads[net]:
+                    if number == "port":
+                        continue
+                    _, load_cell, load_nets = self.instances[number]
+                    for (load_pin, load_direction), load_net in zip(load_cell.pins, load_nets):
+                        if load_direction == "in" and load_net in family:
+                            macros[family[load_net]].add(name)
+
+        enables = collections.Counter()
+        for number, (name, cell, nets) in enumerate(self.instances):
+            if cell.cls not in ("sdff_rise", "sdff_fall"):
+                continue
+            net = self.pin_net(number, "SE")
+            while net is not None and net not in family:
+                end = self.driver[net]
+                if end is None or end[0] == "port":
+                    break
+                _, driver_cell, driver_nets = self.instances[end[0]]
+                if driver_cell.cls != "comb":
+                    break
+                if driver_cell.unary is not None:
+                    net = self.pin_net(end[0], driver_cell.unary[0])
+                    continue
+                found = {family[input_net] for (pin, direction), input_net in zip(driver_cell.pins, driver_nets)
+                         if direction == "in" and input_net in family}
+                for owner in found:
+                    enables[owner] += 1
+                break
+
+        for owner in owners:
+            if macros[owner] and enables[owner]:
+                self.problems.append(f"the control flop {owner} steers both a macro's read data and scan enables")
+            elif len(macros[owner]) > 1:
+                self.problems.append(f"the control flop {owner} steers the read data of {', '.join(sorted(macros[owner]))}")
+            elif macros[owner]:
+                self.controls[owner] = ("bypass", macros[owner].pop())
+            elif enables[owner]:
+                self.controls[owner] = ("hold", None)
+                self.held_registers += enables[owner]
+            else:
+                self.problems.append(f"the control flop {owner} steers neither read data nor scan enables")
+
     # CHAINS
     def trace_chains(self, shift):
         # Backwards from scan_out, so that every step has exactly one driver to follow.
@@ -826,6 +931,8 @@ def write_model(model, path, top):
         for name, _, _ in model.instances:
             if name in model.domains:
                 write(f"domain {name} {' '.join(model.domains[name])}\n")
+        for name, (role, macro) in sorted(model.controls.items()):
+            write(f"control {name} {role}{'' if macro is None else ' ' + macro}\n")
         for chain in range(CHAINS):
             cells = model.chains[chain]
             write(f"chain {chain} {sum(kind == 'flop' for _, kind, _, _ in cells)} scan_in[{chain}] scan_out[{chain}]\n")
@@ -848,6 +955,7 @@ class ModelFile:
         self.clocknets = set()
         self.domains = {}
         self.chains = {}                      # chain -> (length, scan_in, scan_out)
+        self.controls = {}                    # control flop -> (hold or bypass, macro or None)
         self.scancells = collections.defaultdict(list)
         with open(path) as file:
             for line_number, line in enumerate(file, start=1):
@@ -881,6 +989,10 @@ class ModelFile:
             self.clocknets.add(int(fields[1]))
         elif key == "domain":
             self.domains[fields[1]] = (fields[2], fields[3])
+        elif key == "control":
+            if fields[2] not in ("hold", "bypass") or len(fields) != (4 if fields[2] == "bypass" else 3):
+                raise ValueError(f"control record {' '.join(fields[1:])}")
+            self.controls[fields[1]] = (fields[2], fields[3] if fields[2] == "bypass" else None)
         elif key == "chain":
             self.chains[int(fields[1])] = (int(fields[2]), fields[3], fields[4])
         elif key == "scancell":
@@ -974,6 +1086,13 @@ def summary(model, shift, capture):
     for note in model.notes[:10]:
         print(f"note: {note}")
 
+    if model.controls:
+        holds = [name for name, (role, _) in model.controls.items() if role == "hold"]
+        bypass = sorted(macro for role, macro in model.controls.values() if role == "bypass")
+        print(f"control flops: {len(holds)} hold ({model.held_registers} scan enables behind it), "
+              f"{len(bypass)} bypass ({', '.join(bypass) or 'none'})")
+    else:
+        print("control flops: none")
     print("chain  flops  lockups  inverts")
     lengths = []
     for chain in range(CHAINS):
@@ -1030,6 +1149,7 @@ def main():
         shift = model.constants({"test_mode": 1, "scan_en": 1})
         capture = model.constants({"test_mode": 1})
         model.trace_chains(shift)
+        model.find_test_points()
 
         # checks
         problems = compare_chains(model, read_chain_file(arguments.chains))

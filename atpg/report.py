@@ -82,15 +82,128 @@ def read_pending(path):
 
 def read_masks(path):
     masks = set()
+    through = set()
     with open(path) as file:
         for number, line in enumerate(file, start=1):
             fields = line.split()
             if not fields or fields[0].startswith("#"):
                 continue
+            if fields[0] == "through" and len(fields) == 2 and "/" in fields[1]:
+                through.add(fields[1].replace("\\", ""))
+                continue
             if len(fields) < 2 or fields[1] not in ("clk", "reg_clk", "tck"):
-                raise Failure(f"{path} line {number}: expected <instname> <clock> <reason>: {line.strip()[:100]}")
+                raise Failure(f"{path} line {number}: expected <instname> <clock> <reason> or through <pin>: "
+                              f"{line.strip()[:100]}")
             masks.add((fields[0].replace("\\", ""), fields[1]))
-    return masks
+    return masks, through
+
+
+# CLOCK NETWORK
+# Kinds of clock-network sites, as the planted clock faults name them
+CLOCK_KINDS = ("flop", "icg_clk", "icg_gclk", "buffer")
+CLOCK_TABLE_COLUMNS = ("kind", "edge", "class", "clock", "source", "planted", "failed")
+
+
+def clock_sites(model):
+    """(instance, pin) -> (kind, clock) for every pin on the clock network."""
+    types = model.types
+    driver = {}
+    for number, (name, celltype, pins) in enumerate(model.instances):
+        directions = dict(types[celltype][1])
+        for pin, net in pins:
+            if net is not None and directions[pin] == "out":
+                driver[net] = number
+    port_nets = {bit: number for number, bit in enumerate(model.nets)}
+
+    def unary(celltype):
+        cls, pins = types[celltype]
+        inputs = [pin for pin, direction in pins if direction == "in"]
+        return cls == "comb" and len(inputs) == 1 and len(pins) == 2
+
+    root = {}
+    for port in ("clk", "reg_clk", "tck"):
+        if port in port_nets:
+            root[port_nets[port]] = port
+
+    def clock_of(net):
+        path = []
+        while net not in root:
+            path.append(net)
+            number = driver.get(net)
+            if number is None or len(path) > 1000:
+                return None
+            name, celltype, pins = model.instances[number]
+            cls = types[celltype][0]
+            wanted = "CLK" if cls == "icg" else None
+            inputs = [input_net for pin, input_net in pins
+                      if dict(types[celltype][1])[pin] == "in" and (wanted is None or pin == wanted)]
+            if not (cls == "icg" or unary(celltype)) or len(inputs) != 1 or inputs[0] is None:
+                return None
+            net = inputs[0]
+        for step in path:
+            root[step] = root[net]
+        return root[net]
+
+    sites = {}
+    for name, celltype, pins in model.instances:
+        cls = types[celltype][0]
+        for pin, net in pins:
+            if net is None or net not in model.clocknets:
+                continue
+            if cls in ("sdff_rise", "sdff_fall", "dff_asr") and pin == "CLK":
+                kind = "flop"
+            elif cls == "icg" and pin in ("CLK", "GCLK"):
+                kind = "icg_clk" if pin == "CLK" else "icg_gclk"
+            elif unary(celltype):
+                kind = "buffer"
+            else:
+                continue
+            sites[(name, pin)] = (kind, clock_of(net))
+    return sites
+
+
+def read_clock_table(path):
+    """Runs of the planted clock faults: for the sampled runs (kind, edge, clock) -> {class: [failed,
+    planted]} and the failures of each sampled site over the classes, and every (site, edge) that
+    failed in any run."""
+    rates = collections.defaultdict(lambda: collections.defaultdict(lambda: [0, 0]))
+    sites = collections.defaultdict(lambda: collections.defaultdict(int))
+    failing = set()
+    header = None
+    with open(path) as file:
+        for number, line in enumerate(file, start=1):
+            text = line.rstrip("\n")
+            if not text.strip() or text.startswith("#"):
+                continue
+            fields = text.split("\t")
+            if header is None:
+                header = fields
+                missing = [column for column in CLOCK_TABLE_COLUMNS + ("site",) if column not in header]
+                if missing:
+                    raise Failure(f"{path} line {number}: the header lacks {', '.join(missing)}")
+                continue
+            if len(fields) != len(header):
+                raise Failure(f"{path} line {number}: {len(fields)} fields, the header has {len(header)}")
+            row = dict(zip(header, fields))
+            if row["kind"] not in CLOCK_KINDS or row["edge"] not in ("str", "stf") \
+                    or row["clock"] not in ("clk", "reg_clk", "tck"):
+                raise Failure(f"{path} line {number}: cannot read the kind, edge or clock: {text[:100]}")
+            try:
+                planted, failed = int(row["planted"]), int(row["failed"])
+            except ValueError:
+                raise Failure(f"{path} line {number}: planted and failed must be counts: {text[:100]}")
+            if failed:
+                failing.add((row["site"].replace("\\", ""), row["edge"]))
+            if row["source"] != "sample":
+                continue
+            key = (row["kind"], row["edge"], row["clock"])
+            entry = rates[key][row["class"]]
+            entry[0] += failed
+            entry[1] += planted
+            sites[key][row["site"]] += failed
+    if header is None:
+        raise Failure(f"{path}: no header line")
+    return rates, sites, failing
 
 
 # MACRO SHADOW
@@ -201,6 +314,8 @@ def main():
     parser.add_argument("--boundary", help="file for the sites of the BD class (default: <out>.boundary.tsv)")
     parser.add_argument("--pending", help="the sign-off pending list: a key and its reason on each line")
     parser.add_argument("--masks", help="masks.tsv: flops not credited in transition patterns of a clock")
+    parser.add_argument("--clock-table", help="runs of planted clock-network faults, the ground of the clock credit")
+    parser.add_argument("--log", help="the generator's log, for the figures of the compaction")
     parser.add_argument("--no-targets", action="store_true",
                         help="a short pattern set: give the figures and leave the targets unjudged")
     arguments = parser.parse_args()
@@ -215,7 +330,13 @@ def main():
             patterns[pattern.index] = (pattern.cls, pattern.clock, pattern.pulses, pattern.toggles)
         faults = read_faults(arguments.faults)
         pending = read_pending(arguments.pending) if arguments.pending else {}
-        masks = read_masks(arguments.masks) if arguments.masks else set()
+        masks, through = read_masks(arguments.masks) if arguments.masks else (set(), set())
+        clock_table = read_clock_table(arguments.clock_table) if arguments.clock_table else None
+        compaction = None
+        if arguments.log:
+            with open(arguments.log) as file:
+                found = [line.strip() for line in file if line.startswith("compaction:")]
+            compaction = found[-1] if found else "none (the log has no compaction line)"
     except (Failure, OSError) as error:
         print(f"report: FAIL ({error})")
         return 1
@@ -333,20 +454,68 @@ def main():
     figures = {group: coverage(counts[group]) for group in counts}
     collapsed_figures = {group: coverage(collapsed[group]) for group in collapsed}
 
+    # CLOCK-NETWORK CREDIT
+    # A transition fault of the clock network counts as detected only when its own site and
+    # edge failed a planted run. The sampled fail rates of each kind, edge and clock give an
+    # estimate for the sites that were not planted, which is reported and not credited.
+    sites = clock_sites(model)
+    clock_faults = collections.Counter()
+    credited_keys = set()
+    failing_sites = set()
+    clock_rows = []
+    estimate = 0.0
+    if clock_table is not None:
+        rates, sampled, failing_sites = clock_table
+        for key in sorted(sampled, key=lambda key: (CLOCK_KINDS.index(key[0]), key[1], key[2])):
+            failing = sum(1 for failed in sampled[key].values() if failed)
+            if sampled[key] and failing == len(sampled[key]):
+                credited_keys.add(key)
+            clock_rows.append((key, failing, len(sampled[key]), rates[key]))
+    sample_rate = {key: failing / total for key, failing, total, _ in clock_rows if total}
+    credit_counts = collections.Counter(counts["transition"])
+    credit_collapsed = collections.Counter(collapsed["transition"])
+    credited = collections.Counter()
+    for number, fault in faults:
+        if fault.model not in GROUPS["transition"] or (fault.instance, fault.pin) not in sites:
+            continue
+        kind, clock = sites[(fault.instance, fault.pin)]
+        key = (kind, fault.model, clock)
+        clock_faults[key] += 1
+        if fault.cls == "ND":
+            estimate += sample_rate.get(key, 0.0)
+        if fault.cls == "ND" and (f"{fault.instance}/{fault.pin}", fault.model) in failing_sites:
+            credited[key] += 1
+            credit_counts["ND"] -= 1
+            credit_counts["DI"] += 1
+            if fault.rep == fault.id:
+                credit_collapsed["ND"] -= 1
+                credit_collapsed["DI"] += 1
+    credit_figures = coverage(credit_counts)
+    credit_collapsed_figures = coverage(credit_collapsed)
+    estimate_counts = collections.Counter(counts["transition"])
+    estimate_counts["ND"] -= round(estimate)
+    estimate_counts["DI"] += round(estimate)
+    estimate_figures = coverage(estimate_counts)
+
     # TARGETS
     verdicts = []
     for group, (key, target) in TARGETS.items():
         value = figures[group]["test_excl_bd"]
+        basis = ""
+        if group == "transition" and clock_table is not None:
+            value = credit_figures["test_excl_bd"]
+            basis = " with clock credit"
         if arguments.no_targets:
-            verdicts.append((group, f"not judged ({value:.2f}%, a short pattern set)", False))
+            verdicts.append((group, f"not judged ({value:.2f}%{basis}, a short pattern set)", False))
         elif value >= target and key in pending:
-            verdicts.append((group, f"met ({value:.2f}% >= {target:.0f}%), but the pending list still holds {key}", True))
+            verdicts.append((group, f"met ({value:.2f}%{basis} >= {target:.0f}%), but the pending list still holds {key}",
+                             True))
         elif value >= target:
-            verdicts.append((group, f"met ({value:.2f}% >= {target:.0f}%)", False))
+            verdicts.append((group, f"met ({value:.2f}%{basis} >= {target:.0f}%)", False))
         elif key in pending:
-            verdicts.append((group, f"missed ({value:.2f}% < {target:.0f}%), pending: {pending[key]}", False))
+            verdicts.append((group, f"missed ({value:.2f}%{basis} < {target:.0f}%), pending: {pending[key]}", False))
         else:
-            verdicts.append((group, f"MISSED ({value:.2f}% < {target:.0f}%), not in the pending file", True))
+            verdicts.append((group, f"MISSED ({value:.2f}%{basis} < {target:.0f}%), not in the pending file", True))
 
     # REPORT
     lines = []
@@ -369,6 +538,11 @@ def main():
         out(f"{label}_shadow_faults {sum(shadow_counts[group]['with'].values())}\n")
         out(f"{label}_shadow_test_coverage_without_macro {without_macro:.2f}%\n")
         out(f"{label}_shadow_test_coverage_with_macro {with_macro:.2f}%\n")
+    out(f"clock_network_transition_faults {sum(clock_faults.values())}\n")
+    out(f"clock_network_transition_credited {sum(credited.values())}"
+        f"{'' if clock_table is not None else ' (no table of planted clock faults given)'}\n")
+    out(f"transition_test_coverage_excl_bd_with_clock_credit {credit_figures['test_excl_bd']:.2f}%\n")
+    out(f"transition_test_coverage_all_with_clock_credit {credit_figures['test_all']:.2f}%\n")
     out(f"patterns_total {len(patterns)}\n")
     for cls in ("chain", "stuck", "transition", "macro"):
         out(f"patterns_{cls} {pattern_classes.get(cls, 0)}\n")
@@ -411,6 +585,33 @@ def main():
         out(f"target {group}: {verdict}\n")
     out("\n")
 
+    out("CLOCK-NETWORK TRANSITION FAULTS\n")
+    if clock_table is None:
+        out("No table of planted clock faults was given, so none is credited.\n")
+    else:
+        out(f"Credit from {arguments.clock_table}: a fault whose own site and edge failed a planted run, "
+            f"and no other. At the sampled fail rates about {round(estimate)} faults would be detected, which is an "
+            f"estimate and not credited ({estimate_figures['test_excl_bd']:.2f}% test coverage excl. BD).\n")
+    rows = []
+    keys = sorted(set(clock_faults) | {key for key, _, _, _ in clock_rows},
+                  key=lambda key: (CLOCK_KINDS.index(key[0]), key[1], key[2] or ""))
+    by_key = {key: (failing, total, classes) for key, failing, total, classes in clock_rows}
+    for key in keys:
+        failing, total, classes = by_key.get(key, (0, 0, {}))
+        rates = ", ".join(f"{cls} {entry[0]}/{entry[1]}" for cls, entry in sorted(classes.items())) or "-"
+        rows.append([key[0], key[1], key[2] or "-", clock_faults[key], f"{failing}/{total}" if total else "-",
+                     rates, credited[key]])
+    out(table(rows, ["kind", "edge", "clock", "faults", "sites failing", "failed by class", "credited"])
+        if rows else "none\n")
+    rows = []
+    for label, figure, collapsed_figure in (("without clock credit", figures["transition"],
+                                             collapsed_figures["transition"]),
+                                            ("with clock credit", credit_figures, credit_collapsed_figures)):
+        rows.append([label] + [f"{figure[key]:.2f}% ({collapsed_figure[key]:.2f}%)"
+                               for key in ("test_excl_bd", "fault_excl_bd", "test_all", "fault_all")])
+    out(table(rows, ["transition", "test cov. excl. BD", "fault cov. excl. BD", "test cov. all", "fault cov. all"]))
+    out("\n")
+
     out(f"MACRO SHADOW: {len(shadow)} pin sites (fanout of the macro outputs to the flops, fanin of the "
         f"macro inputs back to the flops)\n")
     rows = []
@@ -431,7 +632,12 @@ def main():
         + ", ".join(f"{vectors.get(f'capture_{clock}', 0)} capture_{clock} ({stil.CLOCK_PERIOD_NS[clock]:g} ns)"
                     for clock in ("clk", "reg_clk", "tck"))
         + f"; {sum(vectors.values())} in all\n")
-    out(f"test time per block copy at the 100 MHz shift: {time_ns / 1000:.2f} us\n\n")
+    out(f"test time per block copy at the 100 MHz shift: {time_ns / 1000:.2f} us\n")
+    if compaction is not None:
+        out(f"generator {compaction}\n")
+    if through:
+        out(f"two-cycle pins read only where stable since the pulse before: {len(through)}\n")
+    out("\n")
 
     out("TRANSITION DETECTIONS BY OBSERVATION POINT\n")
     rows = [[key, number] for key, number in sorted(observed_kinds.items())]

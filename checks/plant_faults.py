@@ -9,7 +9,8 @@ import subprocess
 import sys
 import time
 
-sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
 import liberty
 
 
@@ -248,7 +249,16 @@ def key_of(fault):
     return fault["model"], fault["kind"], fault["clock"]
 
 
-def sample(faults, stil, count, seed):
+def sample(faults, stil, count, seed, share_pattern=None, share=0):
+    # A share of the sample comes from the cells whose names match share_pattern, such as an
+    # ECO's own cells, spread over the models, pattern classes and clocks like the rest.
+    chosen = []
+    if share_pattern and share:
+        pattern = re.compile(share_pattern)
+        picked, _ = sample([fault for fault in faults if pattern.search(fault["instance"])], stil, share, seed)
+        chosen += picked
+        taken = {fault["id"] for fault in picked}
+        faults = [fault for fault in faults if fault["id"] not in taken]
     groups = collections.defaultdict(list)
     for fault in faults:
         if fault["class"] in ("DS", "DI"):
@@ -259,7 +269,6 @@ def sample(faults, stil, count, seed):
     keys = sorted(groups)
     for key in keys:
         generator.shuffle(groups[key])
-    chosen = []
     while len(chosen) < count and any(groups[key] for key in keys):
         for key in keys:
             if groups[key] and len(chosen) < count:
@@ -364,6 +373,269 @@ def run(command, log_path, timeout):
     return {"outcome": "error", "line": f"exit {status}: {line}", "seconds": seconds}
 
 
+# CLOCK-PIN FAULTS
+# A clock-pin transition fault is planted as a gross delay of the faulty edge, the same delay
+# as the data-pin faults of that clock (longer than its capture period). The delayed edge is
+# inertial, so a slow rise swallows the pulse and a slow fall merges it with the next one, and
+# the flops behind the site miss that capture edge. The runs load and unload in parallel, so
+# only the capture pulses of each pattern class see the fault.
+CLOCK_KINDS = ("flop", "icg_clk", "icg_gclk", "buffer")
+CLOCK_CLASSES = ("stuck", "transition", "macro")
+CREDITED = ("DS", "DI")
+
+
+def load_model(path, top):
+    sys.path.insert(0, os.path.join(os.path.dirname(HERE), "atpg"))
+    import model
+    import scenes
+    try:
+        netlist = model.Netlist(path, top)
+    except model.Failure as error:
+        raise Failure(str(error))
+    masters = {master for _, master, _ in netlist.instances if not model.physical_kind(master)}
+    library = liberty.Library(scenes.liberty_files("TT", []), wanted=masters)
+    types = {}
+    for name in sorted(masters - set(library.cells)):
+        macro_path = os.path.join(scenes.PLATFORM, "lib", "NLDM", f"{name}.lib")
+        if not os.path.exists(macro_path):
+            raise Failure(f"cell type {name} is in no Liberty file")
+        widths = model.bus_widths(macro_path)
+        for cell_name, cell in liberty.Library([macro_path], wanted={name}).cells.items():
+            types[cell_name] = model.classify(cell_name, cell, widths)
+    for name, cell in library.cells.items():
+        types[name] = model.classify(name, cell, {})
+    try:
+        design = model.Model(netlist, types)
+        design.trace_clocks()
+    except model.Failure as error:
+        raise Failure(str(error))
+    return design
+
+
+def clock_sites(design):
+    """Pins on the clock network by kind, each with the clock port it comes from."""
+    memo = {}
+    sites = []
+    for name, cell, nets in design.instances:
+        for (pin, _), net in zip(cell.pins, nets):
+            if net is None or net not in design.clocknets:
+                continue
+            if cell.cls in ("sdff_rise", "sdff_fall", "dff_asr") and pin == "CLK":
+                kind = "flop"
+            elif cell.cls == "icg":
+                kind = "icg_clk" if pin == "CLK" else "icg_gclk" if pin == "GCLK" else None
+            elif cell.cls == "comb" and cell.unary is not None:
+                kind = "buffer"
+            else:
+                kind = None
+            if kind is None:
+                continue
+            clock, _ = design.clock_root(net, f"{name}/{pin}", memo)
+            sites.append({"instance": name, "pin": pin, "celltype": cell.name, "kind": kind, "clock": clock})
+    return sites
+
+
+def spread(indices, count):
+    """An even choice over the list that keeps the last entry."""
+    if count >= len(indices):
+        return list(indices)
+    if count == 1:
+        return [indices[-1]]
+    return [indices[pick * (len(indices) - 1) // (count - 1)] for pick in range(count)]
+
+
+def clock_main(arguments, started):
+    try:
+        for folder in ("runs", "stil"):
+            os.makedirs(os.path.join(arguments.work, folder), exist_ok=True)
+        faults = read_faults(arguments.faults)
+        stil = Stil(arguments.stil)
+        design = load_model(arguments.netlist, arguments.top)
+        sites = clock_sites(design)
+        if not sites:
+            raise Failure(f"{arguments.netlist} has no clock-network pins")
+        by_pin = {(site["instance"], site["pin"]): site for site in sites}
+
+        # Pattern classes and clocks as the STIL annotations give them.
+        groups = collections.defaultdict(list)
+        for index, kind in sorted(stil.patterns.items()):
+            if kind["class"] in CLOCK_CLASSES:
+                if kind["clock"] not in CLOCKS:
+                    raise Failure(f"pattern {index} has the clock {kind['clock']}")
+                groups[(kind["class"], kind["clock"])].append(index)
+        if not groups:
+            raise Failure(f"{arguments.stil} holds no stuck, transition or macro pattern")
+
+        # Claims: clock-network transition faults that the list credits.
+        claims = []
+        for fault in faults:
+            if fault["model"] in ("str", "stf") and (fault["instance"], fault["pin"]) in by_pin \
+                    and fault["class"] in CREDITED:
+                site = by_pin[(fault["instance"], fault["pin"])]
+                if fault["class"] == "DI":
+                    index, clock = 0, "chain"
+                else:
+                    index = int(fault["pattern"]) if fault["pattern"] != "-" else -1
+                    if index not in stil.patterns or stil.patterns[index]["class"] == "chain":
+                        raise Failure(f"fault {fault['id']} is DS with the pattern {fault['pattern']}")
+                    clock = stil.patterns[index]["clock"]
+                    if clock != site["clock"]:
+                        raise Failure(f"fault {fault['id']} on a {site['clock']} pin is credited to pattern {index} "
+                                      f"of {clock}")
+                claims.append(dict(fault, kind=site["kind"], clock=clock, index=index, edge=fault["model"]))
+
+        # Sample: the same sites for both edges.
+        generator = random.Random(arguments.seed)
+        available = collections.defaultdict(list)
+        for site in sites:
+            available[(site["kind"], site["clock"])].append(site)
+        chosen = []
+        for key in sorted(available):
+            members = sorted(available[key], key=lambda site: (site["instance"], site["pin"]))
+            generator.shuffle(members)
+            for site in sorted(members[:arguments.count], key=lambda site: (site["instance"], site["pin"])):
+                for edge in ("str", "stf"):
+                    chosen.append(dict(site, model=edge, edge=edge, id=f"{site['instance']}/{site['pin']} {edge}"))
+        planted = chosen + claims
+
+        netlist = NetlistText(arguments.netlist, arguments.top)
+        outputs = output_pins(arguments.liberty, {netlist.master(fault["instance"]) for fault in planted})
+        os.makedirs(os.path.dirname(os.path.abspath(arguments.planted)), exist_ok=True)
+        with open(arguments.planted, "w") as file:
+            file.write(plant(netlist, planted, outputs))
+
+        selections = {}
+        for (kind, clock), indices in sorted(groups.items()):
+            selections[(kind, clock)] = spread(indices, arguments.clock_patterns)
+        stil_paths = {}
+        for key, selection in selections.items():
+            stil_paths[key] = os.path.abspath(os.path.join(arguments.work, "stil", f"{key[0]}_{key[1]}.stil"))
+            with open(stil_paths[key], "w") as file:
+                file.write(stil.subset(selection))
+        for fault in claims:
+            key = ("pattern", fault["index"])
+            if key not in stil_paths:
+                stil_paths[key] = os.path.abspath(os.path.join(arguments.work, "stil", f"pattern_{fault['index']}.stil"))
+                with open(stil_paths[key], "w") as file:
+                    file.write(stil.subset([fault["index"]]))
+    except (Failure, KeyError, ValueError, OSError) as error:
+        print(f"check-planted-clock-faults: FAIL ({error})")
+        return 1
+
+    counts = collections.Counter((site["kind"], site["clock"]) for site in sites)
+    print("clock-network sites (kind, clock: sampled of all):")
+    for key in sorted(counts):
+        print(f"  {key[0]} {key[1]}: {min(arguments.count, counts[key])} of {counts[key]}")
+    print("patterns (class, clock: run of all):")
+    for key in sorted(groups):
+        print(f"  {key[0]} {key[1]}: {len(selections[key])} of {len(groups[key])}")
+    print(f"planted: {len(chosen)} sampled faults, {len(claims)} credited by {arguments.faults}")
+    if arguments.prepare:
+        return 0
+
+    # Each sampled fault runs with the patterns of every class of its clock, and each credited
+    # fault with its own pattern. The load and unload are parallel, except for the chain test.
+    jobs = []
+    for number, fault in enumerate(planted):
+        if number < len(chosen):
+            for key in sorted(selections):
+                if key[1] == fault["clock"]:
+                    jobs.append((number, key, "parallel"))
+        else:
+            jobs.append((number, ("pattern", fault["index"]), "serial" if fault["index"] == 0 else "parallel"))
+
+    def simulate(stil_path, number, name, mode):
+        command = f"{arguments.simulate} +stil={stil_path} +mode={mode} +planted={number}"
+        if number >= 0:
+            command += " +max_mismatches=1"
+        return run(command, os.path.join(arguments.work, "runs", f"{name}.log"), arguments.timeout)
+
+    good_runs = []
+    for key in sorted({key for _, key, _ in jobs}, key=str):
+        mode = "serial" if key == ("pattern", 0) else "parallel"
+        good_runs.append((key, simulate(stil_paths[key], -1, f"good_{key[0]}_{key[1]}", mode)))
+        if good_runs[-1][1]["outcome"] != "pass":
+            print(f"no fault, {key[0]} {key[1]}: {good_runs[-1][1]['line']}")
+            print(f"check-planted-clock-faults: FAIL (the run of {key[0]} {key[1]} with no fault planted gives "
+                  f"{good_runs[-1][1]['outcome']})")
+            return 1
+    print(f"no fault: {len(good_runs)} pattern copies pass "
+          f"({sum(result['seconds'] for _, result in good_runs):.0f} s)")
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        results = list(pool.map(lambda job: simulate(stil_paths[job[1]], job[0], f"{label(job[0])}_{job[1][0]}_{job[1][1]}",
+                                                     job[2]), jobs))
+
+    # TABLE
+    rows = []
+    errors = []
+    for (number, key, _), result in zip(jobs, results):
+        fault = planted[number]
+        kind_of_run = stil.patterns[key[1]]["class"] if key[0] == "pattern" else key[0]
+        clock = fault["clock"]
+        where = ""
+        if result["outcome"] == "fail":
+            where = f"chain {result['chain']} position {result['position']} {result['flop']}" if result["flop"] else "port"
+        rows.append({"number": label(number), "site": f"{fault['instance']}/{fault['pin']}", "kind": fault["kind"],
+                     "edge": fault["edge"], "class": kind_of_run, "clock": clock,
+                     "source": "sample" if number < len(chosen) else f"credited {fault['id']}",
+                     "patterns": len(selections[key]) if key in selections else 1,
+                     "planted": 1, "failed": int(result["outcome"] == "fail"), "first_mismatch": where})
+        if result["outcome"] == "error":
+            errors.append((fault, key, result["line"]))
+    columns = ("number", "site", "kind", "edge", "class", "clock", "source", "patterns", "planted", "failed",
+               "first_mismatch")
+    with open(arguments.table, "w") as file:
+        file.write("# generated by checks/plant_faults.py --clock-faults\n")
+        file.write("\t".join(columns) + "\n")
+        for row in rows:
+            file.write("\t".join(str(row[column]) for column in columns) + "\n")
+
+    print("fail rates (kind, edge, class, clock: failed of planted):")
+    table = collections.defaultdict(lambda: [0, 0])
+    for row in rows:
+        if row["source"] == "sample":
+            entry = table[(row["kind"], row["edge"], row["class"], row["clock"])]
+            entry[0] += row["failed"]
+            entry[1] += 1
+    for key in sorted(table, key=lambda key: (CLOCK_KINDS.index(key[0]), key[1], key[3], key[2])):
+        failed, total = table[key]
+        print(f"  {key[0]:8} {key[1]}  {key[2]:10} {key[3]:7} {failed:4} of {total:4}  {100.0 * failed / total:5.1f}%")
+    either = collections.defaultdict(set)
+    sample_sites = collections.defaultdict(set)
+    for row in rows:
+        if row["source"] == "sample":
+            sample_sites[(row["kind"], row["edge"], row["clock"])].add(row["site"])
+            if row["failed"]:
+                either[(row["kind"], row["edge"], row["clock"])].add(row["site"])
+    print("fail rates over all classes of the clock (kind, edge, clock: sites failing any class):")
+    for key in sorted(sample_sites, key=lambda key: (CLOCK_KINDS.index(key[0]), key[1], key[2])):
+        print(f"  {key[0]:8} {key[1]}  {key[2]:7} {len(either[key]):4} of {len(sample_sites[key]):4}")
+
+    passing = [row for row in rows if row["source"] != "sample" and not row["failed"]]
+    for row in passing:
+        print(f"credited clock fault passes: {row['source'][len('credited '):]} {row['edge']} at {row['site']} "
+              f"({row['kind']}, {row['class']} {row['clock']})")
+    for fault, key, line in errors:
+        print(f"no result: {fault['id']} with {key[0]} {key[1]}: {line}")
+    seconds = [result["seconds"] for result in results]
+    timing = (f"{len(results)} runs, {min(seconds):.0f} to {max(seconds):.0f} s a run, "
+              f"{time.time() - started:.0f} s in all, {arguments.jobs} at a time")
+    print(f"time: {timing}")
+    if passing or errors:
+        reasons = []
+        if passing:
+            reasons.append(f"{len(passing)} credited clock faults pass the patterns, "
+                           f"{passing[0]['source'][len('credited '):]} {passing[0]['edge']} at {passing[0]['site']} first")
+        if errors:
+            reasons.append(f"{len(errors)} runs without a result")
+        print(f"check-planted-clock-faults: FAIL ({'; '.join(reasons)})")
+        return 1
+    print(f"check-planted-clock-faults: PASS ({len(claims)} credited clock faults fail their patterns; "
+          f"{len(chosen)} sampled faults tabled in {arguments.table}; {timing})")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--faults", required=True)
@@ -375,19 +647,32 @@ def main():
     parser.add_argument("--simulate", required=True, help="command that runs the pattern testbench on the planted netlist")
     parser.add_argument("--work", required=True)
     parser.add_argument("--count", type=int, default=200)
+    parser.add_argument("--share-cells", help="pattern of the cell names that a share of the sample comes from")
+    parser.add_argument("--share", type=int, default=0, help="faults of the sample at those cells, at most")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--prepare", action="store_true", help="write the planted netlist and the STIL copies only")
+    parser.add_argument("--clock-faults", action="store_true",
+                        help="transition faults on the clock network: --count sites of each kind and clock")
+    parser.add_argument("--clock-patterns", type=int, default=200, help="patterns run of each class and clock")
+    parser.add_argument("--table", help="result of every clock-fault run")
     arguments = parser.parse_args()
     started = time.time()
+    if arguments.clock_faults:
+        if not arguments.table:
+            parser.error("--clock-faults needs --table")
+        return clock_main(arguments, started)
 
     try:
         for folder in ("runs", "stil"):
             os.makedirs(os.path.join(arguments.work, folder), exist_ok=True)
         faults = read_faults(arguments.faults)
         stil = Stil(arguments.stil)
-        chosen, available = sample(faults, stil, arguments.count, arguments.seed)
+        chosen, available = sample(faults, stil, arguments.count, arguments.seed, arguments.share_cells, arguments.share)
+        if arguments.share_cells:
+            matching = sum(1 for fault in chosen if re.search(arguments.share_cells, fault["instance"]))
+            print(f"planted faults: {matching} of {len(chosen)} at cells matching {arguments.share_cells}")
         if not chosen:
             raise Failure(f"{arguments.faults} has no fault classed DS or DI")
 

@@ -8,17 +8,55 @@ link_design ragwort_dbp
 # CONSTRAINTS OF THE CAPTURE MODE
 read_sdc $::env(MASKS_SDC)
 
+# EXCEPTIONS
 # Launch-on-capture patterns pulse one clock at its period, so only paths that the capture
-# mode times from that clock to that clock may be strobed. A false or multicycle setup path
-# inside one clock would need a mask of its own, and none is expected.
+# mode times from that clock to that clock may be strobed. The one exception kept is a
+# two-cycle setup path named by -through pins alone (the bypass of a macro whose write and
+# read do not fit in one cycle). The generator reads such a pin at a pulse only when its net
+# held its value over the pulse before. Any other false or multicycle setup path is refused.
 write_sdc -no_timestamp $::env(MASKS_OUT).sdc
 set written [open $::env(MASKS_OUT).sdc]
 set sdc_text [read $written]
 close $written
 file delete $::env(MASKS_OUT).sdc
-foreach line [split $sdc_text "\n"] {
-  if {[regexp {^set_multicycle_path} $line] || ([regexp {^set_false_path} $line] && ![regexp {\-hold} $line])} {
-    error "capture mode has an exception that the masks do not handle: $line"
+
+set through_pins {}
+foreach line [split [regsub -all {\\\n\s*} $sdc_text " "] "\n"] {
+  set shown [string range $line 0 239]
+  if {[regexp {^set_false_path} $line] && ![regexp {\-hold} $line]} {
+    error "capture mode has an exception that the masks do not handle: $shown"
+  }
+  if {![regexp {^set_multicycle_path} $line]} {
+    continue
+  }
+  set bare [regsub -all {\{[^\}]*\}} $line "{}"]
+  set options [lsort -unique [regexp -all -inline -- {-[a-z_]+} $bare]]
+  set pins {}
+  foreach {match name} [regexp -all -inline -- {get_pins \{([^\}]*)\}} $line] {
+    lappend pins $name
+  }
+  set setup [expr {[lsearch $options -hold] < 0}]
+  set multiplier [lindex [regexp -inline -- {(\d+)\s*$} $line] 1]
+  set allowed [expr {[lsearch $options -through] >= 0 && [llength $pins] > 0
+                     && ![regexp {get_(cells|nets|ports|clocks)} $line]
+                     && (!$setup || $multiplier eq "2")}]
+  foreach option $options {
+    if {$option ni {-setup -hold -through}} {
+      set allowed 0
+    }
+  }
+  if {!$allowed} {
+    error "capture mode has an exception that the masks do not handle: $shown"
+  }
+  if {$setup} {
+    lappend through_pins {*}$pins
+  }
+}
+set through_pins [lsort -unique $through_pins]
+foreach name $through_pins {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} {
+    error "the multicycle pin $name is not one input pin of the netlist"
   }
 }
 
@@ -59,5 +97,11 @@ dict for {name clock} $domain {
     incr masked
   }
 }
+
+# MULTICYCLE PINS
+foreach name $through_pins {
+  puts $out "through\t$name"
+}
 close $out
 puts "masks: $masked endpoints masked for launch-on-capture patterns"
+puts "masks: [llength $through_pins] two-cycle pins, read only where stable since the pulse before"

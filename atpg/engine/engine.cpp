@@ -210,6 +210,8 @@ void Engine::random_phase(int cls, int clock, bool stuck)
         block.count = 64;
         block.load.resize(model.flops.size());
         for (auto &w : block.load) w = known_word(random.next());
+        for (size_t f = 0; f < model.flops.size(); f++)
+            if (model.flops[f].control) block.load[f] = const_word(control_fill(model, (int)f, cls, 0));
         uint64_t a = random.next(), b = random.next(), c = random.next();
         block.rst = known_word(a | b | c);
         a = random.next(), b = random.next(), c = random.next();
@@ -290,6 +292,148 @@ void Engine::cross_simulate(size_t first_pattern, bool stuck)
     print(line);
 }
 
+// TESTER TIME
+// The vectors of the tester file: each pattern loads while the one before unloads, then takes
+// three dead cycles and its pulses, and one more load ends the set.
+void Engine::tester_time(long &cycles, double &microseconds) const
+{
+    static const double period[] = {1.0, 5.0, 20.0, 10.0};
+    int shift = 0;
+    for (const Chain &c : model.chains) shift = std::max(shift, c.length);
+    cycles = 0;
+    double ns = 0;
+    for (const Pattern &p : pattern_list) {
+        cycles += 2 + shift;
+        ns += 10.0 * (2 + shift);
+        if (p.pulses == "-") continue;
+        cycles += 3 + (long)p.pulses.size();
+        ns += 30.0;
+        for (char pulse : p.pulses) ns += pulse == 'S' ? 10.0 : period[p.clock];
+    }
+    cycles += 3 + shift;
+    ns += 10.0 * (3 + shift);
+    microseconds = ns / 1000.0;
+}
+
+// REVERSE-ORDER COMPACTION
+// The patterns are simulated from the last to the first against the faults the set detects, and
+// a pattern is kept only when it detects a fault that no later kept pattern detects. Each fault is
+// credited to the last pattern that detects it, which is always kept.
+void Engine::compact()
+{
+    long cycles_before;
+    double time_before;
+    tester_time(cycles_before, time_before);
+    size_t count_before = pattern_list.size();
+
+    std::vector<int> targets;
+    std::vector<uint8_t> possible_only(faults.groups.size(), 0);
+    for (size_t g = 0; g < faults.groups.size(); g++) {
+        bool ds = false, pd = false;
+        for (int id : faults.groups[g]) {
+            ds |= faults.faults[id].cls == DS;
+            pd |= faults.faults[id].cls == PD;
+        }
+        if (ds || pd) targets.push_back((int)g);
+        possible_only[g] = !ds && pd;
+    }
+    std::vector<uint8_t> done(faults.groups.size(), 0);
+    std::vector<uint8_t> keep(pattern_list.size(), 0);
+    std::vector<int> credit_pattern(faults.groups.size(), -1), credit_observer(faults.groups.size(), -1);
+    if (!pattern_list.empty() && pattern_list[0].cls == CHAIN_TEST) keep[0] = 1;
+
+    for (int end = (int)pattern_list.size(); end > 0;) {
+        int cls = pattern_list[end - 1].cls, clock = pattern_list[end - 1].clock;
+        if (cls == CHAIN_TEST) {
+            end--;
+            continue;
+        }
+        int begin = end - 1;
+        while (begin > 0 && end - begin < 64 && pattern_list[begin - 1].cls == cls && pattern_list[begin - 1].clock == clock) begin--;
+        Block block;
+        block.protocol = make_protocol(model, cls, clock);
+        block.count = end - begin;
+        block.load.assign(model.flops.size(), const_word(0));
+        uint64_t rst = 0, reg_rst = 0;
+        for (int lane = 0; lane < block.count; lane++) {
+            const Pattern &pat = pattern_list[begin + lane];
+            for (size_t f = 0; f < model.flops.size(); f++)
+                if (pat.load[f]) block.load[f] = known_word(known1(block.load[f]) | (1ull << lane));
+            rst |= (uint64_t)pat.rst << lane;
+            reg_rst |= (uint64_t)pat.reg_rst << lane;
+        }
+        block.rst = known_word(rst);
+        block.reg_rst = known_word(reg_rst);
+        simulate_block(model, block);
+
+        for (int stuck = 1; stuck >= 0; stuck--) {
+            if (!stuck && block.protocol.launch_pulse < 0) continue;
+            std::vector<int> groups;
+            for (int g : targets)
+                if (!done[g] && stuck_model(g) == (bool)stuck) groups.push_back(g);
+            std::vector<uint8_t> observe = observe_mask(block.protocol, stuck);
+            std::vector<FaultResult> results(groups.size());
+            parallel_for((int)groups.size(), options.threads, [&](int i, int thread) {
+                int id = faults.groups[groups[i]][0];
+                for (int member : faults.groups[groups[i]])
+                    if (faults.faults[member].cls == DS || faults.faults[member].cls == PD) {
+                        id = member;
+                        break;
+                    }
+                results[i] = simulators[thread]->run(block, observe, sim_fault(model, faults.faults[id]), true);
+            });
+            for (size_t i = 0; i < groups.size(); i++) {
+                const FaultResult &r = results[i];
+                int g = groups[i];
+                if (possible_only[g] ? !r.possible : !r.detected) continue;
+                done[g] = 1;
+                credit_pattern[g] = begin + r.lane;
+                credit_observer[g] = r.observer;
+                keep[begin + r.lane] = 1;
+            }
+        }
+        end = begin;
+    }
+
+    // A fault the reverse pass did not find again keeps the pattern that first detected it
+    int missed = 0;
+    for (int g : targets) {
+        if (done[g]) continue;
+        missed++;
+        for (int id : faults.groups[g])
+            if (faults.faults[id].pattern >= 0) keep[faults.faults[id].pattern] = 1;
+    }
+    std::vector<int> renumber(pattern_list.size(), -1);
+    std::vector<Pattern> kept;
+    for (size_t i = 0; i < pattern_list.size(); i++)
+        if (keep[i]) {
+            renumber[i] = (int)kept.size();
+            kept.push_back(std::move(pattern_list[i]));
+        }
+    pattern_list.swap(kept);
+    for (size_t g = 0; g < faults.groups.size(); g++)
+        for (int id : faults.groups[g]) {
+            Fault &f = faults.faults[id];
+            if ((f.cls == DS || f.cls == PD) && done[g]) {
+                f.pattern = renumber[credit_pattern[g]];
+                f.clock = pattern_list[f.pattern].clock;
+                if (f.cls == DS) f.observer = credit_observer[g];
+            } else if (f.pattern >= 0) {
+                f.pattern = renumber[f.pattern];
+            }
+        }
+
+    long cycles_after;
+    double time_after;
+    tester_time(cycles_after, time_after);
+    char line[400];
+    std::snprintf(line, sizeof line,
+                  "compaction: %zu patterns, %ld tester cycles, %.2f us a copy before; %zu patterns, %ld tester cycles, %.2f us a copy after; "
+                  "%d classes not found again",
+                  count_before, cycles_before, time_before, pattern_list.size(), cycles_after, time_after, missed);
+    print(line);
+}
+
 // FLOW
 
 void Engine::run()
@@ -333,6 +477,10 @@ void Engine::run()
             f.cls = ND;
             f.cause = wanted ? ABORTED : NOT_MODELLED;
         }
+    }
+    if (options.compaction) {
+        report_coverage("before compaction");
+        compact();
     }
     report_coverage("final");
 }

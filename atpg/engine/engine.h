@@ -38,10 +38,13 @@ struct Options {
     int observe_first = 1;
     int observe_first_macro = 4;
     int sat_conflicts = 20000;
-    int macro_conflicts = 300;
+    int macro_conflicts = 1000;
     int transition_conflicts = 1000;
-    int transition_attempts = 60000;
+    int transition_attempts = 20000;
     double progress_interval = 30;
+    bool compaction = true;
+    bool assume_controls = true;   // first attempt with the control flops at their fill
+    bool retry_aborted = true;     // second attempt on every observation point after an abort
 };
 
 enum Reach : uint8_t { REACH_FLOP = 1, REACH_MACRO = 2, REACH_PORT = 4 };
@@ -100,6 +103,8 @@ private:
     void cross_simulate(size_t first_pattern, bool stuck);
     void fill_block(Block &block, const std::vector<Cube> &cubes);
     void conclude(bool stuck);
+    void compact();
+    void tester_time(long &cycles, double &microseconds) const;
     bool out_of_time() const;
     void report_coverage(const std::string &title);
 };

@@ -18,7 +18,8 @@ const char *phase_name(int cls, bool stuck)
 
 }  // namespace
 
-// Repeat fill: a free bit takes the care bit before it on the chain, 0 at the head
+// Repeat fill: a free bit takes the care bit before it on the chain, 0 at the head. A free control
+// flop takes its own fill instead.
 void Engine::fill_block(Block &block, const std::vector<Cube> &cubes)
 {
     block.count = (int)cubes.size();
@@ -31,6 +32,7 @@ void Engine::fill_block(Block &block, const std::vector<Cube> &cubes)
             for (int position = 0; position < chain.length; position++) {
                 int f = chain.flops[position];
                 int v = cube.load[f] >= 0 ? cube.load[f] : last;
+                if (cube.load[f] < 0 && model.flops[f].control) v = control_fill(model, f, block.protocol.cls, cube.macro_targets);
                 last = v;
                 if (v) block.load[f] = known_word(known1(block.load[f]) | (1ull << lane));
             }
@@ -92,6 +94,16 @@ void Engine::deterministic_phase(int cls, int clock, bool stuck)
     };
 
     int conflicts = cls == MACRO ? options.macro_conflicts : cls == TRANSITION ? options.transition_conflicts : options.sat_conflicts;
+    // The control flops at their fill, assumed in the first attempt; the second leaves them free
+    Cube controls;
+    bool any_control = false;
+    controls.load.assign(model.flops.size(), -1);
+    for (size_t f = 0; f < model.flops.size(); f++)
+        if (model.flops[f].control) {
+            controls.load[f] = (int8_t)control_fill(model, (int)f, cls, 0);
+            any_control = true;
+        }
+    bool assume = options.assume_controls && cls != MACRO && any_control;
     double sat_time = 0, sim_time = 0;
     int generated = 0, unsat = 0, blocked = 0, no_path = 0, aborted = 0, unverified = 0, merged = 0, detected_total = 0;
     size_t first_pattern = pattern_list.size();
@@ -106,13 +118,17 @@ void Engine::deterministic_phase(int cls, int clock, bool stuck)
                       unverified, (int)(pattern_list.size() - first_pattern), detected_total, elapsed(), sat_time, sim_time);
         print(line);
     };
+    // Past the budget of solver attempts the rest of the targets get one short attempt each, which
+    // still settles the easy ones and the proofs of untestability.
+    bool short_attempts = false;
     while (cursor < queue.size()) {
-        if (budget >= 0 && attempts >= budget) {
+        if (budget >= 0 && attempts >= budget && !short_attempts) {
             int left = 0;
             for (size_t i = cursor; i < queue.size(); i++) left += group_open(faults, queue[i]);
             print("  budget of " + std::to_string(budget) + " solver attempts reached: " + std::to_string(left) +
-                  " open targets of this phase not tried, they stay ND aborted");
-            break;
+                  " open targets of this phase left, each gets one attempt of " + std::to_string(std::max(1, conflicts / 10)) +
+                  " conflicts");
+            short_attempts = true;
         }
         if (out_of_time()) {
             int left = 0;
@@ -146,11 +162,14 @@ void Engine::deterministic_phase(int cls, int clock, bool stuck)
             SatGenerator &sat = *generators[thread];
             int g = primaries[i];
             SimFault fault = sim_fault(model, faults.faults[target_of(g)]);
-            // The three-frame macro instances seldom finish a proof, so they get one short attempt
-            SatAnswer a = sat.generate(protocol, fault, THREE_VALUED, nullptr, cls == STUCK ? conflicts / 4 : conflicts,
-                                       cls == MACRO ? options.observe_first_macro : options.observe_first);
+            // The three-frame macro instances seldom finish a proof, so they get one attempt. The
+            // others are tried first on one observation point, stuck-at with a quarter of the conflicts.
+            int first = short_attempts ? std::max(1, conflicts / 10) : cls == STUCK ? conflicts / 4 : conflicts;
+            int points = short_attempts ? 0 : cls == MACRO ? options.observe_first_macro : options.observe_first;
+            SatAnswer a = sat.generate(protocol, fault, THREE_VALUED, assume && !short_attempts ? &controls : nullptr, first, points);
             bool proved = a.status == SAT_UNSAT && a.complete;
-            if (cls != MACRO && !proved && a.status != SAT_FOUND && a.status != SAT_NO_PATH && a.status != SAT_X_BLOCKED)
+            bool retry = !short_attempts && (a.status == SAT_UNSAT || options.retry_aborted);
+            if (cls != MACRO && !proved && retry && a.status != SAT_FOUND && a.status != SAT_NO_PATH && a.status != SAT_X_BLOCKED)
                 a = sat.generate(protocol, fault, THREE_VALUED, nullptr, conflicts);
             if (a.status == SAT_FOUND) {
                 for (int c : candidates[i]) {
@@ -161,6 +180,7 @@ void Engine::deterministic_phase(int cls, int clock, bool stuck)
                         if (b.cube.load[f] >= 0) a.cube.load[f] = b.cube.load[f];
                     if (b.cube.rst >= 0) a.cube.rst = b.cube.rst;
                     if (b.cube.reg_rst >= 0) a.cube.reg_rst = b.cube.reg_rst;
+                    a.cube.macro_targets |= b.cube.macro_targets;
                     merges[i]++;
                 }
             }

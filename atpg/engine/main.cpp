@@ -16,7 +16,8 @@ void usage()
                  "usage: atpg --model model.txt [--masks masks.tsv] --patterns patterns.txt --faults faults.tsv\n"
                  "            [--log atpg.log] [--seed N] [--threads N] [--classes chain,stuck,transition,macro] [--time-limit S]\n"
                  "            [--conflicts N] [--macro-conflicts N] [--transition-conflicts N] [--transition-attempts N]\n"
-                 "            [--observe-first N] [--compaction N] [--batch-floor N]\n");
+                 "            [--observe-first N] [--compaction N] [--batch-floor N] [--no-compaction]\n"
+                 "            [--free-controls] [--no-retry-aborted]\n");
 }
 
 Options parse_options(int argc, char **argv)
@@ -43,6 +44,9 @@ Options parse_options(int argc, char **argv)
         else if (key == "--transition-attempts") o.transition_attempts = std::stoi(value());
         else if (key == "--compaction") o.compaction_tries = std::stoi(value());
         else if (key == "--observe-first") o.observe_first = std::stoi(value());
+        else if (key == "--no-compaction") o.compaction = false;
+        else if (key == "--free-controls") o.assume_controls = false;
+        else if (key == "--no-retry-aborted") o.retry_aborted = false;
         else if (key == "--classes") {
             std::string list = value(), item;
             for (bool &c : o.classes) c = false;

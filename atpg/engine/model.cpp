@@ -194,6 +194,7 @@ void read_model(const std::string &path, Model &m)
     std::string line;
     std::vector<std::pair<std::string, std::string>> domain_lines;
     std::vector<std::vector<std::string>> scancells;
+    std::vector<std::vector<std::string>> control_lines;
     std::map<std::string, int> net_by_name;
     bool ended = false;
     int line_number = 0;
@@ -302,6 +303,13 @@ void read_model(const std::string &path, Model &m)
             std::string f;
             while (s >> f) fields.push_back(f);
             scancells.push_back(fields);
+        } else if (key == "control") {
+            std::vector<std::string> fields;
+            std::string f;
+            while (s >> f) fields.push_back(f);
+            if (fields.size() < 2 || (fields[1] != "hold" && fields[1] != "bypass") || (fields[1] == "bypass") != (fields.size() == 3))
+                throw std::runtime_error("unparsed control line " + std::to_string(line_number) + ": " + line);
+            control_lines.push_back(fields);
         } else if (key == "end") {
             ended = true;
         } else {
@@ -552,11 +560,34 @@ void read_model(const std::string &path, Model &m)
         if (f.chain < 0) throw std::runtime_error("flop off every chain: " + m.instances[f.instance].name);
     for (size_t f = 0; f < m.flops.size(); f++)
         if (m.flops[f].clock < 3) m.clock_flops[m.flops[f].clock].push_back((int)f);
+
+    // Control flops
+    m.bypass_flop.assign(m.macros.size(), -1);
+    for (auto &fields : control_lines) {
+        auto it = m.instance_index.find(fields[0]);
+        if (it == m.instance_index.end() || m.flop_of_instance[it->second] < 0) throw std::runtime_error("control record for a non-flop: " + fields[0]);
+        Flop &f = m.flops[m.flop_of_instance[it->second]];
+        if (fields[1] == "hold") {
+            f.control = CONTROL_HOLD;
+            continue;
+        }
+        auto macro = m.instance_index.find(fields[2]);
+        if (macro == m.instance_index.end() || m.macro_of_instance[macro->second] < 0) throw std::runtime_error("bypass of a non-macro: " + fields[2]);
+        int k = m.macro_of_instance[macro->second];
+        if (m.bypass_flop[k] >= 0) throw std::runtime_error("two bypass flops for " + fields[2]);
+        f.control = CONTROL_BYPASS;
+        f.bypass_macro = k;
+        m.bypass_flop[k] = m.flop_of_instance[it->second];
+    }
 }
 
-void read_masks(const std::string &path, const Model &m, std::vector<std::vector<bool>> &masked)
+void read_masks(const std::string &path, Model &m, std::vector<std::vector<bool>> &masked)
 {
     masked.assign(3, std::vector<bool>(m.flops.size(), false));
+    m.through_pins.clear();
+    m.through_net.clear();
+    m.through_net_list.clear();
+    m.through_count = 0;
     if (path.empty()) return;
     std::ifstream in(path);
     if (!in) throw std::runtime_error("cannot open " + path);
@@ -567,6 +598,27 @@ void read_masks(const std::string &path, const Model &m, std::vector<std::vector
         std::string name, clock;
         s >> name >> clock;
         if (name.empty()) continue;
+        if (name == "through") {
+            // The pin name follows the last slash, since instance names may hold slashes of their own
+            size_t slash = clock.rfind('/');
+            auto it = slash == std::string::npos ? m.instance_index.end() : m.instance_index.find(clock.substr(0, slash));
+            if (it == m.instance_index.end()) throw std::runtime_error("masks: unknown instance in line: " + line);
+            int gate = m.gate_of_instance[it->second];
+            const CellType &t = m.type_of(it->second);
+            int pin = t.pin(clock.substr(slash + 1));
+            if (gate < 0 || t.cls != CellClass::comb || pin < 0 || t.output[pin] || pin >= 32 || m.instances[it->second].nets[pin] < 0)
+                throw std::runtime_error("masks: not a connected input pin of a combinational cell: " + line);
+            if (m.through_pins.empty()) {
+                m.through_pins.assign(m.instances.size(), 0);
+                m.through_net.assign(m.net_count, 0);
+            }
+            if (!((m.through_pins[it->second] >> pin) & 1)) m.through_count++;
+            m.through_pins[it->second] |= 1u << pin;
+            int net = m.instances[it->second].nets[pin];
+            if (!m.through_net[net]) m.through_net_list.push_back(net);
+            m.through_net[net] = 1;
+            continue;
+        }
         auto it = m.instance_index.find(name);
         int c = clock_from_name(clock);
         if (it == m.instance_index.end() || m.flop_of_instance[it->second] < 0 || c == NO_CLOCK)

@@ -106,7 +106,11 @@ struct Flop {
     int chain = -1, position = -1;
     int inv_in = 0, inv_out = 0;
     int unload_key = 0;
+    int control = 0;  // CONTROL_HOLD or CONTROL_BYPASS: keeps its load through the capture
+    int bypass_macro = -1;
 };
+
+enum ControlRole { CONTROL_NONE = 0, CONTROL_HOLD = 1, CONTROL_BYPASS = 2 };
 
 struct Macro {
     int instance;
@@ -158,13 +162,22 @@ struct Model {
     std::vector<int> lockup_instances;
     std::vector<int> clock_flops[3];
     int rst_net = -1, reg_rst_net = -1, test_mode_net = -1, scan_en_net = -1;
+    std::vector<int> bypass_flop;  // per macro, -1 without a bypass
+
+    // Multicycle paths: input pins that may be read at a pulse only when the net did not change
+    // at the pulse before, bit per pin of each instance
+    std::vector<uint32_t> through_pins;
+    std::vector<uint8_t> through_net;
+    std::vector<int> through_net_list;
+    int through_count = 0;
+    bool through(int instance, int pin) const { return !through_pins.empty() && ((through_pins[instance] >> pin) & 1); }
 
     bool is_flop(int instance) const { return flop_of_instance[instance] >= 0; }
     const CellType &type_of(int instance) const { return types[instances[instance].type]; }
 };
 
 void read_model(const std::string &path, Model &model);
-void read_masks(const std::string &path, const Model &model, std::vector<std::vector<bool>> &masked);
+void read_masks(const std::string &path, Model &model, std::vector<std::vector<bool>> &masked);
 void evaluate_program(const Program &program, Word *registers);
 const char *clock_name(int clock);
 int clock_from_name(const std::string &name);

@@ -64,7 +64,7 @@ public:
         faulty_memo.reset((size_t)max_steps * m.net_count);
         good_state_memo.reset((size_t)(max_steps + 1) * m.flops.size());
         faulty_state_memo.reset((size_t)(max_steps + 1) * m.flops.size());
-        free_memo.reset((size_t)2 * max_steps * m.net_count);
+        free_memo.reset((size_t)3 * max_steps * m.net_count);
         // Start every literal false, so the search begins from "nothing known"
         solver.set("phase", 0);
         solver.set("quiet", 1);
@@ -93,6 +93,7 @@ public:
     bool macro_unknown = false;
     bool x_seen = false;  // an X source lies in the encoded cone
     bool truncated = false;
+    uint32_t macro_reads = 0;  // macros whose read-back at pulse 2 was encoded
 
     int build();
     bool build_access(uint32_t macros);
@@ -221,6 +222,12 @@ private:
         clause3(-y.k0, -a.k0, b.k0);
         return y;
     }
+    // Known only where the value is known and the same at both steps
+    Pair stable(Pair now, Pair before, long key)
+    {
+        if (two_valued) return free_value(key);
+        return {and_lit(now.k0, before.k0), and_lit(now.k1, before.k1)};
+    }
     Pair mux(Pair select, Pair when1, Pair when0)
     {
         return or2(or2(and2(select, when1), and2(invert(select), when0)), and2(when1, when0));
@@ -338,9 +345,16 @@ void Encoder::encode_gate(int instance, int s, bool faulty)
     const Program &program = t.program;
     Pair reg[256];
     bool here = faulty && active(s) && instance == fault.instance;
+    bool unsettled = m.through_count > 0 && s > 0 && !p.steps[s].settled && m.through_pins[instance];
     for (size_t q = 0; q < t.pins.size(); q++) {
         if (t.output[q]) continue;
         reg[q] = faulty ? faulty_net(inst.nets[q], s) : good_net(inst.nets[q], s);
+        if (unsettled && m.through(instance, (int)q)) {
+            int net = inst.nets[q];
+            x_seen = true;
+            Pair before = faulty ? faulty_net(net, s - 1) : good_net(net, s - 1);
+            reg[q] = stable(reg[q], before, (long)(2 * max_steps + s) * m.net_count + net);
+        }
         if (here && !fault.output && (int)q == fault.pin) reg[q] = site_value();
     }
     for (const Op &op : program.ops) {
@@ -457,6 +471,7 @@ Pair Encoder::read_data(int k, int bit, int s, bool faulty)
         return free_value((long)(max_steps + s) * m.net_count + m.macros[k].read_data[bit]);
     }
     const Macro &mac = m.macros[k];
+    macro_reads |= 1u << k;
     int h = hit(k, faulty).k1;
     auto value = [&](int net, int step) { return faulty ? faulty_net(net, step) : good_net(net, step); };
     Pair data = value(mac.write_data[bit], 0);
@@ -506,6 +521,22 @@ void Encoder::propagate_structure()
         };
         for (size_t f = 0; f < m.flops.size(); f++)
             if (flop_differs[s][f]) seed(m.flops[f].state_net, invert_known(faulty_state_known[s][f]));
+        // A multicycle pin reads the step before as well, so a difference there reaches its gate now
+        bool unsettled = m.through_count > 0 && s > 0 && !p.steps[s].settled;
+        if (unsettled)
+            for (int net : m.through_net_list) {
+                if (!differs[s - 1][net]) continue;
+                for (const Fanout &fo : m.fanout[net]) {
+                    if (fo.kind != Fanout::gate || !m.through(fo.index, fo.pin)) continue;
+                    touched.push_back(m.gate_of_instance[fo.index]);
+                    const Instance &inst = m.instances[fo.index];
+                    const CellType &t = m.types[inst.type];
+                    for (size_t q = 0; q < t.pins.size(); q++) {
+                        int out = inst.nets[q];
+                        if (t.output[q] && out >= 0 && !d[out]) d[out] = 1, work.push_back(out);
+                    }
+                }
+            }
         if (p.cls == MACRO && s == 2)
             for (size_t k = 0; k < m.macros.size(); k++)
                 if (macro_differs[k])
@@ -549,6 +580,8 @@ void Encoder::propagate_structure()
                 if (t.output[q]) continue;
                 int net = inst.nets[q];
                 reg[q] = net < 0 ? 0 : d[net] ? fk[net] : good_known(s, net);
+                if (unsettled && net >= 0 && m.through(instance, (int)q))
+                    reg[q] &= differs[s - 1][net] ? faulty_known[s - 1][net] : good_known(s - 1, net);
                 if (active(s) && !fault.output && instance == fault.instance && (int)q == fault.pin) reg[q] = site_known(s);
             }
             evaluate_known(t.program, reg);
@@ -761,7 +794,9 @@ SatAnswer SatGenerator::generate(const Protocol &p, const SimFault &fault, SatMo
     for (size_t f = 0; f < model.flops.size(); f++) {
         if (!e.load_var[f]) continue;
         state ^= state << 13, state ^= state >> 7, state ^= state << 17;
-        e.solver.phase((state >> 11) & 1 ? e.load_var[f] : -e.load_var[f]);
+        int fill = control_fill(model, (int)f, p.cls, 0);
+        bool high = fill >= 0 ? fill == 1 : ((state >> 11) & 1) != 0;
+        e.solver.phase(high ? e.load_var[f] : -e.load_var[f]);
     }
     e.solver.limit("conflicts", conflicts);
     auto t1 = std::chrono::steady_clock::now();
@@ -773,7 +808,7 @@ SatAnswer SatGenerator::generate(const Protocol &p, const SimFault &fault, SatMo
                 observe_limit);
     answer.macro_unknown = e.macro_unknown;
     answer.x_seen = e.x_seen;
-    answer.complete = !e.truncated;
+    answer.complete = !e.truncated && !fixed;
     if (result == 10) {
         answer.status = SAT_FOUND;
         answer.cube.load.assign(model.flops.size(), -1);
@@ -781,6 +816,11 @@ SatAnswer SatGenerator::generate(const Protocol &p, const SimFault &fault, SatMo
             if (e.load_var[f]) answer.cube.load[f] = e.solver.val(e.load_var[f]) > 0 ? 1 : 0;
         if (e.rst_var) answer.cube.rst = e.solver.val(e.rst_var) > 0 ? 1 : 0;
         if (e.reg_rst_var) answer.cube.reg_rst = e.solver.val(e.reg_rst_var) > 0 ? 1 : 0;
+        // A macro pattern tests the real read of the macros it reads back, unless the answer needs their bypass
+        for (size_t k = 0; k < model.macros.size(); k++) {
+            int flop = model.bypass_flop[k];
+            if ((e.macro_reads >> k) & 1 && (flop < 0 || answer.cube.load[flop] != 1)) answer.cube.macro_targets |= 1u << k;
+        }
     } else if (result == 20) {
         answer.status = SAT_UNSAT;
     } else {
@@ -800,7 +840,9 @@ SatAnswer SatGenerator::macro_access(const Protocol &p, uint32_t macros, uint64_
     for (size_t f = 0; f < model.flops.size(); f++) {
         if (!e.load_var[f]) continue;
         state ^= state << 13, state ^= state >> 7, state ^= state << 17;
-        e.solver.phase((state >> 11) & 1 ? e.load_var[f] : -e.load_var[f]);
+        int fill = control_fill(model, (int)f, p.cls, macros);
+        bool high = fill >= 0 ? fill == 1 : ((state >> 11) & 1) != 0;
+        e.solver.phase(high ? e.load_var[f] : -e.load_var[f]);
     }
     e.solver.limit("conflicts", conflicts);
     int result = e.solver.solve();
@@ -811,6 +853,7 @@ SatAnswer SatGenerator::macro_access(const Protocol &p, uint32_t macros, uint64_
             if (e.load_var[f]) answer.cube.load[f] = e.solver.val(e.load_var[f]) > 0 ? 1 : 0;
         if (e.rst_var) answer.cube.rst = e.solver.val(e.rst_var) > 0 ? 1 : 0;
         if (e.reg_rst_var) answer.cube.reg_rst = e.solver.val(e.reg_rst_var) > 0 ? 1 : 0;
+        answer.cube.macro_targets = macros;
     } else {
         answer.status = result == 20 ? SAT_UNSAT : SAT_ABORTED;
     }

@@ -16,6 +16,7 @@ enum SatStatus { SAT_FOUND = 10, SAT_UNSAT = 20, SAT_ABORTED = 0, SAT_NO_PATH = 
 struct Cube {
     std::vector<int8_t> load;
     int8_t rst = -1, reg_rst = -1;
+    uint32_t macro_targets = 0;  // macros whose own read the pattern tests, so their bypass stays off
 };
 
 struct SatAnswer {

@@ -89,14 +89,22 @@ std::shared_ptr<const KnownMap> build_known_map(const Model &m, const Protocol &
         for (const Macro &mac : m.macros)
             for (int net : mac.read_data)
                 if (net >= 0) x[net] = 1;
+        // A multicycle pin is known only where its net can hold the value over both steps, and
+        // counts as an X source, so that no proof of untestability rests on it
+        bool unsettled = s > 0 && !p.steps[s].settled && m.through_count > 0;
         for (const Gate &g : m.gates) {
             const Instance &inst = m.instances[g.instance];
             const CellType &t = m.types[inst.type];
+            uint32_t through = unsettled ? m.through_pins[g.instance] : 0;
             uint8_t fed = 0;
             for (size_t q = 0; q < t.pins.size(); q++)
                 if (!t.output[q]) {
                     reg[q] = inst.nets[q] >= 0 ? v[inst.nets[q]] : 0;
                     fed |= inst.nets[q] >= 0 ? x[inst.nets[q]] : 1;
+                    if ((through >> q) & 1) {
+                        reg[q] &= map->nets[s - 1][inst.nets[q]];
+                        fed = 1;
+                    }
                 }
             evaluate_known(t.program, reg.data());
             for (size_t q = 0; q < t.pins.size(); q++)
@@ -133,13 +141,21 @@ Protocol make_protocol(const Model &model, int cls, int clock)
         if (f.clock == clock && f.fall) has_fall = true;
     for (size_t pulse = 0; pulse < p.pulses.size(); pulse++) {
         p.first_step.push_back((int)p.steps.size());
-        p.steps.push_back({false, clock == CLK});
-        if (has_fall) p.steps.push_back({true, false});
+        p.steps.push_back({false, clock == CLK, pulse == 0});
+        if (has_fall) p.steps.push_back({true, false, false});
     }
     if (cls == TRANSITION) p.launch_pulse = 0;
     if (cls == MACRO) p.launch_pulse = 1;
     p.known = build_known_map(model, p);
     return p;
+}
+
+int control_fill(const Model &m, int flop, int cls, uint32_t macro_targets)
+{
+    const Flop &f = m.flops[flop];
+    if (f.control == CONTROL_HOLD) return 1;
+    if (f.control != CONTROL_BYPASS) return -1;
+    return cls == MACRO && ((macro_targets >> f.bypass_macro) & 1) ? 0 : 1;
 }
 
 Word flop_next(Word d, Word se, Word si, Word enable, Word state, bool has_scan, bool gated)
@@ -178,15 +194,19 @@ void set_sources(const Model &m, const std::vector<Word> &states, const std::vec
                 if (m.macros[k].read_data[b] >= 0) values[m.macros[k].read_data[b]] = (*macros)[k].read[b];
 }
 
-void evaluate_gates(const Model &m, std::vector<Word> &values)
+void evaluate_gates(const Model &m, std::vector<Word> &values, const std::vector<Word> *previous)
 {
     std::vector<Word> reg(64);
+    bool unsettled = previous && m.through_count > 0;
     for (const Gate &g : m.gates) {
         const Instance &inst = m.instances[g.instance];
         const CellType &t = m.types[inst.type];
         if ((int)reg.size() < t.program.registers) reg.resize(t.program.registers);
+        uint32_t through = unsettled ? m.through_pins[g.instance] : 0;
         for (size_t p = 0; p < t.pins.size(); p++)
             if (!t.output[p]) reg[p] = inst.nets[p] >= 0 ? values[inst.nets[p]] : Word();
+        for (size_t p = 0; through && p < t.pins.size(); p++)
+            if ((through >> p) & 1) reg[p] = merge_word(reg[p], (*previous)[inst.nets[p]]);
         evaluate_program(t.program, reg.data());
         for (size_t p = 0; p < t.pins.size(); p++)
             if (t.output[p] && inst.nets[p] >= 0) values[inst.nets[p]] = reg[t.program.output_register[p]];
@@ -318,7 +338,7 @@ void simulate_block(const Model &m, Block &block)
     for (size_t s = 0; s < steps; s++) {
         std::vector<Word> &values = block.frames[s];
         set_sources(m, block.states[s], macros ? &current : nullptr, block.rst, block.reg_rst, constants, values);
-        evaluate_gates(m, values);
+        evaluate_gates(m, values, s > 0 && !p.steps[s].settled ? &block.frames[s - 1] : nullptr);
         if (macros) block.macros[s] = current;
         std::vector<Word> next = block.states[s];
         for (int f : m.clock_flops[p.clock]) {
@@ -345,10 +365,13 @@ FaultSimulator::FaultSimulator(const Model &m) : model(m)
     flop_stamp.assign(m.flops.size(), 0);
     macro_stamp.assign(m.macros.size(), 0);
     registers.assign(256, Word());
+    through_value.assign(m.net_count, Word());
+    through_stamp.assign(m.net_count, 0);
 }
 
 void FaultSimulator::set(int net, Word w, const std::vector<Word> &good, int step_has_macros)
 {
+    if (model.through_count && model.through_net[net] && stamp[net] != epoch) through_set.push_back(net);
     stamp[net] = epoch;
     value[net] = w;
     if (same_word(w, good[net])) return;
@@ -373,7 +396,7 @@ void FaultSimulator::set(int net, Word w, const std::vector<Word> &good, int ste
     }
 }
 
-FaultResult FaultSimulator::run(const Block &block, const std::vector<uint8_t> &observe, const SimFault &fault)
+FaultResult FaultSimulator::run(const Block &block, const std::vector<uint8_t> &observe, const SimFault &fault, bool last_lane)
 {
     const Protocol &p = block.protocol;
     const Model &m = model;
@@ -395,15 +418,34 @@ FaultResult FaultSimulator::run(const Block &block, const std::vector<uint8_t> &
     std::vector<int> diverged;
     if (macro_class) faulty_macros.resize(m.macros.size());
     uint64_t lanes = block.count >= 64 ? ~0ull : ((1ull << block.count) - 1);
+    through_step = -1;
+    through_last.clear();
 
     for (int s = 0; s < steps; s++) {
         const std::vector<Word> &good = block.frames[s];
         bool active = transition ? (s > pre && s <= capture) : true;
-        if (!active && diff.empty() && diverged.empty()) continue;
+        // A multicycle net that differed at the step before still decides whether its pin is stable
+        bool unsettled = m.through_count > 0 && s > 0 && !p.steps[s].settled;
+        bool through_pending = unsettled && through_step == s - 1 && !through_last.empty();
+        if (!active && diff.empty() && diverged.empty() && !through_pending) continue;
         epoch++;
         touched_flops.clear();
         touched_macros.clear();
+        through_set.clear();
         int with_macros = macro_class && p.steps[s].macros && s + 1 < steps;
+        auto previous = [&](int net) {
+            return through_step == s - 1 && through_stamp[net] == through_epoch ? through_value[net] : block.frames[s - 1][net];
+        };
+        if (through_pending)
+            for (int net : through_last)
+                for (const Fanout &fo : m.fanout[net]) {
+                    if (fo.kind != Fanout::gate || !m.through(fo.index, fo.pin)) continue;
+                    int g = m.gate_of_instance[fo.index];
+                    if (gate_stamp[g] != epoch) {
+                        gate_stamp[g] = epoch;
+                        buckets[m.gates[g].level].push_back(g);
+                    }
+                }
 
         for (auto &d : diff)
             if (m.flops[d.first].state_net >= 0) set(m.flops[d.first].state_net, not_word(d.second), good, with_macros);
@@ -448,6 +490,9 @@ FaultResult FaultSimulator::run(const Block &block, const std::vector<uint8_t> &
                 bool here = active && g == fault_gate;
                 for (size_t q = 0; q < t.pins.size(); q++)
                     if (!t.output[q]) registers[q] = inst.nets[q] >= 0 ? get(inst.nets[q], good) : Word();
+                if (unsettled && m.through_pins[m.gates[g].instance])
+                    for (size_t q = 0; q < t.pins.size(); q++)
+                        if (m.through(m.gates[g].instance, (int)q)) registers[q] = merge_word(registers[q], previous(inst.nets[q]));
                 if (here && !fault.output) registers[fault.pin] = site;
                 evaluate_program(t.program, registers.data());
                 for (size_t q = 0; q < t.pins.size(); q++) {
@@ -502,6 +547,17 @@ FaultResult FaultSimulator::run(const Block &block, const std::vector<uint8_t> &
                 macro_step(m.macros[k], [&](int net) { return get(net, good); }, faulty_macros[k], lanes);
         }
         diff.swap(next_diff);
+        if (m.through_count) {
+            through_last.clear();
+            for (int net : through_set)
+                if (!same_word(value[net], good[net])) {
+                    through_value[net] = value[net];
+                    through_stamp[net] = epoch;
+                    through_last.push_back(net);
+                }
+            through_step = s;
+            through_epoch = epoch;
+        }
     }
 
     FaultResult r;
@@ -522,14 +578,14 @@ FaultResult FaultSimulator::run(const Block &block, const std::vector<uint8_t> &
     r.detected = detected_lanes;
     r.possible &= ~detected_lanes;
     if (detected_lanes) {
-        r.lane = __builtin_ctzll(detected_lanes);
+        r.lane = last_lane ? 63 - __builtin_clzll(detected_lanes) : __builtin_ctzll(detected_lanes);
         for (auto &h : hits)
             if (((h.second >> r.lane) & 1) && m.flops[h.first].unload_key < best_key) {
                 best_key = m.flops[h.first].unload_key;
                 r.observer = h.first;
             }
     } else if (r.possible) {
-        r.lane = __builtin_ctzll(r.possible);
+        r.lane = last_lane ? 63 - __builtin_clzll(r.possible) : __builtin_ctzll(r.possible);
     }
     return r;
 }

@@ -12,7 +12,8 @@ enum PatternClass { CHAIN_TEST = 0, STUCK = 1, TRANSITION = 2, MACRO = 3 };
 
 struct Step {
     bool fall = false;
-    bool macros = false;  // macros clock at this step
+    bool macros = false;   // macros clock at this step
+    bool settled = false;  // first pulse after the load, so multicycle paths have arrived
 };
 
 // Values a net can take as known in three-valued capture, over every load: bit 0 known 0, bit 1 known 1
@@ -60,9 +61,14 @@ struct CaptureConstants {
     Word test_mode, scan_en, trst;
 };
 
+// Load of a control flop where the solver leaves it free: the input hold on, and every bypass on
+// but those of the macros whose own read a macro pattern tests; -1 for other flops
+int control_fill(const Model &model, int flop, int cls, uint32_t macro_targets);
+
 void set_sources(const Model &model, const std::vector<Word> &states, const std::vector<MacroState> *macros, Word rst, Word reg_rst,
                  const CaptureConstants &constants, std::vector<Word> &values);
-void evaluate_gates(const Model &model, std::vector<Word> &values);
+// With previous given, a multicycle pin reads X where its net changed since the step before
+void evaluate_gates(const Model &model, std::vector<Word> &values, const std::vector<Word> *previous = nullptr);
 void simulate_block(const Model &model, Block &block);
 Word flop_next(Word d, Word se, Word si, Word enable, Word state, bool has_scan, bool gated);
 uint8_t known_mux(uint8_t select, uint8_t when1, uint8_t when0);
@@ -92,7 +98,8 @@ class FaultSimulator {
 public:
     FaultSimulator(const Model &model);
     // observe: per flop, whether its state is compared in this block
-    FaultResult run(const Block &block, const std::vector<uint8_t> &observe, const SimFault &fault);
+    // The lane named in the result is the first that detects, or with last_lane the last
+    FaultResult run(const Block &block, const std::vector<uint8_t> &observe, const SimFault &fault, bool last_lane = false);
 
 private:
     const Model &model;
@@ -106,6 +113,12 @@ private:
     std::vector<uint32_t> macro_stamp;
     std::vector<int> touched_macros;
     std::vector<Word> registers;
+    // faulty values of multicycle nets at the last step run
+    std::vector<Word> through_value;
+    std::vector<uint32_t> through_stamp;
+    std::vector<int> through_set, through_last;
+    int through_step = -1;
+    uint32_t through_epoch = 0;
 
     Word get(int net, const std::vector<Word> &good) const { return stamp[net] == epoch ? value[net] : good[net]; }
     void set(int net, Word w, const std::vector<Word> &good, int step_has_macros);
