@@ -50,7 +50,9 @@ eco2-image: $(ECO2_LAYOUT)/final.png
 
 # PRODUCTION PATTERNS
 # From release 1.3 on, the patterns are generated from this ECO's views. Release 1.2's come
-# from release 1.1's views, without compaction, as they were released.
+# from release 1.1's views with release 1.2's generator settings: no compaction, and the
+# solver limits of that release. Its two coverage misses are recorded with it, and the
+# pending list now holds release 1.3's, so its report does not judge the targets.
 ATPG_DIR ?= $(ECO2_DIR)/atpg
 ATPG_NETLIST ?= $(ECO2_DIR)/views/ragwort_dbp.v
 ATPG_CHAINS ?= $(ECO2_DIR)/views/ragwort_dbp.scan_chains.tsv
@@ -58,8 +60,10 @@ CAPTURE_IR_CONFIG ?= $(ECO2_CAPTURE_CONFIG)
 CAPTURE_IR_DESIGN ?= $(ECO2_DESIGN)
 POWER_DESIGN ?= $(ECO2_DESIGN)
 RELEASE12_ATPG = ATPG_DIR=$(ECO_DIR)/atpg ATPG_NETLIST=$(ECO_DIR)/views/ragwort_dbp.v \
-  ATPG_CHAINS=$(ECO_DIR)/views/ragwort_dbp.scan_chains.tsv ATPG_ARGS=--no-compaction \
-  CAPTURE_IR_CONFIG=signoff/ragwort_dbp_eco_capture.toml CAPTURE_IR_DESIGN=$(ECO_DESIGN) POWER_DESIGN=$(ECO_DESIGN)
+  ATPG_CHAINS=$(ECO_DIR)/views/ragwort_dbp.scan_chains.tsv \
+  ATPG_ARGS="--no-compaction --macro-conflicts 300 --transition-attempts 60000" \
+  ATPG_REPORT_ARGS=--no-targets CAPTURE_IR_CONFIG=signoff/ragwort_dbp_eco_capture.toml \
+  CAPTURE_IR_DESIGN=$(ECO_DESIGN) POWER_DESIGN=$(ECO_DESIGN)
 
 # VIEWS AND CHECKS
 # The main flow's rules, pointed at this ECO's folders

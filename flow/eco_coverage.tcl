@@ -254,10 +254,11 @@ detailed_placement
 check_placement -verbose
 
 # CLOCKS
-# A new flop takes the clock net of the nearest start flop whose clock passes no clock
-# gate, so it keeps a short leaf and the control flops clear in every functional cycle.
-# Each leaf takes at most six new flops: the tree's cells stay as built, and 32 flops of
-# one macro on one leaf slowed its edges beyond the clock slew limit.
+# A new flop takes the lightest of the six clock leaves whose buffers stand nearest, among
+# the leaves that pass no clock gate, so its wire stays short and the control flops clear
+# in every functional cycle, and a leaf takes at most two new flops. The tree's cells stay
+# as built: 32 flops on one leaf slowed its edges beyond the clock slew limit, and three
+# on a loaded leaf or 16 on a macro's clock net raised the skew beyond 80 ps.
 proc gated {net} {
   while {1} {
     set driver [driver_of $net]
@@ -274,19 +275,21 @@ proc gated {net} {
     set net [[[$driver getInst] findITerm A] getNet]
   }
 }
-set free_leaves [dict create]
-set leaf_sinks {}
+set leaves [dict create]
 foreach inst [$block getInsts] {
   if {![dict exists $start_cells [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
   set net [[$inst findITerm CLK] getNet]
-  if {![dict exists $free_leaves [$net getName]]} {
-    dict set free_leaves [$net getName] [expr {[clock_of [$inst findITerm CLK] 0] eq {clk rise} && ![gated $net]}]
+  if {[dict exists $leaves [$net getName]]} {
+    continue
   }
-  if {[dict get $free_leaves [$net getName]]} {
-    lappend leaf_sinks $inst
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || [$driver getTypeName] eq "dbBTerm"
+      || [clock_of [$inst findITerm CLK] 0] ne {clk rise} || [gated $net]} {
+    continue
   }
+  dict set leaves [$net getName] [list $net [$driver getInst]]
 }
 proc cell_distance {a b} {
   set box_a [$a getBBox]
@@ -298,19 +301,24 @@ foreach inst $edit_new_cells {
   if {![string match SDF* [[$inst getMaster] getName]]} {
     continue
   }
-  set nearest ""
-  foreach other $leaf_sinks {
-    set name [[[$other findITerm CLK] getNet] getName]
-    if {[dict exists $new_sinks $name] && [dict get $new_sinks $name] >= 6} {
+  set best ""
+  set best_load 0
+  set nearby {}
+  dict for {name leaf} $leaves {
+    if {[dict exists $new_sinks $name] && [dict get $new_sinks $name] >= 2} {
       continue
     }
-    if {$nearest eq "" || [cell_distance $other $inst] < [cell_distance $nearest $inst]} {
-      set nearest $other
+    lappend nearby [list [cell_distance [lindex $leaf 1] $inst] $name [llength [[lindex $leaf 0] getITerms]]]
+  }
+  foreach candidate [lrange [lsort -integer -index 0 $nearby] 0 5] {
+    lassign $candidate distance name load
+    if {$best eq "" || $load < $best_load} {
+      set best $name
+      set best_load $load
     }
   }
   set clock_pin [$inst findITerm CLK]
-  set leaf [[$nearest findITerm CLK] getNet]
-  dict incr new_sinks [$leaf getName]
+  set leaf [lindex [dict get $leaves $best] 0]
   set nets [list [$clock_pin getNet] $leaf]
   set kept [lmap net $nets {$net isDoNotTouch}]
   foreach net $nets {
@@ -321,6 +329,7 @@ foreach inst $edit_new_cells {
   foreach net $nets flag $kept {
     $net setDoNotTouch $flag
   }
+  dict incr new_sinks $best
 }
 
 # SCAN CHAINS
@@ -373,13 +382,19 @@ save_stage eco_placed
 # ROUTING
 # A route that kept every other wire where it was left the pin rows of the sampler
 # macros far over capacity, so every signal net is routed again, from a new global
-# route with one more repair on its wires.
+# route with one more repair on its wires. The clock nets keep their wires unless their
+# pins changed: routed again, the tree's insertion and skew grew by 25 ps.
 set rerouted 0
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
   }
+  set name [$net getName]
+  if {[$net getSigType] eq "CLOCK" && [dict exists $start_nets $name] && [dict get $start_nets $name] eq [net_pins $net]} {
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
 }
 puts "eco: $rerouted nets routed again"
 
