@@ -254,11 +254,11 @@ detailed_placement
 check_placement -verbose
 
 # CLOCKS
-# A new flop takes the lightest of the six clock leaves whose buffers stand nearest, among
-# the leaves that pass no clock gate, so its wire stays short and the control flops clear
-# in every functional cycle, and a leaf takes at most two new flops. The tree's cells stay
-# as built: 32 flops on one leaf slowed its edges beyond the clock slew limit, and three
-# on a loaded leaf or 16 on a macro's clock net raised the skew beyond 80 ps.
+# A new flop takes the clock net of the nearest start flop whose clock passes no clock
+# gate, so it keeps a short leaf and the control flops clear in every functional cycle.
+# Each leaf takes at most six new flops: the tree's cells stay as built, and 32 flops of
+# one macro on one leaf slowed its edges beyond the clock slew limit, while two a leaf sent
+# flops to farther leaves, whose edges slowed too.
 proc gated {net} {
   while {1} {
     set driver [driver_of $net]
@@ -275,21 +275,19 @@ proc gated {net} {
     set net [[[$driver getInst] findITerm A] getNet]
   }
 }
-set leaves [dict create]
+set free_leaves [dict create]
+set leaf_sinks {}
 foreach inst [$block getInsts] {
   if {![dict exists $start_cells [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
   set net [[$inst findITerm CLK] getNet]
-  if {[dict exists $leaves [$net getName]]} {
-    continue
+  if {![dict exists $free_leaves [$net getName]]} {
+    dict set free_leaves [$net getName] [expr {[clock_of [$inst findITerm CLK] 0] eq {clk rise} && ![gated $net]}]
   }
-  set driver [driver_of $net]
-  if {$driver eq "NULL" || [$driver getTypeName] eq "dbBTerm"
-      || [clock_of [$inst findITerm CLK] 0] ne {clk rise} || [gated $net]} {
-    continue
+  if {[dict get $free_leaves [$net getName]]} {
+    lappend leaf_sinks $inst
   }
-  dict set leaves [$net getName] [list $net [$driver getInst]]
 }
 proc cell_distance {a b} {
   set box_a [$a getBBox]
@@ -301,24 +299,19 @@ foreach inst $edit_new_cells {
   if {![string match SDF* [[$inst getMaster] getName]]} {
     continue
   }
-  set best ""
-  set best_load 0
-  set nearby {}
-  dict for {name leaf} $leaves {
-    if {[dict exists $new_sinks $name] && [dict get $new_sinks $name] >= 2} {
+  set nearest ""
+  foreach other $leaf_sinks {
+    set name [[[$other findITerm CLK] getNet] getName]
+    if {[dict exists $new_sinks $name] && [dict get $new_sinks $name] >= 6} {
       continue
     }
-    lappend nearby [list [cell_distance [lindex $leaf 1] $inst] $name [llength [[lindex $leaf 0] getITerms]]]
-  }
-  foreach candidate [lrange [lsort -integer -index 0 $nearby] 0 5] {
-    lassign $candidate distance name load
-    if {$best eq "" || $load < $best_load} {
-      set best $name
-      set best_load $load
+    if {$nearest eq "" || [cell_distance $other $inst] < [cell_distance $nearest $inst]} {
+      set nearest $other
     }
   }
   set clock_pin [$inst findITerm CLK]
-  set leaf [lindex [dict get $leaves $best] 0]
+  set leaf [[$nearest findITerm CLK] getNet]
+  dict incr new_sinks [$leaf getName]
   set nets [list [$clock_pin getNet] $leaf]
   set kept [lmap net $nets {$net isDoNotTouch}]
   foreach net $nets {
@@ -329,7 +322,6 @@ foreach inst $edit_new_cells {
   foreach net $nets flag $kept {
     $net setDoNotTouch $flag
   }
-  dict incr new_sinks $best
 }
 
 # SCAN CHAINS
