@@ -1,7 +1,7 @@
 Ragwort-DBP design review
 =========================
 
-The plan was reviewed before design work by readers who had no part in it, a second time after its first fixes, a third time, by one reader with the requirements and the plan alone, when the table indices changed after freeze (R29 to R34), and for release 1.1 twice more: the region folds as first proposed (R35 to R39), and the changed plan and interface before the patch was written (R40 to R46). The plan for production patterns after release 1.1 was read once more, with the requirements and the test document, interface and constraints as built (R47 to R51). Each finding was shown with a concrete failing case. The table keeps the case, its severity, the fix that the plan and the interface now carry (or why there is none), and the bench test or layout run that covers it. The status column gives the result of the last bench and sign-off runs.
+The plan was reviewed before design work by readers who had no part in it, a second time after its first fixes, a third time, by one reader with the requirements and the plan alone, when the table indices changed after freeze (R29 to R34), and for release 1.1 twice more: the region folds as first proposed (R35 to R39), and the changed plan and interface before the patch was written (R40 to R46). The plan for production patterns after release 1.1 was read once more, with the requirements and the test document, interface and constraints as built (R47 to R51). After release 1.2 the plan of the test change was read twice: by one reader with the requirements, the plan and the generator's log (R60 to R71, first recorded in *Ragwort-DBP production patterns of release 1.2*), and once more against the team's plan of the change, its loss table and the capture constraints (R52 to R59). Each finding was shown with a concrete failing case. The table keeps the case, its severity, the fix that the plan and the interface now carry (or why there is none), and the bench test or layout run that covers it. The status column gives the result of the last bench and sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -320,5 +320,125 @@ The plan was reviewed before design work by readers who had no part in it, a sec
      - The plan's Test section puts them at the head, as built, and every clock waveform of the patterns returns to zero.
      - the chain test pattern, shifted serially in the netlist simulation
      - fixed: the chain test passes, shifted serially through all 16 chains
+   * - R52
+     - A hold in the ``g_port`` clock-gate enables does nothing: with the hold flop at 1 and a ``clk`` pulse, the nine gates pulse whatever their enable holds, since their test enable is ``test_mode``, so all 576 port flops still take ``dl_data``, ``dl_addr`` and ``dl_meta``, which are unknown on the die.
+     - serious
+     - The input registers are handled by their scan enable (R53), and the gates stay as they are.
+     - ``make check-test-points``, the parallel pattern simulation with random functional inputs
+     - fixed: the netlist check of the test points passes with the input registers taking their chain neighbours' bits, and every pattern passes with random functional inputs
+   * - R53
+     - A static hold launches no transition. A slow-to-rise fault on the probe input of a tag-compare XNOR needs its probe register to change at the launch, and a held register never does, so the 6,144 probe-pin faults, the held registers' outputs, the PC fold and the port-to-``wd_in`` path stay untestable.
+     - serious
+     - While the input hold and ``test_mode`` are 1, each input register's scan enable stays asserted in capture, so it takes its chain neighbour's bit at each pulse and can launch either edge. No gate goes on the functional input paths.
+     - the generator's split of the transition faults behind the inputs, before and after (runs 27 and 28)
+     - fixed: the transition faults behind the inputs fell from 62,843 to 8,343 (``x_input``), and transition coverage rose from 33.38% to 68.90%
+   * - R54
+     - A two-cycle bypass gives no at-speed write-side coverage. On the sampler and tables every launch-on-capture pair whose write source changes at the launch must be masked, so the write-back, LRU update, counter modify and 192 write-mask bits are seen only at the macro inputs, and the mask script stopped on any multicycle path.
+     - serious
+     - XOR observation trees on the write data and masks of those five macros into 112 one-cycle observation flops, and path masks with their check before the two-cycle constraint.
+     - ``make atpg-masks-bad``, ``make patterns-sim-stale`` and its bad case, the coverage of the write side
+     - fixed: 112 observation flops; the two-cycle check passes on every pattern and fails on its bad case
+   * - R55
+     - One bypass flop for all macros leaves stuck-at without margin: a three-pulse pattern aimed at one macro's address side must clear it, so all eight macros read real words, the case in which 18,119 of 21,376 macro-class targets aborted.
+     - serious
+     - One bypass flop for each macro, so a three-pulse pattern clears only its target's.
+     - the macro class's abort count before and after (pattern record)
+     - fixed: the macro class aborts 2,426 of 3,332 stuck-at targets against 18,119 of 21,376, and the macro shadow reaches 97.15% of its stuck-at faults
+   * - R56
+     - The transition bound leaned on a clock-pin credit without evidence. Without it the ceiling was 88.7%, and the planted faults held no clock-pin site. A late capture edge gives data more time, so the reasoning looked at the wrong edge.
+     - serious
+     - Clock-pin and clock-network transition faults of both edges are planted for each class and clock, only those that fail are credited, and the bound was restated before the ECO was drawn.
+     - ``make check-planted-clock-faults`` and its bad case, both coverage figures in the coverage report
+     - open: 505 sampled clock-network faults credited (69.14% with, 68.90% without); the transition target is missed and pending
+   * - R57
+     - A pattern that drives ``rst_n`` low would reset the hold and bypass flops in its capture, since the synchronizer is bypassed in test mode.
+     - moderate
+     - The control flops have no reset. They clear only while ``test_mode`` is 0.
+     - the parallel pattern simulation, whose patterns drive ``rst_n`` low
+     - fixed: the control flops have no reset, and the patterns pass
+   * - R58
+     - The die broadcasts ``scan_in``, so 64 copies capture on the same edge, and one copy's capture drop was already 2.17% at 1.66 times the workload's toggles.
+     - moderate
+     - The integration notes give one copy's capture power and how many copies may capture at once.
+     - the capture IR run of the worst pattern of the new set
+     - fixed: 83.1 mW and 2.19% for one copy; all 64 may capture at once within 1.25 times the workload
+   * - R59
+     - Costs and paths were left out: the input-path margin was quoted on a path without a gate, the bist path from read data to the comparators behind the bypass had no figure, and the cell count left out the select trees and hold cells.
+     - moderate
+     - The count is restated with the trees and hold cells, and the ECO's timing table names those paths before and after.
+     - ``make eco2-paths``, the ECO's cells-added goal
+     - fixed: 3,174 cells added against a goal of 4,000; the path table is in the ECO record
+   * - R60
+     - The plan's transition bounds did not add up: the input hold and the bypass with every possibly detected fault resolved give 82.8%, and 89.4% with the clock pins.
+     - serious
+     - Bounds restated as upper limits, observation points made part of the change, each change measured by the generator first.
+     - runs 27 and 28 (bound first)
+     - fixed: ceilings restated, 99.4% stuck-at and 84.9% transition on the release netlist
+   * - R61
+     - 10,196 of the 13,664 blocked transition faults reach only macro write data, not crossing flops.
+     - serious
+     - The cause is split into write data (6.1 points) and crossings (1.4).
+     - the coverage report by cause
+     - fixed
+   * - R62
+     - A bypass on ``test_mode`` alone removes real reads from every capture, and the BIST comparators read ``rd_out``.
+     - serious
+     - Scan-loaded bypass flops, and the bypass ahead of every load, BIST included.
+     - ``make eco2-testpoints``, ``make check-test-points``
+     - fixed: both pass
+   * - R63
+     - The write-path figure was a read-address path, and a blanket two-cycle bypass loses the at-speed gain.
+     - serious
+     - One cycle for the demote data and header macros, two with hold for the sampler and tables, masks by path.
+     - ``make eco2-paths``, sign-off slack in capture
+     - fixed: sign-off slack passes in capture, two-cycle bypass +552 ps, one-cycle +62 ps
+   * - R64
+     - Inputs forced to 0 launch only falling edges.
+     - moderate
+     - The input registers shift in capture (R53).
+     - run 27
+     - fixed
+   * - R65
+     - The hold would reach ``tdi`` and ``tms``.
+     - moderate
+     - The TAP inputs, clocks, resets and test controls are left out.
+     - ``run.test=tap`` of the netlist bench, ``make check-test-points``
+     - fixed
+   * - R66
+     - The gate delays were low (AND2 28 to 45 ps, AO22 40 ps).
+     - moderate
+     - Timing taken from the layout, with the paths of R59.
+     - ``make eco2-paths``
+     - fixed: the functional read lost 32 ps and the BIST read 223 ps, both with positive slack
+   * - R67
+     - Hold and constraints of the new paths were missing.
+     - moderate
+     - Hold at FF on the new paths, and written constraints for the two-cycle paths.
+     - sign-off slack and exceptions, ``make eco2-paths``
+     - fixed: hold at FF +7.6 ps in every mode
+   * - R68
+     - Half of the clock-pin faults cannot be seen.
+     - moderate
+     - Credit only from planted faults (R56).
+     - ``make check-planted-clock-faults``
+     - open, as R56
+   * - R69
+     - The change's own faults were not counted.
+     - moderate
+     - The fault list is that of the release 1.3 netlist, the ECO's cells included, and the planted faults include them.
+     - the coverage report, ``make check-planted-faults``
+     - fixed: 53 of the 200 planted faults sit at the ECO's cells
+   * - R70
+     - The ECO steps were missing.
+     - moderate
+     - Patch, equivalence at ``test_mode`` 0, restitch, flush, BIST and TAP runs, switching check and interface notes are all part of release 1.3.
+     - ``make signoff``
+     - fixed
+   * - R71
+     - The flop counts did not match a structural count.
+     - minor
+     - Both counts are given with their method.
+     - the pattern record
+     - fixed
 
 The protocol models (*Ragwort-DBP plan*, section Protocol models) cover R2, R3, R4, R6, R21 and R22 as well. They have run. Neither finds a counterexample on the rules as written, and undoing each of those fixes gives one.

@@ -75,6 +75,24 @@ In the RTL the scan chains are not yet stitched, so ``scan_out`` is held at 0 an
 
 With ``test_mode`` at 1 and ``scan_en`` at 0 the clocks may run at their mission periods, and the registers behind clock gates then load in every cycle. The outputs that a valid qualifies (``dl_done_addr`` and ``mesh_flit``) may therefore change while their valid is 0, and the neighbours must ignore them. ``dl_done_addr`` then shows the header macro's read word of the cycle before. During a BIST run of the header engine alone, with the demote buffer empty, it shows only the address of the last report or a data word of the engine (all zeros, all ones, ``0x1555_5555_5555`` or ``0x2AAA_AAAA_AAAA`` in its 46 bits), never the header of another line.
 
+Release 1.3 adds test points that act only while ``test_mode`` is 1. They are scan flops on ``clk``, loaded by the chains like every other flop:
+
+=============================== ====== ==================================================================
+Register                        Flops  In capture, while set
+=============================== ====== ==================================================================
+``u_test_points.input_hold``    1      every register that takes a functional input keeps its scan
+                                       enable asserted, so it takes its chain neighbour's bit at each
+                                       pulse instead of the port
+``u_test_points.bypass[k]``     8      macro *k* returns its own write data (after the BIST input
+                                       multiplexer) in place of its read data, to every load
+``u_sram_tbl*.observe``,        112    each takes the parity of eight write data or write mask bits of
+``u_sram_smp*.g_observe.observe``      its macro at every ``clk`` edge, in every mode
+=============================== ====== ==================================================================
+
+The bypass index *k* is 0 to 2 for the tables, 3 and 4 for the sampler macros, 5 and 6 for the demote data macros and 7 for the header macro. The input hold and the bypass flops load only while ``scan_en`` is 1. With ``test_mode`` at 1 and ``scan_en`` at 0 they keep their value through every pulse, and with ``test_mode`` at 0 they clear at the first ``clk`` edge, whatever ``rst_n`` does. ``tdi``, ``tms``, ``trst_n``, the clocks, the resets and the test controls are outside the input hold. The register that follows a synchronizer's first stage in its chain (``u_regs.u_port.transfer_addr[10]``) keeps the plain scan enable.
+
+In capture with a bypass flop set, the registers that its macro's read data reach take the word on that macro's write-data pins in place of the read word, so the outputs behind them show it one cycle later: ``mesh_flit`` shows the demote data macros' write words when bypass 5 or 6 is set, and ``dl_done_addr`` the header macro's write word when bypass 7 is set. With the input hold set, the port registers show their chain neighbours' bits, and the outputs driven from them follow. The die's own patterns must load all nine control flops with 0, and then the block behaves in capture as in release 1.2.
+
 The flit carries the header in bits 63..0 (``dl_addr`` in 45..0, ``dl_meta`` in 63..46), ``dl_data[255:0]`` in 319..64 and ``dl_data[511:256]`` in 575..320.
 
 Prediction

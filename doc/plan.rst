@@ -376,35 +376,43 @@ Release 1.1 has the chains, the lockup latches and a flush test, but no patterns
 Closing the coverage gap
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The patterns of release 1.2 miss both targets: stuck-at test coverage is 91.57% and transition test coverage 33.38% (*Ragwort-DBP production patterns of release 1.2*). Three generator changes were made before this plan, and none closes the gap, because the cause lies in the design. With random loads, 2,409 of the 4,879 ``clk`` flops never hold a known value after the first pulse of a capture. A trace of their fan-in finds 1,489 flops fed by macro read data and 1,114 by the functional inputs, which are unknown on the die. The launch state of a transition pattern is therefore unknown in half of the block, and the macro shadow can be reached only by the three-pulse class, whose solver instances mostly abort.
+The patterns of release 1.2 miss both targets: stuck-at test coverage is 91.57% and transition test coverage 33.38% (*Ragwort-DBP production patterns of release 1.2*). Three generator changes were made first, and none closes the gap, because the cause lies in the design. With random loads, 2,409 of the 4,879 ``clk`` flops never hold a known value after the first pulse of a capture. A trace of their fan-in finds 1,489 flops fed by macro read data and 1,114 by the functional inputs, which are unknown on the die. The launch state of a transition pattern is therefore unknown in half of the block, and the macro shadow can be reached only by the three-pulse class, whose solver instances mostly abort.
 
-The loss by cause, in points of test coverage over the faults outside the boundary class:
+The loss by cause, in points of test coverage over the faults outside the boundary class, as the release 1.2 log gives it:
 
 ============================================ ========= ============ ======================================
 Cause                                        Stuck-at  Transition   Change that removes it
 ============================================ ========= ============ ======================================
-unknown launch state, functional inputs      0.7       34.5         input hold in capture (1)
-macro read data unknown                      6.7 (ND)  8.5          macro bypass in capture (2)
-observed only at macro write data            none      6.1          bypass or observation points (2, 3)
+unknown launch state, functional inputs      0.7       34.5         input registers shift in capture (1)
+macro read data unknown                      6.7 (ND)  8.5          a bypass flop for each macro (2)
+observed only at macro write data            none      6.1          bypass and observation trees (2, 3)
 observed only at masked crossing flops       none      1.4          observation points (3)
 possibly detected, counted half              1.0       6.4          (1) and (2) in part
-transition faults at flop clock pins         none      6.6          a rule for the fault list
+transition faults at flop clock pins         none      6.6          credit from planted faults (4)
 aborted, redundant under the constraints     none      3.1          generator effort
 ============================================ ========= ============ ======================================
 
-Even with both causes removed in full and every possibly detected fault resolved, changes (1) and (2) bound transition coverage at 82.8%. Counting the clock-pin faults as well gives 89.4%, still short of 90%, so the observation points of (3) are needed and not a margin. Stuck-at coverage is bounded at about 99% by (1) and (2). These bounds are upper limits. Before the ECO is drawn, the generator measures each change on its own: once with the functional inputs held as the change holds them, and once on a copy of the netlist with the bypass edited in.
+The test change is one ECO on the routed database of release 1.1, released as 1.3 (*Ragwort-DBP coverage ECO of release 1.3*). Ports, pins, pin order, outline, macro placement, the power grid and the clock tree's cells are kept, and no start cell is moved or resized. Every new flop is a scan flop on ``clk``, and the controls act only while ``test_mode`` is 1. Their next state is ``test_mode & q``, so they clear at the first ``clk`` edge of the functional mode and keep their loaded value through every capture pulse, and a pattern that drives ``rst_n`` low does not clear them. The block's patterns load them as each pattern needs, and the die's own patterns load them with 0.
 
-We plan three changes, made together as one ECO on the released database:
+1. Input registers. A new flop, the input hold, asserts the scan enable of every register that takes a functional input while ``test_mode`` is 1, in capture too. Such a register then takes its chain neighbour's bit at each pulse instead of the port, so its value stays known and it can launch either edge. The functional input paths get no gate. A hold in the enables of the ``u_demote.g_port`` clock gates would do nothing, since their test enable is ``test_mode``. ``tdi``, ``tms``, ``trst_n``, the clocks, the resets and the test controls are left out, so the TAP chain of 64 works whatever the flop holds. The faults between the input ports and these registers stay in the boundary class. The scan-in paths of the input registers are timed at the capture period, setup and hold. The register that follows a synchronizer's first stage in its chain keeps the plain scan enable, or the first stage would feed a second flop in capture.
+2. Macro bypass. Each macro has its own bypass flop. While it is set, the macro's read data is replaced, ahead of every load including the BIST comparators, by the macro's own write data after the BIST multiplexer. A three-pulse pattern aimed at one macro clears only that macro's flop, so the other macros stay known, and the bypass cells' read inputs are tested there. The bypass joins a write path and a read path into a path that exists only in capture. For the demote data and header macros it fits one cycle. For the sampler and the tables it does not (the worst pairing of write arrival and read slack is 363 ps short at ``u_sram_smp0`` and 19 ps at ``u_sram_tbl0``), so the capture mode gives those paths two cycles with the hold at the launch edge. The generator treats a net through such a path as known at a pulse only where it did not change at the pulse before, and a check of the pattern set shows that no pattern relies on it otherwise. The paths from the control flops' outputs get the same two cycles, because those flops do not change in capture.
+3. Observation points. The write data and write masks of the five macros whose bypass takes two cycles (sampler and tables) are observed through XOR trees of eight bits into 112 observation flops, timed at one cycle. They are placed beside their macros and stitched into the 16 chains within one flop of balance.
+4. Clock-pin faults. A transition fault at a clock pin or in the clock network counts as detected only where planted faults of that site and edge fail the patterns in simulation, for each pattern class and clock. Both edges are planted, and both figures, with and without this credit, are given.
 
-1. Input hold in capture. The registers that take the functional inputs keep their loaded value through the capture while ``test_mode`` is 1 and a new hold flop is set, so they launch and capture known values and stay controllable from the chains. The nine clock gates of ``u_demote.g_port`` take the hold into their enables (576 flops), and the other 507 input registers get a hold multiplexer. The hold flop sits on a chain, recirculates its value through both capture pulses, and is reset to 0. The block's patterns load it with 1, and the die's own patterns load it with 0 and drive the inputs from the neighbours, as today. ``tdi``, ``tms`` and ``trst_n`` are left out, so the TAP chain of 64 works whatever the flop holds. The cost is about 550 cells, an AO22 (about 40 ps at SS) on the input paths that take a multiplexer, whose worst slack is +188 ps (``dl_valid`` to a clock-gate enable), and a buffer tree for the hold net along three edges.
-2. Macro bypass in capture. Each macro's read data passes a 2:1 multiplexer, ahead of all of its loads, the BIST comparators included, that selects the macro's own write data while ``test_mode`` is 1 and a second new flop, the bypass enable, is set. That flop is loaded by the chains, so the three-pulse class keeps real macro reads with it at 0. There are 1,280 read bits, built as AO22 cells with an inverted select (the kit has no 2:1 multiplexer), about 40 ps at SS on every read path. The worst read path has +166 ps in the functional mode (``u_sram_smp0`` ``rd_out[56]`` to ``u_predictor.queue[73]``), so the read paths keep their margin. The bypass joins a write path and a read path into one path that exists only in capture. For the demote data and header macros the pair fits in 1 ns with about 300 ps to spare, and it is timed at one cycle. For the sampler and the tables it does not (``u_sram_smp0`` has +221 and +166 ps on its two halves), and the capture mode times it over two cycles, with the matching hold constraint. The generator then masks those paths, not their endpoints. The bypass also makes the faults on the write-data side, the hold buffers and BIST multiplexers ahead of ``wd_in``, observable at the read-side flops. Because it removes the macro's 218 ps clock-to-output from the path, hold is checked at FF on the new paths before the ECO is accepted.
-3. Observation points for the transition faults that no chain flop of the launching clock sees: the write-data side that the bypass does not reach and the cones of masked crossing flops, mainly in ``u_regs``. This is about 200 flops with their chain cells, which the stitch of the ECO balances into the 16 chains, a new chain order file and STIL file.
+Before the ECO was drawn, the generator measured the change on the release 1.1 netlist with the test points edited in by the ECO's own netlist step, once with the input registers alone and once with the bypass and the observation points as well (runs 27 and 28 of the runs table):
 
-The transition faults at flop clock pins need a rule, not a design change. A slow-to-rise fault at the clock pin of a rising-edge flop delays its capture and can be credited at that flop, while a slow-to-fall fault there is not seen by these patterns. We propose to credit the first by implication from the capture of the flop and to leave the second undetected. That recovers at most half of the 6.6 points.
+============================== =========== =========== =========== ===========
+Netlist                        Stuck-at    Transition  Stuck-at    Transition
+                               test cov.   test cov.   ceiling     ceiling
+============================== =========== =========== =========== ===========
+release 1.1                    91.57%      33.38%
+input registers shifted        93.12%      58.14%      99.32%      71.56%
+all three changes              98.33%      70.90%      99.38%      85.16%
+============================== =========== =========== =========== ===========
 
-The ECO also brings faults of its own. The hold gates and multiplexers are constant in the block's patterns on one side, which leaves about 2,900 transition faults untestable (1.6 points), and the bypass multiplexers' read inputs add about 2,560 stuck-at faults that only BIST covers. Both are counted in the measured figures.
+A ceiling counts every possibly detected and aborted fault as detected. With the input registers alone the transition ceiling is 71.56% (78.06% with every clock-network fault credited). With all three changes the stuck-at target is met and the transition ceiling is 85.16%, or 91.18% if every clock-network fault were credited. The transition ceiling stays below 90% because 2,520 faults are seen only at masked crossing flops and 5,349 only through macro reads outside the macro class, and because the clock-network faults can only be credited where planted faults show them detected. More observation points on the crossing flops would lift the ceiling by at most 1.2 points, and we did not add them: the shortfall is recorded with its cause in ``signoff/pending``.
 
-The three changes cost about 2,050 cells, 8% of the placed block, and the functional read and input paths keep their margin. The ECO needs its RTL patch with the equivalence check at ``test_mode`` 0, the restitch and the scan flush, the BIST and TAP netlist runs, the switching check at the launch (the bypass adds launch activity), capture-mode constraints with written reasons for the hold flop, the bypass enable and the two-cycle paths, and the interface notes, where ``dl_done_addr`` shows the header macro's write data in capture. The plan was read by one reviewer who had no part in it, and its findings are answered in the record named above. Until the ECO is made, both misses stand in ``signoff/pending`` with their figures.
+The count of new cells, restated from the ECO's netlist step and a trial layout on the release 1.1 database: 2,204 cells of the change itself (1,280 AO22 bypass cells, 784 XOR cells, 121 flops, 8 select gates and their 8 inverters, the enable gate and one inverter), and about 1,000 more for the buffer trees of the eight selects, the input registers' scan enable and the new flops' scan enable, the hold cells at FF and repair, about 3,200 in all. The ECO's goal is at most 1.25 times that, 4,000 cells. Every mode and corner keeps setup and hold slack of at least 0 at sign-off. The cost on the paths that the change touches is given before and after in the ECO record.
 
 Demote buffer depth
 -------------------

@@ -32,8 +32,20 @@ Each row is a run that reached the stage named. Slack is at the slow corner in t
 24 patterns, no macro class       ATPG             n/a       n/a    n/a        n/a      n/a    n/a              stuck-at 70.55%, transition 25.66%
 25 patterns, release 1.2         ATPG             n/a       n/a    n/a        n/a      n/a    n/a              91.57% and 33.38%, pattern record
 26 launch of pattern 8463        sign-off power   n/a       n/a    n/a        n/a      n/a    n/a              81.3 mW, IR drop 2.17%, passes
+27 bound, input registers only   ATPG             n/a       n/a    n/a        n/a      n/a    n/a              93.12% and 58.14%, ceilings 99.32%, 71.56%
+28 bound, all three changes      ATPG             n/a       n/a    n/a        n/a      n/a    n/a              98.33% and 70.90%, ceilings 99.38%, 85.16%
+29 coverage ECO, netlist update  ECO placement    n/a       n/a    n/a        n/a      n/a    n/a              974 start cells rebuilt, direct edit instead
+30 coverage ECO, changed nets    ECO route        -0.174    n/a    +0.010     8,188    7,200  n/a              route stopped, every net routed again
+31 coverage ECO, every net       ECO route        -0.035    n/a    +0.005     475      0      n/a              select paths in capture, 4,443 cells
+32 control paths two cycles      sign-off         0.000     0      -0.006     330      0      4,386            5 checks failed, 3,201 cells
+33 names, places, sync enable    sign-off         0.000     0      pass       n/a      0      n/a              scan enable slew 0.389 ns, clock slew 61 ps
+34 own enable buffer, leaf cap 2 sign-off         0.000     0      pass       n/a      0      n/a              clock slew 101.6 ps at 480 pins
+35 own enable buffer, leaf cap 6 sign-off         0.000     0      +0.0086    238      0      4,329            SIGNOFF PASS, own clock check 86 ps
+36 clock wires kept, leaf cap 6   sign-off         0.000     0      +0.0076    229      0      4,299            SIGNOFF PASS, release 1.3, skew 73 ps
+37 patterns, release 1.3         ATPG             n/a       n/a    n/a        n/a      n/a    n/a              98.20% and 68.90%, 8,961 patterns
+38 launch of pattern 821         sign-off power   n/a       n/a    n/a        n/a      n/a    n/a              83.1 mW, IR drop 2.19%, passes
 == ============================= ================ ========= ====== ========== ======== ====== ================ ============================================
 
 Sign-off reports a setup slack of exactly 0 because the worst endpoints are the lockup latches, which borrow time. Every flop endpoint has positive slack.
 
-Rows 22 and 23 are the ECO of release 1.1 on the database of row 21 (``eco_regions.rst``). It routes only the changed nets, so no global-route overflow is reported. Rows 24 to 26 are runs of the production-pattern generator on the final netlist of row 23 and the IR run on the launch cycle of its worst pattern (``production_patterns.rst``). Runs of the RTL that decided something have records of their own: ``learning_time.rst`` measures how long a streaming PC takes to be answered dead (design review R29).
+Rows 22 and 23 are the ECO of release 1.1 on the database of row 21 (``eco_regions.rst``). It routes only the changed nets, so no global-route overflow is reported. Rows 27 and 28 are the generator's bound runs on the release 1.1 netlist with the test points edited in, and rows 29 to 36 the coverage ECO of release 1.3 on the database of row 23 (``coverage_eco.rst``). Rows 37 and 38 are the patterns of row 36's netlist and the IR run on the launch cycle of their worst pattern (``production_patterns_release13.rst``). Rows 24 to 26 are runs of the production-pattern generator on the final netlist of row 23 and the IR run on the launch cycle of its worst pattern (``production_patterns.rst``). Runs of the RTL that decided something have records of their own: ``learning_time.rst`` measures how long a streaming PC takes to be answered dead (design review R29).
