@@ -12,7 +12,7 @@ CAPTURE_IR_OUT ?= $(CAPTURE_IR_DIR)/signoff
 CAPTURE_IR_JOBS ?= 4
 
 # $(1) patterns file, $(2) pattern index or empty, $(3) include folder
-capture_ir_include = python3 checks/capture_pattern.py --model $(CAPTURE_IR_MODEL) --patterns $(1) \
+capture_ir_include = python3 checks/capture_pattern.py --model $(CAPTURE_IR_MODEL) --patterns $(1) --masks $(ATPG_DIR)/masks.tsv \
   $(if $(2),--pattern $(2)) --out $(3)/capture_pattern.svh --design $(CAPTURE_IR_DESIGN) --design-out $(3)/design.json
 
 check-capture-ir:

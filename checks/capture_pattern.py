@@ -246,14 +246,16 @@ def simulate(model, pattern, free_bits, assignments, fixed):
     return pulses, unknown, states
 
 
-def check_generator(model, pattern, free_bits, fixed, log):
+def check_generator(model, pattern, free_bits, fixed, log, two_cycle=False):
     # With the free inputs unknown and the pattern's own load, the launch must give the
     # generator's count. Its macros return only words written in the same pattern, which
-    # this simulation leaves unknown, so a macro pattern may count fewer here.
+    # this simulation leaves unknown, so a macro pattern may count fewer here. The generator
+    # takes a net of a two-cycle path as unknown at a pulse after it changed, which this
+    # simulation does not, so where the model has such paths a pattern may count more.
     pulses = simulate(model, pattern, free_bits, [{}], fixed)[0]
     launch = lane_counts([pulses[pattern.pulses.index("F")]], 1, 0)[0]
     log(f"launch toggles on the pattern's load, free inputs unknown: {launch} (generator {pattern.toggles})")
-    if launch > pattern.toggles or (launch < pattern.toggles and pattern.cls != "macro"):
+    if (launch > pattern.toggles and not two_cycle) or (launch < pattern.toggles and pattern.cls != "macro"):
         raise Failure(f"pattern {pattern.index}: the simulation gives {launch} known toggles at the "
                       f"launch, the generator {pattern.toggles}")
 
@@ -537,6 +539,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--design", help="design file to copy with the capture bench as its bench")
     parser.add_argument("--design-out", help="the copy, which names the folder of --out as the include folder")
+    parser.add_argument("--masks", help="the generator's masks file, whose through lines are two-cycle pins")
     arguments = parser.parse_args()
 
     def log(message):
@@ -590,7 +593,8 @@ def main():
                 free_bits.append(bit)
             else:
                 raise Failure(f"input {bit} has the role {role}, which this script does not drive")
-        check_generator(model, chosen, free_bits, fixed, log)
+        two_cycle = bool(arguments.masks) and any(line.startswith("through\t") for line in open(arguments.masks))
+        check_generator(model, chosen, free_bits, fixed, log, two_cycle)
 
         # Free-running load, and the capture on the flops as loaded
         timing = plan_capture(chosen, set(model.domains.values()))
