@@ -331,7 +331,7 @@ The plan was reviewed before design work by readers who had no part in it, a sec
      - serious
      - While the input hold and ``test_mode`` are 1, each input register's scan enable stays asserted in capture, so it takes its chain neighbour's bit at each pulse and can launch either edge. No gate goes on the functional input paths.
      - the generator's split of the transition faults behind the inputs, before and after (runs 27 and 28)
-     - fixed: the transition faults behind the inputs fell from 62,843 to 8,343 (``x_input``), and transition coverage rose from 33.38% to 68.90%
+     - fixed: the transition faults behind the inputs fell from 62,843 to 8,326 (``x_input``), and transition coverage rose from 33.38% to 69.03%
    * - R54
      - A two-cycle bypass gives no at-speed write-side coverage. On the sampler and tables every launch-on-capture pair whose write source changes at the launch must be masked, so the write-back, LRU update, counter modify and 192 write-mask bits are seen only at the macro inputs, and the mask script stopped on any multicycle path.
      - serious
@@ -343,13 +343,13 @@ The plan was reviewed before design work by readers who had no part in it, a sec
      - serious
      - One bypass flop for each macro, so a three-pulse pattern clears only its target's.
      - the macro class's abort count before and after (pattern record)
-     - fixed: the macro class aborts 2,426 of 3,332 stuck-at targets against 18,119 of 21,376, and the macro shadow reaches 97.15% of its stuck-at faults
+     - fixed: the macro class aborts 2,426 of 3,332 stuck-at targets against 18,119 of 21,376, and the macro shadow reaches 97.32% of its stuck-at faults
    * - R56
      - The transition bound leaned on a clock-pin credit without evidence. Without it the ceiling was 88.7%, and the planted faults held no clock-pin site. A late capture edge gives data more time, so the reasoning looked at the wrong edge.
      - serious
      - Clock-pin and clock-network transition faults of both edges are planted for each class and clock, only those that fail are credited, and the bound was restated before the ECO was drawn.
      - ``make check-planted-clock-faults`` and its bad case, both coverage figures in the coverage report
-     - open: 505 sampled clock-network faults credited (69.14% with, 68.90% without); the transition target is missed and pending
+     - open: 505 sampled clock-network faults credited (69.28% with, 69.03% without); the transition target is missed and pending
    * - R57
      - A pattern that drives ``rst_n`` low would reset the hold and bypass flops in its capture, since the synchronizer is bypassed in test mode.
      - moderate
@@ -361,7 +361,7 @@ The plan was reviewed before design work by readers who had no part in it, a sec
      - moderate
      - The integration notes give one copy's capture power and how many copies may capture at once.
      - the capture IR run of the worst pattern of the new set
-     - fixed: 83.1 mW and 2.19% for one copy; all 64 may capture at once within 1.25 times the workload
+     - fixed: 83.1 mW and 2.13% for one copy; all 64 may capture at once within 1.25 times the workload
    * - R59
      - Costs and paths were left out: the input-path margin was quoted on a path without a gate, the bist path from read data to the comparators behind the bypass had no figure, and the cell count left out the select trees and hold cells.
      - moderate
@@ -427,7 +427,7 @@ The plan was reviewed before design work by readers who had no part in it, a sec
      - moderate
      - The fault list is that of the release 1.3 netlist, the ECO's cells included, and the planted faults include them.
      - the coverage report, ``make check-planted-faults``
-     - fixed: 53 of the 200 planted faults sit at the ECO's cells
+     - fixed: 52 of the 200 planted faults sit at the ECO's cells
    * - R70
      - The ECO steps were missing.
      - moderate

@@ -120,42 +120,42 @@ Model       Release DS      DI     PD     AU     UD     ND     BD     All     Te
                                                                               without BD  all         all
 =========== ======= ======= ====== ====== ====== ====== ====== ====== ======= =========== =========== ===========
 stuck-at    1.2     135,673 39,591 3,933  1,337  9,815  13,019 11,298 214,666 91.57%      86.52%      81.64%
-stuck-at    1.3     170,184 41,029 2,425  1,352  10,181 1,331  11,946 238,448 98.20%      93.06%      88.58%
+stuck-at    1.3     169,695 40,733 2,275  1,348  10,183 1,288  11,714 237,236 98.25%      93.18%      88.70%
 transition  1.2     27,227  21,872 23,392 94,447 21,265 15,165 11,298 214,666 33.38%      31.43%      22.87%
-transition  1.3     114,020 22,888 11,748 19,097 19,269 39,480 11,946 238,448 68.90%      65.14%      57.42%
+transition  1.3     114,016 22,592 11,536 18,891 19,271 39,216 11,714 237,236 69.03%      65.32%      57.58%
 =========== ======= ======= ====== ====== ====== ====== ====== ====== ======= =========== =========== ===========
 
-Release 1.3 meets the stuck-at target (98%) and misses the transition target (90%), which is listed in ``signoff/pending``. On the collapsed lists the test coverages are 98.09% and 66.09%. The transition faults of the clock network (12,222) count as detected only at sites where a planted fault of that edge failed the patterns (see Checks): 505 are, which gives 69.14%, and the target is judged on that figure. At the sampled fail rates about 11,741 would be detected (74.56%), an estimate that is not credited.
+Release 1.3 meets the stuck-at target (98%) and misses the transition target (90%), which is listed in ``signoff/pending``. On the collapsed lists the test coverages are 98.09% and 66.21%. The transition faults of the clock network (12,222) count as detected only at sites where a planted fault of that edge failed the patterns (see Checks): 505 are, which gives 69.28%, and the target is judged on that figure. At the sampled fail rates about 11,850 would be detected (74.78%), an estimate that is not credited.
 
-The macro shadow (the logic from the macro outputs to the flops and from the macro inputs back to the flops) holds 64,378 faults of each model in release 1.3. It reaches 97.15% of its stuck-at and 74.82% of its transition test coverage, 92.75% and 73.99% without the macro class (release 1.2: 78.60% and 30.62%).
+The macro shadow (the logic from the macro outputs to the flops and from the macro inputs back to the flops) holds 63,730 faults of each model in release 1.3. It reaches 97.32% of its stuck-at and 75.05% of its transition test coverage, 92.89% and 74.21% without the macro class (release 1.2: 78.60% and 30.62%).
 
 The faults of release 1.3 that are not detected, by cause:
 
 ========== ====== ============ ======== ============================================================
 Model      Class  Cause        Faults   Meaning
 ========== ====== ============ ======== ============================================================
-stuck-at   PD                  2,425    faulty value unknown at the strobe
-stuck-at   AU     x_input      1,352    seen only through a functional input or ``tdi`` and ``tms``
-stuck-at   ND     aborted      1,311    solver runs aborted
-stuck-at   UD     redundant    9,662    at gates with two pins on one net, and by proof
+stuck-at   PD                  2,275    faulty value unknown at the strobe
+stuck-at   AU     x_input      1,348    seen only through a functional input or ``tdi`` and ``tms``
+stuck-at   ND     aborted      1,268    solver runs aborted
+stuck-at   UD     redundant    9,664    at gates with two pins on one net, and by proof
 stuck-at   UD     blocked,     519      behind a constant of the test mode, tie cells, unloaded
                   tied, unused          outputs
-transition ND     aborted      27,252   solver runs aborted, mostly in the address match
+transition ND     aborted      26,988   solver runs aborted, mostly in the address match
                                         (``u_match``, ``u_demote``) and the BIST compare
 transition ND     not_modelled 12,228   transition faults of the clock network, credited only
                                         where a planted fault fails
-transition PD                  11,748   faulty value unknown at the strobe
-transition AU     x_input      8,343    launch or propagation needs a value that capture leaves
+transition PD                  11,536   faulty value unknown at the strobe
+transition AU     x_input      8,326    launch or propagation needs a value that capture leaves
                                         unknown, half of them in the TAP behind ``tdi`` and ``tms``
-transition AU     macro_read   6,543    seen only through a macro read outside the macro class,
+transition AU     macro_read   6,360    seen only through a macro read outside the macro class,
                                         or on the bypass selects, which are constant in capture
-transition AU     blocked      2,528    seen only at masked crossing flops, most in ``u_regs``
-transition AU     redundant    1,683    no launch and capture pair exists under the two-cycle paths
+transition AU     blocked      2,520    seen only at masked crossing flops, most in ``u_regs``
+transition AU     redundant    1,685    no launch and capture pair exists under the two-cycle paths
 transition UD     tied         9,842    sites constant in capture (``scan_en`` among them)
-transition UD     redundant    9,185    from the stuck-at proof of the same site
+transition UD     redundant    9,187    from the stuck-at proof of the same site
 ========== ====== ============ ======== ============================================================
 
-Detected by implication are the scan path (28,821 stuck-at and 22,888 transition faults) and the clock network (12,208 stuck-at faults). The boundary class holds 11,946 faults of each model, 6,742 behind the inputs and 5,204 ahead of the outputs. ``make atpg`` lists their sites in ``build/eco2/atpg/boundary.tsv``. A ceiling that counts every possibly detected and aborted fault as detected is 99.4% for stuck-at and 84.9% for transition, so the transition target is out of reach of generator effort alone. The causes and the attempts made are in the pattern record.
+Detected by implication are the scan path (28,525 stuck-at and 22,592 transition faults) and the clock network (12,208 stuck-at faults). The boundary class holds 11,714 faults of each model, 6,510 behind the inputs and 5,204 ahead of the outputs. ``make atpg`` lists their sites in ``build/eco2/atpg/boundary.tsv``. A ceiling that counts every possibly detected and aborted fault as detected is 99.4% for stuck-at and 84.9% for transition, so the transition target is out of reach of generator effort alone. The causes and the attempts made are in the pattern record.
 
 Patterns and test time
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -165,15 +165,15 @@ Class               Release    Patterns  Clocks
                     1.2
 =================== ========== ========= ======================================================
 chain test          1          1
-stuck-at            7,887      2,084     ``clk`` 1,976, ``reg_clk`` 19, ``tck`` 89
-transition          2,499      6,441     ``clk`` 6,410, ``reg_clk`` 12, ``tck`` 19
-macro               771        435       ``clk``
-all                 11,158     8,961
+stuck-at            7,887      2,080     ``clk`` 1,975, ``reg_clk`` 18, ``tck`` 87
+transition          2,499      6,425     ``clk`` 6,394, ``reg_clk`` 12, ``tck`` 19
+macro               771        430       ``clk``
+all                 11,158     8,936
 =================== ========== ========= ======================================================
 
-Before compaction release 1.3 had 18,612 patterns, 6,207,758 tester cycles and 61.8 ms a copy. Compaction dropped 9,651 patterns that detected nothing that a later pattern did not, and lost no detected fault. The set takes 2,991,650 tester cycles: 2,939,971 shift and 35,843 dead cycles of 10 ns, and 15,836 capture cycles at the three capture periods. One copy's test takes 29.8 ms at the 100 MHz shift (release 1.2: 36.3 ms, without compaction). Copies that share the ``scan_in`` bus take the same time together.
+Before compaction release 1.3 had 18,592 patterns, 6,201,063 tester cycles and 61.8 ms a copy. Compaction dropped 9,656 patterns that detected nothing that a later pattern did not, and lost no detected fault. The set takes 2,983,299 tester cycles: 2,931,766 shift and 35,743 dead cycles of 10 ns, and 15,790 capture cycles at the three capture periods. One copy's test takes 29.7 ms at the 100 MHz shift (release 1.2: 36.3 ms, without compaction). Copies that share the ``scan_in`` bus take the same time together.
 
-Every clock gate is open in capture, so every flop clocks at each pulse. The sustained workload of the testbench toggles 707 flops in a ``clk`` cycle on average (1,086 at most). With the input hold and the bypasses set, the generator now knows almost every flop, and the worst pattern toggles 3,031 flops at its launch edge (pattern 821, 4.29 times the workload's average, against 1.66 times in release 1.2). 8,821 patterns are above 1.25 times. They are covered by a static IR run on the activity of the worst pattern's launch cycle, with its free inputs set to toggle as many flops as they can (``signoff/ragwort_dbp_eco2_capture.toml``). It gave 83.1 mW and an IR drop of 2.19%, under the locked 2.4%. The die-level figure is in *Ragwort-DBP integration notes*.
+Every clock gate is open in capture, so every flop clocks at each pulse. The sustained workload of the testbench toggles 707 flops in a ``clk`` cycle on average (1,086 at most). With the input hold and the bypasses set, the generator now knows almost every flop, and the worst pattern toggles 3,010 flops at its launch edge (pattern 251, a macro pattern, 4.26 times the workload's average, against 1.66 times in release 1.2). 8,799 patterns are above 1.25 times. They are covered by a static IR run on the activity of the worst pattern's launch cycle, with its free inputs set to toggle as many flops as they can (``signoff/ragwort_dbp_eco2_capture.toml``). It gave 83.1 mW and an IR drop of 2.13%, under the locked 2.4%. The die-level figure is in *Ragwort-DBP integration notes*.
 
 Checks
 ~~~~~~

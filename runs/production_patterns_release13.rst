@@ -1,7 +1,7 @@
 Ragwort-DBP production patterns of release 1.3
 ==============================================
 
-Release 1.3 adds test points to the routed release 1.1 layout (*Ragwort-DBP coverage ECO of release 1.3*), and the patterns are generated again from its views. This record gives the bound runs that came before the ECO was drawn, the attempts on the transition target, the final set and its checks. Every generator run used 4 threads and seed 1, and repeats byte for byte at that count.
+Release 1.3 adds test points to the routed release 1.1 layout (*Ragwort-DBP coverage ECO of release 1.3*), and the patterns are generated again from its views. This record gives the bound runs that came before the ECO was drawn, the attempts on the transition target, the final set and its checks. Every generator run used 4 threads and seed 1, and repeats byte for byte at that count. The same command rebuilt release 1.2's patterns with that release's settings, byte for byte.
 
 Bound first
 -----------
@@ -32,46 +32,46 @@ One earlier engine trusted a two-cycle pin at the first fast pulse after the slo
 Final set
 ---------
 
-The set of the release 1.3 views (``make atpg``, 3,798 s):
+The set of the release 1.3 views, from ``make signoff`` on the clean checkout of the release commit (``make atpg``, 1,931 s):
 
 .. code-block:: text
 
-   stuck-at   uncollapsed all 238448  DS 170184 DI 41029 PD 2425 AU 1352 UD 10181 ND 1331 BD 11946 open 0 | test coverage 98.20% (with BD 93.06%), fault coverage 88.58%
-   transition uncollapsed all 238448  DS 114020 DI 22888 PD 11748 AU 19097 UD 19269 ND 39480 BD 11946 open 0 | test coverage 68.90% (with BD 65.14%), fault coverage 57.42%
-   compaction: 18612 patterns, 6207758 tester cycles, 61834.80 us a copy before; 8961 patterns, 2991650 tester cycles, 29776.56 us a copy after; 0 classes not found again
-   target_stuck met (98.20% >= 98%)
-   target_transition missed (69.14% with clock credit < 90%), pending: ...
+   stuck-at   uncollapsed all 237236  DS 169695 DI 40733 PD 2275 AU 1348 UD 10183 ND 1288 BD 11714 open 0 | test coverage 98.25% (with BD 93.18%), fault coverage 88.70%
+   transition uncollapsed all 237236  DS 114016 DI 22592 PD 11536 AU 18891 UD 19271 ND 39216 BD 11714 open 0 | test coverage 69.03% (with BD 65.32%), fault coverage 57.58%
+   compaction: 18592 patterns, 6201063 tester cycles, 61768.30 us a copy before; 8936 patterns, 2983299 tester cycles, 29693.42 us a copy after; 0 classes not found again
+   target_stuck met (98.25% >= 98%)
+   target_transition missed (69.28% with clock credit < 90%), pending: ...
 
 ============================ =============== ===============
 Figure                       Release 1.2     Release 1.3
 ============================ =============== ===============
-stuck-at test coverage       91.57%          98.20%
-transition test coverage     33.38%          68.90% (69.14%
+stuck-at test coverage       91.57%          98.25%
+transition test coverage     33.38%          69.03% (69.28%
                                              with clock credit)
-patterns                     11,158          8,961
-tester cycles                3,641,868       2,991,650
-test time a copy             36.3 ms         29.8 ms
-worst launch toggles         1,172 (1.66x)   3,031 (4.29x)
-IR drop, worst launch        2.17%, 81.3 mW  2.19%, 83.1 mW
+patterns                     11,158          8,936
+tester cycles                3,641,868       2,983,299
+test time a copy             36.3 ms         29.7 ms
+worst launch toggles         1,172 (1.66x)   3,010 (4.26x)
+IR drop, worst launch        2.17%, 81.3 mW  2.13%, 83.1 mW
 ============================ =============== ===============
 
 Checks
 ------
 
-Every check of ``make atpg-checks`` passed, and each bad case failed for its own reason:
+Every check of ``make atpg-checks`` passed in ``make signoff`` on the clean checkout, and each bad case failed for its own reason, but one. The launch-power check stopped in the writer of the IR run's include: the worst pattern, a macro pattern, counted 3,017 known launch toggles in its simulation against the generator's 3,010, because the generator takes the nets of two-cycle paths as unknown after a change. The writer now allows more where the netlist has two-cycle paths, and the check was run again in the same build after that fix:
 
 .. code-block:: text
 
-   check-planted-clock-faults: PASS (0 credited clock faults fail their patterns; 588 sampled faults tabled ...; 1496 runs)
-   patterns-sim-parallel: PASS (parallel, 8961 patterns, 45392933 strobes, 42 s)
-   patterns-sim-serial: PASS (serial, 97 patterns, 491764 strobes, 177 s)
-   patterns-sim-random: PASS (random, 8961 patterns, 45392933 strobes, 44 s)
-   patterns-sim-stale: PASS (parallel, 8961 patterns, 45392933 strobes; 5256160 pin pulses after the first, 927801 with a stale value; 96 s)
-   check-planted-faults: PASS (200 of 200 planted faults fail the patterns; 1 to 3 s a run, 236 s in all, 2 at a time)
-   check-fault-proofs: PASS (60 of 60 faults proved undetectable; 113 proofs)
-   check-capture-ir: power pass, ir pass, 83.1 mW, IR drop 2.193%, 211 s
+   check-planted-clock-faults: PASS (0 credited clock faults fail their patterns; 588 sampled faults tabled in build/eco2/atpg/checks/planted_clock/clock_faults.tsv; 1496 runs, 0 to 5 s a run, 908 s in a
+   patterns-sim-parallel: PASS (parallel, 8936 patterns, 45270713 strobes, 49 s)
+   patterns-sim-serial: PASS (serial, 97 patterns, 492382 strobes, 179 s)
+   patterns-sim-random: PASS (random, 8936 patterns, 45270713 strobes, 57 s)
+   patterns-sim-stale: PASS (parallel, 8936 patterns, 45270713 strobes; 5237388 pin pulses after the first, 922526 with a stale value; 95 s)
+   check-planted-faults: PASS (200 of 200 planted faults fail the patterns; 1 to 4 s a run, 303 s in all, 2 at a time)
+   check-fault-proofs: PASS (60 of 60 faults proved undetectable; 114 proofs, 3 to 5 s a proof, median 4 s, 213 s in all, 2 at a time)
+   check-capture-ir: power pass, ir pass, 83.07 mW, IR drop 2.129%, 266 s
    check-launch-power: PASS (over the toggle limit, and the IR run of the worst pattern passed)
 
-Of the 200 planted faults, 53 sit at the ECO's own cells. The planted clock faults fail the patterns at 38 of 40 sampled clock-pin sites of ``clk`` flops for a slow fall, and at every sampled site for a slow rise. A slow fall is never seen by a one-pulse stuck-at pattern, and on ``tck`` flops it is seen at 2 of 40 sites. Only the 505 sampled sites that fail are credited.
+Of the 200 planted faults, 52 sit at the ECO's own cells. The planted clock faults fail the patterns at 39 of 40 sampled clock-pin sites of ``clk`` flops for a slow fall, and at every sampled site for a slow rise. A slow fall is never seen by a one-pulse stuck-at pattern, and on ``tck`` flops it is seen at 2 of 40 sites. Only the 505 sampled sites that fail are credited.
 
-What was not checked: the clock faults of the sites that were not sampled (an estimate at the sampled rates, 74.56%, is given and not credited), the lockup latches' and macros' clock pins, delays other than a gross delay of a whole edge, and the patterns with cell delays.
+What was not checked: the clock faults of the sites that were not sampled (an estimate at the sampled rates, 74.78%, is given and not credited), the lockup latches' and macros' clock pins, delays other than a gross delay of a whole edge, and the patterns with cell delays.

@@ -42,8 +42,8 @@ Each row is a run that reached the stage named. Slack is at the slow corner in t
 34 own enable buffer, leaf cap 2 sign-off         0.000     0      pass       n/a      0      n/a              clock slew 101.6 ps at 480 pins
 35 own enable buffer, leaf cap 6 sign-off         0.000     0      +0.0086    238      0      4,329            SIGNOFF PASS, own clock check 86 ps
 36 clock wires kept, leaf cap 6   sign-off         0.000     0      +0.0076    229      0      4,299            SIGNOFF PASS, release 1.3, skew 73 ps
-37 patterns, release 1.3         ATPG             n/a       n/a    n/a        n/a      n/a    n/a              98.20% and 68.90%, 8,961 patterns
-38 launch of pattern 821         sign-off power   n/a       n/a    n/a        n/a      n/a    n/a              83.1 mW, IR drop 2.19%, passes
+37 patterns, release 1.3         ATPG             n/a       n/a    n/a        n/a      n/a    n/a              98.25% and 69.03%, 8,936 patterns
+38 launch of pattern 251         sign-off power   n/a       n/a    n/a        n/a      n/a    n/a              83.1 mW, IR drop 2.13%, passes
 == ============================= ================ ========= ====== ========== ======== ====== ================ ============================================
 
 Sign-off reports a setup slack of exactly 0 because the worst endpoints are the lockup latches, which borrow time. Every flop endpoint has positive slack.
