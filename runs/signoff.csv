@@ -40,17 +40,17 @@ ragwort_dbp_eco2,bench_demote_rate,0.5
 ragwort_dbp_eco2,bench_event_rate,1
 ragwort_dbp_eco2,bench_window_from_ns,361
 ragwort_dbp_eco2,bench_window_to_ns,2361
-ragwort_dbp_eco2,cell_area_um2,4328.51
+ragwort_dbp_eco2,cell_area_um2,4298.68
 ragwort_dbp_eco2,core_area_um2,20030.2
 ragwort_dbp_eco2,die_area_um2,23969.6
 ragwort_dbp_eco2,excepted_endpoints,10630
 ragwort_dbp_eco2,exceptions,9
-ragwort_dbp_eco2,hold_slack_ns,0.008582
+ragwort_dbp_eco2,hold_slack_ns,0.007627
 ragwort_dbp_eco2,max_delays_ns,11
 ragwort_dbp_eco2,multicycles,3
 ragwort_dbp_eco2,period_ns,1
-ragwort_dbp_eco2,power_mw,72.2194
+ragwort_dbp_eco2,power_mw,72.1335
 ragwort_dbp_eco2,setup_slack_ns,0
 ragwort_dbp_eco2,synth_cells,24813
 ragwort_dbp_eco2,timed_endpoints,65393
-ragwort_dbp_eco2,wire_length_um,324177
+ragwort_dbp_eco2,wire_length_um,321874

@@ -4,11 +4,11 @@ Ragwort-DBP is the dead-block predictor and demote buffer beside the private L2 
 
 <img src="doc/layout.png" width="320" alt="routed layout">
 
-**Status: release 1.3, SIGNOFF PASS, with the transition coverage target missed and listed as pending.** Release 1.3 adds test points to release 1.1's routed layout as a second ECO, so that the production patterns know the state of the block in capture: the registers that take functional inputs take their chain neighbours' bits instead, each macro can return its own write data in place of its read data, and 112 observation flops watch the write side of the sampler and the tables. The ECO added 3,174 cells and moved, resized and removed none. The patterns regenerated on its netlist reach 98.25% stuck-at and 69.03% transition test coverage, against targets of 98% and 90% (release 1.2: 91.57% and 33.38%), so the stuck-at target is met and the transition target is missed after three attempts, with its causes in `signoff/pending`. `make signoff` on a clean checkout of commit 9c8d37a, standing beside the lock so that the lock check ran, rebuilt release 1.0 and both ECOs and gave SIGNOFF PASS on the coverage ECO's configuration (30 checks passed). It then passed the BIST power and IR run, both ECOs' cell-list checks, the mutant proofs, every test point run and proof, the project's own checks and the views, generated the patterns (and release 1.2's again, byte for byte) and passed every pattern check and bad case, with the transition miss read from `signoff/pending`, but one: the launch-power check stopped in the writer of its IR run, which refused a macro pattern that its simulation knew 7 more toggles of than the generator. Commit 4ae1e20 fixes that writer, and the check then passed in the same build (83.1 mW, 2.13%). The run took 105 minutes. The figures below come from it. Release 1.3 is commit 4ae1e20, and the commits after it change only documents and the figures in the pending list. Release 1.2 is commit b31beda and release 1.1 commit e229e5a, and `make signoff-release12` and `make signoff-release10` still build them. The open points are listed at the end.
+**Status: release 1.3, SIGNOFF PASS, with the transition coverage target missed and listed as pending.** Release 1.3 adds test points to release 1.1's routed layout as a second ECO, so that the production patterns know the state of the block in capture: the registers that take functional inputs take their chain neighbours' bits instead, each macro can return its own write data in place of its read data, and 112 observation flops watch the write side of the sampler and the tables. The ECO added 3,174 cells and moved, resized and removed none. The patterns regenerated on its netlist reach 98.25% stuck-at and 69.03% transition test coverage, against targets of 98% and 90% (release 1.2: 91.57% and 33.38%), so the stuck-at target is met and the transition target is missed after three attempts, with its causes in `signoff/pending`. `make signoff` on a clean checkout of commit bcea351, standing beside the lock so that the lock check ran, rebuilt release 1.0 and both ECOs and gave SIGNOFF PASS on the coverage ECO's configuration (30 checks passed). It then passed the BIST power and IR run, both ECOs' cell-list checks, the mutant proofs, every test point run and proof, the project's own checks and the views, generated the patterns (and release 1.2's again, byte for byte equal to the earlier build's) and passed every pattern check and bad case, with the transition miss read from `signoff/pending`, and ended with exit status 0. The run took 136 minutes. The figures below come from it. Release 1.3 is commit bcea351; the commits after it change only documents and `runs/signoff.csv`, whose figures of the coverage ECO now are this run's. Release 1.2 is commit b31beda and release 1.1 commit e229e5a, and `make signoff-release12` and `make signoff-release10` still build them. The open points are listed at the end.
 
 ## Targets
 
-Figures are from `make signoff` on a clean checkout of commit 9c8d37a (release 1.3): the whole sign-off run of the coverage ECO (`signoff run signoff/ragwort_dbp_eco2.toml`, with the lock check), the BIST workload's power and IR checks (`signoff/ragwort_dbp_eco2_bist.toml`), the project's own checks on the ECO layout (`make eco2-checks`), the views (`make eco2-views`) and the pattern checks (`make atpg-checks`). Power and IR drop rest on the SRAMs' typical-only Liberty and the specification's SRAM power estimates, so they are estimates. Release 1.1's figures, where they differ, are in brackets.
+Figures are from `make signoff` on a clean checkout of commit bcea351 (release 1.3): the whole sign-off run of the coverage ECO (`signoff run signoff/ragwort_dbp_eco2.toml`, with the lock check), the BIST workload's power and IR checks (`signoff/ragwort_dbp_eco2_bist.toml`), the project's own checks on the ECO layout (`make eco2-checks`), the views (`make eco2-views`) and the pattern checks (`make atpg-checks`). Power and IR drop rest on the SRAMs' typical-only Liberty and the specification's SRAM power estimates, so they are estimates. Release 1.1's figures, where they differ, are in brackets.
 
 | Target | Specification | Measured | Met |
 |---|---|---|---|
@@ -52,7 +52,7 @@ The ECO's record (`runs/coverage_eco.rst`) gives the paths that the test points 
 
 ## Netlist simulations
 
-The final netlist runs the testbench at gate level inside sign-off (`gatesim/final`), and the project's scan check flushes every chain of it. The BIST, fault and TAP lines are from those runs of the release 1.1 build, which release 1.3 repeats with the same results (24 of 24 gate-level items pass). The others are quoted from `make signoff` on the clean checkout of 9c8d37a.
+The final netlist runs the testbench at gate level inside sign-off (`gatesim/final`), and the project's scan check flushes every chain of it. The BIST, fault and TAP lines are from those runs of the release 1.1 build, which release 1.3 repeats with the same results (24 of 24 gate-level items pass). The others are quoted from `make signoff` on the clean checkout of bcea351.
 
 | Run | Shows | Line from the report |
 |---|---|---|
@@ -60,11 +60,11 @@ The final netlist runs the testbench at gate level inside sign-off (`gatesim/fin
 | `run.test=faults.seed1` | a fault in each of the eight macros is reported at its address | `REPORT bist fault engine 0 (predictor table 0, u_sram_tbl0) address 0x28 bit 27 stuck at 0: fail reported at address 0x28, done 1 pass 0` (and engines 1 to 7 alike) |
 | `run.test=tap.seed1` | one TAP of 64 | `REPORT tap chain 64: IDCODE 0x1db01001 read with 63 TAPs in BYPASS, IR shift 256 bits, DR shift 95 bits` |
 | `make check-scan` | scan flush | `check-scan: PASS (16 chains of 326 to 327 flops, 326 to 327 shift cycles; flushed 5363 bits through 16 chains in 662 cycles)` |
-| `make check-test-points` | the input registers take their chain neighbours' bits, each bypass returns its macro's write data, all inert at `test_mode` 0 | `check-test-points: PASS (7869 unloaded bits, 6400 bypass mux outputs (6243 known), 3740 bits alike at test_mode 0; 18 s)` |
-| `make patterns-sim-parallel` | every production pattern on the final netlist | `patterns-sim-parallel: PASS (parallel, 8936 patterns, 45270713 strobes, 49 s)` |
-| `make patterns-sim-serial` | patterns of each class shifted through all 16 chains | `patterns-sim-serial: PASS (serial, 97 patterns, 492382 strobes, 179 s)` |
-| `make patterns-sim-random` | every pattern with random free inputs in capture | `patterns-sim-random: PASS (random, 8936 patterns, 45270713 strobes, 57 s)` |
-| `make patterns-sim-stale` | no pattern relies on a two-cycle path launched at the pulse before | `patterns-sim-stale: PASS (parallel, 8936 patterns, 45270713 strobes; 5237388 pin pulses after the first, 922526 with a stale value; 95 s)` |
+| `make check-test-points` | the input registers take their chain neighbours' bits, each bypass returns its macro's write data, all inert at `test_mode` 0 | `check-test-points: PASS (7869 unloaded bits, 6400 bypass mux outputs (6243 known), 3740 bits alike at test_mode 0; 27 s)` |
+| `make patterns-sim-parallel` | every production pattern on the final netlist | `patterns-sim-parallel: PASS (parallel, 8936 patterns, 45270713 strobes, 73 s)` |
+| `make patterns-sim-serial` | patterns of each class shifted through all 16 chains | `patterns-sim-serial: PASS (serial, 97 patterns, 492382 strobes, 260 s)` |
+| `make patterns-sim-random` | every pattern with random free inputs in capture | `patterns-sim-random: PASS (random, 8936 patterns, 45270713 strobes, 48 s)` |
+| `make patterns-sim-stale` | no pattern relies on a two-cycle path launched at the pulse before | `patterns-sim-stale: PASS (parallel, 8936 patterns, 45270713 strobes; 5237388 pin pulses after the first, 922526 with a stale value; 120 s)` |
 
 ## Using the repository
 
@@ -75,7 +75,7 @@ The test command, which CI runs, is
 It runs the sign-off checks of the lock, the design description, the testbench, coverage and mutants on release 1.0, then synthesis and the layout flow through detailed placement, the equivalence check of the placed netlist against the RTL, the early sign-off run on the placed layout and the floorplan and scan check. For release 1.3 it then synthesizes the patched copy, runs the same bench, coverage and mutant checks on it (the learning bench's start of target 1 included), proves the patched netlist equal to the patched RTL, checks that synthesis kept the 121 new flops, runs the testbench's test point run and `make learning-short`. Last, `make atpg-ci` generates stuck-at patterns for the placed netlist of release 1.0, simulates all of them on that netlist and plants eight detected faults, each of which must fail them; the coverage targets are not judged on this short set. It took 13 minutes on a clean checkout of commit 90626e4, with an empty home folder.
 
 - `make bench` runs the twelve testbench runs of release 1.0 in the simulator. `make eco-source` writes the patched copies of release 1.1 (`build/eco/src`, `eco/regions.patch`) and release 1.3 (`build/eco2/src`, both patches in order), each with its own design file.
-- `make signoff` builds release 1.0 from synthesis to GDS, runs the release 1.1 ECO and the coverage ECO on it (`make eco-layout`, `make eco2-layout`), and then the whole sign-off of the coverage ECO, the power and IR checks of the BIST workload, the checks of both ECOs' cell lists, the mutant proofs, the test point runs (synthesis keeps the new flops, the testbench's test point run, the proof at `test_mode` 0, the netlist check through the chains), the project's own checks on the layout (four-state reset, scan flush, clock insertion and skew, clock-tree slew, SLVT share and utilization, the pin order and the views read into a parent), the table of the paths that the ECO touched, the views with the production patterns, and the pattern checks. Every check that the project writes runs with a bad case that it must fail. It took 105 minutes on a clean checkout of commit 9c8d37a. `make signoff-release12` and `make signoff-release10` sign off the earlier releases as they were released.
+- `make signoff` builds release 1.0 from synthesis to GDS, runs the release 1.1 ECO and the coverage ECO on it (`make eco-layout`, `make eco2-layout`), and then the whole sign-off of the coverage ECO, the power and IR checks of the BIST workload, the checks of both ECOs' cell lists, the mutant proofs, the test point runs (synthesis keeps the new flops, the testbench's test point run, the proof at `test_mode` 0, the netlist check through the chains), the project's own checks on the layout (four-state reset, scan flush, clock insertion and skew, clock-tree slew, SLVT share and utilization, the pin order and the views read into a parent), the table of the paths that the ECO touched, the views with the production patterns, and the pattern checks. Every check that the project writes runs with a bad case that it must fail. It took 136 minutes on a clean checkout of commit bcea351, with 4 threads for the layout and the pattern generator. `make signoff-release12` and `make signoff-release10` sign off the earlier releases as they were released.
 - `make eco2-views` writes the hand-off views of release 1.3 into `build/eco2/views`: the GDS, the abstract LEF with supply pins on M8 and M9, Liberty models at SS and FF (each corner in a session of its own), the netlist, the SPEF, the constraints of each of the five modes, the scan chain order and the STIL patterns. The pin order, which both ECOs keep, is compared with the committed order in `views/`.
 - `make atpg` generates the production patterns from the release 1.3 views into `build/eco2/atpg` (fault list, patterns, STIL file, coverage report and the list of boundary faults), in about an hour on 4 threads, and `make atpg-checks` runs every check of them: the planted clock-network faults, the coverage report against the targets and `signoff/pending`, the capture-mode masks, the STIL file on the final netlist with the chains loaded in parallel, shifted serially, with random free inputs and with the two-cycle paths held stale, 200 planted faults, 60 proofs of undetectable faults with the equivalence checker, and the launch toggles with the IR run of the worst pattern.
 - `make eco2-paths` times the paths that the test points touch on the release 1.1 and 1.3 layouts.
@@ -104,7 +104,7 @@ Required tools: the `signoff` command (the project's sign-off), Verilator, Symbi
 ## Documents
 
 - `doc/plan.rst`: the plan, with the floorplan, clocking and derived budgets, and the coverage test change with its measured bounds
-- `doc/layout.png`: the release 1.3 layout, drawn by `flow/image.tcl` (`make eco2-image`) from the clean-checkout build of commit 9c8d37a
+- `doc/layout.png`: the release 1.3 layout, drawn by `flow/image.tcl` (`make eco2-image`) from the clean-checkout build of commit bcea351
 - `doc/interface.rst`: every port, register, cycle and reset rule, and the test points
 - `doc/integration.rst`: integration notes, including the bump offset, supplies, clock figures, views and what the die drives in test
 - `doc/test.rst`: scan chains, the production patterns and their coverage, BIST, the TAP instruction table and the tester sequence for one TAP of 64
