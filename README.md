@@ -72,7 +72,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off checks of the lock, the design description, the testbench, coverage and mutants on release 1.0, then synthesis and the layout flow through detailed placement, the equivalence check of the placed netlist against the RTL, the early sign-off run on the placed layout and the floorplan and scan check. For release 1.3 it then synthesizes the patched copy, runs the same bench, coverage and mutant checks on it (the learning bench's start of target 1 included), proves the patched netlist equal to the patched RTL, checks that synthesis kept the 121 new flops, runs the testbench's test point run and `make learning-short`. Last, `make atpg-ci` generates stuck-at patterns for the placed netlist of release 1.0, simulates all of them on that netlist and plants eight detected faults, each of which must fail them; the coverage targets are not judged on this short set. It took 13 minutes on a clean checkout of commit 90626e4, with an empty home folder.
+It runs the sign-off checks of the lock, the design description, the testbench, coverage and mutants on release 1.0, then synthesis and the layout flow through detailed placement, the equivalence check of the placed netlist against the RTL, the early sign-off run on the placed layout and the floorplan and scan check. For release 1.3 it then synthesizes the patched copy, runs the same bench, coverage and mutant checks on it (the learning bench's start of target 1 included), proves the patched netlist equal to the patched RTL, checks that synthesis kept the 121 new flops, runs the testbench's test point run and `make learning-short`. Last, `make atpg-ci` generates stuck-at patterns for the placed netlist of release 1.0, simulates all of them on that netlist and plants eight detected faults, each of which must fail them; the coverage targets are not judged on this short set. It took 15 minutes on a clean checkout of commit fb92dc1, with an empty home folder.
 
 - `make bench` runs the twelve testbench runs of release 1.0 in the simulator. `make eco-source` writes the patched copies of release 1.1 (`build/eco/src`, `eco/regions.patch`) and release 1.3 (`build/eco2/src`, both patches in order), each with its own design file.
 - `make signoff` builds release 1.0 from synthesis to GDS, runs the release 1.1 ECO and the coverage ECO on it (`make eco-layout`, `make eco2-layout`), and then the whole sign-off of the coverage ECO, the power and IR checks of the BIST workload, the checks of both ECOs' cell lists, the mutant proofs, the test point runs (synthesis keeps the new flops, the testbench's test point run, the proof at `test_mode` 0, the netlist check through the chains), the project's own checks on the layout (four-state reset, scan flush, clock insertion and skew, clock-tree slew, SLVT share and utilization, the pin order and the views read into a parent), the table of the paths that the ECO touched, the views with the production patterns, and the pattern checks. Every check that the project writes runs with a bad case that it must fail. It took 136 minutes on a clean checkout of commit bcea351, with 4 threads for the layout and the pattern generator. `make signoff-release12` and `make signoff-release10` sign off the earlier releases as they were released.
