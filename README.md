@@ -98,6 +98,7 @@ Required tools: the `signoff` command (the project's sign-off), Verilator, Symbi
 - Sign-off reads figures from the main bench only, so the prediction targets are not sign-off goals. More than two PCs at once were not measured.
 - The three surviving mutants (13, 24 and 108) are proved equal at the ports of their own unit, not of the whole block, on the release 1.1 sources, which the test points do not change there.
 - The views were read into a generated parent of one instance by the views check, not into the die's own design. The model's delay arcs are nominal, so a parent must apply the block's 5% OCV.
+- Hold at FF keeps 7.6 ps inside the block. Flat timing of the block inside the die, with the die's own clock arrivals and wires at the ports, was not run; hold inside a block can read a few ps worse there, so the margin is small.
 - The ATPG untestable faults rest on the generator's own proofs; only undetectable faults are proved again by the equivalence checker. The pattern simulations run without cell delays.
 - The SRAMs have a typical-only timing view.
 
