@@ -1,7 +1,7 @@
 Ragwort-DBP design review
 =========================
 
-The plan was reviewed before design work by readers who had no part in it, a second time after its first fixes, a third time, by one reader with the requirements and the plan alone, when the table indices changed after freeze (R29 to R34), and for release 1.1 twice more: the region folds as first proposed (R35 to R39), and the changed plan and interface before the patch was written (R40 to R46). The plan for production patterns after release 1.1 was read once more, with the requirements and the test document, interface and constraints as built (R47 to R51). After release 1.2 the plan of the test change was read twice: by one reader with the requirements, the plan and the generator's log (R60 to R71, first recorded in *Ragwort-DBP production patterns of release 1.2*), and once more against the team's plan of the change, its loss table and the capture constraints (R52 to R59). Each finding was shown with a concrete failing case. The table keeps the case, its severity, the fix that the plan and the interface now carry (or why there is none), and the bench test or layout run that covers it. The status column gives the result of the last bench and sign-off runs.
+The plan was reviewed before design work by readers who had no part in it, a second time after its first fixes, a third time, by one reader with the requirements and the plan alone, when the table indices changed after freeze (R29 to R34), and for release 1.1 twice more: the region folds as first proposed (R35 to R39), and the changed plan and interface before the patch was written (R40 to R46). The plan for production patterns after release 1.1 was read once more, with the requirements and the test document, interface and constraints as built (R47 to R51). After release 1.2 the plan of the test change was read twice: by one reader with the requirements, the plan and the generator's log (R60 to R71, first recorded in *Ragwort-DBP production patterns of release 1.2*), and once more against the team's plan of the change, its loss table and the capture constraints (R52 to R59). After release 1.3 the plan of the last base-layer ECO was read once, against the test document, the pattern and ECO records, the masks script, the scan check and the generator's front end as built (R72 to R77). Each finding was shown with a concrete failing case. The table keeps the case, its severity, the fix that the plan and the interface now carry (or why there is none), and the bench test or layout run that covers it. The status column gives the result of the last bench and sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -440,5 +440,41 @@ The plan was reviewed before design work by readers who had no part in it, a sec
      - Both counts are given with their method.
      - the pattern record
      - fixed
+   * - R72
+     - A spare SDFH with its clock tied and on no chain stops the scan check, which lists every flop outside the chains, and the generator, whose clock trace ends at the tie cell and writes no fault list. A later metal fix that uses the flop also needs a clock leaf and a chain place.
+     - serious
+     - Every spare carries the prefix ``spare_`` and the ECO stage lists them. The scan check and the generator's front end exempt exactly the listed spares, with a tied clock taken as a constant and the spares' faults as undetectable (unused). An unlisted flop on no chain still fails. The integration notes give the metal-only use of a spare flop.
+     - the scan check and ``make atpg`` on the release 1.4 netlist, ``make check-scan-spares-bad``
+     - open
+   * - R73
+     - A ``tck`` pattern with ``tms`` at 0 and the TAP in Capture-DR sees the slow-to-rise fault in the capture multiplexer of ``dr_shift[40]`` only there, and the masks drop every endpoint that a ``clk`` register reaches, 144 of the TAP's 171 flops. Driving ``tms`` only moves the fault from the unknown-input class to the blocked one, and a ``u_regs`` observation flop meets the same masks.
+     - serious
+     - Only one clock pulses in a pattern, so a start point of another clock holds its value. Endpoints are unmasked where the capture constraints time their own-clock paths at the period, before any test point is chosen.
+     - the masks check and ``make atpg-masks-endpoint-bad``, the masked class before and after in the pattern record
+     - open
+   * - R74
+     - One point of transition coverage is 2,062 faults. Clock planting at the sampled rates, the unearned half of the possibly detected faults, the TAP behind ``tms`` and 20 observation flops give about 12 points, 81.5%, so about three quarters of the 26,988 aborted faults must also resolve, and release 1.3's effort settings barely moved them.
+     - serious
+     - The loss table is restated on the coverage formula with the structural classes apart from the aborts. The bound runs the abort pass too, with the aborts per cone, on the netlist with the candidate points, the new masks and ``tms`` driven, and the expected shortfall is recorded before the base layer is drawn.
+     - the bound table in the pattern record
+     - open
+   * - R75
+     - A die program that follows the release 1.3 notes holds ``tms`` at 1, and a release 1.4 ``tck`` pattern that needs 0 fails on all 64 copies.
+     - moderate
+     - The drive table of the integration notes, the STIL file and the generator's port roles name ``tms`` as driven, and the notes state the change.
+     - the STIL file on the final netlist with random inputs other than ``tms`` (``make patterns-sim-random``)
+     - open
+   * - R76
+     - Release 1.3's first layout missed hold by 5.9 ps at FF on a new flop's scan link, and flat timing of the block in the die is not run, so the ECO could spend the hold margin down to 0.
+     - moderate
+     - The ECO keeps at least 5 ps of hold at FF as a goal of its sign-off configuration.
+     - the ECO's sign-off goals
+     - open
+   * - R77
+     - The own clock check reads 73.3 ps of skew against 80 ps, and its earliest and latest sinks lie by the macros where the new flops go. In release 1.3 two flops a leaf broke the clock slew limit and the macro's own net reached 98 ps.
+     - moderate
+     - The bound gives the new flops for each clock leaf and a skew budget for each, before the ECO is drawn.
+     - the own clock check on the release 1.4 layout
+     - open
 
 The protocol models (*Ragwort-DBP plan*, section Protocol models) cover R2, R3, R4, R6, R21 and R22 as well. They have run. Neither finds a counterexample on the rules as written, and undoing each of those fixes gives one.

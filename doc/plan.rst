@@ -414,6 +414,38 @@ A ceiling counts every possibly detected and aborted fault as detected. With the
 
 The count of new cells, restated from the ECO's netlist step and a trial layout on the release 1.1 database: 2,204 cells of the change itself (1,280 AO22 bypass cells, 784 XOR cells, 121 flops, 8 select gates and their 8 inverters, the enable gate and one inverter), and about 1,000 more for the buffer trees of the eight selects, the input registers' scan enable and the new flops' scan enable, the hold cells at FF and repair, about 3,200 in all. The ECO's goal is at most 1.25 times that, 4,000 cells. Every mode and corner keeps setup and hold slack of at least 0 at sign-off. The cost on the paths that the change touches is given before and after in the ECO record.
 
+Last base-layer ECO
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 meets the stuck-at target (98.25%) and misses the transition target (69.03%, 69.28% with the clock network credited at planted sites). Its layout has no spare cells either, so a fix found after the base layers are frozen would need a new base for all 64 copies. Both are base-layer changes, and they go into one last ECO on the routed database of release 1.3, released as 1.4. The targets stay as they are.
+
+On the coverage formula one point of transition coverage is 2,062 faults (206,251 outside the boundary and undetectable classes). Release 1.3 loses 30.7 points, 20.7 short of 90%:
+
+=============================================== ========= ======== =====================================
+Cause (release 1.3 set)                         Faults    Points   Change that removes it
+=============================================== ========= ======== =====================================
+aborts, mostly address match and BIST compare   26,988    13.1     abort pass, test points
+clock-network faults not planted                11,723    5.7      every site planted
+possibly detected, the unearned half            5,768     2.8      test points
+TAP behind ``tms``, ``tdi`` and the inputs      8,326     4.0      ``tms`` driven (TAP part)
+macro reads                                     6,360     3.1      observation points on macro pins
+masked crossing flops                           2,520     1.2      crossing masks
+structural two-cycle redundancy                 1,685     0.8      none
+=============================================== ========= ======== =====================================
+
+The changes come in this order, and the coverage is recorded before and after each:
+
+1. Crossing masks. No pattern pulses two clocks, and a register of another clock last changed at the last shift pulse, three dead cycles before the capture. A start point of another clock is therefore a held value in capture. An endpoint that it reaches is unmasked where the capture constraints time the endpoint's paths from its own clock at the period. The crossing exceptions are written from clock to clock, never to an endpoint, and the masks script refuses one that is. This costs no cell.
+2. ``tms`` driven. The die drives ``tms`` and ``trst_n`` of all 64 copies from the tester. In capture ``tms`` is a driven input, held from the last shift pulse and the same for every copy, and ``trst_n`` is held at 1. ``tdi`` stays unknown and ``tdo`` masked. This is a new requirement on the die, stated in the integration notes.
+3. Clock network. Every site of the clock network is planted, both edges, for each pattern class and clock. A fault is credited only where its planted fault fails the patterns, as before.
+4. Test points. They are chosen from the generator's own lists, by the cone where the aborted, ATPG-untestable and possibly detected transition faults gather: observation flops on the address match, the BIST compare and the macros' address and control pins (XOR-compacted where the tree fits the capture period), and a control point where a cone's sensitizing value never occurs in capture. Control flops keep the release 1.3 rules. They act only while ``test_mode`` is 1, load only in shift, keep their value through capture and reset only while ``test_mode`` is 0.
+
+Before the ECO is drawn, the generator runs on the release 1.3 netlist with the candidate points edited in, the new masks and ``tms`` driven, with a main pass and an abort pass at a higher limit. Points are added until that coverage, with clock credit, is at least 91%, or the expected shortfall is recorded by cause. The cell count of the points and the new flops for each clock leaf, with a skew budget for each leaf, are restated from that run.
+
+Spare cells are a layout addition with no function, so they are not in the RTL. About 2% of the logic cells go into clusters of the kit's inverter, buffer, NAND2, NOR2, AOI22, OAI22, XOR2, a 2-input multiplexer function and a scan flop, so that every logic cell has a cluster within about 15 um, with more clusters over the address match, the sampler compare and the predictor. Every input is tied through a tie cell, every output is left open, and a spare flop is on no chain with its clock tied. Every spare carries the prefix ``spare_``, and the ECO stage writes their list into the views. The scan check and the generator's front end exempt exactly the listed spares.
+
+The ECO keeps ports, pins, pin order, outline, macros, the power grid and the clock tree's cells, and moves, resizes or removes no start cell. Its [frozen] goals are at most 1.25 times the restated cell count plus the spares, and at least 5 ps of hold at FF at sign-off, since flat timing of the block in the die is not run (release 1.3 has +7.6 ps). The own clock check with the macro pins must stay within 80 ps of skew (73.3 ps in release 1.3) and 350 ps of insertion.
+
 Demote buffer depth
 -------------------
 
