@@ -271,6 +271,14 @@ class Design:
                     self.values[nets[0]] = settled
                     enqueue_loads(nets[0])
 
+    def tied_state(self, name):
+        master, pins = self.netlist.instances[name]
+        view = self.cells.view(master)
+        values = self.input_values(pins, view)
+        clock = liberty.function(view["storage"].attributes.get("clocked_on", "")).settle(values)
+        loose = [pin for pin in view["inputs"] if values.get(pin) is None]
+        return clock, loose
+
     def driver(self, net):
         if net not in self.drivers:
             raise Failure(f"net {net} has no driver that the trace can follow")
@@ -434,6 +442,28 @@ def plain(name):
     return name.replace("\\", "")
 
 
+# SPARE LIST
+def read_spares(path):
+    if not os.path.exists(path):
+        raise Failure(f"spare list {path} is missing")
+    spares = {}
+    with open(path, newline="") as file:
+        rows = csv.DictReader(file, delimiter="\t")
+        needed = {"instance", "cell", "x", "y"}
+        if not rows.fieldnames or not needed <= set(rows.fieldnames):
+            raise Failure(f"{path} lacks the columns {', '.join(sorted(needed))}")
+        for row in rows:
+            try:
+                float(row["x"])
+                float(row["y"])
+            except (TypeError, ValueError):
+                raise Failure(f"{path}: cannot read the row {row}")
+            if not row["instance"] or not row["cell"]:
+                raise Failure(f"{path}: cannot read the row {row}")
+            spares[plain(row["instance"])] = row["cell"]
+    return spares
+
+
 def compare(chain, stages, rows):
     if len(rows) != len(stages):
         return f"chain {chain}: the report lists {len(rows)} cells, the netlist has {len(stages)}"
@@ -481,6 +511,7 @@ def main():
     parser.add_argument("--bench-data", required=True)
     parser.add_argument("--simulate", required=True, help="shell command that runs the flush bench")
     parser.add_argument("--log", required=True)
+    parser.add_argument("--spares", help="spare cell list (instance, cell, x, y); its flops may stay off the chains")
     arguments = parser.parse_args()
 
     try:
@@ -522,8 +553,35 @@ def main():
                      if cells.view(master) and cells.view(master)["storage"] is not None
                      and cells.view(master)["storage"].kind == "ff"]
         outside = sorted(set(registers) - chained)
-        if outside:
-            problems.append(f"{len(outside)} flops are on no chain, {outside[0]} among them")
+        spares = read_spares(arguments.spares) if arguments.spares else {}
+        for name, cell in sorted(spares.items()):
+            if name not in netlist.instances:
+                problems.append(f"the spare list names {name}, which the netlist lacks")
+            elif netlist.instances[name][0] != cell:
+                problems.append(f"the spare list gives {name} as {cell}, the netlist as {netlist.instances[name][0]}")
+        for name in sorted(set(spares) & chained):
+            problems.append(f"spare flop {name} is on a chain")
+
+        # A listed flop may stay off the chains only while its clock is a constant and no
+        # input is left open.
+        exempt = []
+        for name in outside:
+            if name not in spares:
+                continue
+            clock, loose = design.tied_state(name)
+            if clock is None:
+                problems.append(f"spare flop {name} has a clock that is not tied")
+            elif loose:
+                problems.append(f"spare flop {name} has {', '.join(loose)} not tied")
+            else:
+                exempt.append(name)
+        unlisted = [name for name in outside if name not in spares]
+        if unlisted:
+            where = " and not in the spare list" if arguments.spares else ""
+            count = "1 flop is" if len(unlisted) == 1 else f"{len(unlisted)} flops are"
+            problems.append(f"{count} on no chain{where}, {unlisted[0]} among them")
+        if arguments.spares:
+            print(f"spares: {len(spares)} cells listed; listed flops off the chains with tied clocks: {len(exempt)}")
 
         os.makedirs(os.path.dirname(os.path.abspath(arguments.bench_data)), exist_ok=True)
         with open(arguments.bench_data, "w") as file:
@@ -544,8 +602,9 @@ def main():
         print(f"check-scan: FAIL ({problems[0]}{'; more above' if len(problems) > 1 else ''})")
         return 1
     lengths = [length for _, _, length in traced.values()]
+    spared = f", {len(exempt)} listed spare flops off the chains" if arguments.spares else ""
     print(f"check-scan: PASS ({arguments.chains} chains of {min(flop_counts)} to {max(flop_counts)} flops, "
-          f"{min(lengths)} to {max(lengths)} shift cycles; flushed {verdict.split(': ', 1)[-1]})")
+          f"{min(lengths)} to {max(lengths)} shift cycles{spared}; flushed {verdict.split(': ', 1)[-1]})")
     return 0
 
 

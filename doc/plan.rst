@@ -442,7 +442,54 @@ The changes come in this order, and the coverage is recorded before and after ea
 
 Before the ECO is drawn, the generator runs on the release 1.3 netlist with the candidate points edited in, the new masks and ``tms`` driven, with a main pass and an abort pass at a higher limit. Points are added until that coverage, with clock credit, is at least 91%, or the expected shortfall is recorded by cause. The cell count of the points and the new flops for each clock leaf, with a skew budget for each leaf, are restated from that run.
 
-Spare cells are a layout addition with no function, so they are not in the RTL. About 2% of the logic cells go into clusters of the kit's inverter, buffer, NAND2, NOR2, AOI22, OAI22, XOR2, a 2-input multiplexer function and a scan flop, so that every logic cell has a cluster within about 15 um, with more clusters over the address match, the sampler compare and the predictor. Every input is tied through a tie cell, every output is left open, and a spare flop is on no chain with its clock tied. Every spare carries the prefix ``spare_``, and the ECO stage writes their list into the views. The scan check and the generator's front end exempt exactly the listed spares.
+Release 1.4 is the last base-layer ECO of the block, so it leaves spare cells behind for fixes in the metal layers. They are added by ``flow/eco_spares.tcl`` on the routed release 1.3 database, after the test points are placed and before routing. Every spare and its tie cells carry the prefix ``spare_``, and the stage writes their list (instance, cell and the placed origin in um) to ``spare_cells.tsv`` in its reports.
+
+Spare cells are a layout addition with no function, so they are not in the RTL. A spare flop is on no chain and its clock is tied, so the scan check and the generator's front end exempt exactly the listed spares, and an unlisted flop on no chain still fails the scan check (``make check-scan-spares-bad``).
+
+**Count and mix.** Release 1.3 holds 28,899 logic cells. We count every placed standard cell but fill, taps, tie cells and the 441 cells that drive a clock net (the 94 clock gates among them). The spares are 2% of that, 578 cells, which we round to 58 clusters of ten gates. Of the logic cells 27,712 (96%) are RVT, so the spares are RVT, at x1 where the kit has it. ASAP7 has no two-input mux, so an AO22 with the cluster's second inverter on its select stands in for one.
+
+===================== ========= ====================== =================================================
+Cell                  A cluster Inputs                 Level
+===================== ========= ====================== =================================================
+``INVx1``             2         A                      low, one of the two serves the mux's select
+``BUFx2``             1         A                      low (the kit's smallest whole-drive buffer)
+``NAND2x1``           1         A, B                   high, the level that does not control a NAND
+``NOR2x1``            1         A, B                   low
+``AOI22x1``           1         A1, A2, B1, B2         low, so either pair can serve as a NAND2
+``OAI22x1``           1         A1, A2, B1, B2         A pair low, B pair high, so the gate is a NOR2 of A
+``XOR2x1``            1         A, B                   low
+``AO22x1``            1         A1, A2, B1, B2         low
+``SDFHx1``            1         CLK, D, SE, SI         low, so the flop never clocks and is on no chain
+``TIEHIx1``           1                                feeds the four high inputs
+``TIELOx1``           1                                feeds the other twenty
+===================== ========= ====================== =================================================
+
+Each input takes the level that does not control its gate, so a fix that uses part of a gate (a NAND2 as an inverter, an AOI22 as a NAND2) can leave the inputs it does not need on their tie net. Every output is left open. A cluster is 95 sites (1.39 um2), and the 58 clusters take 80 um2, 0.4% of the core.
+
+**Grid.** Every logic cell must have a cluster within 15 um. A square of pitch *p* has no point farther than *p*/√2 from its centre, so *p* must not exceed 21.2 um. The core of 111.726 x 179.280 um therefore takes 6 columns and 9 rows of squares, 18.62 x 19.92 um, whose half diagonal is 13.6 um.
+
+- 16 of the 54 squares hold no logic cell, since they lie over the macros, and get no cluster.
+- 10 of the other 38 have their centre in a macro halo. Their cluster starts at the logic cell of the square nearest the centre.
+- The script plans the clusters to 14 um, a micron short of the reach, since a cluster's cells land up to about a micron from its point. The 38 grid points already meet that.
+- The 20 clusters left in the budget go over the address match, the sampler and the predictor. 17 stand at the inner corners of the grid's squares that have cells of those units near them, most cells first, and 3 at the cells of those units farthest from any cluster.
+
+A cluster whose point has too little room nearby moves to the nearest spot within 12 um that has one and a half times its sites free, with a gap for the flop. Its cells then take the free sites nearest that spot, widest first, so that every spare lies within 2.8 um of its cluster's centre. Spares never go into a macro halo (1.08 x 0.54 um), onto a site under an M5 strap (whose via stack reaches the rails at every row, about a fifth of the sites), or within 0.1 um of a clock net's pin access below M4.
+
+**Result.** The figures below are from the script run alone on a copy of the release 1.3 database, routed and filled again, on three threads.
+
+============================================ ============================
+Figure                                       Value
+============================================ ============================
+clusters, spare gates, tie cells             58, 580 (2.01%), 116
+farthest logic cell from a cluster           13.54 um (``hold2720``)
+farthest in ``u_sampler``                    11.35 um
+farthest in ``u_match``                      9.66 um
+farthest in ``u_predictor``                  9.13 um
+placement check, after fill                  passed
+router's violations, whole-block DRC check   0, 0
+start cells moved, resized or removed        0
+start nets routed again by the router        97 signal nets, no clock net
+============================================ ============================
 
 The ECO keeps ports, pins, pin order, outline, macros, the power grid and the clock tree's cells, and moves, resizes or removes no start cell. Its [frozen] goals are at most 1.25 times the restated cell count plus the spares, and at least 5 ps of hold at FF at sign-off, since flat timing of the block in the die is not run (release 1.3 has +7.6 ps). The own clock check with the macro pins must stay within 80 ps of skew (73.3 ps in release 1.3) and 350 ps of insertion.
 
