@@ -85,12 +85,13 @@ SCAN_NETLIST ?= $(CHECKS_LAYOUT_DIR)/final.v
 SCAN_REPORT ?= $(CHECKS_LAYOUT_DIR)/reports/scan_chains.tsv
 SCAN_WORK ?= $(CHECKS_DIR)/scan
 SCAN_MODELS ?= $(CHECKS_ICG) $(CHECKS_MODELS)
+SCAN_SPARES ?=
 
 check-scan: $(CHECKS_CELLS)
 	$(call physical_stubs,$(SCAN_NETLIST),$(SCAN_WORK)/stubs.v,check-scan)
 	@python3 checks/scan_chains.py --netlist $(SCAN_NETLIST) --report $(SCAN_REPORT) \
 	  --liberty $(shell python3 checks/scenes.py liberty TT) \
-	  --bench-data $(SCAN_WORK)/chains.hex --log $(SCAN_WORK)/flush.log \
+	  --bench-data $(SCAN_WORK)/chains.hex --log $(SCAN_WORK)/flush.log $(if $(SCAN_SPARES),--spares $(SCAN_SPARES)) \
 	  --simulate "$(CHECKS_SIM) $(SCAN_NETLIST) $(CHECKS_CELLS) $(SCAN_WORK)/stubs.v $(SCAN_MODELS) \
 	    checks/scan_flush_tb.sv --top scan_flush_tb +chains=$(SCAN_WORK)/chains.hex"
 
@@ -103,6 +104,18 @@ check-scan-bad:
 	  echo "$$out" | grep "^check-\|^flush" | tail -2; echo "check-scan-bad: PASS (the check caught the unbalanced chain)"; \
 	else \
 	  echo "$$out" | tail -5; echo "check-scan-bad: FAIL (the check failed for another reason)"; exit 1; \
+	fi
+
+# The spare case lists every spare cell of its two clusters but spare_1_flop.
+check-scan-spares-bad:
+	@if out=$$($(CHECKS_MAKE) check-scan SCAN_NETLIST=tests/cases/spare_unlisted/ragwort_dbp.v \
+	    SCAN_REPORT=tests/cases/spare_unlisted/scan_chains.tsv SCAN_SPARES=tests/cases/spare_unlisted/spare_cells.tsv \
+	    SCAN_WORK=$(CHECKS_DIR)/scan_spares_bad SCAN_MODELS=$(CHECKS_ICG) 2>&1); then \
+	  echo "$$out" | grep "^check-" | tail -1; echo "check-scan-spares-bad: FAIL (the check passed tests/cases/spare_unlisted)"; exit 1; \
+	elif echo "$$out" | grep -q 'check-scan: FAIL (1 flop is on no chain and not in the spare list, spare_1_flop among them)'; then \
+	  echo "$$out" | grep "^check-\|^spares" | tail -2; echo "check-scan-spares-bad: PASS (the check caught the unlisted spare flop)"; \
+	else \
+	  echo "$$out" | tail -5; echo "check-scan-spares-bad: FAIL (the check failed for another reason)"; exit 1; \
 	fi
 
 # CLOCK TREE AND CLOCK SLEW
@@ -194,5 +207,5 @@ checks-bad:
 	exit $$failed
 
 .PHONY: check-xprop check-xprop-rtl check-xprop-netlist xprop-netlist xprop-case check-xprop-bad \
-  check-scan check-scan-bad check-clocks check-clocks-bad check-clock-slew check-clock-slew-bad \
+  check-scan check-scan-bad check-scan-spares-bad check-clocks check-clocks-bad check-clock-slew check-clock-slew-bad \
   check-vt check-vt-bad check-views check-views-bad checks checks-bad
