@@ -40,6 +40,7 @@ include tools/tools.mk
 include eco/eco.mk
 include eco/coverage.mk
 include eco/coverage_layout.mk
+include eco/observe.mk
 include atpg/atpg.mk
 include atpg/capture_ir.mk
 -include tools/patterns.mk
