@@ -21,6 +21,9 @@ module patterns_tb;
   int    failed_patterns = 0;
   int    last_failed = -1;
   string first_mismatch = "";
+  int    planted_fault = -1;          // fault of a planted netlist switched on, -1 for none
+  int    fault_list [$];              // faults run one after another in this process
+  bit    fault_done = 0;              // the fault at hand has its verdict
 
   // STIL READER
   int    stil_fd;
@@ -879,6 +882,10 @@ module patterns_tb;
       first_mismatch = line;
     if (mismatches <= shown)
       $display("mismatch: %s", line);
+    if (mismatches == mismatch_limit && fault_list.size() > 0) begin
+      fault_done = 1;
+      return;
+    end
     if (mismatches == mismatch_limit) begin
       $display("PATTERNS FAIL: %s, %0d mismatches, stopped at the limit in pattern %0d, %0d strobes (first: %s)",
                mode, mismatches, pattern, strobes, first_mismatch);
@@ -1403,6 +1410,8 @@ module patterns_tb;
       int first;
       int count;
       int wave_table;
+      if (fault_done)
+        return;
       next_token();
       if (token_kind == "p" && token_text == "}")
         break;
@@ -1454,10 +1463,129 @@ module patterns_tb;
       stil_error($sformatf("pattern %0d is not unloaded", pattern_now));
   endtask
 
+  // PLANTED FAULT LIST
+  // With +faults=FILE the Pattern block runs again for each fault number of the file (-1 for
+  // none), and each run stops at its first mismatch. Before a run the fault before is switched
+  // off, every input, flop and macro word is made unknown, and the next fault is switched on
+  // while they are, so a run starts as a new process does. The waits let the delayed clock
+  // edges of a planted fault land.
+  task automatic read_fault_list(string path);
+    int    fd;
+    string line;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      finish_fail($sformatf("cannot open %s", path));
+    while ($fgets(line, fd) != 0) begin
+      int number;
+      if ($sscanf(line, "%d", number) != 1)
+        finish_fail($sformatf("%s: '%s' is not a fault number", path, line));
+      fault_list.push_back(number);
+    end
+    $fclose(fd);
+    if (fault_list.size() == 0)
+      finish_fail($sformatf("%s holds no fault", path));
+  endtask
+
+  task automatic restart_run(int fault, int assignments);
+    planted_fault = -1;
+    for (int signal = 0; signal < signals; signal++)
+      if (!signal_output[signal])
+        drive_port(signal_port[signal], signal_bit[signal], 1'bx);
+    #100ns;
+    foreach (cell_load[chain, position])
+      cell_load[chain][position] = 1'bx;
+    cell_deposit();
+    cell_forget_macros();
+    planted_fault = fault;
+    #100ns;
+
+    pattern_now = -1;
+    stopped = 0;
+    mismatches = 0;
+    strobes = 0;
+    patterns_run = 0;
+    failed_patterns = 0;
+    last_failed = -1;
+    first_mismatch = "";
+    fault_done = 0;
+    macro_unknown_edges = 0;
+    table_now = -1;
+    for (int signal = 0; signal < signals; signal++) begin
+      state_char[signal] = 0;
+      state_wave[signal] = 0;
+      driven[signal] = 1'bx;
+      random_bit[signal] = 0;
+      dirty[signal] = 0;
+      in_dynamic[signal] = 0;
+      seen_stamp[signal] = 0;
+    end
+    stamp = 0;
+    dirty_list.delete();
+    dynamic_list.delete();
+    all_dirty = 1;
+    parameter_data.delete();
+    parameter_position.delete();
+    strobes_on = 0;
+    in_call = 0;
+    pulse_log = "";
+    pulse_clock = "";
+    shift_cycle = -1;
+    class_now = "";
+    run_now = 1;
+    loaded_now = 0;
+    unload_owed = 0;
+    unloaded_last = 0;
+    group_count.delete();
+    pulses_now = "";
+    clock_now = "";
+    unload_pattern = 0;
+    unload_class = "";
+    while (assign_reference.size() > assignments) begin
+      void'(assign_reference.pop_back());
+      void'(assign_data.pop_back());
+    end
+  endtask
+
+  task automatic run_fault_list();
+    int    offset;
+    string saved_text;
+    int    saved_column;
+    int    saved_line;
+    int    assignments;
+    int    failed;
+    offset = $ftell(stil_fd);
+    saved_text = text;
+    saved_column = column;
+    saved_line = line_number;
+    assignments = assign_reference.size();
+    failed = 0;
+    foreach (fault_list[f]) begin
+      restart_run(fault_list[f], assignments);
+      if ($fseek(stil_fd, offset, 0) != 0)
+        finish_fail($sformatf("cannot go back to the Pattern block of %s", stil_path));
+      text = saved_text;
+      column = saved_column;
+      line_number = saved_line;
+      at_end = 0;
+      token_pushed = 0;
+      read_pattern();
+      if (mismatches > 0) begin
+        failed++;
+        $display("PLANTED %0d FAIL: %s", fault_list[f], first_mismatch);
+      end
+      else if (strobes == 0)
+        $display("PLANTED %0d NONE: %0d patterns and no compare", fault_list[f], patterns_run);
+      else
+        $display("PLANTED %0d PASS: %0d patterns, %0d strobes", fault_list[f], patterns_run, strobes);
+    end
+    $display("PLANTED LIST DONE: %0d faults, %0d fail", fault_list.size(), failed);
+  endtask
+
   // MAIN
   initial begin
     string version;
     bit    pattern_seen;
+    string fault_path;
 
     void'($value$plusargs("mode=%s", mode));
     if (mode != "parallel" && mode != "serial" && mode != "random")
@@ -1471,6 +1599,16 @@ module patterns_tb;
     void'($value$plusargs("patterns=%d", pattern_limit));
     void'($value$plusargs("max_mismatches=%d", mismatch_limit));
     void'($value$plusargs("shown=%d", shown));
+    void'($value$plusargs("planted=%d", planted_fault));
+    if ($value$plusargs("faults=%s", fault_path)) begin
+      if (randomize_free || planted_fault >= 0)
+        finish_fail("+faults is read with +mode=parallel or serial and without +planted");
+      read_fault_list(fault_path);
+      if (mismatch_limit < 0)
+        mismatch_limit = 1;
+      if (!$value$plusargs("shown=%d", shown))
+        shown = 0;
+    end
     if (!$value$plusargs("stil=%s", stil_path))
       finish_fail("no +stil=FILE");
     if (per_class >= 0)
@@ -1554,6 +1692,10 @@ module patterns_tb;
         "Pattern": begin
           if (chains == 0)
             stil_error("Pattern before ScanStructures");
+          if (fault_list.size() > 0) begin
+            run_fault_list();
+            $finish;
+          end
           read_pattern();
           pattern_seen = 1;
           if (stopped)

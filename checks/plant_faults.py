@@ -5,6 +5,7 @@ import concurrent.futures
 import os
 import random
 import re
+import resource
 import subprocess
 import sys
 import time
@@ -329,6 +330,54 @@ def plant(netlist, chosen, output_pins):
     return netlist.edited(pins, declarations, statements) + FAULT_MODULE
 
 
+def plant_forced(netlist, chosen, output_pins):
+    """One copy of the netlist in which each pin of the chosen transition faults has a wire of its
+    own, and the fault that the pattern testbench switches on (planted_fault) is forced onto that
+    wire. While no fault is on, a pin costs one assignment, where plant() puts a module per fault."""
+    by_pin = collections.defaultdict(list)
+    for number, fault in enumerate(chosen):
+        if fault["model"] not in ("str", "stf"):
+            raise Failure(f"fault {fault['id']} is {fault['model']}, not a transition fault")
+        by_pin[(fault["instance"], fault["pin"])].append((number, fault))
+    delays = sorted({DELAY_NS[fault["clock"]] for fault in chosen})
+    pins = {}
+    declarations = [" logic planted_source;\n", " int planted_on = -1;\n"]
+    statements = []
+    for position, delay in enumerate(delays):
+        declarations.append(f" wire planted_rise_{position};\n wire planted_fall_{position};\n")
+        statements.append(f" assign #({delay}ns, 0) planted_rise_{position} = planted_source;\n")
+        statements.append(f" assign #(0, {delay}ns) planted_fall_{position} = planted_source;\n")
+    switch_on = []
+    switch_off = []
+    for site, ((instance, pin), entries) in enumerate(sorted(by_pin.items())):
+        net = netlist.net(instance, pin)
+        if not net:
+            raise Failure(f"fault {entries[0][1]['id']}: pin {instance}/{pin} is not connected")
+        wire = f"planted_pin_{label(site)}"
+        declarations.append(f" wire {wire};\n")
+        pins[netlist.pin(instance, pin)] = wire
+        if pin in output_pins.get(netlist.master(instance), ()):
+            statements.append(f" assign {net} = {wire};\n")
+            source, target = wire, net
+        else:
+            statements.append(f" assign {wire} = {net};\n")
+            source, target = net, wire
+        for number, fault in entries:
+            late = f"planted_{'rise' if fault['model'] == 'str' else 'fall'}_{delays.index(DELAY_NS[fault['clock']])}"
+            switch_on.append(f"    {number}: begin force planted_source = {source}; force {target} = {late}; end\n")
+            switch_off.append(f"    {number}: release {target};\n")
+
+    # The switch takes the testbench's value once before it waits, so a value set at time zero
+    # is seen whichever initial block runs first.
+    statements.append(" initial forever begin\n  case (planted_on)\n")
+    statements += switch_off
+    statements.append("    default: ;\n  endcase\n  release planted_source;\n"
+                      "  planted_on = patterns_tb.planted_fault;\n  case (planted_on)\n")
+    statements += switch_on
+    statements.append("    default: ;\n  endcase\n  @(patterns_tb.planted_fault);\n end\n")
+    return netlist.edited(pins, declarations, statements)
+
+
 def label(number):
     return f"{number:04d}"
 
@@ -444,9 +493,69 @@ def spread(indices, count):
     return [indices[pick * (len(indices) - 1) // (count - 1)] for pick in range(count)]
 
 
+# Sites are planted together, and each simulator process runs a list of them one after another
+# with one STIL copy (see the fault list of the pattern testbench). Each list ends with a run with
+# no fault, which must pass, so that state left over from a fault shows.
+LIST_RESULT = re.compile(r"^PLANTED (-?\d+) (PASS|FAIL|NONE): (.*)$", re.M)
+LIST_DONE = re.compile(r"^PLANTED LIST DONE: (\d+) faults, (\d+) fail$", re.M)
+
+
+def run_list(command, numbers, list_path, log_path, timeout):
+    """Verdicts of a list of faults run in one process (number -> (outcome, text), the outcome
+    pass, fail or error), the problem of the process if it had one, and its seconds."""
+    with open(list_path, "w") as file:
+        file.write("".join(f"{number}\n" for number in numbers + [-1]))
+    command = f"{command} +faults={list_path}"
+    start = time.time()
+    process = subprocess.Popen(command, shell=True, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                               start_new_session=True)
+    try:
+        output, _ = process.communicate(timeout=timeout)
+        status = process.returncode
+    except subprocess.TimeoutExpired:
+        os.killpg(process.pid, 9)
+        output, _ = process.communicate()
+        status = None
+    seconds = time.time() - start
+    with open(log_path, "w") as log:
+        log.write(f"# {command}\n{output}")
+
+    found = {}
+    repeated = []
+    for match in LIST_RESULT.finditer(output):
+        number = int(match.group(1))
+        if number in found:
+            repeated.append(number)
+        found[number] = (match.group(2).lower(), match.group(3))
+    done = LIST_DONE.search(output)
+    problem = None
+    if status is None:
+        problem = f"timed out after {timeout} s"
+    elif status == 124:
+        problem = "timed out (exit 124)"
+    elif status != 0:
+        verdict = VERDICT.search(output)
+        problem = f"exit {status}" + (f": {verdict.group(0)}" if verdict else "")
+    elif not done or int(done.group(1)) != len(numbers) + 1:
+        problem = "no closing line"
+    elif repeated or set(found) != set(numbers) | {-1}:
+        problem = "result lines do not match the list"
+    elif found[-1][0] != "pass":
+        problem = f"the run with no fault after the list gives {found[-1][0]}: {found[-1][1]}"
+    verdicts = {}
+    for number in numbers:
+        if problem:
+            verdicts[number] = ("error", problem)
+        elif found[number][0] == "none":
+            verdicts[number] = ("error", found[number][1])
+        else:
+            verdicts[number] = found[number]
+    return verdicts, problem, seconds
+
+
 def clock_main(arguments, started):
     try:
-        for folder in ("runs", "stil"):
+        for folder in ("runs", "stil", "lists"):
             os.makedirs(os.path.join(arguments.work, folder), exist_ok=True)
         faults = read_faults(arguments.faults)
         stil = Stil(arguments.stil)
@@ -467,33 +576,46 @@ def clock_main(arguments, started):
             raise Failure(f"{arguments.stil} holds no stuck, transition or macro pattern")
 
         # Claims: clock-network transition faults that the list credits.
+        network = {(name, pin) for name, cell, nets in design.instances
+                   for (pin, _), net in zip(cell.pins, nets) if net is not None and net in design.clocknets}
         claims = []
+        listed = collections.defaultdict(set)
+        elsewhere = []
         for fault in faults:
-            if fault["model"] in ("str", "stf") and (fault["instance"], fault["pin"]) in by_pin \
-                    and fault["class"] in CREDITED:
-                site = by_pin[(fault["instance"], fault["pin"])]
-                if fault["class"] == "DI":
-                    index, clock = 0, "chain"
-                else:
-                    index = int(fault["pattern"]) if fault["pattern"] != "-" else -1
-                    if index not in stil.patterns or stil.patterns[index]["class"] == "chain":
-                        raise Failure(f"fault {fault['id']} is DS with the pattern {fault['pattern']}")
-                    clock = stil.patterns[index]["clock"]
-                    if clock != site["clock"]:
-                        raise Failure(f"fault {fault['id']} on a {site['clock']} pin is credited to pattern {index} "
-                                      f"of {clock}")
-                claims.append(dict(fault, kind=site["kind"], clock=clock, index=index, edge=fault["model"]))
+            if fault["model"] not in ("str", "stf"):
+                continue
+            if (fault["instance"], fault["pin"]) not in by_pin:
+                if (fault["instance"], fault["pin"]) in network:
+                    elsewhere.append(fault)
+                continue
+            listed[(fault["instance"], fault["pin"])].add(fault["model"])
+            if fault["class"] not in CREDITED:
+                continue
+            site = by_pin[(fault["instance"], fault["pin"])]
+            if fault["class"] == "DI":
+                index, clock = 0, "chain"
+            else:
+                index = int(fault["pattern"]) if fault["pattern"] != "-" else -1
+                if index not in stil.patterns or stil.patterns[index]["class"] == "chain":
+                    raise Failure(f"fault {fault['id']} is DS with the pattern {fault['pattern']}")
+                clock = stil.patterns[index]["clock"]
+                if clock != site["clock"]:
+                    raise Failure(f"fault {fault['id']} on a {site['clock']} pin is credited to pattern {index} "
+                                  f"of {clock}")
+            claims.append(dict(fault, kind=site["kind"], clock=clock, index=index, edge=fault["model"]))
 
-        # Sample: the same sites for both edges.
-        generator = random.Random(arguments.seed)
+        # Sites: every one, or a sample of each kind and clock. Both edges of each.
         available = collections.defaultdict(list)
         for site in sites:
             available[(site["kind"], site["clock"])].append(site)
+        generator = random.Random(arguments.seed)
         chosen = []
         for key in sorted(available):
             members = sorted(available[key], key=lambda site: (site["instance"], site["pin"]))
-            generator.shuffle(members)
-            for site in sorted(members[:arguments.count], key=lambda site: (site["instance"], site["pin"])):
+            if arguments.sites != "all":
+                generator.shuffle(members)
+                members = sorted(members[:int(arguments.sites)], key=lambda site: (site["instance"], site["pin"]))
+            for site in members:
                 for edge in ("str", "stf"):
                     chosen.append(dict(site, model=edge, edge=edge, id=f"{site['instance']}/{site['pin']} {edge}"))
         planted = chosen + claims
@@ -502,7 +624,7 @@ def clock_main(arguments, started):
         outputs = output_pins(arguments.liberty, {netlist.master(fault["instance"]) for fault in planted})
         os.makedirs(os.path.dirname(os.path.abspath(arguments.planted)), exist_ok=True)
         with open(arguments.planted, "w") as file:
-            file.write(plant(netlist, planted, outputs))
+            file.write(plant_forced(netlist, planted, outputs))
 
         selections = {}
         for (kind, clock), indices in sorted(groups.items()):
@@ -523,37 +645,51 @@ def clock_main(arguments, started):
         return 1
 
     counts = collections.Counter((site["kind"], site["clock"]) for site in sites)
-    print("clock-network sites (kind, clock: sampled of all):")
+    planted_sites = collections.Counter((fault["kind"], fault["clock"]) for fault in chosen if fault["edge"] == "str")
+    print("clock-network sites (kind, clock: planted of all):")
     for key in sorted(counts):
-        print(f"  {key[0]} {key[1]}: {min(arguments.count, counts[key])} of {counts[key]}")
+        print(f"  {key[0]} {key[1]}: {planted_sites[key]} of {counts[key]}")
+    missing = [(site, edge) for site in sites for edge in ("str", "stf")
+               if edge not in listed[(site["instance"], site["pin"])]]
+    if missing:
+        print(f"fault list: {len(missing)} transition faults of {len(sites)} clock-network sites are not in "
+              f"{arguments.faults}, {missing[0][0]['instance']}/{missing[0][0]['pin']} {missing[0][1]} first")
+    else:
+        print(f"fault list: both transition faults of every one of the {len(sites)} clock-network sites are listed")
+    if elsewhere:
+        kinds = collections.Counter(netlist.master(fault["instance"]) for fault in elsewhere)
+        print(f"fault list: {len(elsewhere)} transition faults at clock-network pins that are no site are not planted "
+              f"({', '.join(f'{count} at {master}' for master, count in sorted(kinds.items()))})")
     print("patterns (class, clock: run of all):")
     for key in sorted(groups):
         print(f"  {key[0]} {key[1]}: {len(selections[key])} of {len(groups[key])}")
-    print(f"planted: {len(chosen)} sampled faults, {len(claims)} credited by {arguments.faults}")
+    print(f"planted: {len(chosen)} faults at {len(chosen) // 2} sites, {len(claims)} credited by {arguments.faults}")
     if arguments.prepare:
         return 0
 
-    # Each sampled fault runs with the patterns of every class of its clock, and each credited
+    # Each planted site runs with the patterns of every class of its clock, and each credited
     # fault with its own pattern. The load and unload are parallel, except for the chain test.
-    jobs = []
+    runs = []
     for number, fault in enumerate(planted):
         if number < len(chosen):
             for key in sorted(selections):
                 if key[1] == fault["clock"]:
-                    jobs.append((number, key, "parallel"))
+                    runs.append((number, key))
         else:
-            jobs.append((number, ("pattern", fault["index"]), "serial" if fault["index"] == 0 else "parallel"))
+            runs.append((number, ("pattern", fault["index"])))
 
-    def simulate(stil_path, number, name, mode):
-        command = f"{arguments.simulate} +stil={stil_path} +mode={mode} +planted={number}"
-        if number >= 0:
-            command += " +max_mismatches=1"
+    def mode_of(key):
+        return "serial" if key == ("pattern", 0) else "parallel"
+
+    def simulate(key, name):
+        command = f"{arguments.simulate} +stil={stil_paths[key]} +mode={mode_of(key)} +planted=-1"
         return run(command, os.path.join(arguments.work, "runs", f"{name}.log"), arguments.timeout)
 
+    # The runs with no fault go first, one at a time, and the first builds the simulator's
+    # image that the lists start from.
     good_runs = []
-    for key in sorted({key for _, key, _ in jobs}, key=str):
-        mode = "serial" if key == ("pattern", 0) else "parallel"
-        good_runs.append((key, simulate(stil_paths[key], -1, f"good_{key[0]}_{key[1]}", mode)))
+    for key in sorted({key for _, key in runs}, key=str):
+        good_runs.append((key, simulate(key, f"good_{key[0]}_{key[1]}")))
         if good_runs[-1][1]["outcome"] != "pass":
             print(f"no fault, {key[0]} {key[1]}: {good_runs[-1][1]['line']}")
             print(f"check-planted-clock-faults: FAIL (the run of {key[0]} {key[1]} with no fault planted gives "
@@ -562,27 +698,70 @@ def clock_main(arguments, started):
     print(f"no fault: {len(good_runs)} pattern copies pass "
           f"({sum(result['seconds'] for _, result in good_runs):.0f} s)")
 
+    # Lists of at most --list-length faults of one copy each. Their split depends on the
+    # faults alone, not on --jobs, and the longest copies start first.
+    by_key = collections.defaultdict(list)
+    for number, key in runs:
+        by_key[key].append(number)
+    lists = []
+    for key in sorted(by_key, key=str):
+        numbers = by_key[key]
+        for start in range(0, len(numbers), arguments.list_length):
+            lists.append((key, numbers[start:start + arguments.list_length]))
+    lists.sort(key=lambda item: -len(selections.get(item[0], [0])) * len(item[1]))
+
+    done = []
+    progress = [0]
+
+    def run_one(item):
+        position, (key, numbers) = item
+        name = f"list_{position:04d}_{key[0]}_{key[1]}"
+        result = run_list(f"{arguments.simulate} +stil={stil_paths[key]} +mode={mode_of(key)}", numbers,
+                          os.path.join(arguments.work, "lists", f"{name}.txt"),
+                          os.path.join(arguments.work, "runs", f"{name}.log"), arguments.timeout)
+        done.append(position)
+        if len(done) * 10 // len(lists) > progress[0]:
+            progress[0] = len(done) * 10 // len(lists)
+            print(f"lists: {len(done)} of {len(lists)} done, {time.time() - started:.0f} s", flush=True)
+        return result
+
+    list_started = time.time()
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        results = list(pool.map(lambda job: simulate(stil_paths[job[1]], job[0], f"{label(job[0])}_{job[1][0]}_{job[1][1]}",
-                                                     job[2]), jobs))
+        list_results = list(pool.map(run_one, enumerate(lists)))
+    list_seconds = time.time() - list_started
+    verdicts = {}
+    problems = []
+    for (key, numbers), (found, problem, seconds) in zip(lists, list_results):
+        for number in numbers:
+            verdicts[(number, key)] = found[number]
+        if problem:
+            problems.append((key, numbers, problem))
 
     # TABLE
     rows = []
     errors = []
-    for (number, key, _), result in zip(jobs, results):
+    for number, key in runs:
         fault = planted[number]
+        outcome, text = verdicts[(number, key)]
         kind_of_run = stil.patterns[key[1]]["class"] if key[0] == "pattern" else key[0]
-        clock = fault["clock"]
         where = ""
-        if result["outcome"] == "fail":
-            where = f"chain {result['chain']} position {result['position']} {result['flop']}" if result["flop"] else "port"
+        if outcome == "fail":
+            mismatch = FIRST_MISMATCH.match("mismatch: " + text)
+            if not mismatch:
+                errors.append((fault, key, f"mismatch not read: {text}"))
+                outcome = "error"
+            elif mismatch.group(5):
+                where = f"chain {mismatch.group(3)} position {mismatch.group(4)} {mismatch.group(5)}"
+            else:
+                where = "port"
+        elif outcome == "error":
+            errors.append((fault, key, text))
+            where = "no result"
         rows.append({"number": label(number), "site": f"{fault['instance']}/{fault['pin']}", "kind": fault["kind"],
-                     "edge": fault["edge"], "class": kind_of_run, "clock": clock,
+                     "edge": fault["edge"], "class": kind_of_run, "clock": fault["clock"],
                      "source": "sample" if number < len(chosen) else f"credited {fault['id']}",
                      "patterns": len(selections[key]) if key in selections else 1,
-                     "planted": 1, "failed": int(result["outcome"] == "fail"), "first_mismatch": where})
-        if result["outcome"] == "error":
-            errors.append((fault, key, result["line"]))
+                     "planted": 1, "failed": int(outcome == "fail"), "first_mismatch": where})
     columns = ("number", "site", "kind", "edge", "class", "clock", "source", "patterns", "planted", "failed",
                "first_mismatch")
     with open(arguments.table, "w") as file:
@@ -600,7 +779,7 @@ def clock_main(arguments, started):
             entry[1] += 1
     for key in sorted(table, key=lambda key: (CLOCK_KINDS.index(key[0]), key[1], key[3], key[2])):
         failed, total = table[key]
-        print(f"  {key[0]:8} {key[1]}  {key[2]:10} {key[3]:7} {failed:4} of {total:4}  {100.0 * failed / total:5.1f}%")
+        print(f"  {key[0]:8} {key[1]}  {key[2]:10} {key[3]:7} {failed:5} of {total:5}  {100.0 * failed / total:5.1f}%")
     either = collections.defaultdict(set)
     sample_sites = collections.defaultdict(set)
     for row in rows:
@@ -610,17 +789,24 @@ def clock_main(arguments, started):
                 either[(row["kind"], row["edge"], row["clock"])].add(row["site"])
     print("fail rates over all classes of the clock (kind, edge, clock: sites failing any class):")
     for key in sorted(sample_sites, key=lambda key: (CLOCK_KINDS.index(key[0]), key[1], key[2])):
-        print(f"  {key[0]:8} {key[1]}  {key[2]:7} {len(either[key]):4} of {len(sample_sites[key]):4}")
+        print(f"  {key[0]:8} {key[1]}  {key[2]:7} {len(either[key]):5} of {len(sample_sites[key]):5}")
+    failing = {(row["site"], row["edge"]) for row in rows if row["failed"]}
+    print(f"failing (site, edge) pairs: {len(failing)} of {len(chosen)} planted "
+          f"({len([pair for pair in failing if pair[1] == 'str'])} str, "
+          f"{len([pair for pair in failing if pair[1] == 'stf'])} stf)")
 
-    passing = [row for row in rows if row["source"] != "sample" and not row["failed"]]
+    passing = [row for row in rows if row["source"] != "sample" and not row["failed"]
+               and row["first_mismatch"] != "no result"]
     for row in passing:
         print(f"credited clock fault passes: {row['source'][len('credited '):]} {row['edge']} at {row['site']} "
               f"({row['kind']}, {row['class']} {row['clock']})")
-    for fault, key, line in errors:
-        print(f"no result: {fault['id']} with {key[0]} {key[1]}: {line}")
-    seconds = [result["seconds"] for result in results]
-    timing = (f"{len(results)} runs, {min(seconds):.0f} to {max(seconds):.0f} s a run, "
-              f"{time.time() - started:.0f} s in all, {arguments.jobs} at a time")
+    for key, numbers, problem in problems:
+        print(f"no result: list of {len(numbers)} faults with {key[0]} {key[1]}, {label(numbers[0])} first: {problem}")
+    seconds = [result[2] for result in list_results]
+    usage = resource.getrusage(resource.RUSAGE_CHILDREN)
+    timing = (f"{len(runs)} runs in {len(lists)} lists, {min(seconds):.0f} to {max(seconds):.0f} s a list, "
+              f"{list_seconds:.0f} s for the lists, {time.time() - started:.0f} s in all, {arguments.jobs} at a time, "
+              f"{usage.ru_utime + usage.ru_stime:.0f} s of processor time")
     print(f"time: {timing}")
     if passing or errors:
         reasons = []
@@ -628,11 +814,12 @@ def clock_main(arguments, started):
             reasons.append(f"{len(passing)} credited clock faults pass the patterns, "
                            f"{passing[0]['source'][len('credited '):]} {passing[0]['edge']} at {passing[0]['site']} first")
         if errors:
-            reasons.append(f"{len(errors)} runs without a result")
+            reasons.append(f"{len(errors)} runs without a result ({len(problems)} of {len(lists)} lists failed), "
+                           f"{errors[0][0]['instance']}/{errors[0][0]['pin']} {errors[0][0]['edge']} first: {errors[0][2]}")
         print(f"check-planted-clock-faults: FAIL ({'; '.join(reasons)})")
         return 1
     print(f"check-planted-clock-faults: PASS ({len(claims)} credited clock faults fail their patterns; "
-          f"{len(chosen)} sampled faults tabled in {arguments.table}; {timing})")
+          f"{len(chosen)} faults at {len(chosen) // 2} sites tabled in {arguments.table}; {timing})")
     return 0
 
 
@@ -653,15 +840,20 @@ def main():
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--prepare", action="store_true", help="write the planted netlist and the STIL copies only")
-    parser.add_argument("--clock-faults", action="store_true",
-                        help="transition faults on the clock network: --count sites of each kind and clock")
+    parser.add_argument("--clock-faults", action="store_true", help="transition faults on the clock network")
+    parser.add_argument("--sites", default="all", help="clock-network sites of each kind and clock, or all")
     parser.add_argument("--clock-patterns", type=int, default=200, help="patterns run of each class and clock")
+    parser.add_argument("--list-length", type=int, default=200, help="clock-fault runs in one simulator process")
     parser.add_argument("--table", help="result of every clock-fault run")
     arguments = parser.parse_args()
     started = time.time()
     if arguments.clock_faults:
         if not arguments.table:
             parser.error("--clock-faults needs --table")
+        if arguments.sites != "all" and not arguments.sites.isdigit():
+            parser.error("--sites takes a count or all")
+        if arguments.list_length < 1:
+            parser.error("--list-length must be 1 or more")
         return clock_main(arguments, started)
 
     try:
