@@ -61,27 +61,36 @@ check-planted-faults-bad:
 
 # PLANTED CLOCK FAULTS
 # Slow-to-rise and slow-to-fall faults on the clock network: flop clock pins, both pins of the
-# clock gates and the pins of the clock-tree buffers. PLANT_CLOCK_SITES sites of each kind and
-# clock get both edges, and each fault runs alone with PLANT_CLOCK_PATTERNS patterns of every
-# class of its clock, loaded and unloaded in parallel. Every clock-network transition fault that
-# the fault list credits runs with its own pattern and must fail it. The table of all runs is
-# what a clock-network credit may rest on.
+# clock gates and the pins of the clock-tree buffers. Both edges of every site, or of
+# PLANT_CLOCK_SITES sites of each kind and clock, run with PLANT_CLOCK_PATTERNS patterns of every
+# class of their clock, loaded and unloaded in parallel. Every clock-network transition fault that
+# the fault list credits runs with its own pattern and must fail it. The table of all runs is what
+# a clock-network credit may rest on.
+# One simulator process runs up to PLANT_CLOCK_LIST faults in turn with one pattern copy, and
+# PLANT_CLOCK_JOBS processes run at once. The lists do not depend on the job count.
 PLANT_CLOCK_WORK ?= $(FAULTS_WORK)/planted_clock
-PLANT_CLOCK_SITES ?= 40
+PLANT_CLOCK_SITES ?= all
 PLANT_CLOCK_PATTERNS ?= 200
+PLANT_CLOCK_JOBS ?= 8
+PLANT_CLOCK_LIST ?= 200
+PLANT_CLOCK_TIMEOUT ?= 1800
+PLANT_CLOCK_SIM = timeout $(PLANT_CLOCK_TIMEOUT) poppy sim --seed 1 --threads 1 --build-threads 1 --timescale 1ns/1ps \
+  --cache $(abspath $(PLANT_CLOCK_WORK))/cache -I $(abspath $(PLANT_CLOCK_WORK)) \
+  $(abspath $(PLANT_CLOCK_WORK)/planted.v $(CHECKS_CELLS) $(PLANT_CLOCK_WORK)/stubs.v $(CHECKS_ICG) $(CHECKS_MODELS) \
+  checks/patterns_tb.sv) --top patterns_tb
 
 check-planted-clock-faults: $(CHECKS_CELLS)
 	$(call physical_stubs,$(FAULTS_NETLIST),$(PLANT_CLOCK_WORK)/stubs.v,check-planted-clock-faults)
 	@test -f $(FAULTS_STIL) || { echo "check-planted-clock-faults: FAIL (STIL $(FAULTS_STIL) is missing)"; exit 1; }
-	@rm -rf $(PLANT_CLOCK_WORK)/cache $(PLANT_CLOCK_WORK)/runs $(PLANT_CLOCK_WORK)/stil
+	@rm -rf $(PLANT_CLOCK_WORK)/cache $(PLANT_CLOCK_WORK)/runs $(PLANT_CLOCK_WORK)/stil $(PLANT_CLOCK_WORK)/lists
 	@python3 checks/patterns_cells.py --stil $(FAULTS_STIL) --netlist $(FAULTS_NETLIST) --cells $(CHECKS_CELLS) \
 	  --out $(PLANT_CLOCK_WORK)/patterns_cells.svh > $(PLANT_CLOCK_WORK)/patterns_cells.log \
 	  || { cat $(PLANT_CLOCK_WORK)/patterns_cells.log; echo "check-planted-clock-faults: FAIL (no cell include)"; exit 1; }
 	@python3 checks/plant_faults.py --clock-faults --faults $(FAULTS_LIST) --netlist $(FAULTS_NETLIST) \
 	  --stil $(FAULTS_STIL) --liberty $(FAULTS_LIBERTY) --planted $(PLANT_CLOCK_WORK)/planted.v --work $(PLANT_CLOCK_WORK) \
-	  --count $(PLANT_CLOCK_SITES) --clock-patterns $(PLANT_CLOCK_PATTERNS) --seed $(FAULTS_SEED) --jobs $(PLANT_JOBS) \
-	  --timeout 660 --simulate "$(call plant_sim,$(PLANT_CLOCK_WORK))" --table $(PLANT_CLOCK_WORK)/clock_faults.tsv \
-	  | tee $(PLANT_CLOCK_WORK)/check.log
+	  --sites $(PLANT_CLOCK_SITES) --clock-patterns $(PLANT_CLOCK_PATTERNS) --seed $(FAULTS_SEED) \
+	  --jobs $(PLANT_CLOCK_JOBS) --list-length $(PLANT_CLOCK_LIST) --timeout $$(( $(PLANT_CLOCK_TIMEOUT) + 60 )) \
+	  --simulate "$(PLANT_CLOCK_SIM)" --table $(PLANT_CLOCK_WORK)/clock_faults.tsv | tee $(PLANT_CLOCK_WORK)/check.log
 
 # The case names a pattern of release 1.2, so it runs on that release's netlist and patterns.
 check-planted-clock-faults-bad:
