@@ -159,6 +159,21 @@ One copy's capture power is 83.1 mW in the launch cycle of the worst pattern (3,
 
 Faults that only a port controls or observes form the boundary class. They lie on the paths from the functional inputs and ``tdi`` to the first flop or macro, and from the last flop or macro to the outputs and ``tdo``. The block's patterns do not test them, and the die's own patterns must cover them, with the L2, the mesh stop and the neighbouring copies in the loop. The count is given in the same section, and the list of sites is written by ``make atpg`` beside the coverage report.
 
+Metal-only changes
+------------------
+
+From release 1.4 on, the layout holds 58 clusters of spare cells for fixes that change only the metal and via layers. Each cluster has two inverters, a buffer, a NAND2, a NOR2, an AOI22, an OAI22, an XOR2, an AO22 (with the second inverter on its select, the kit's stand-in for a two-input multiplexer), a scan flop, and a TIEHI and a TIELO cell that hold the spares' inputs. Every logic cell has a cluster within about 15 um. The instances carry the prefix ``spare_``, and ``ragwort_dbp.spare_cells.tsv`` in the views lists each with its cell and place. The scan check and the pattern generator exempt exactly the listed spares.
+
+A metal-only change places, moves and removes no cell. It cuts a spare's inputs from their tie net, wires them to the nets of the fix, and takes its output from the open pin. Inputs that the fix does not use stay on the tie net, whose level never controls the gate, so a NAND2 can serve as an inverter and an AOI22 as a NAND2. The OAI22's B pair is tied high, so as it stands it is a NOR2 of its A pair.
+
+A spare flop is on no chain, and its clock, data, scan enable and scan input are tied low. Put to use, it needs by metal alone:
+
+- a clock from a leaf of the tree near its cluster, whose skew budget must be checked again, since the flop is one more sink;
+- ``SE`` from the nearest buffer of the ``scan_en`` tree;
+- a place in a chain. It is cut in between two neighbouring flops of a chain that runs past it, and that chain grows by one flop.
+
+The chains hold n or n + 1 flops. Each spare flop that is put to use goes into a chain of n flops while one is left, so the chains stay within one flop of each other. Only when every chain holds n + 1 flops may the next one go into any chain. A change of the chains changes the chain order file and the patterns, which must be generated again from the changed netlist, and the change needs its own timing, equivalence and sign-off runs.
+
 Hand-off views
 --------------
 

@@ -442,6 +442,14 @@ The changes come in this order, and the coverage is recorded before and after ea
 
 Before the ECO is drawn, the generator runs on the release 1.3 netlist with the candidate points edited in, the new masks and ``tms`` driven, with a main pass and an abort pass at a higher limit. Points are added until that coverage, with clock credit, is at least 91%, or the expected shortfall is recorded by cause. The cell count of the points and the new flops for each clock leaf, with a skew budget for each leaf, are restated from that run.
 
+The first bound runs are in *Ragwort-DBP pattern bound of release 1.4*. The masks gain 1.5 points, planting every clock-network site credits 11,740 of the 12,222 clock-network faults of the release 1.3 set (74.72%), and ``tms`` driven alone gains 0.3 points while the TAP's endpoints are still masked. The candidate points are observation flops only:
+
+- one snoop match parity for each match group (8 flops, 56 XOR2), because the snoop port reaches only the two snoop answer flops;
+- one compare parity for each 16 bits of each BIST engine's read word against the expected word (80 flops, 1,200 XOR2);
+- one address and enable parity for each macro port (12 flops, 82 XOR2).
+
+With them and the masks held, the bound is 98.62% stuck-at and 74.32% transition, 79.94% with the clock credit of its own planted runs. The run with ``tms`` driven and the abort pass as well hit the generator's time limit inside the abort pass, so it is not a bound yet. Its abort pass got a pattern for 3% of the retried aborts and proved 26% untestable, so the aborts do not resolve with effort. We expect about 81% and record the shortfall of about 10 points before the ECO is drawn: the address match's compare (4.0 points aborted), the release 1.3 bypass multiplexers (4.1 points), the sampler and predictor behind the two-cycle bypass (4.8 points), functional inputs and ``tdi`` (3.2 points), the unearned half of the possibly detected faults and structural redundancy. The points are 1,438 cells, 100 of them flops, on 28 clock leaves (at most 12 on one). A trial of the ECO stage on the release 1.3 database added about 400 more for the parity inverters, hold cells and repair, so the restated count is about 1,850 cells, and with the 696 spares the ECO's goal on cells added is 1.25 times 1,850 plus 696, 3,000 cells.
+
 Release 1.4 is the last base-layer ECO of the block, so it leaves spare cells behind for fixes in the metal layers. They are added by ``flow/eco_spares.tcl`` on the routed release 1.3 database, after the test points are placed and before routing. Every spare and its tie cells carry the prefix ``spare_``, and the stage writes their list (instance, cell and the placed origin in um) to ``spare_cells.tsv`` in its reports.
 
 Spare cells are a layout addition with no function, so they are not in the RTL. A spare flop is on no chain and its clock is tied, so the scan check and the generator's front end exempt exactly the listed spares, and an unlisted flop on no chain still fails the scan check (``make check-scan-spares-bad``).
