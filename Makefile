@@ -41,6 +41,7 @@ include eco/eco.mk
 include eco/coverage.mk
 include eco/coverage_layout.mk
 include eco/observe.mk
+include eco/observe_layout.mk
 include atpg/atpg.mk
 include atpg/capture_ir.mk
 -include tools/patterns.mk

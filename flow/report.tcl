@@ -67,7 +67,9 @@ if {$::clock_tree_built} {
   set arrivals {}
   foreach pin [get_pins -hierarchical */CLK] {
     set ref [get_property [get_cells -of_objects $pin] ref_name]
-    if {[regexp {^SDF} $ref] && [lindex [clock_of [[ord::get_db_block] findITerm [get_full_name $pin]] 0] 0] eq "clk"} {
+    # the spare flops' clocks are tied low
+    if {[regexp {^SDF} $ref] && ![string match spare_* [get_full_name [get_cells -of_objects $pin]]]
+        && [lindex [clock_of [[ord::get_db_block] findITerm [get_full_name $pin]] 0] 0] eq "clk"} {
       lappend arrivals [get_property $pin arrival_max_rise]
     }
   }

@@ -1,0 +1,17 @@
+include = ["signoff/ragwort_dbp.limits.toml", "signoff/bumps.toml", "signoff/ragwort_dbp.common.toml"]
+
+design = "build/eco3/design.json"
+
+[files]
+synth = "build/eco3/synth/ragwort_dbp.v"
+def = "build/eco3/layout/final.def"
+gds = "build/eco3/layout/final.gds"
+
+# POWER
+# All eight BIST engines running, with no traffic, between the figures that the testbench prints
+# in the first run of the BIST test.
+[power]
+mode = "bist"
+workload = "test=bist"
+from_ns = "window_from_ns"
+to_ns = "window_to_ns"
