@@ -37,13 +37,16 @@ $(ATPG_ENGINE): $(ATPG_DIR)/bin/sources.hash
 
 # MASKS
 # Endpoints that the capture mode does not time at their clock's period, and the pins of its
-# two-cycle paths
+# two-cycle paths. ATPG_MASKS_CROSSING=held unmasks the crossing endpoints whose own-clock
+# paths are timed at the period, and masked keeps every crossing endpoint masked.
+ATPG_MASKS_CROSSING ?= masked
+
 $(ATPG_DIR)/masks.hash: FORCE
-	$(call content_hash,flow/atpg_masks.tcl $(ATPG_NETLIST) $(ATPG_SDC) constraints/ragwort_dbp.sdc,)
+	$(call content_hash,flow/atpg_masks.tcl $(ATPG_NETLIST) $(ATPG_SDC) constraints/ragwort_dbp.sdc,crossing $(ATPG_MASKS_CROSSING))
 
 $(ATPG_DIR)/masks.tsv: $(ATPG_DIR)/masks.hash
 	@MASKS_LIBERTY="$(ATPG_LIBERTY)" MASKS_NETLIST=$(ATPG_NETLIST) MASKS_SDC=$(ATPG_SDC) MASKS_OUT=$@.new \
-	  $(CHECKS_TIMER) flow/atpg_masks.tcl > $(ATPG_DIR)/masks.log 2>&1 \
+	  MASKS_CROSSING=$(ATPG_MASKS_CROSSING) $(CHECKS_TIMER) flow/atpg_masks.tcl > $(ATPG_DIR)/masks.log 2>&1 \
 	  || { tail -n 20 $(ATPG_DIR)/masks.log; exit 1; }
 	@grep '^masks:' $(ATPG_DIR)/masks.log
 	@mv $@.new $@
@@ -52,7 +55,8 @@ $(ATPG_DIR)/masks.tsv: $(ATPG_DIR)/masks.hash
 atpg-masks-bad:
 	@mkdir -p $(ATPG_DIR)
 	@if MASKS_LIBERTY="$(ATPG_LIBERTY)" MASKS_NETLIST=$(ATPG_NETLIST) MASKS_SDC=tests/cases/atpg_multicycle/capture.sdc \
-	    MASKS_OUT=$(ATPG_DIR)/masks_bad.tsv $(CHECKS_TIMER) flow/atpg_masks.tcl > $(ATPG_DIR)/masks_bad.log 2>&1; then \
+	    MASKS_OUT=$(ATPG_DIR)/masks_bad.tsv MASKS_CROSSING=$(ATPG_MASKS_CROSSING) \
+	    $(CHECKS_TIMER) flow/atpg_masks.tcl > $(ATPG_DIR)/masks_bad.log 2>&1; then \
 	  echo "atpg-masks-bad: FAIL (the masks passed a multicycle path inside clk)"; exit 1; \
 	elif grep -q 'exception that the masks do not handle: set_multicycle_path' $(ATPG_DIR)/masks_bad.log; then \
 	  echo "atpg-masks-bad: PASS (the masks refused the multicycle path)"; \
@@ -64,7 +68,8 @@ atpg-masks-bad:
 atpg-masks-through-bad:
 	@mkdir -p $(ATPG_DIR)
 	@if MASKS_LIBERTY="$(ATPG_LIBERTY)" MASKS_NETLIST=$(ATPG_NETLIST) MASKS_SDC=tests/cases/atpg_multicycle_through/capture.sdc \
-	    MASKS_OUT=$(ATPG_DIR)/masks_through_bad.tsv $(CHECKS_TIMER) flow/atpg_masks.tcl > $(ATPG_DIR)/masks_through_bad.log 2>&1; then \
+	    MASKS_OUT=$(ATPG_DIR)/masks_through_bad.tsv MASKS_CROSSING=$(ATPG_MASKS_CROSSING) \
+	    $(CHECKS_TIMER) flow/atpg_masks.tcl > $(ATPG_DIR)/masks_through_bad.log 2>&1; then \
 	  echo "atpg-masks-through-bad: FAIL (the masks passed a multicycle path with -from and -through)"; exit 1; \
 	elif grep -q 'exception that the masks do not handle: set_multicycle_path.*-from' $(ATPG_DIR)/masks_through_bad.log; then \
 	  echo "atpg-masks-through-bad: PASS (the masks refused the multicycle path with -from and -through)"; \
@@ -72,20 +77,46 @@ atpg-masks-through-bad:
 	  tail -n 5 $(ATPG_DIR)/masks_through_bad.log; echo "atpg-masks-through-bad: FAIL (the masks failed for another reason)"; exit 1; \
 	fi
 
+# The tck to clk bound written to one endpoint pin in place of the clocks, which the held rule
+# must refuse. The masked rule does not read bounds, so this case always runs held.
+atpg-masks-endpoint-bad:
+	@mkdir -p $(ATPG_DIR)
+	@if MASKS_LIBERTY="$(ATPG_LIBERTY)" MASKS_NETLIST=$(ATPG_NETLIST) MASKS_SDC=tests/cases/atpg_crossing_endpoint/capture.sdc \
+	    MASKS_OUT=$(ATPG_DIR)/masks_endpoint_bad.tsv MASKS_CROSSING=held \
+	    $(CHECKS_TIMER) flow/atpg_masks.tcl > $(ATPG_DIR)/masks_endpoint_bad.log 2>&1; then \
+	  echo "atpg-masks-endpoint-bad: FAIL (the masks passed a crossing bound written to an endpoint)"; exit 1; \
+	elif grep -q 'exception written to an endpoint, which would retime its own-clock paths: set_max_delay.*-to \[get_pins' \
+	    $(ATPG_DIR)/masks_endpoint_bad.log; then \
+	  echo "atpg-masks-endpoint-bad: PASS (the masks refused the bound written to an endpoint)"; \
+	else \
+	  tail -n 5 $(ATPG_DIR)/masks_endpoint_bad.log; echo "atpg-masks-endpoint-bad: FAIL (the masks failed for another reason)"; exit 1; \
+	fi
+
+.PHONY: atpg-masks-endpoint-bad
+
 # MODEL
+# Inputs that the tester holds at a value of the generator's choice through each capture,
+# comma-separated (tms from release 1.4). Empty for release 1.3.
+ATPG_DRIVEN ?=
+
 $(ATPG_DIR)/model.hash: FORCE
-	$(call content_hash,atpg/model.py checks/liberty.py checks/scenes.py $(ATPG_NETLIST) $(ATPG_CHAINS),)
+	$(call content_hash,atpg/model.py checks/liberty.py checks/scenes.py $(ATPG_NETLIST) $(ATPG_CHAINS),$(if $(ATPG_DRIVEN),driven $(ATPG_DRIVEN)))
 
 $(ATPG_DIR)/model.txt: $(ATPG_DIR)/model.hash
-	python3 atpg/model.py --netlist $(ATPG_NETLIST) --chains $(ATPG_CHAINS) \
+	python3 atpg/model.py --netlist $(ATPG_NETLIST) --chains $(ATPG_CHAINS) $(if $(ATPG_DRIVEN),--driven $(ATPG_DRIVEN)) \
 	  --out $@ > $(ATPG_DIR)/model.log 2>&1 || { tail -n 20 $(ATPG_DIR)/model.log; exit 1; }
 	@cat $(ATPG_DIR)/model.log
 
 # GENERATION
+# A conflict limit here gives every target that a phase leaves aborted one more attempt at it.
+# Empty for release 1.3.
+ATPG_ABORT_PASS ?=
+
 $(ATPG_DIR)/faults.tsv: $(ATPG_ENGINE) $(ATPG_DIR)/model.txt $(ATPG_DIR)/masks.tsv
 	$(ATPG_ENGINE) --model $(ATPG_DIR)/model.txt --masks $(ATPG_DIR)/masks.tsv \
 	  --patterns $(ATPG_DIR)/patterns.txt --faults $@.new --classes $(ATPG_CLASSES) \
-	  --seed $(ATPG_SEED) --threads $(ATPG_THREADS) $(ATPG_ARGS) > $(ATPG_DIR)/generate.log 2>&1 \
+	  --seed $(ATPG_SEED) --threads $(ATPG_THREADS) $(if $(ATPG_ABORT_PASS),--abort-pass-conflicts $(ATPG_ABORT_PASS)) \
+	  $(ATPG_ARGS) > $(ATPG_DIR)/generate.log 2>&1 \
 	  || { tail -n 30 $(ATPG_DIR)/generate.log; exit 1; }
 	@mv $@.new $@
 
@@ -97,6 +128,24 @@ $(ATPG_STIL): atpg/stil.py $(ATPG_DIR)/patterns.txt
 	@mv $@.new $@
 
 atpg-stil: $(ATPG_STIL)
+
+# The patterns of a model with driven inputs, their driven records taken out, which the writer
+# must refuse
+atpg-stil-driven-bad: $(ATPG_DIR)/patterns.txt
+	@grep -q '^port [^ ]* in driven$$' $(ATPG_DIR)/model.txt \
+	  || { echo "atpg-stil-driven-bad: FAIL (the model of $(ATPG_DIR) has no driven input)"; exit 1; }
+	@grep -v '^driven ' $(ATPG_DIR)/patterns.txt > $(ATPG_DIR)/patterns_driven_bad.txt
+	@if python3 atpg/stil.py --model $(ATPG_DIR)/model.txt --patterns $(ATPG_DIR)/patterns_driven_bad.txt \
+	    --out $(ATPG_DIR)/driven_bad.stil > $(ATPG_DIR)/driven_bad.log 2>&1; then \
+	  echo "atpg-stil-driven-bad: FAIL (the writer took patterns without their driven inputs)"; exit 1; \
+	elif grep -q 'pattern without driven record' $(ATPG_DIR)/driven_bad.log; then \
+	  echo "atpg-stil-driven-bad: PASS (the writer refused the patterns without their driven inputs)"; \
+	else \
+	  tail -n 3 $(ATPG_DIR)/driven_bad.log; echo "atpg-stil-driven-bad: FAIL (the writer failed for another reason)"; exit 1; \
+	fi
+	@rm -f $(ATPG_DIR)/patterns_driven_bad.txt
+
+.PHONY: atpg-stil-driven-bad
 
 # COVERAGE
 # Fails on a missed target that signoff/pending does not list. The transition faults of the

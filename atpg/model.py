@@ -884,10 +884,15 @@ def compare_chains(model, rows):
 
 
 # MODEL FILE
-def port_role(bit, direction):
+# A driven input holds one value from the last shift pulse to the end of the capture, which the
+# generator chooses for each pattern as it does the resets. Only an input that would otherwise be
+# free can be driven.
+def port_role(bit, direction, driven=()):
     base = bit.split("[")[0]
     if direction == "out":
         return f"scan_out:{bit[len('scan_out['):-1]}" if base == "scan_out" else "masked"
+    if bit in driven:
+        return "driven"
     if bit in CLOCK_PORTS:
         return f"clock:{bit}"
     if bit in ("test_mode", "scan_en"):
@@ -901,7 +906,7 @@ def port_role(bit, direction):
     return "free"
 
 
-def write_model(model, path, top):
+def write_model(model, path, top, driven=()):
     temporary = f"{path}.tmp{os.getpid()}"
     with open(temporary, "w") as out:
         write = out.write
@@ -914,7 +919,7 @@ def write_model(model, path, top):
             write(f"count {cls} {number}\n")
         write(f"count nets {len(model.names)}\n")
         for bit, direction in model.port_bits:
-            write(f"port {bit} {direction} {port_role(bit, direction)}\n")
+            write(f"port {bit} {direction} {port_role(bit, direction, driven)}\n")
         for number, name in enumerate(model.names):
             write(f"net {number} {name}\n")
         used = sorted({cell.name: cell for _, cell, _ in model.instances}.values(), key=lambda cell: cell.name)
@@ -1115,13 +1120,19 @@ def main():
     parser.add_argument("--top", default="ragwort_dbp")
     parser.add_argument("--liberty", nargs="+", help="standard-cell Liberty (default: the TT files of checks/scenes.py)")
     parser.add_argument("--macro-liberty", nargs="+", help="macro Liberty (default: the platform's <macro>.lib)")
+    parser.add_argument("--driven", default="", help="comma-separated inputs the tester drives through the capture (tms)")
     arguments = parser.parse_args()
+    driven = [bit for bit in arguments.driven.split(",") if bit]
     start = time.time()
     try:
         for path in (arguments.netlist, arguments.chains):
             if not os.path.exists(path):
                 raise Failure(f"{path} is missing")
         netlist = Netlist(arguments.netlist, arguments.top)
+        inputs = {name for name, direction, span in netlist.ports if direction == "in" and span is None}
+        for bit in driven:
+            if bit not in inputs or port_role(bit, "in") != "free":
+                raise Failure(f"--driven {bit}: not a single-bit free input of {arguments.top}")
 
         # cell types
         import scenes
@@ -1167,12 +1178,14 @@ def main():
             for problem in problems[1:20]:
                 print(f"model: {problem}")
             raise Failure(problems[0] + (f" ({len(problems) - 1} more above)" if len(problems) > 1 else ""))
-        write_model(model, arguments.out, arguments.top)
+        write_model(model, arguments.out, arguments.top, driven)
     except (Failure, KeyError, ValueError, OSError) as error:
         print(f"model: FAIL ({error})")
         return 1
 
     summary(model, shift, capture)
+    if driven:
+        print(f"driven inputs, one value a pattern: {', '.join(driven)}")
     print(f"model: PASS ({arguments.out} written in {time.time() - start:.1f} s)")
     return 0
 

@@ -280,6 +280,135 @@ def macro_shadow(model):
     return shadow
 
 
+# CONES
+# A fault's cone is the unit in its instance name, with the address match split by group and the
+# memory BIST by engine. The clock network goes by site. A cell that the synthesis or the layout
+# named outside every unit (top-level gates, hold and repair buffers) takes the unit of the
+# nearest named cells that it drives, or else of those that drive it.
+MBIST_ENGINE = re.compile(r"u_mbist\.(u_(?:tbl\d+|smp\d+|dat\d+|hdr))\.")
+MATCH_GROUP = re.compile(r"u_match\.g_group\[(\d+)\]")
+NEIGHBOUR_DEPTH = 8
+
+
+def unit_of(name):
+    if name.startswith("eco_copy."):
+        name = name[len("eco_copy."):]
+    if name.startswith("eco_tp_") or name.startswith("u_test_points."):
+        if "_bypass_" in name:
+            return "eco_tp bypass muxes"
+        if "_observe_" in name:
+            return "eco_tp observation"
+        return "eco_tp control (hold, bypass flops, scan enable)"
+    head, dot, _ = name.partition(".")
+    if not head.startswith("u_") or not dot:
+        return None
+    if head == "u_match":
+        group = MATCH_GROUP.match(name)
+        return f"u_match g_group[{group.group(1)}]" if group else "u_match outside the groups"
+    if head == "u_mbist":
+        engine = MBIST_ENGINE.match(name)
+        return f"u_mbist {engine.group(1)}" if engine else "u_mbist outside the engines"
+    return head
+
+
+def cone_order(cone):
+    fixed = ["u_match", "u_mbist", "u_sram_", "u_demote", "u_sampler", "u_predictor", "u_tap", "u_regs"]
+    for rank, prefix in enumerate(fixed):
+        if cone.startswith(prefix):
+            number = re.search(r"\[(\d+)\]", cone)
+            return (rank, "outside" in cone, int(number.group(1)) if number else 0, cone)
+    if cone.startswith("u_"):
+        return (len(fixed), False, 0, cone)
+    rest = ["eco_tp", "clock network", "other"]
+    for rank, prefix in enumerate(rest):
+        if cone.startswith(prefix):
+            return (len(fixed) + 1 + rank, False, 0, cone)
+    return (len(fixed) + 1 + len(rest), False, 0, cone)
+
+
+def instance_cones(model):
+    """instance -> (cone, True when taken from neighbouring cells)"""
+    types = model.types
+    driver = {}
+    loads = collections.defaultdict(list)
+    for number, (name, celltype, pins) in enumerate(model.instances):
+        directions = dict(types[celltype][1])
+        for pin, net in pins:
+            if net is None:
+                continue
+            if directions[pin] == "out":
+                driver[net] = number
+            else:
+                loads[net].append(number)
+
+    def nets(number, direction):
+        name, celltype, pins = model.instances[number]
+        directions = dict(types[celltype][1])
+        return [net for pin, net in pins if net is not None and directions[pin] == direction
+                and net not in model.clocknets]
+
+    named = [unit_of(name) for name, _, _ in model.instances]
+
+    def search(start, forward):
+        seen = {start}
+        frontier = [start]
+        for _ in range(NEIGHBOUR_DEPTH):
+            found = collections.Counter()
+            following = []
+            for number in frontier:
+                for net in nets(number, "out" if forward else "in"):
+                    reached = loads.get(net, ()) if forward else [driver[net]] if net in driver else []
+                    for other in reached:
+                        if other in seen:
+                            continue
+                        seen.add(other)
+                        if named[other]:
+                            found[named[other]] += 1
+                        else:
+                            following.append(other)
+            if found:
+                return sorted(found.items(), key=lambda item: (-item[1], item[0]))[0][0]
+            frontier = following
+        return None
+
+    cones = {}
+    for number, (name, _, _) in enumerate(model.instances):
+        if named[number]:
+            cones[name] = (named[number], False)
+            continue
+        cone = search(number, True) or search(number, False)
+        cones[name] = (cone, True) if cone else ("other", False)
+    return cones
+
+
+# LOSSES
+LOSS_ORDER = (("ND", "aborted"), ("ND", "clock network"), ("ND", "not_modelled"), ("AU", "x_input"),
+              ("AU", "macro_read"), ("AU", "blocked"), ("AU", "redundant"), ("PD", "-"))
+LOSS_MEANING = {
+    ("ND", "aborted"): "solver runs aborted, or not tried within the time limit",
+    ("ND", "clock network"): "clock-network faults that no planted run credits",
+    ("ND", "not_modelled"): "on clock nets away from the clock-network sites, or in a class the run left out",
+    ("AU", "x_input"): "needs a value that capture leaves unknown (functional inputs, tdi, tms unless driven)",
+    ("AU", "macro_read"): "seen only through a macro read outside the macro class, or at the bypass selects",
+    ("AU", "blocked"): "no path to an observed flop of the pulsed clock (masked crossing flops)",
+    ("AU", "redundant"): "no launch and capture pair under the test-mode constraints and two-cycle paths",
+    ("PD", "-"): "faulty value unknown at the strobe, half of each not earned",
+}
+
+
+def loss_key(fault, site, credited_site):
+    """(class, cause) of a fault that costs test coverage and its weight, or None."""
+    if fault.cls == "PD":
+        return ("PD", "-"), 0.5
+    if fault.cls == "AU":
+        return ("AU", fault.cause), 1.0
+    if fault.cls != "ND":
+        return None
+    if fault.cause == "not_modelled" and site:
+        return (None, 0.0) if credited_site else (("ND", "clock network"), 1.0)
+    return ("ND", fault.cause), 1.0
+
+
 def percent(numerator, denominator):
     return 100.0 * numerator / denominator if denominator else 0.0
 
@@ -297,9 +426,9 @@ def coverage(counts):
     }
 
 
-def table(rows, header):
+def table(rows, header, left=1):
     widths = [max(len(str(row[i])) for row in [header] + rows) for i in range(len(header))]
-    lines = ["  ".join(str(cell).rjust(widths[i]) if i else str(cell).ljust(widths[i])
+    lines = ["  ".join(str(cell).rjust(widths[i]) if i >= left else str(cell).ljust(widths[i])
                        for i, cell in enumerate(row)) for row in [header] + rows]
     lines.insert(1, "  ".join("-" * width for width in widths))
     return "\n".join(lines) + "\n"
@@ -325,18 +454,25 @@ def main():
         model = ModelFile(arguments.model)
         stil.shift_cycles(model)
         lengths = {chain: length for chain, (length, _, _) in model.chains.items()}
+        driven_inputs = [bit for bit, direction, role in model.ports if direction == "in" and role == "driven"]
         patterns = {}
-        for pattern in stil.read_patterns(arguments.patterns, lengths):
+        driven_values = collections.Counter()
+        for pattern in stil.read_patterns(arguments.patterns, lengths, driven_inputs):
             patterns[pattern.index] = (pattern.cls, pattern.clock, pattern.pulses, pattern.toggles)
+            for bit, value in pattern.driven.items():
+                driven_values[(bit, pattern.cls, value)] += 1
         faults = read_faults(arguments.faults)
         pending = read_pending(arguments.pending) if arguments.pending else {}
         masks, through = read_masks(arguments.masks) if arguments.masks else (set(), set())
         clock_table = read_clock_table(arguments.clock_table) if arguments.clock_table else None
         compaction = None
+        abort_pass = []
         if arguments.log:
             with open(arguments.log) as file:
-                found = [line.strip() for line in file if line.startswith("compaction:")]
+                log_lines = [line.strip() for line in file]
+            found = [line for line in log_lines if line.startswith("compaction:")]
             compaction = found[-1] if found else "none (the log has no compaction line)"
+            abort_pass = [line for line in log_lines if "abort pass" in line and "(running)" not in line]
     except (Failure, OSError) as error:
         print(f"report: FAIL ({error})")
         return 1
@@ -651,6 +787,83 @@ def main():
     for cls, (index, toggles) in sorted(worst_by_class.items()):
         out(f"worst {cls}: pattern {index}, {toggles} toggles\n")
     out("\n")
+
+    # LOSS AND CONES
+    cones = instance_cones(model)
+    for group in ("transition", "stuck"):
+        label = "stuck-at" if group == "stuck" else "transition"
+        basis = credit_counts if group == "transition" else counts[group]
+        cover = credit_figures if group == "transition" else figures[group]
+        credit_note = " with clock credit" if group == "transition" and clock_table is not None else ""
+        point = (sum(basis.values()) - basis["UD"] - basis["BD"]) / 100.0
+        losses = collections.Counter()
+        weights = {}
+        by_cone = collections.defaultdict(collections.Counter)
+        neighbour = collections.Counter()
+        for number, fault in faults:
+            if fault.model not in GROUPS[group]:
+                continue
+            site = (fault.instance, fault.pin) in sites
+            credited_site = group == "transition" and (f"{fault.instance}/{fault.pin}", fault.model) in failing_sites
+            found = loss_key(fault, site, credited_site)
+            if found is None or found[0] is None:
+                continue
+            key, weight = found
+            losses[key] += 1
+            weights[key] = weight
+            cone, near = ("clock network", False) if site else cones.get(fault.instance, ("other", False))
+            by_cone[cone][key] += 1
+            neighbour[cone] += near
+        keys = sorted(losses, key=lambda key: (LOSS_ORDER.index(key) if key in LOSS_ORDER else len(LOSS_ORDER), key))
+        lost_total = sum(losses[key] * weights[key] for key in keys) / point if point else 0.0
+        coverage_value = cover["test_excl_bd"]
+        if abs(lost_total + coverage_value - 100.0) > 0.01 and point:
+            errors.append(f"{label} losses add up to {lost_total:.2f} points against a test coverage of "
+                          f"{coverage_value:.2f}%")
+
+        out(f"{label.upper()} COVERAGE LOST BY CLASS AND CAUSE, uncollapsed{credit_note}\n")
+        out(f"test coverage = (DS + DI + PD/2) / (all - UD - BD) = {coverage_value:.2f}%; one point is "
+            f"(all - UD - BD)/100 = {point:.2f} faults\n")
+        meaning = dict(LOSS_MEANING)
+        if group == "stuck":
+            meaning[("ND", "clock network")] = "clock-network faults that reach no flop clock pin"
+        rows = [[key[0], key[1], meaning.get(key, ""), losses[key], f"{losses[key] * weights[key]:g}",
+                 f"{losses[key] * weights[key] / point:.2f}" if point else "-"] for key in keys]
+        rows.append(["all", "", "", sum(losses.values()), f"{sum(losses[key] * weights[key] for key in keys):g}",
+                     f"{lost_total:.2f}"])
+        out(table(rows, ["class", "cause", "meaning", "faults", "counted", "points lost"], left=3))
+        out(f"points lost {lost_total:.2f} and test coverage {coverage_value:.2f}% add up to "
+            f"{lost_total + coverage_value:.2f}%\n\n")
+
+        out(f"{label.upper()} FAULTS NOT DETECTED BY CONE (ND, AU, PD), uncollapsed{credit_note}\n")
+        rows = []
+        for cone in sorted(by_cone, key=cone_order):
+            entry = by_cone[cone]
+            lost = sum(entry[key] * weights[key] for key in keys)
+            rows.append([cone] + [entry[key] for key in keys] + [sum(entry.values()),
+                                                                 f"{lost / point:.2f}" if point else "-",
+                                                                 neighbour[cone]])
+        rows.append(["all"] + [losses[key] for key in keys] + [sum(losses.values()), f"{lost_total:.2f}",
+                                                               sum(neighbour.values())])
+        header = ["cone"] + [f"{cls} {cause}" if cause != "-" else cls for cls, cause in keys] + \
+            ["faults", "points lost", "by neighbour"]
+        out(table(rows, header))
+        out("(by neighbour: faults of cells named outside every unit, placed in the unit of the cells they "
+            "drive or are driven by)\n\n")
+
+    if driven_inputs:
+        out("DRIVEN INPUTS, held from the last shift pulse to the end of the capture\n")
+        rows = [[bit, cls, driven_values[(bit, cls, "0")], driven_values[(bit, cls, "1")]]
+                for bit in driven_inputs for cls in ("chain", "stuck", "transition", "macro")
+                if driven_values[(bit, cls, "0")] + driven_values[(bit, cls, "1")]]
+        out(table(rows, ["input", "class", "patterns at 0", "patterns at 1"]))
+        out("\n")
+
+    if abort_pass:
+        out("GENERATOR ABORT PASS\n")
+        for line in abort_pass:
+            out(line + "\n")
+        out("\n")
 
     if errors:
         out(f"ERRORS ({len(errors)})\n")

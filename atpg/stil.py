@@ -18,17 +18,20 @@ CLASS_PULSES = {"chain": "-", "stuck": "F", "transition": "FF", "macro": "SFF"}
 
 # PATTERNS
 class Pattern:
-    __slots__ = ("index", "cls", "clock", "pulses", "reset", "load", "expect", "toggles", "line")
+    __slots__ = ("index", "cls", "clock", "pulses", "reset", "driven", "load", "expect", "toggles", "line")
 
     def __init__(self, index, cls, clock, pulses, line):
         self.index, self.cls, self.clock, self.pulses, self.line = index, cls, clock, pulses, line
         self.reset = None
+        self.driven = {}
         self.load = {}
         self.expect = {}
         self.toggles = None
 
 
-def read_patterns(path, lengths):
+# A driven record names every driven input of the model and stands only in the patterns of a
+# model that has them.
+def read_patterns(path, lengths, driven=()):
     current = None
     expected_index = 0
     with open(path) as file:
@@ -73,6 +76,16 @@ def read_patterns(path, lengths):
                 if len(fields) != 3 or any(value not in ("0", "1") for value in fields[1:]):
                     fail("expected: reset <rst_n 0|1> <reg_rst_n 0|1>")
                 current.reset = (fields[1], fields[2])
+            elif key == "driven":
+                if not driven:
+                    fail("the model has no driven input")
+                values = dict(item.partition("=")[::2] for item in fields[1:])
+                if len(fields) != len(driven) + 1 or sorted(values) != sorted(driven) \
+                        or any(value not in ("0", "1") for value in values.values()):
+                    fail(f"expected: driven {' '.join(f'{bit}=<0|1>' for bit in driven)}")
+                if current.driven:
+                    fail("second driven record")
+                current.driven = values
             elif key in ("load", "expect"):
                 if len(fields) != 3:
                     fail(f"expected: {key} <chain> <string>")
@@ -99,6 +112,8 @@ def read_patterns(path, lengths):
             elif key == "end":
                 if current.reset is None:
                     fail("pattern without reset")
+                if driven and not current.driven:
+                    fail("pattern without driven record")
                 if len(current.load) != len(lengths) or len(current.expect) != len(lengths):
                     fail(f"pattern {current.index} lacks load or expect of some chain")
                 if current.toggles is None:
@@ -155,6 +170,7 @@ class Writer:
             if name not in roles:
                 raise Failure(f"model has no port {name}")
         self.free = [bit for bit, direction, role in ports if direction == "in" and role == "free"]
+        self.driven = [bit for bit, direction, role in ports if direction == "in" and role == "driven"]
         self.scan_ins = [f"scan_in[{k}]" for k in range(CHAINS)]
         self.scan_outs = [f"scan_out[{k}]" for k in range(CHAINS)]
         for bit in self.scan_ins + self.scan_outs:
@@ -262,7 +278,7 @@ class Writer:
                 values.append("0")
             elif role in ("test_mode", "scan_en", "trst") or role.startswith("reset:"):
                 values.append("1")
-            elif role.startswith("scan_in:"):
+            elif role.startswith("scan_in:") or role == "driven":
                 values.append("0")
             else:
                 values.append("N")
@@ -304,7 +320,10 @@ class Writer:
     def pattern(self, write, pattern, previous_expect):
         write(f"  Ann {{* pattern {pattern.index} {pattern.cls} {pattern.clock} {pattern.pulses} *}}\n")
         write('  W "dead";\n')
-        write(f'  V {{ "_ctl"={self.ctl(None, "1", pattern.reset)}; }}\n')
+        # The driven inputs take the pattern's values ahead of its load and keep them to the end
+        # of its capture.
+        driven = "".join(f' "{bit}"={pattern.driven[bit]};' for bit in self.driven)
+        write(f'  V {{ "_ctl"={self.ctl(None, "1", pattern.reset)};{driven} }}\n')
         self.call(write, pattern.load, previous_expect)
         if pattern.pulses == "-":
             return
@@ -347,7 +366,7 @@ def write_stil(model_path, patterns_path, out_path):
             writer.first_vector(write)
             previous = None
             reset = ("1", "1")
-            for pattern in read_patterns(patterns_path, writer.lengths):
+            for pattern in read_patterns(patterns_path, writer.lengths, writer.driven):
                 writer.pattern(write, pattern, previous)
                 previous = pattern.expect
                 reset = pattern.reset

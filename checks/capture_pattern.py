@@ -500,14 +500,17 @@ def write_include(path, model, patterns_path, pattern, free_values, figures, tim
                                                     for cycle in range(stil.SHIFT_CYCLES)])
     lines.append("")
 
-    # Free inputs, one constant for each port
+    # Free inputs, one constant for each port. A driven input keeps its FREE_ name, which the
+    # capture bench connects, and takes the pattern's value.
+    values = dict(free_values)
+    values.update({bit: int(value) for bit, value in pattern.driven.items()})
     widths = {}
     for bit, direction, role in model.ports:
-        if direction == "in" and role == "free":
+        if direction == "in" and role in ("free", "driven"):
             base, _, index = bit.partition("[")
             widths[base] = max(widths.get(base, 0), int(index[:-1]) + 1 if index else 1)
     for base, width in widths.items():
-        bits = [free_values[f"{base}[{index}]" if width > 1 or f"{base}[0]" in free_values else base]
+        bits = [values[f"{base}[{index}]" if width > 1 or f"{base}[0]" in values else base]
                 for index in range(width)]
         lines.append(f"localparam logic [{width - 1}:0] FREE_{base.upper()} = {hexadecimal(bits)};")
     temporary = f"{path}.tmp{os.getpid()}"
@@ -555,7 +558,7 @@ def main():
         writer = Writer(model)
         chosen = None
         count = 0
-        for pattern in read_patterns(arguments.patterns, writer.lengths):
+        for pattern in read_patterns(arguments.patterns, writer.lengths, writer.driven):
             count += 1
             if arguments.pattern is not None:
                 if pattern.index == arguments.pattern:
@@ -586,6 +589,8 @@ def main():
                 fixed[bit] = int(chosen.reset[0])
             elif role == "reset:reg_rst_n":
                 fixed[bit] = int(chosen.reset[1])
+            elif role == "driven":
+                fixed[bit] = int(chosen.driven[bit])
             elif role.startswith("scan_in:"):
                 chain = int(role.split(":")[1])
                 fixed[bit] = int(writer.scan_in(chain, chosen.load[chain])[-1])
@@ -607,6 +612,7 @@ def main():
         streams, loads, slots, exact_chains, shared, wrong = plan_load(model, chosen, timing, log)
         loaded = Pattern(chosen.index, chosen.cls, chosen.clock, chosen.pulses, chosen.line)
         loaded.reset, loaded.load, loaded.expect, loaded.toggles = chosen.reset, loads, chosen.expect, chosen.toggles
+        loaded.driven = chosen.driven
         for bit, direction, role in model.ports:
             if role.startswith("scan_in:"):
                 chain = int(role.split(":")[1])

@@ -40,7 +40,7 @@ def read_patterns(path):
                 current = None
             elif fields[0] in ("load", "expect") and current is not None and len(fields) == 3:
                 current[fields[0]][int(fields[1])] = fields[2]
-            elif fields[0] != "reset" or current is None:
+            elif fields[0] not in ("reset", "driven") or current is None:
                 raise Failure(f"{path} line {number}: cannot read {line.strip()[:60]!r}")
     if current is not None:
         raise Failure(f"{path}: pattern {current['index']} has no end line")

@@ -141,6 +141,7 @@ int Engine::commit(Block &block, const std::vector<int> &groups, bool stuck, uin
         pat.pulses = p.pulses;
         pat.rst = (int)((known1(block.rst) >> lane) & 1);
         pat.reg_rst = (int)((known1(block.reg_rst) >> lane) & 1);
+        for (const Word &w : block.driven) pat.driven.push_back((uint8_t)((known1(w) >> lane) & 1));
         pat.load.resize(model.flops.size());
         pat.expect.resize(model.flops.size());
         for (size_t f = 0; f < model.flops.size(); f++) {
@@ -181,6 +182,7 @@ void Engine::chain_test()
     pat.cls = CHAIN_TEST;
     pat.clock = NO_CLOCK;
     pat.pulses = "-";
+    pat.driven.assign(model.driven_ports.size(), 0);
     pat.load.resize(model.flops.size());
     for (size_t f = 0; f < model.flops.size(); f++) pat.load[f] = (uint8_t)((model.flops[f].position % 4) >= 2);
     pat.expect = pat.load;
@@ -216,6 +218,7 @@ void Engine::random_phase(int cls, int clock, bool stuck)
         block.rst = known_word(a | b | c);
         a = random.next(), b = random.next(), c = random.next();
         block.reg_rst = known_word(a | b | c);
+        for (size_t i = 0; i < model.driven_ports.size(); i++) block.driven.push_back(known_word(random.next()));
         simulate_block(model, block);
         int detected = commit(block, groups, stuck, 0, false);
         total += detected;
@@ -225,6 +228,27 @@ void Engine::random_phase(int cls, int clock, bool stuck)
     std::snprintf(line, sizeof line, "%s %s random: %d patterns, %d fault classes detected, %.1f s", cls == STUCK ? "stuck" : "transition",
                   clock_name(clock), (int)(pattern_list.size() - first), total, elapsed());
     print(line);
+}
+
+// Patterns first to first + count - 1, one a lane, as a block of their own protocol
+void Engine::pack_block(Block &block, size_t first, size_t count) const
+{
+    block.count = (int)count;
+    block.load.assign(model.flops.size(), const_word(0));
+    uint64_t rst = 0, reg_rst = 0;
+    std::vector<uint64_t> driven(model.driven_ports.size(), 0);
+    for (size_t lane = 0; lane < count; lane++) {
+        const Pattern &pat = pattern_list[first + lane];
+        for (size_t f = 0; f < model.flops.size(); f++)
+            if (pat.load[f]) block.load[f] = known_word(known1(block.load[f]) | (1ull << lane));
+        rst |= (uint64_t)pat.rst << lane;
+        reg_rst |= (uint64_t)pat.reg_rst << lane;
+        for (size_t i = 0; i < driven.size(); i++) driven[i] |= (uint64_t)pat.driven[i] << lane;
+    }
+    block.rst = known_word(rst);
+    block.reg_rst = known_word(reg_rst);
+    block.driven.clear();
+    for (uint64_t bits : driven) block.driven.push_back(known_word(bits));
 }
 
 // Later patterns can detect faults that their own phase did not target
@@ -241,23 +265,12 @@ void Engine::cross_simulate(size_t first_pattern, bool stuck)
         }
         Block block;
         block.protocol = make_protocol(model, cls, clock);
-        block.load.assign(model.flops.size(), const_word(0));
         std::vector<size_t> members;
         for (size_t i = start_index; i < last && members.size() < 64; i++) {
             if (pattern_list[i].cls != cls || pattern_list[i].clock != clock) break;
             members.push_back(i);
         }
-        block.count = (int)members.size();
-        uint64_t rst = 0, reg_rst = 0;
-        for (size_t lane = 0; lane < members.size(); lane++) {
-            const Pattern &pat = pattern_list[members[lane]];
-            for (size_t f = 0; f < model.flops.size(); f++)
-                if (pat.load[f]) block.load[f] = known_word(known1(block.load[f]) | (1ull << lane));
-            rst |= (uint64_t)pat.rst << lane;
-            reg_rst |= (uint64_t)pat.reg_rst << lane;
-        }
-        block.rst = known_word(rst);
-        block.reg_rst = known_word(reg_rst);
+        pack_block(block, start_index, members.size());
         simulate_block(model, block);
 
         std::vector<int> groups = open_groups(stuck);
@@ -352,18 +365,7 @@ void Engine::compact()
         while (begin > 0 && end - begin < 64 && pattern_list[begin - 1].cls == cls && pattern_list[begin - 1].clock == clock) begin--;
         Block block;
         block.protocol = make_protocol(model, cls, clock);
-        block.count = end - begin;
-        block.load.assign(model.flops.size(), const_word(0));
-        uint64_t rst = 0, reg_rst = 0;
-        for (int lane = 0; lane < block.count; lane++) {
-            const Pattern &pat = pattern_list[begin + lane];
-            for (size_t f = 0; f < model.flops.size(); f++)
-                if (pat.load[f]) block.load[f] = known_word(known1(block.load[f]) | (1ull << lane));
-            rst |= (uint64_t)pat.rst << lane;
-            reg_rst |= (uint64_t)pat.reg_rst << lane;
-        }
-        block.rst = known_word(rst);
-        block.reg_rst = known_word(reg_rst);
+        pack_block(block, begin, end - begin);
         simulate_block(model, block);
 
         for (int stuck = 1; stuck >= 0; stuck--) {
@@ -554,6 +556,11 @@ void write_patterns(const std::string &path, const Model &m, const std::vector<P
         const Pattern &p = patterns[i];
         out << "pattern " << i << " " << classes[p.cls] << " " << clock_name(p.clock) << " " << p.pulses << "\n";
         out << "reset " << p.rst << " " << p.reg_rst << "\n";
+        if (!m.driven_ports.empty()) {
+            out << "driven";
+            for (size_t k = 0; k < m.driven_ports.size(); k++) out << " " << m.ports[m.driven_ports[k]].name << "=" << (int)p.driven[k];
+            out << "\n";
+        }
         for (const Chain &c : m.chains) {
             std::string s(c.length, '0');
             for (int pos = 0; pos < c.length; pos++) s[pos] = (char)('0' + p.load[c.flops[pos]]);

@@ -18,6 +18,7 @@ struct Pattern {
     int clock = CLK;
     std::string pulses;
     int rst = 1, reg_rst = 1;
+    std::vector<uint8_t> driven;  // per driven input, 0 or 1
     std::vector<uint8_t> load;    // per flop, 0 or 1
     std::vector<uint8_t> expect;  // per flop, 0, 1 or 2 = X
     int toggles = 0;
@@ -45,6 +46,7 @@ struct Options {
     bool compaction = true;
     bool assume_controls = true;   // first attempt with the control flops at their fill
     bool retry_aborted = true;     // second attempt on every observation point after an abort
+    int abort_pass_conflicts = 0;  // one more attempt for each target a phase left aborted, 0 for none
 };
 
 enum Reach : uint8_t { REACH_FLOP = 1, REACH_MACRO = 2, REACH_PORT = 4 };
@@ -96,12 +98,14 @@ private:
     void chain_test();
     void random_phase(int cls, int clock, bool stuck);
     void deterministic_phase(int cls, int clock, bool stuck);
+    void abort_pass(const Protocol &protocol, const std::vector<int> &queue, const std::vector<int> &full_limit, bool stuck);
     bool macro_candidate(int group) const;
     void macro_random_phase(bool stuck);
     void local_redundancy();
     void compute_reach();
     void cross_simulate(size_t first_pattern, bool stuck);
     void fill_block(Block &block, const std::vector<Cube> &cubes);
+    void pack_block(Block &block, size_t first, size_t count) const;
     void conclude(bool stuck);
     void compact();
     void tester_time(long &cycles, double &microseconds) const;

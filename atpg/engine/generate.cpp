@@ -19,12 +19,13 @@ const char *phase_name(int cls, bool stuck)
 }  // namespace
 
 // Repeat fill: a free bit takes the care bit before it on the chain, 0 at the head. A free control
-// flop takes its own fill instead.
+// flop takes its own fill instead, and a free driven input 0.
 void Engine::fill_block(Block &block, const std::vector<Cube> &cubes)
 {
     block.count = (int)cubes.size();
     block.load.assign(model.flops.size(), const_word(0));
     uint64_t rst = 0, reg_rst = 0;
+    std::vector<uint64_t> driven(model.driven_ports.size(), 0);
     for (size_t lane = 0; lane < cubes.size(); lane++) {
         const Cube &cube = cubes[lane];
         for (const Chain &chain : model.chains) {
@@ -39,9 +40,13 @@ void Engine::fill_block(Block &block, const std::vector<Cube> &cubes)
         }
         if (cube.rst != 0) rst |= 1ull << lane;
         if (cube.reg_rst != 0) reg_rst |= 1ull << lane;
+        for (size_t i = 0; i < cube.driven.size() && i < driven.size(); i++)
+            if (cube.driven[i] == 1) driven[i] |= 1ull << lane;
     }
     block.rst = known_word(rst);
     block.reg_rst = known_word(reg_rst);
+    block.driven.clear();
+    for (uint64_t bits : driven) block.driven.push_back(known_word(bits));
 }
 
 // The macro class targets what a known macro read could reach: faults seen only through flops fed by
@@ -109,6 +114,9 @@ void Engine::deterministic_phase(int cls, int clock, bool stuck)
     size_t first_pattern = pattern_list.size();
     size_t cursor = 0;
     double last_report = elapsed();
+    // Conflict limit of each target's last attempt on every observation point with the control
+    // flops free, which the abort pass need not repeat
+    std::vector<int> full_limit(options.abort_pass_conflicts > 0 ? faults.groups.size() : 0, 0);
     auto progress = [&](const char *what) {
         char line[400];
         std::snprintf(line, sizeof line,
@@ -157,7 +165,7 @@ void Engine::deterministic_phase(int cls, int clock, bool stuck)
 
         double sat_start = elapsed();
         std::vector<SatAnswer> answers(primaries.size());
-        std::vector<int> merges(primaries.size(), 0);
+        std::vector<int> merges(primaries.size(), 0), limits(primaries.size(), 0);
         parallel_for((int)primaries.size(), options.threads, [&](int i, int thread) {
             SatGenerator &sat = *generators[thread];
             int g = primaries[i];
@@ -167,10 +175,13 @@ void Engine::deterministic_phase(int cls, int clock, bool stuck)
             int first = short_attempts ? std::max(1, conflicts / 10) : cls == STUCK ? conflicts / 4 : conflicts;
             int points = short_attempts ? 0 : cls == MACRO ? options.observe_first_macro : options.observe_first;
             SatAnswer a = sat.generate(protocol, fault, THREE_VALUED, assume && !short_attempts ? &controls : nullptr, first, points);
+            if (points == 0 && !(assume && !short_attempts)) limits[i] = first;
             bool proved = a.status == SAT_UNSAT && a.complete;
             bool retry = !short_attempts && (a.status == SAT_UNSAT || options.retry_aborted);
-            if (cls != MACRO && !proved && retry && a.status != SAT_FOUND && a.status != SAT_NO_PATH && a.status != SAT_X_BLOCKED)
+            if (cls != MACRO && !proved && retry && a.status != SAT_FOUND && a.status != SAT_NO_PATH && a.status != SAT_X_BLOCKED) {
                 a = sat.generate(protocol, fault, THREE_VALUED, nullptr, conflicts);
+                limits[i] = conflicts;
+            }
             if (a.status == SAT_FOUND) {
                 for (int c : candidates[i]) {
                     SimFault other = sim_fault(model, faults.faults[target_of(c)]);
@@ -180,6 +191,8 @@ void Engine::deterministic_phase(int cls, int clock, bool stuck)
                         if (b.cube.load[f] >= 0) a.cube.load[f] = b.cube.load[f];
                     if (b.cube.rst >= 0) a.cube.rst = b.cube.rst;
                     if (b.cube.reg_rst >= 0) a.cube.reg_rst = b.cube.reg_rst;
+                    for (size_t k = 0; k < b.cube.driven.size(); k++)
+                        if (b.cube.driven[k] >= 0) a.cube.driven[k] = b.cube.driven[k];
                     a.cube.macro_targets |= b.cube.macro_targets;
                     merges[i]++;
                 }
@@ -194,6 +207,7 @@ void Engine::deterministic_phase(int cls, int clock, bool stuck)
             int g = primaries[i];
             const SatAnswer &a = answers[i];
             if (a.macro_unknown) macro_unknown[g] = 1;
+            if (!full_limit.empty()) full_limit[g] = limits[i];
             if (a.status != SAT_NO_PATH && a.status != SAT_X_BLOCKED) attempts++;
             switch (a.status) {
             case SAT_FOUND:
@@ -221,6 +235,105 @@ void Engine::deterministic_phase(int cls, int clock, bool stuck)
         simulate_block(model, block);
         detected_total += commit(block, open_groups(stuck), stuck, 0, false);
         sim_time += elapsed() - sim_start;
+        for (size_t i = 0; i < primaries.size(); i++)
+            if (lane_of[i] >= 0 && group_open(faults, primaries[i])) {
+                status[primaries[i]][here] = NOT_VERIFIED;
+                unverified++;
+            }
+    }
+    progress("");
+    if (options.abort_pass_conflicts > 0) abort_pass(protocol, queue, full_limit, stuck);
+}
+
+// ABORT PASS
+// Every target that the phase left aborted gets one attempt more at the pass's own limit, on every
+// observation point and with the control flops free. A target whose last attempt was of that kind
+// at as many conflicts or more is left out, since the solver would only repeat it.
+void Engine::abort_pass(const Protocol &protocol, const std::vector<int> &queue, const std::vector<int> &full_limit, bool stuck)
+{
+    int cls = protocol.cls, clock = protocol.clock, here = slot(cls, clock);
+    int limit = options.abort_pass_conflicts;
+    std::vector<int> targets;
+    int repeats = 0;
+    for (int g : queue) {
+        if (status[g][here] != GAVE_UP || !group_open(faults, g)) continue;
+        if (full_limit[g] >= limit) repeats++;
+        else targets.push_back(g);
+    }
+    std::string name = std::string(phase_name(cls, stuck)) + " " + clock_name(clock) + " abort pass";
+    if (repeats) print("  " + std::to_string(repeats) + " aborted targets already tried at " + std::to_string(limit) + " conflicts or more are left out");
+    if (targets.empty()) {
+        print(name + ": no aborted targets to try");
+        return;
+    }
+
+    int found = 0, proved = 0, aborted = 0, unverified = 0, detected = 0;
+    size_t tried = 0, next = 0, first_pattern = pattern_list.size();
+    double last_report = elapsed(), start_time = elapsed();
+    auto progress = [&](const char *what) {
+        char line[400];
+        std::snprintf(line, sizeof line,
+                      "%s at %d conflicts%s: %zu of %zu aborted targets tried, %d got a pattern (%d not confirmed), %d proved untestable on this clock, "
+                      "%d still aborted, %d patterns, %d classes detected, %.1f s",
+                      name.c_str(), limit, what, tried, targets.size(), found, unverified, proved, aborted,
+                      (int)(pattern_list.size() - first_pattern), detected, elapsed() - start_time);
+        print(line);
+    };
+    auto target_of = [&](int g) {
+        for (int id : faults.groups[g])
+            if (faults.faults[id].cls == OPEN) return id;
+        return faults.groups[g][0];
+    };
+    while (next < targets.size()) {
+        if (out_of_time()) {
+            print("  time limit reached: " + std::to_string(targets.size() - next) + " aborted targets not tried again");
+            break;
+        }
+        if (elapsed() - last_report > options.progress_interval) {
+            progress(" (running)");
+            last_report = elapsed();
+        }
+        std::vector<int> primaries;
+        while (next < targets.size() && primaries.size() < 64) {
+            int g = targets[next++];
+            if (group_open(faults, g)) primaries.push_back(g);
+        }
+        if (primaries.empty()) break;
+        std::vector<SatAnswer> answers(primaries.size());
+        parallel_for((int)primaries.size(), options.threads, [&](int i, int thread) {
+            SimFault fault = sim_fault(model, faults.faults[target_of(primaries[i])]);
+            answers[i] = generators[thread]->generate(protocol, fault, THREE_VALUED, nullptr, limit);
+        });
+
+        std::vector<Cube> cubes;
+        std::vector<int> lane_of(primaries.size(), -1);
+        for (size_t i = 0; i < primaries.size(); i++) {
+            int g = primaries[i];
+            const SatAnswer &a = answers[i];
+            tried++;
+            if (a.macro_unknown) macro_unknown[g] = 1;
+            switch (a.status) {
+            case SAT_FOUND:
+                status[g][here] = GENERATED;
+                lane_of[i] = (int)cubes.size();
+                cubes.push_back(a.cube);
+                found++;
+                break;
+            case SAT_NO_PATH: status[g][here] = NO_PATH, proved++; break;
+            case SAT_X_BLOCKED: status[g][here] = X_BLOCKED, proved++; break;
+            case SAT_UNSAT:
+                if (!a.complete) aborted++;
+                else status[g][here] = a.x_seen ? ONLY_WITH_X : NEVER, proved++;
+                break;
+            default: aborted++; break;
+            }
+        }
+        if (cubes.empty()) continue;
+        Block block;
+        block.protocol = protocol;
+        fill_block(block, cubes);
+        simulate_block(model, block);
+        detected += commit(block, open_groups(stuck), stuck, 0, false);
         for (size_t i = 0; i < primaries.size(); i++)
             if (lane_of[i] >= 0 && group_open(faults, primaries[i])) {
                 status[primaries[i]][here] = NOT_VERIFIED;

@@ -17,7 +17,7 @@ void usage()
                  "            [--log atpg.log] [--seed N] [--threads N] [--classes chain,stuck,transition,macro] [--time-limit S]\n"
                  "            [--conflicts N] [--macro-conflicts N] [--transition-conflicts N] [--transition-attempts N]\n"
                  "            [--observe-first N] [--compaction N] [--batch-floor N] [--no-compaction]\n"
-                 "            [--free-controls] [--no-retry-aborted]\n");
+                 "            [--free-controls] [--no-retry-aborted] [--abort-pass-conflicts N]\n");
 }
 
 Options parse_options(int argc, char **argv)
@@ -47,6 +47,7 @@ Options parse_options(int argc, char **argv)
         else if (key == "--no-compaction") o.compaction = false;
         else if (key == "--free-controls") o.assume_controls = false;
         else if (key == "--no-retry-aborted") o.retry_aborted = false;
+        else if (key == "--abort-pass-conflicts") o.abort_pass_conflicts = std::max(0, std::stoi(value()));
         else if (key == "--classes") {
             std::string list = value(), item;
             for (bool &c : o.classes) c = false;
@@ -97,6 +98,14 @@ int main(int argc, char **argv)
         std::snprintf(line, sizeof line, "masks: clk %d, reg_clk %d, tck %d flops; seed %llu, threads %d", masked_count[0], masked_count[1],
                       masked_count[2], (unsigned long long)options.seed, options.threads);
         engine.print(line);
+        if (!model.driven_ports.empty()) {
+            std::string names;
+            for (int k : model.driven_ports) names += " " + model.ports[k].name;
+            engine.print("driven inputs, one value a pattern:" + names);
+        }
+        if (options.abort_pass_conflicts > 0)
+            engine.print("abort pass: each target a phase leaves aborted is tried again at " + std::to_string(options.abort_pass_conflicts) +
+                         " conflicts");
         std::snprintf(line, sizeof line, "faults: %zu uncollapsed, %zu collapsed classes", faults.faults.size(), faults.groups.size());
         engine.print(line);
         for (auto &n : notes) engine.print(n);

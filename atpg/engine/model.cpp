@@ -225,6 +225,7 @@ void read_model(const std::string &path, Model &m)
             else if (head == "scan_out") port.role = PortRole::scan_out;
             else if (head == "reset") port.role = PortRole::reset;
             else if (head == "trst") port.role = PortRole::trst;
+            else if (head == "driven") port.role = PortRole::driven;
             else if (head == "free") port.role = PortRole::free_in;
             else if (head == "masked") port.role = PortRole::masked;
             else throw std::runtime_error("unknown port role " + role);
@@ -343,6 +344,11 @@ void read_model(const std::string &path, Model &m)
         if (p.role == PortRole::reset && p.detail == "reg_rst_n") m.reg_rst_net = p.net;
         if (p.role == PortRole::test_mode) m.test_mode_net = p.net;
         if (p.role == PortRole::scan_en) m.scan_en_net = p.net;
+        if (p.role == PortRole::driven) {
+            if (!p.input) throw std::runtime_error("driven port " + p.name + " is an output");
+            p.driven = (int)m.driven_ports.size();
+            m.driven_ports.push_back((int)i);
+        }
     }
 
     // Drivers and fanout

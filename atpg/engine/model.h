@@ -71,7 +71,7 @@ struct CellType {
 
 // NETLIST
 
-enum class PortRole { clock, test_mode, scan_en, scan_in, scan_out, reset, trst, free_in, masked };
+enum class PortRole { clock, test_mode, scan_en, scan_in, scan_out, reset, trst, driven, free_in, masked };
 
 enum Clock { CLK = 0, REG_CLK = 1, TCK = 2, NO_CLOCK = 3 };
 
@@ -81,6 +81,7 @@ struct Port {
     PortRole role = PortRole::free_in;
     std::string detail;  // clock name, reset name, chain index
     int net = -1;
+    int driven = -1;     // index among the driven inputs
 };
 
 struct Instance {
@@ -162,6 +163,7 @@ struct Model {
     std::vector<int> lockup_instances;
     std::vector<int> clock_flops[3];
     int rst_net = -1, reg_rst_net = -1, test_mode_net = -1, scan_en_net = -1;
+    std::vector<int> driven_ports;  // inputs held at one value a pattern, as the resets are
     std::vector<int> bypass_flop;  // per macro, -1 without a bypass
 
     // Multicycle paths: input pins that may be read at a pulse only when the net did not change

@@ -85,11 +85,13 @@ public:
             capture = p.first_step[p.launch_pulse + 1];
         }
         load_var.assign(m.flops.size(), 0);
+        driven_var.assign(m.driven_ports.size(), 0);
     }
 
     CaDiCaL::Solver solver;
     std::vector<int> load_var;
     int rst_var = 0, reg_rst_var = 0;
+    std::vector<int> driven_var;
     bool macro_unknown = false;
     bool x_seen = false;  // an X source lies in the encoded cone
     bool truncated = false;
@@ -261,6 +263,11 @@ Pair Encoder::port_value(const Port &port, int s)
         return {-scan_en_var, scan_en_var};
     case PortRole::reset: {
         int &v = port.detail == "rst_n" ? rst_var : reg_rst_var;
+        if (!v) v = new_var();
+        return {-v, v};
+    }
+    case PortRole::driven: {
+        int &v = driven_var[port.driven];
         if (!v) v = new_var();
         return {-v, v};
     }
@@ -787,6 +794,8 @@ SatAnswer SatGenerator::generate(const Protocol &p, const SimFault &fault, SatMo
             if (e.load_var[f] && fixed->load[f] >= 0) e.solver.assume(fixed->load[f] ? e.load_var[f] : -e.load_var[f]);
         if (e.rst_var && fixed->rst >= 0) e.solver.assume(fixed->rst ? e.rst_var : -e.rst_var);
         if (e.reg_rst_var && fixed->reg_rst >= 0) e.solver.assume(fixed->reg_rst ? e.reg_rst_var : -e.reg_rst_var);
+        for (size_t i = 0; i < fixed->driven.size(); i++)
+            if (e.driven_var[i] && fixed->driven[i] >= 0) e.solver.assume(fixed->driven[i] ? e.driven_var[i] : -e.driven_var[i]);
     }
     // Loads the solution leaves free take a pseudo-random value per fault, which detects far more
     // of the other faults than an all-zero default does
@@ -816,6 +825,9 @@ SatAnswer SatGenerator::generate(const Protocol &p, const SimFault &fault, SatMo
             if (e.load_var[f]) answer.cube.load[f] = e.solver.val(e.load_var[f]) > 0 ? 1 : 0;
         if (e.rst_var) answer.cube.rst = e.solver.val(e.rst_var) > 0 ? 1 : 0;
         if (e.reg_rst_var) answer.cube.reg_rst = e.solver.val(e.reg_rst_var) > 0 ? 1 : 0;
+        answer.cube.driven.assign(e.driven_var.size(), -1);
+        for (size_t i = 0; i < e.driven_var.size(); i++)
+            if (e.driven_var[i]) answer.cube.driven[i] = e.solver.val(e.driven_var[i]) > 0 ? 1 : 0;
         // A macro pattern tests the real read of the macros it reads back, unless the answer needs their bypass
         for (size_t k = 0; k < model.macros.size(); k++) {
             int flop = model.bypass_flop[k];
@@ -853,6 +865,9 @@ SatAnswer SatGenerator::macro_access(const Protocol &p, uint32_t macros, uint64_
             if (e.load_var[f]) answer.cube.load[f] = e.solver.val(e.load_var[f]) > 0 ? 1 : 0;
         if (e.rst_var) answer.cube.rst = e.solver.val(e.rst_var) > 0 ? 1 : 0;
         if (e.reg_rst_var) answer.cube.reg_rst = e.solver.val(e.reg_rst_var) > 0 ? 1 : 0;
+        answer.cube.driven.assign(e.driven_var.size(), -1);
+        for (size_t i = 0; i < e.driven_var.size(); i++)
+            if (e.driven_var[i]) answer.cube.driven[i] = e.solver.val(e.driven_var[i]) > 0 ? 1 : 0;
         answer.cube.macro_targets = macros;
     } else {
         answer.status = result == 20 ? SAT_UNSAT : SAT_ABORTED;

@@ -12,10 +12,11 @@ struct SatScratch;
 enum SatMode { THREE_VALUED, TWO_VALUED, TEST_FREE };
 enum SatStatus { SAT_FOUND = 10, SAT_UNSAT = 20, SAT_ABORTED = 0, SAT_NO_PATH = -1, SAT_X_BLOCKED = -2 };
 
-// Care bits of a load: per flop -1 (free), 0 or 1, and the two resets
+// Care bits of a load: per flop -1 (free), 0 or 1, the two resets and the driven inputs
 struct Cube {
     std::vector<int8_t> load;
     int8_t rst = -1, reg_rst = -1;
+    std::vector<int8_t> driven;  // per driven input, empty when every one is free
     uint32_t macro_targets = 0;  // macros whose own read the pattern tests, so their bypass stays off
 };
 

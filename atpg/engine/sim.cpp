@@ -63,6 +63,7 @@ std::shared_ptr<const KnownMap> build_known_map(const Model &m, const Protocol &
             case PortRole::scan_en: v[port.net] = 1; break;
             case PortRole::trst: v[port.net] = 2; break;
             case PortRole::reset: v[port.net] = 3; break;
+            case PortRole::driven: v[port.net] = 3; break;
             default: break;
             }
         }
@@ -183,6 +184,9 @@ void set_sources(const Model &m, const std::vector<Word> &states, const std::vec
         case PortRole::scan_en: values[p.net] = c.scan_en; break;
         case PortRole::trst: values[p.net] = c.trst; break;
         case PortRole::reset: values[p.net] = p.detail == "rst_n" ? rst : reg_rst; break;
+        case PortRole::driven:
+            if (p.driven < (int)c.driven.size()) values[p.net] = c.driven[p.driven];
+            break;
         default: break;
         }
     }
@@ -324,7 +328,7 @@ void simulate_block(const Model &m, Block &block)
 {
     const Protocol &p = block.protocol;
     size_t steps = p.steps.size();
-    CaptureConstants constants{const_word(1), const_word(0), const_word(1)};
+    CaptureConstants constants{const_word(1), const_word(0), const_word(1), block.driven};
     block.frames.assign(steps, {});
     block.states.assign(steps + 1, {});
     block.macros.assign(steps, {});

@@ -52,13 +52,16 @@ struct Block {
     int count = 0;
     std::vector<Word> load;  // per flop
     Word rst, reg_rst;
+    std::vector<Word> driven;  // per driven input, empty without them
     std::vector<std::vector<Word>> frames;        // per step, net values before it
     std::vector<std::vector<Word>> states;        // per step + 1, flop states
     std::vector<std::vector<MacroState>> macros;  // per step, state before it
 };
 
+// Inputs held through the capture; a driven input left out of driven stays X
 struct CaptureConstants {
     Word test_mode, scan_en, trst;
+    std::vector<Word> driven;
 };
 
 // Load of a control flop where the solver leaves it free: the input hold on, and every bypass on
