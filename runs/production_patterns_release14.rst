@@ -15,11 +15,13 @@ Run                                Stuck-at   Transition Patterns   Change in th
 release 1.3 set                    98.25%     69.03%     8,936      505 clock faults credited: 69.28%
 crossing masks held                98.25%     70.55%     8,929      AU blocked 2,520 to 0, DS +3,072
 ``tms`` driven                     98.29%     69.36%     8,967      AU x_input 8,326 to 7,881
+``tms`` and the abort pass         98.30%     73.52%     9,701      ND aborted 26,591 to 15,539
 every clock-network site planted   98.25%     74.72%     8,936      11,740 of 12,222 clock faults credited
 ================================== ========== ========== ========== ======================================
 
 - **Crossing masks** (``ATPG_MASKS_CROSSING=held``). The capture constraints write every crossing from clock to clock, so no exception had to be rewritten. All 221 crossing endpoints pass the timer's check that their own-clock paths are plain setup checks at the period (216 with such a path, 5 synchronizer first stages with none), and none stays masked. Of the 2,520 faults seen only there, 1,546 are now detected, 539 abort, 318 are proved redundant and 117 need an input that capture leaves unknown. The parallel simulation of the new set passed (8,929 patterns, 45,569,364 strobes). The three bad cases of the masks script fail for their own reasons under both settings.
 - **``tms`` driven** (``ATPG_DRIVEN=tms``). With the crossing endpoints still masked, 144 of the TAP's 171 flops are not strobed, so driving ``tms`` gains only 0.33 points here, as design review R73 expected. The gain is measured again with the masks held in the bound below.
+- **Abort pass** (``--abort-pass-conflicts 2000``, with ``tms`` driven). Every target that a phase left aborted is tried once more at 2,000 conflicts on every observation point, twice the main limit and twenty times the 100 conflicts that most transition targets got after the main pass's attempt budget. In the ``clk`` transition phase it tried 23,357 of 26,808 aborted targets (the other 3,451 were detected by its own patterns first): 2,484 got a pattern, 3,558 were proved untestable and 17,315 aborted again, in 1,750 s. The macro class gained nothing (0 of 4,407 transition targets). Transition coverage rose by 4.16 points, and the pass added 734 patterns and 2.4 ms of test time a copy.
 - **Clock network.** Every site (6,111 sites, both edges, every pattern class of its clock, 36,100 runs in lists of up to 200 faults a simulator run) was planted on the release 1.3 set. 11,740 of the 12,222 clock-network transition faults fail their patterns and are credited. No slow fall is seen by a one-pulse stuck-at pattern, as expected, and of the ``tck`` flops only 27 (rise) and 8 (fall) of 171 fail a transition pattern. The run took 88 minutes at 4 jobs under that load. The clock pins of the three lockup latches and of the macros were not planted.
 
 Bound
@@ -43,13 +45,12 @@ Run                                         Stuck-at   Transition Patterns   Not
 =========================================== ========== ========== ========== ==============================
 snoop and BIST points, masks as in 1.3      98.28%     72.32%     9,047      ND aborted 27,252 to 21,640
 all points, crossing masks held             98.62%     74.32%     9,072      79.94% with clock credit
-all points, masks held, ``tms`` driven,     98.70%     71.14%     9,071      later phases cut, not a bound
-abort pass at 10,000 conflicts
+all points, masks, ``tms``, abort pass      98.70%     71.14%     9,071      later phases cut, not a bound
 =========================================== ========== ========== ========== ==============================
 
 The clock credit of the second run comes from planting every clock-network site on its own set (6,211 sites with the 100 new flops, 36,700 runs, 60 minutes at 6 jobs): 12,096 of its 12,422 clock-network transition faults fail their patterns.
 
-The third run failed as a bound. Its abort pass was bounded by the generator's time limit (6,600 s), which counts the whole run, so the limit fell inside the abort pass of the ``clk`` transition phase, and the ``reg_clk``, ``tck`` and macro transition phases after it were not tried (45,067 transition faults stay ND). Its stuck-at figure is complete and shows the abort pass there: the stuck-at aborts fell from 1,132 to 712 and stuck-at test coverage rose to 98.70%. In the ``clk`` transition phase the pass tried 7,488 of the 25,601 aborted targets at ten times the main limit before the limit fell: 224 got a pattern (3%), 1,920 were proved untestable (26%) and 5,344 aborted again. The aborts are therefore not a matter of effort. The run must be repeated with a budget on the abort pass alone before the ECO is drawn.
+The third run failed as a bound. Its abort pass was bounded by the generator's time limit (6,600 s), which counts the whole run, so the limit fell inside the abort pass of the ``clk`` transition phase, and the ``reg_clk``, ``tck`` and macro transition phases after it were not tried (45,067 transition faults stay ND). Its stuck-at figure is complete and shows the abort pass there: the stuck-at aborts fell from 1,132 to 712 and stuck-at test coverage rose to 98.70%. In the ``clk`` transition phase the pass, at ten times the main limit, had tried only 7,488 of the 25,601 aborted targets when the limit fell: 224 got a pattern, 1,920 were proved untestable and 5,344 aborted again. At 2,000 conflicts the pass reaches every target in far less time and gains more (above), so the bound is to be repeated at that limit, with no time limit, before the ECO is drawn.
 
 The loss table of the second run with its clock credit, on the coverage formula (one point is 2,151.9 faults of the 215,189 outside the boundary and undetectable classes):
 
@@ -69,9 +70,9 @@ By cone, the largest losses are the address match outside its groups (8,447 abor
 Expected shortfall
 ------------------
 
-The bound with clock credit is 79.94%, 11.1 points short of the 91% that the plan asks before the ECO is drawn. Driving ``tms`` with the masks held should recover part of the TAP's 1.4 points, and at the rates above the abort pass adds about 0.3 points, so we expect about 81%. The shortfall of about 10 points lies, by cone (the cones overlap the classes):
+The bound with clock credit is 79.94%, 11.1 points short of the 91% that the plan asks before the ECO is drawn. On the release 1.3 netlist the abort pass at 2,000 conflicts gained 4.2 points, about 60% of them in the address match, and ``tms`` driven 0.3 points. If both gain as much with the points in place, we expect about 84%. The shortfall of about 7 points lies, by cone (the cones overlap the classes):
 
-- the address match's compare, 4.0 points aborted, observed by the snoop points but not launched by the solver. In capture every tag register takes the same ``tag_in`` at each pulse, because the tag clock gates are open in test mode, and the entries' valid bits follow the ring's next-state logic, so a compare must be sensitized through both;
+- the address match's compare, 4.0 points aborted in the bound, of which the abort pass resolved about half on the release 1.3 netlist (13,392 to 6,359 aborted). In capture every tag register takes the same ``tag_in`` at each pulse, because the tag clock gates are open in test mode, and the entries' valid bits follow the ring's next-state logic, so a compare must be sensitized through both;
 - the release 1.3 bypass multiplexers, 4.1 points. Their selects never change in capture, their write side is a two-cycle path on the sampler and the tables, and their read side is reached only by the macro class;
 - the sampler, the predictor and the BIST engines of the sampler macros behind that bypass, 4.8 points, most of it possibly detected;
 - faults that need a functional input or ``tdi``, 3.2 points, part of which ``tms`` removes;

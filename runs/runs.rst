@@ -45,14 +45,16 @@ Each row is a run that reached the stage named. Slack is at the slow corner in t
 37 patterns, release 1.3         ATPG             n/a       n/a    n/a        n/a      n/a    n/a              98.25% and 69.03%, 8,936 patterns
 38 launch of pattern 251         sign-off power   n/a       n/a    n/a        n/a      n/a    n/a              83.1 mW, IR drop 2.13%, passes
 39 make signoff, clean checkout  release          0.000     0      +0.0076    n/a      0      4,299            every step passed, 136 minutes
-40 masks held, release 1.3      ATPG             n/a       n/a    n/a        n/a      n/a    n/a              98.25% and 70.55%, 221 endpoints unmasked
+40 masks held, release 1.3       ATPG             n/a       n/a    n/a        n/a      n/a    n/a              98.25% and 70.55%, 221 endpoints unmasked
 41 tms driven, release 1.3       ATPG             n/a       n/a    n/a        n/a      n/a    n/a              98.29% and 69.36%
 42 every clock site, release 1.3 planted faults   n/a       n/a    n/a        n/a      n/a    n/a              11,740 of 12,222 fail, 74.72% credited
 43 bound, snoop and BIST points  ATPG             n/a       n/a    n/a        n/a      n/a    n/a              98.28% and 72.32%
 44 bound, all points, masks held ATPG             n/a       n/a    n/a        n/a      n/a    n/a              98.62%, 74.32%, 79.94% with clock credit
 45 bound, tms and abort pass     ATPG             n/a       n/a    n/a        n/a      n/a    n/a              time limit cut later phases, not a bound
+46 tms and abort pass, 1.3       ATPG             n/a       n/a    n/a        n/a      n/a    n/a              98.30% and 73.52%, 9,701 patterns
+47 release 1.4 ECO, first        sign-off         0.000     0      +0.0097    n/a      0      4,652            28 passed, rtl and record failed
 == ============================= ================ ========= ====== ========== ======== ====== ================ ============================================
 
 Sign-off reports a setup slack of exactly 0 because the worst endpoints are the lockup latches, which borrow time. Every flop endpoint has positive slack.
 
-Rows 22 and 23 are the ECO of release 1.1 on the database of row 21 (``eco_regions.rst``). It routes only the changed nets, so no global-route overflow is reported. Rows 27 and 28 are the generator's bound runs on the release 1.1 netlist with the test points edited in, and rows 29 to 36 the coverage ECO of release 1.3 on the database of row 23 (``coverage_eco.rst``). Rows 37 and 38 are the patterns of row 36's netlist and the IR run on the launch cycle of their worst pattern (``production_patterns_release13.rst``). Rows 40 to 45 are the generator runs before the last base-layer ECO of release 1.4: the changes without a cell on the release 1.3 netlist and the bound with the candidate points (``production_patterns_release14.rst``). Row 39 is ``make signoff`` on a clean checkout of commit bcea351, which rebuilt release 1.0 and both ECOs to the layout of row 36 (same figures, and the same layout picture) and ran every sign-off, own and pattern check, and ended with exit status 0. Rows 24 to 26 are runs of the production-pattern generator on the final netlist of row 23 and the IR run on the launch cycle of its worst pattern (``production_patterns.rst``). Runs of the RTL that decided something have records of their own: ``learning_time.rst`` measures how long a streaming PC takes to be answered dead (design review R29).
+Rows 22 and 23 are the ECO of release 1.1 on the database of row 21 (``eco_regions.rst``). It routes only the changed nets, so no global-route overflow is reported. Rows 27 and 28 are the generator's bound runs on the release 1.1 netlist with the test points edited in, and rows 29 to 36 the coverage ECO of release 1.3 on the database of row 23 (``coverage_eco.rst``). Rows 37 and 38 are the patterns of row 36's netlist and the IR run on the launch cycle of their worst pattern (``production_patterns_release13.rst``). Rows 40 to 46 are the generator runs before the last base-layer ECO of release 1.4: the changes without a cell on the release 1.3 netlist and the bound with the candidate points (``production_patterns_release14.rst``). Row 47 is the first whole sign-off of the release 1.4 ECO stage on the database of row 36 (``last_eco.rst``). Row 39 is ``make signoff`` on a clean checkout of commit bcea351, which rebuilt release 1.0 and both ECOs to the layout of row 36 (same figures, and the same layout picture) and ran every sign-off, own and pattern check, and ended with exit status 0. Rows 24 to 26 are runs of the production-pattern generator on the final netlist of row 23 and the IR run on the launch cycle of its worst pattern (``production_patterns.rst``). Runs of the RTL that decided something have records of their own: ``learning_time.rst`` measures how long a streaming PC takes to be answered dead (design review R29).

@@ -6,6 +6,8 @@ Ragwort-DBP is the dead-block predictor and demote buffer beside the private L2 
 
 **Status: release 1.3, SIGNOFF PASS, with the transition coverage target missed and listed as pending.** Release 1.3 adds test points to release 1.1's routed layout as a second ECO, so that the production patterns know the state of the block in capture: the registers that take functional inputs take their chain neighbours' bits instead, each macro can return its own write data in place of its read data, and 112 observation flops watch the write side of the sampler and the tables. The ECO added 3,174 cells and moved, resized and removed none. The patterns regenerated on its netlist reach 98.25% stuck-at and 69.03% transition test coverage, against targets of 98% and 90% (release 1.2: 91.57% and 33.38%), so the stuck-at target is met and the transition target is missed after three attempts, with its causes in `signoff/pending`. `make signoff` on a clean checkout of commit bcea351, standing beside the lock so that the lock check ran, rebuilt release 1.0 and both ECOs and gave SIGNOFF PASS on the coverage ECO's configuration (30 checks passed). It then passed the BIST power and IR run, both ECOs' cell-list checks, the mutant proofs, every test point run and proof, the project's own checks and the views, generated the patterns (and release 1.2's again, byte for byte equal to the earlier build's) and passed every pattern check and bad case, with the transition miss read from `signoff/pending`, and ended with exit status 0. The run took 136 minutes. The figures below come from it. Release 1.3 is commit bcea351; the commits after it change only documents and `runs/signoff.csv`, whose figures of the coverage ECO now are this run's. Release 1.2 is commit b31beda and release 1.1 commit e229e5a, and `make signoff-release12` and `make signoff-release10` still build them. The open points are listed at the end.
 
+**Release 1.4, the last base-layer ECO on release 1.3's routed database, is in progress and not signed off.** It adds spare cells (58 clusters, 696 cells) and observation test points (100 flops and 1,338 XOR2: the snoop match of each match group, the BIST compare of each 16 bits, the address and enable pins of each macro port), and the patterns gain three changes that add no cell: crossing endpoints unmasked where the capture constraints time their own-clock paths, `tms` driven by the tester, and every clock-network site planted. Before the ECO is drawn, the bound on the release 1.3 netlist with the points edited in and the masks held gives 98.62% stuck-at and 79.94% transition test coverage with the clock credit of its own planted runs, short of the 91% that the plan asks. The abort pass, which gained 4.2 points on the release 1.3 netlist, is not yet in that figure, and the expected shortfall of about 7 points is recorded by cause in `runs/production_patterns_release14.rst`. The ECO stage, its sign-off configuration and the release 1.4 patterns are not finished, so `make signoff` still signs off release 1.3.
+
 ## Targets
 
 Figures are from `make signoff` on a clean checkout of commit bcea351 (release 1.3): the whole sign-off run of the coverage ECO (`signoff run signoff/ragwort_dbp_eco2.toml`, with the lock check), the BIST workload's power and IR checks (`signoff/ragwort_dbp_eco2_bist.toml`), the project's own checks on the ECO layout (`make eco2-checks`), the views (`make eco2-views`) and the pattern checks (`make atpg-checks`). Power and IR drop rest on the SRAMs' typical-only Liberty and the specification's SRAM power estimates, so they are estimates. Release 1.1's figures, where they differ, are in brackets.
@@ -79,6 +81,7 @@ It runs the sign-off checks of the lock, the design description, the testbench, 
 - `make eco2-views` writes the hand-off views of release 1.3 into `build/eco2/views`: the GDS, the abstract LEF with supply pins on M8 and M9, Liberty models at SS and FF (each corner in a session of its own), the netlist, the SPEF, the constraints of each of the five modes, the scan chain order and the STIL patterns. The pin order, which both ECOs keep, is compared with the committed order in `views/`.
 - `make atpg` generates the production patterns from the release 1.3 views into `build/eco2/atpg` (fault list, patterns, STIL file, coverage report and the list of boundary faults), in about an hour on 4 threads, and `make atpg-checks` runs every check of them: the planted clock-network faults, the coverage report against the targets and `signoff/pending`, the capture-mode masks, the STIL file on the final netlist with the chains loaded in parallel, shifted serially, with random free inputs and with the two-cycle paths held stale, 200 planted faults, 60 proofs of undetectable faults with the equivalence checker, and the launch toggles with the IR run of the worst pattern.
 - `make eco2-paths` times the paths that the test points touch on the release 1.1 and 1.3 layouts.
+- Release 1.4's pieces, while it is in progress: `make eco3-source` (also run by `make eco-source`) writes the copy with all three patches into `build/eco3/src`, `make eco3-synth`, `make eco3-flops`, `make eco3-testpoints` and `make eco3-equiv` (each with its `-bad` case) synthesize it, check that synthesis keeps the 100 observation flops, check every observation flop against the parity of its sources in the testbench and prove the netlist equal to release 1.3 at `test_mode` 0. The pattern settings of release 1.4 are `ATPG_MASKS_CROSSING=held` (with `make atpg-masks-endpoint-bad`), `ATPG_DRIVEN=tms` and the generator's `--abort-pass-conflicts`; the defaults rebuild release 1.3's files byte for byte. `flow/eco_observe.py` edits the observation points into a netlist for a bound run, and `flow/eco_spares.tcl` places the spare cells, whose list the scan check takes (`make check-scan-spares-bad`).
 - `make learning` measures the four prediction targets on release 1.1, `make learning-release10` shows release 1.0 missing target 1, and `make learning-thresholds` repeats the targets at THRESHOLD 3, 4, 6 and 8 (outside sign-off, 30 to 40 s each).
 - `make mutant-proofs` proves the three surviving mutants equal at their unit's ports, and `make mutant-proofs-bad` shows each proof failing on a mutant that does change them (`tests/proofs/README.rst`).
 - `make model` runs the two protocol models (Debian's rumur, outside CI).
@@ -88,7 +91,7 @@ Required tools: the `signoff` command (the project's sign-off), Verilator, Symbi
 ## What is open
 
 - The transition coverage target is missed and stands in `signoff/pending`: 69.03% against 90% (69.28% with the clock-network faults credited where planted faults fail). Three attempts were made (the ECO's observation points, generator effort, the macro class per bypass flop). The rest is solver aborts in the address match and the BIST compare (13.1 points), clock-network faults that count only at planted sites (11,723 faults not credited, 5.7 points), possibly detected faults (5.6 points), faults behind the TAP and functional inputs (4.0 points) and behind macro reads (3.1 points), and faults seen only at masked crossing flops (1.2 points). Even with every possibly detected and aborted fault detected the ceiling is 84.9%, so closing it needs more test points (about 20 observation flops on the crossing cones and the macros' address and control pins for 1.9 points) and credit for the clock network, which only planting every site could give.
-- Only 40 sites of each kind, edge and clock of the clock network were planted, so 505 of its 12,222 transition faults are credited. At the sampled fail rates about 11,741 would be detected, which is reported as an estimate and not credited. Lockup-latch and macro clock pins were not planted, and the planted faults are delays of a whole edge.
+- The release 1.3 figures credit the clock network from 40 sampled sites of each kind, edge and clock (505 of its 12,222 transition faults). `make check-planted-clock-faults` now plants every site (6,111 on release 1.3, both edges, every pattern class of its clock), which on release 1.3's set credits 11,740 faults (74.72%), in 88 minutes at 4 jobs on a loaded machine and an expected 30 to 40 minutes at 8 jobs. Lockup-latch and macro clock pins are not planted, and the planted faults are delays of a whole edge.
 - The bypass cells are AO22x1 cells held from repair, so that their pins keep their roles in the two-cycle constraint. On the BIST read paths they drive the loads that the macro pins drove, and those paths lost 223 ps (still +128 ps). Sizing them by their load in the netlist step was not tried.
 - The ECO routed every signal net again, since the incremental route left 7,200 router markers beside the sampler pins; the clock nets kept their wires. `clk` insertion grew from 199 to 223 ps and skew from 41 to 56 ps (73 ps with the macro pins, against 80 ps), because the 121 new flops joined existing leaves.
 - The worst capture launch toggles 4.26 times the workload's flops (release 1.2: 1.66 times), and 8,799 of the 8,936 patterns are over 1.25 times. The IR run of the worst launch passes (2.13%), but it uses clocks that run free at their capture periods, so the tester's 10 ns shift was not kept, and most of its 83.1 mW is the macros' fixed estimate. The die must allow 5.3 W if all 64 copies capture together.
