@@ -40,4 +40,4 @@ The rtl failure is not understood yet. On the same build, separate runs prove th
 
 Two faults were found in the scripts on the way. The first netlist step took the read bit in place of about half the BIST compare bits, where synthesis merges a bit's compare into larger gates, without saying so, so the bound of *Ragwort-DBP pattern bound of release 1.4* observed those compare cells less than the final points do. It now counts a complement tap as an inversion, corrects a tap where no compare net exists, and checks every flop's parity against the RTL function over 2,048 random patterns. The release 1.3 scan restitch cuts a chain link at its first pin, which here moved a buffer that also drives functional logic onto a new flop, and sign-off's equiv caught it. The new stage cuts at the next element's own scan input. The same latent fault remains in ``flow/eco_coverage_scan.tcl`` of release 1.3, whose layout it did not affect.
 
-Not run on this layout: the BIST power and IR run, the project's checks other than the clock and scan checks, the views, the equivalence at ``test_mode`` 0 against release 1.3 on the routed netlist, and the patterns.
+``make eco3-equiv ECO3_EQUIV_NETLIST=build/eco3/layout/final.v`` proved the routed netlist of this layout equal to release 1.3's with ``test_mode`` and ``scan_en`` at 0 (EQUIVALENT, exit 0). Not run on this layout: the BIST power and IR run, the project's checks other than the clock and scan checks, the views and the patterns.
