@@ -450,7 +450,7 @@ The first bound runs are in *Ragwort-DBP pattern bound of release 1.4*. The mask
 
 With them and the masks held, the bound is 98.62% stuck-at and 74.32% transition, 79.94% with the clock credit of its own planted runs. The run with ``tms`` driven and the abort pass as well hit the generator's time limit inside the abort pass, so it is not a bound yet. On the release 1.3 netlist the abort pass at 2,000 conflicts gained 4.2 points and ``tms`` 0.3 points, so we expect about 84% and record the shortfall of about 7 points before the ECO is drawn: the address match's compare (4.0 points aborted), the release 1.3 bypass multiplexers (4.1 points), the sampler and predictor behind the two-cycle bypass (4.8 points), functional inputs and ``tdi`` (3.2 points), the unearned half of the possibly detected faults and structural redundancy. The points are 1,438 cells, 100 of them flops, on 28 clock leaves (at most 12 on one). A trial of the ECO stage on the release 1.3 database added about 400 more for the parity inverters, hold cells and repair, so the restated count is about 1,850 cells, and with the 696 spares the ECO's goal on cells added is 1.25 times 1,850 plus 696, 3,000 cells.
 
-Release 1.4 is the last base-layer ECO of the block, so it leaves spare cells behind for fixes in the metal layers. They are added by ``flow/eco_spares.tcl`` on the routed release 1.3 database, after the test points are placed and before routing. Every spare and its tie cells carry the prefix ``spare_``, and the stage writes their list (instance, cell and the placed origin in um) to ``spare_cells.tsv`` in its reports.
+Release 1.4 is the last base-layer ECO of the block, so it leaves spare cells behind for fixes in the metal layers. They are added by ``flow/eco_spares.tcl`` on the routed release 1.3 database, before the test points and routing. Placed after the points, the clusters found too little room beside the sampler macros and missed the 15 um reach there (17.1 um). Every spare and its tie cells carry the prefix ``spare_``, and the stage writes their list (instance, cell and the placed origin in um) to ``spare_cells.tsv`` in its reports.
 
 Spare cells are a layout addition with no function, so they are not in the RTL. A spare flop is on no chain and its clock is tied, so the scan check and the generator's front end exempt exactly the listed spares, and an unlisted flop on no chain still fails the scan check (``make check-scan-spares-bad``).
 
