@@ -90,6 +90,7 @@ Required tools: the `signoff` command (the project's sign-off), Verilator, Symbi
 
 ## What is open
 
+- Release 1.4 is not finished. Its bound has not been repeated with `tms` driven and the abort pass at 2,000 conflicts on the netlist with the points (the run at 10,000 conflicts hit the generator's time limit, which counts the whole run, and left later phases untried), so the expected 84% is an estimate, and the shortfall of about 7 points against 91% is recorded by cause. The first ECO layout leaves 0.4 ps of the 80 ps skew limit with the macro pins, fails sign-off's `rtl` check for reasons not yet found, and has no views or patterns. The mutant proof of mutant 13 does not build on the release 1.4 sources. The generator's make rule does not run again when only `ATPG_ARGS` changes. The release 1.3 restitch (`flow/eco_coverage_scan.tcl`) can cut a chain link at a buffer that also drives logic, which the release 1.4 stage avoids and which did not happen in release 1.3's layout.
 - The transition coverage target is missed and stands in `signoff/pending`: 69.03% against 90% (69.28% with the clock-network faults credited where planted faults fail). Three attempts were made (the ECO's observation points, generator effort, the macro class per bypass flop). The rest is solver aborts in the address match and the BIST compare (13.1 points), clock-network faults that count only at planted sites (11,723 faults not credited, 5.7 points), possibly detected faults (5.6 points), faults behind the TAP and functional inputs (4.0 points) and behind macro reads (3.1 points), and faults seen only at masked crossing flops (1.2 points). Even with every possibly detected and aborted fault detected the ceiling is 84.9%, so closing it needs more test points (about 20 observation flops on the crossing cones and the macros' address and control pins for 1.9 points) and credit for the clock network, which only planting every site could give.
 - The release 1.3 figures credit the clock network from 40 sampled sites of each kind, edge and clock (505 of its 12,222 transition faults). `make check-planted-clock-faults` now plants every site (6,111 on release 1.3, both edges, every pattern class of its clock), which on release 1.3's set credits 11,740 faults (74.72%), in 88 minutes at 4 jobs on a loaded machine and an expected 30 to 40 minutes at 8 jobs. Lockup-latch and macro clock pins are not planted, and the planted faults are delays of a whole edge.
 - The bypass cells are AO22x1 cells held from repair, so that their pins keep their roles in the two-cycle constraint. On the BIST read paths they drive the loads that the macro pins drove, and those paths lost 223 ps (still +128 ps). Sizing them by their load in the netlist step was not tried.
