@@ -6,7 +6,7 @@ Ragwort-DBP is the dead-block predictor and demote buffer beside the private L2 
 
 **Status: release 1.3, SIGNOFF PASS, with the transition coverage target missed and listed as pending.** Release 1.3 adds test points to release 1.1's routed layout as a second ECO, so that the production patterns know the state of the block in capture: the registers that take functional inputs take their chain neighbours' bits instead, each macro can return its own write data in place of its read data, and 112 observation flops watch the write side of the sampler and the tables. The ECO added 3,174 cells and moved, resized and removed none. The patterns regenerated on its netlist reach 98.25% stuck-at and 69.03% transition test coverage, against targets of 98% and 90% (release 1.2: 91.57% and 33.38%), so the stuck-at target is met and the transition target is missed after three attempts, with its causes in `signoff/pending`. `make signoff` on a clean checkout of commit bcea351, standing beside the lock so that the lock check ran, rebuilt release 1.0 and both ECOs and gave SIGNOFF PASS on the coverage ECO's configuration (30 checks passed). It then passed the BIST power and IR run, both ECOs' cell-list checks, the mutant proofs, every test point run and proof, the project's own checks and the views, generated the patterns (and release 1.2's again, byte for byte equal to the earlier build's) and passed every pattern check and bad case, with the transition miss read from `signoff/pending`, and ended with exit status 0. The run took 136 minutes. The figures below come from it. Release 1.3 is commit bcea351; the commits after it change only documents and `runs/signoff.csv`, whose figures of the coverage ECO now are this run's. Release 1.2 is commit b31beda and release 1.1 commit e229e5a, and `make signoff-release12` and `make signoff-release10` still build them. The open points are listed at the end.
 
-**Release 1.4, the last base-layer ECO on release 1.3's routed database, is in progress and not signed off.** It adds spare cells (58 clusters, 696 cells) and observation test points (100 flops and 1,338 XOR2: the snoop match of each match group, the BIST compare of each 16 bits, the address and enable pins of each macro port), and the patterns gain three changes that add no cell: crossing endpoints unmasked where the capture constraints time their own-clock paths, `tms` driven by the tester, and every clock-network site planted. Before the ECO is drawn, the bound on the release 1.3 netlist with the points edited in and the masks held gives 98.62% stuck-at and 79.94% transition test coverage with the clock credit of its own planted runs, short of the 91% that the plan asks. The abort pass, which gained 4.2 points on the release 1.3 netlist, is not yet in that figure, and the expected shortfall of about 7 points is recorded by cause in `runs/production_patterns_release14.rst`. A first layout of the ECO stage added 2,437 cells (0 moved, resized or removed), keeps +9.7 ps of hold at FF and 79.6 ps of clock skew with the macro pins, and passed 28 sign-off checks, with `rtl` failing and the configuration not yet recorded, both listed in `signoff/pending`. The release 1.4 patterns, views and the switch of `make signoff` to release 1.4 are not done, so `make signoff` still signs off release 1.3. The release 1.4 figures come from runs of this tree at commits fb1ea04 to 481c294, recorded in `runs/production_patterns_release14.rst` and `runs/last_eco.rst`.
+**Release 1.4, the last base-layer ECO on release 1.3's routed database, is in progress and not signed off.** It adds spare cells (58 clusters, 696 cells) and observation test points (100 flops and 1,338 XOR2: the snoop match of each match group, the BIST compare of each 16 bits, the address and enable pins of each macro port), and the patterns gain three changes that add no cell: crossing endpoints unmasked where the capture constraints time their own-clock paths, `tms` driven by the tester, and every clock-network site planted. Before the ECO is drawn, the bound on the release 1.3 netlist with the points edited in and the masks held gives 98.62% stuck-at and 79.94% transition test coverage with the clock credit of its own planted runs, short of the 91% that the plan asks. The abort pass, which gained 4.2 points on the release 1.3 netlist, is not yet in that figure, and the expected shortfall of about 7 points is recorded by cause in `runs/production_patterns_release14.rst`. A first layout of the ECO stage added 2,437 cells (0 moved, resized or removed), keeps +9.7 ps of hold at FF and 79.6 ps of clock skew with the macro pins, and passed 28 sign-off checks, with `rtl` failing and the configuration not yet recorded, both listed in `signoff/pending`. The release 1.4 patterns, views and the switch of `make signoff` to release 1.4 are not done, so `make signoff` still signs off release 1.3. The release 1.4 figures come from runs of this tree at commits fb1ea04 to 481c294, recorded in `runs/production_patterns_release14.rst` and `runs/last_eco.rst`. CI (`.ci/run` with an empty home folder) passed on a clean clone of c99a414 in 13 minutes.
 
 ## Targets
 
