@@ -80,3 +80,9 @@ eco3-equiv-bad: $(ECO2_DESIGN) $(ECO3_DESIGN)
 	$(call eco3_equiv,$@,$(ECO3_EQUIV_DIR)_bad/tied.v,$(ECO3_EQUIV_DIR)_bad/run,1,Found difference for PO: $(ECO3_EQUIV_BAD_MACRO)\.)
 
 .PHONY: eco3-equiv eco3-equiv-bad
+
+# The routed netlist of the release 1.4 layout against release 1.3's
+eco3-equiv-layout: $(ECO2_DESIGN) $(ECO3_DESIGN)
+	@$(MAKE) --no-print-directory eco3-equiv ECO3_EQUIV_NETLIST=$(ECO3_DIR)/layout/final.v ECO3_EQUIV_DIR=$(ECO3_DIR)/equiv_layout
+
+.PHONY: eco3-equiv-layout

@@ -44,10 +44,10 @@ define proof_eqcheck_108
 	fi
 endef
 
-mutant-proof-108: $(ECO_DESIGN)
+mutant-proof-108: $(PROOFS_DESIGN)
 	$(call proof_eqcheck_108,$@,$(PROOFS_DIR)/mutant108,$(PROOFS_SRC)/mutant108/mutant.patch,0)
 
-mutant-proof-108-bad: $(ECO_DESIGN)
+mutant-proof-108-bad: $(PROOFS_DESIGN)
 	$(call proof_eqcheck_108,$@,$(PROOFS_DIR)/mutant108_bad,$(PROOFS_SRC)/mutant108/bad.patch,1)
 
 .PHONY: mutant-proof-108 mutant-proof-108-bad
