@@ -54,3 +54,23 @@ ragwort_dbp_eco2,setup_slack_ns,0
 ragwort_dbp_eco2,synth_cells,24813
 ragwort_dbp_eco2,timed_endpoints,65393
 ragwort_dbp_eco2,wire_length_um,321874
+ragwort_dbp_eco3,bench_cycles,2856
+ragwort_dbp_eco3,bench_demote_rate,0.5
+ragwort_dbp_eco3,bench_event_rate,1
+ragwort_dbp_eco3,bench_window_from_ns,361
+ragwort_dbp_eco3,bench_window_to_ns,2361
+ragwort_dbp_eco3,cell_area_um2,4654.13
+ragwort_dbp_eco3,core_area_um2,20030.2
+ragwort_dbp_eco3,die_area_um2,23969.6
+ragwort_dbp_eco3,excepted_endpoints,10790
+ragwort_dbp_eco3,exceptions,9
+ragwort_dbp_eco3,hold_slack_FF_min_ns,0.009678
+ragwort_dbp_eco3,hold_slack_ns,0.009678
+ragwort_dbp_eco3,max_delays_ns,11
+ragwort_dbp_eco3,multicycles,3
+ragwort_dbp_eco3,period_ns,1
+ragwort_dbp_eco3,power_mw,72.6147
+ragwort_dbp_eco3,setup_slack_ns,0
+ragwort_dbp_eco3,synth_cells,25845
+ragwort_dbp_eco3,timed_endpoints,66393
+ragwort_dbp_eco3,wire_length_um,340782
