@@ -1,10 +1,14 @@
 # MUTANT PROOFS
 # The survivors of the mutant check are proved equal to the design at the ports of the
-# unit that they sit in, on the release 1.1 sources of eco-source. Every proof must also
-# fail on a mutant that does change those ports (mutant-proofs-bad).
-PROOFS_DIR = $(BUILD)/proofs
+# unit that they sit in, on the sources of the newest release (release 1.4, from
+# eco3-source). The names keep release 1.1's mutant numbers, which are 14, 25 and 108 in
+# release 1.4's mutant list. Every proof must also fail on a mutant that does change those
+# ports (mutant-proofs-bad). PROOFS_RTL=$(ECO_SRC)/rtl PROOFS_DESIGN=$(ECO_DESIGN) runs them
+# on release 1.1's sources.
+PROOFS_DIR ?= $(BUILD)/proofs
 PROOFS_SRC = tests/proofs
-PROOFS_RTL = $(ECO_SRC)/rtl
+PROOFS_RTL ?= $(ECO3_SRC)/rtl
+PROOFS_DESIGN ?= $(ECO3_DESIGN)
 PROOFS_WALL_S ?= 600
 
 # SRAM MODELS
@@ -23,8 +27,10 @@ $(PROOFS_DIR)/models/%.sv: tb/models/%.sv
 # $(1) target, $(2) run folder, $(3) proof folder, $(4) patch or nothing, $(5) .sby file,
 # $(6) PASS, or FAIL for a bad mutant. The run folder holds the release RTL, the models,
 # the proof's own files and the patched unit, renamed with _mutant. SBY works in a folder
-# beside them named after the .sby file. TMPDIR is set short because abc can hang under a
-# long one when TERM is unset, as in CI.
+# beside them named after the .sby file. From release 1.3 on the block also holds the test
+# point unit, which is added to a whole-block file list, and the table wrappers have the
+# test bypass, which TEST_BYPASS holds off in the miters. TMPDIR is set short because abc can
+# hang under a long one when TERM is unset, as in CI.
 define proof_sby
 	@set -e; rm -rf $(2); mkdir -p $(2); \
 	cp $(PROOFS_RTL)/*.sv $(BENCH_CELLS) $(PROOF_MODELS) $(3)/*.sv $(3)/*.sby $(2)/; \
@@ -32,6 +38,9 @@ define proof_sby
 	  patch --quiet --no-backup-if-mismatch -r - -o - $(PROOFS_RTL)/$$unit.sv < $(4) > $(2)/$${unit}_mutant.sv; \
 	  sed -i "s/^module $$unit /module $${unit}_mutant /" $(2)/$${unit}_mutant.sv; \
 	  grep -q "^module $${unit}_mutant " $(2)/$${unit}_mutant.sv;) \
+	if [ -f $(2)/dbp_test_points.sv ]; then \
+	  sed -i 's/ ragwort_dbp\.sv / dbp_test_points.sv ragwort_dbp.sv /; s/^ragwort_dbp\.sv$$/dbp_test_points.sv\nragwort_dbp.sv/; s/^read_slang /read_slang -DTEST_BYPASS /' $(2)/$(5); \
+	fi; \
 	start=$$(date +%s); status=0; \
 	( cd $(2) && TMPDIR=/tmp timeout $(PROOFS_WALL_S) sby -f $(5) ) > $(2)/sby.log 2>&1 || status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
@@ -51,18 +60,18 @@ endef
 
 # MUTANT 13
 # The tbl2 table and its engine, with the block's reset behaviour checked on the block.
-mutant-proof-13: $(ECO_DESIGN) $(PROOF_MODELS)
+mutant-proof-13: $(PROOFS_DESIGN) $(PROOF_MODELS)
 	$(call proof_sby,$@ reset,$(PROOFS_DIR)/mutant13_reset,$(PROOFS_SRC)/mutant13,,reset.sby,PASS)
 	$(call proof_sby,$@,$(PROOFS_DIR)/mutant13,$(PROOFS_SRC)/mutant13,$(PROOFS_SRC)/mutant13/mutant.patch,miter.sby,PASS)
 
-mutant-proof-13-bad: $(ECO_DESIGN) $(PROOF_MODELS)
+mutant-proof-13-bad: $(PROOFS_DESIGN) $(PROOF_MODELS)
 	$(call proof_sby,$@,$(PROOFS_DIR)/mutant13_bad,$(PROOFS_SRC)/mutant13,$(PROOFS_SRC)/mutant13/bad.patch,miter.sby,FAIL)
 
 # MUTANT 24
-mutant-proof-24: $(ECO_DESIGN) $(PROOF_MODELS)
+mutant-proof-24: $(PROOFS_DESIGN) $(PROOF_MODELS)
 	$(call proof_sby,$@,$(PROOFS_DIR)/mutant24,$(PROOFS_SRC)/mutant24,$(PROOFS_SRC)/mutant24/mutant.patch,miter.sby,PASS)
 
-mutant-proof-24-bad: $(ECO_DESIGN) $(PROOF_MODELS)
+mutant-proof-24-bad: $(PROOFS_DESIGN) $(PROOF_MODELS)
 	$(call proof_sby,$@,$(PROOFS_DIR)/mutant24_bad,$(PROOFS_SRC)/mutant24,$(PROOFS_SRC)/mutant24/bad.patch,miter.sby,FAIL)
 
 # MUTANT 108

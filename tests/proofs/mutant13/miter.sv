@@ -68,6 +68,10 @@ module mutant13_miter (
     .bist_wr_addr (bist_wr_addr),
     .bist_wr_data (bist_wr_data),
     .bist_wr_mask (bist_wr_mask)
+    // the test bypass of release 1.3 on, off as at test_mode 0
+`ifdef TEST_BYPASS
+    , .bypass_sel   (1'b0)
+`endif
   );
 
   dbp_sram_128x64_mutant u_mutant (
@@ -86,6 +90,10 @@ module mutant13_miter (
     .bist_wr_addr (bist_wr_addr),
     .bist_wr_data (bist_wr_data),
     .bist_wr_mask (bist_wr_mask)
+    // the test bypass of release 1.3 on, off as at test_mode 0
+`ifdef TEST_BYPASS
+    , .bypass_sel   (1'b0)
+`endif
   );
 
   // ENGINE STATE

@@ -100,6 +100,10 @@ module mutant24_miter (
       .bist_wr_addr (bist_wr_addr[k]),
       .bist_wr_data (bist_wr_data[k]),
       .bist_wr_mask (bist_wr_mask[k])
+      // the test bypass of release 1.3 on, off as at test_mode 0
+`ifdef TEST_BYPASS
+      , .bypass_sel   (1'b0)
+`endif
     );
   end
 
