@@ -1,7 +1,7 @@
 Ragwort-DBP last base-layer ECO of release 1.4, first layout
 ============================================================
 
-The stage (``flow/eco_last.tcl``, ``make eco3-layout``) starts from the routed release 1.3 database. It places the 58 spare clusters first, then the observation points of the third patch, whose nets ``flow/eco_observe.py`` finds in the routed netlist, restitches the chains, repairs and routes only the changed nets, and puts the fill back. This record is of its first whole sign-off run (row 47 of the runs table), on 4 threads.
+The stage (``flow/eco_last.tcl``, ``make eco3-layout``) starts from the routed release 1.3 database. It places the 58 spare clusters first, then the observation points of the third patch, whose nets ``flow/eco_observe.py`` finds in the routed netlist, restitches the chains, repairs and routes only the changed nets, and puts the fill back. This record is of its whole sign-off runs (rows 47 and 48 of the runs table), on 4 threads.
 
 Cells and timing
 ----------------
@@ -26,18 +26,37 @@ moved, resized, removed             0
 Sign-off
 --------
 
+The first whole run (row 47) read a layout of an earlier version of the stage's scripts, and failed rtl and record. The second whole run, with ``--record`` (row 48), read the layout of the committed scripts, the one that ``make eco3-equiv-layout`` proved. A later run of the stage from the same scripts gave an identical netlist and DEF, GDS and SPEF files of the same sizes.
+
 .. code-block:: text
 
-   FAIL  rtl: 9 of 5314 registers' next states differ from the RTL: u_predictor.ev_pred_dead,
-         u_predictor.g_table[0].newer_count[0], ... and 4 more; 128 of 1642 macro inputs differ
-         from the RTL: u_sram_tbl2.u_macro/wdata_in[0], ...
-   ERROR record: runs/signoff.csv has no row for ragwort_dbp_eco3: run once with --record, and commit it
-   SIGNOFF FAIL ragwort_dbp_eco3 (not signed off): 28 passed; failed: rtl, record
+   OPEN  rtl          4 of 6 items passed, 434 s
+         fail registers: 9 of 5314 registers' next states differ from the RTL: u_predictor.ev_pred_dead,
+         u_predictor.g_table[0].newer_count[0], u_predictor.g_table[0].newer_count[1], ... and 4 more
+         fail macros: 128 of 1642 macro inputs differ from the RTL: u_sram_tbl2.u_macro/wdata_in[0], ...
+   PASS  mutants      2 of 2 items passed, 501 s
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN ragwort_dbp_eco3 (not signed off): 28 passed; open: rtl; not applicable: antenna, rebuilt, levels, faults, record
 
-Every other check passed: lock, frozen (158 exceptions, the 58 spare flops among them, since the frozen clock-tree check counts each as an added sink), placement, LVS, DRC (0 violations), routing, parasitics, electrical, slack, clocks, equiv, structure, crossings, power (72.6 mW), IR drop (2.08%) and the goals. The spares raised nothing in equiv, LVS or structure.
+Every other check passed: lock, design, bench, coverage, mutants, gatesim, size, equiv, structure, crossings, frozen (158 exceptions, the 58 spare flops among them, since the frozen clock-tree check counts each as an added sink), placement, macros, grid, routing, power (72.6 mW), IR drop (2.08%), DRC, LVS, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions and the goals. The spares raised nothing in equiv, LVS or structure. The BIST configuration's power and IR run (``signoff/ragwort_dbp_eco3_bist.toml``) passed at 68.8 mW.
 
-The rtl failure is not understood yet. On the same build, separate runs prove the layout equal to the patched synthesis netlist (equiv) and pass rtl against the release 1.3 RTL, and the release 1.3 layout passes rtl against the patched RTL. The 64 compare parity flops of the BIST engines stay undecided in the rtl check alone, so the failure appears only where the new flops are paired with the RTL. Both failing items stand in ``signoff/pending``.
+rtl against the patched RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch only adds 100 flops that load nothing, yet rtl finds 9 registers of the predictor and the 128 write data and mask pins of the tbl2 macro different, and leaves 64 of the 80 BIST compare flops undecided. The following runs of the check, each with ``--only rtl`` on the same layout and a design file pointing at another copy of the RTL, narrow it down.
+
+=================================================================== ====================================
+RTL read by rtl                                                     Result
+=================================================================== ====================================
+release 1.4, all three patches                                      9 registers, 128 macro pins differ
+release 1.3 (no observation flops)                                  PASS, 6 of 6
+release 1.4 without the control_observe flops of the wrappers       9 registers, 128 macro pins differ
+release 1.4 without the snoop_observe flops of the match groups     9 registers, 128 macro pins differ
+release 1.4 without the compare_observe flops of the BIST checks    PASS, 6 of 6
+=================================================================== ====================================
+
+On the same build, equiv proves the layout equal to the patched synthesis netlist, synthesis's own self-check proves that netlist from the patched RTL, and ``make eco3-equiv`` and ``make eco3-equiv-layout`` prove the synthesized and the routed netlists equal to release 1.3 with ``test_mode`` and ``scan_en`` at 0. The registers reported are all fed by the training queue, which the configuration lists under ``[[retimed]]`` since the release 1.1 ECO, so in every release they rest on rtl's random runs rather than on a proof. We read this as the check's pairing failing once the compare flops are in the RTL, not as a difference in the design, and the item stands in ``signoff/pending`` as a tool row, with ``make eco3-equiv`` and ``make eco3-equiv-layout`` in its place. The cause inside the check was not found, and the training queue's registers remain without a proof against the RTL in any release.
 
 Two faults were found in the scripts on the way. The first netlist step took the read bit in place of about half the BIST compare bits, where synthesis merges a bit's compare into larger gates, without saying so, so the bound of *Ragwort-DBP pattern bound of release 1.4* observed those compare cells less than the final points do. It now counts a complement tap as an inversion, corrects a tap where no compare net exists, and checks every flop's parity against the RTL function over 2,048 random patterns. The release 1.3 scan restitch cuts a chain link at its first pin, which here moved a buffer that also drives functional logic onto a new flop, and sign-off's equiv caught it. The new stage cuts at the next element's own scan input. The same latent fault remains in ``flow/eco_coverage_scan.tcl`` of release 1.3, whose layout it did not affect.
 
-``make eco3-equiv ECO3_EQUIV_NETLIST=build/eco3/layout/final.v`` proved the routed netlist of this layout equal to release 1.3's with ``test_mode`` and ``scan_en`` at 0 (EQUIVALENT, exit 0). Not run on this layout: the BIST power and IR run, the project's checks other than the clock and scan checks, the views and the patterns.
+``make eco3-equiv-layout`` proved the routed netlist of this layout equal to release 1.3's with ``test_mode`` and ``scan_en`` at 0 (EQUIVALENT, exit 0). The project's own checks passed on it (``make eco3-checks``): X propagation on the RTL and both netlists, the scan check and flush with the spare list, the clock check, the clock slew check, the Vt mix, the pin order and the views.
