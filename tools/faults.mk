@@ -8,6 +8,7 @@ FAULTS_LIST ?= $(ATPG_DIR)/faults.tsv
 FAULTS_STIL ?= $(ATPG_DIR)/ragwort_dbp.stil
 FAULTS_PATTERNS ?= $(ATPG_DIR)/patterns.txt
 FAULTS_WORK ?= $(ATPG_DIR)/checks
+FAULTS_SPARES ?=
 FAULTS_JOBS ?= 4
 FAULTS_SEED ?= 1
 FAULTS_LIBERTY = $(shell python3 checks/scenes.py liberty TT)
@@ -28,7 +29,8 @@ endef
 # PLANTED FAULTS
 # One copy of the netlist holds every sampled fault behind +planted=N, and the pattern
 # testbench runs once for each fault, one fault at a time. A run of the simulator takes two
-# threads, so half of FAULTS_JOBS run at once.
+# threads, so half of FAULTS_JOBS run at once. The cells of the spare list (FAULTS_SPARES) get
+# no fault, and a fault on them that the list does not give as UD fails the check.
 PLANT_WORK ?= $(FAULTS_WORK)/planted
 PLANT_COUNT ?= 200
 # The coverage ECO's own cells give a share of the sample: its gates, its control flops and
@@ -53,7 +55,8 @@ check-planted-faults: $(CHECKS_CELLS)
 	@python3 checks/plant_faults.py --faults $(FAULTS_LIST) --netlist $(FAULTS_NETLIST) --stil $(FAULTS_STIL) \
 	  --liberty $(FAULTS_LIBERTY) --planted $(PLANT_WORK)/planted.v --work $(PLANT_WORK) \
 	  --count $(PLANT_COUNT) --seed $(FAULTS_SEED) --jobs $(PLANT_JOBS) --timeout 660 --simulate "$(PLANT_SIM)" \
-	  --share-cells '$(PLANT_SHARE_CELLS)' --share $(PLANT_SHARE) | tee $(PLANT_WORK)/check.log
+	  --share-cells '$(PLANT_SHARE_CELLS)' --share $(PLANT_SHARE) $(if $(FAULTS_SPARES),--spares $(FAULTS_SPARES)) \
+	  | tee $(PLANT_WORK)/check.log
 
 check-planted-faults-bad:
 	$(call faults_bad,$@,check-planted-faults,FAULTS_LIST=tests/cases/planted_undetectable/faults.tsv \
@@ -90,12 +93,13 @@ check-planted-clock-faults: $(CHECKS_CELLS)
 	  --stil $(FAULTS_STIL) --liberty $(FAULTS_LIBERTY) --planted $(PLANT_CLOCK_WORK)/planted.v --work $(PLANT_CLOCK_WORK) \
 	  --sites $(PLANT_CLOCK_SITES) --clock-patterns $(PLANT_CLOCK_PATTERNS) --seed $(FAULTS_SEED) \
 	  --jobs $(PLANT_CLOCK_JOBS) --list-length $(PLANT_CLOCK_LIST) --timeout $$(( $(PLANT_CLOCK_TIMEOUT) + 60 )) \
-	  --simulate "$(PLANT_CLOCK_SIM)" --table $(PLANT_CLOCK_WORK)/clock_faults.tsv | tee $(PLANT_CLOCK_WORK)/check.log
+	  --simulate "$(PLANT_CLOCK_SIM)" --table $(PLANT_CLOCK_WORK)/clock_faults.tsv $(if $(FAULTS_SPARES),--spares $(FAULTS_SPARES)) \
+	  | tee $(PLANT_CLOCK_WORK)/check.log
 
 # The case names a pattern of release 1.2, so it runs on that release's netlist and patterns.
 check-planted-clock-faults-bad:
 	$(call faults_bad,$@,check-planted-clock-faults,FAULTS_LIST=tests/cases/planted_clock_single_pulse/faults.tsv \
-	  FAULTS_NETLIST=$(BUILD)/eco/views/ragwort_dbp.v FAULTS_STIL=$(BUILD)/eco/atpg/ragwort_dbp.stil \
+	  FAULTS_NETLIST=$(BUILD)/eco/views/ragwort_dbp.v FAULTS_STIL=$(BUILD)/eco/atpg/ragwort_dbp.stil FAULTS_SPARES= \
 	  PLANT_CLOCK_SITES=0 PLANT_CLOCK_WORK=$(FAULTS_WORK)/planted_clock_bad,credited clock fault passes: 144279 stf at u_demote.cancelled\[0\]$$_DFF_P_/CLK)
 
 # UNDETECTABLE FAULT PROOFS
@@ -158,7 +162,8 @@ check-fault-proofs-bad:
 # The sustained workload of the bench runs on the netlist. In four states the netlist's
 # ev_pred_dead stays unknown in the first cycles and the bench stops, so the block starts
 # from a random power-up state, as silicon does. A few patterns then run in the pattern
-# testbench to check their launch toggles.
+# testbench to check their launch toggles. The flops of the spare list are left out, since
+# their clocks are tied and no chain holds them.
 POWER_WORK ?= $(FAULTS_WORK)/capture_power
 POWER_SPOT ?= 6
 POWER_DESIGN ?= $(ECO_DESIGN)
@@ -180,7 +185,7 @@ check-capture-power: $(CHECKS_CELLS) $(POWER_DESIGN)
 	@python3 checks/capture_power.py --patterns $(FAULTS_PATTERNS) --netlist $(FAULTS_NETLIST) \
 	  --liberty $(FAULTS_LIBERTY) --monitor $(POWER_WORK)/monitor.sv --work $(POWER_WORK) --simulate "$(POWER_SIM)" \
 	  --stil $(FAULTS_STIL) --launch-monitor $(POWER_WORK)/launch_monitor.sv --run-patterns "$(POWER_PATTERNS_SIM)" \
-	  --spot $(POWER_SPOT) --seed $(FAULTS_SEED) | tee $(POWER_WORK)/check.log
+	  --spot $(POWER_SPOT) --seed $(FAULTS_SEED) $(if $(FAULTS_SPARES),--spares $(FAULTS_SPARES)) | tee $(POWER_WORK)/check.log
 
 check-capture-power-bad:
 	$(call faults_bad,$@,check-capture-power,FAULTS_PATTERNS=tests/cases/capture_hot/patterns.txt \
