@@ -94,21 +94,50 @@ ci:
 	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_DIR=$(BUILD)/ci/equiv
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/ci/so_early
 	$(FLOORPLAN_CHECK)
-	$(MAKE) eco2-synth
-	signoff run $(ECO2_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/so_eco2_bench
-	$(MAKE) equiv RTL="$(ECO2_RTL)" SYNTH_DIR=$(ECO2_DIR)/synth EQUIV_DIR=$(BUILD)/ci/equiv_eco2
-	$(MAKE) eco2-flops eco2-testpoints
+	$(MAKE) eco3-synth
+	signoff run $(ECO3_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/so_eco3_bench
+	$(MAKE) equiv RTL="$(ECO3_RTL)" SYNTH_DIR=$(ECO3_DIR)/synth EQUIV_DIR=$(BUILD)/ci/equiv_eco3
+	$(MAKE) eco3-flops eco3-testpoints
 	$(MAKE) learning-short
 	$(MAKE) atpg-ci
 
-# Release 1.3: the release 1.0 layout, the release 1.1 ECO and the coverage ECO on it, then
-# the whole sign-off run of the coverage ECO, its power and IR drop with every BIST engine
-# running, the checks of both ECOs' cell lists, the proofs of the surviving mutants, the test
-# point runs and proofs, the project's own checks on the layout, the path table, the hand-off
-# views with the production patterns, release 1.2's views and patterns (two bad cases of the
-# pattern checks are cases of release 1.2), and the checks of the patterns. Each runs even
+# Release 1.4: the chain of layouts (release 1.0, the release 1.1 ECO, the coverage ECO of
+# release 1.3 and the last base-layer ECO on it), then the whole sign-off run of the last ECO,
+# its power and IR drop with every BIST engine running, the checks of the ECOs' cell lists,
+# the proofs of the surviving mutants, the observation points' checks and proofs, the test
+# point run on the final netlist, the project's own checks on the layout, the path table, the
+# hand-off views with the production patterns, and the checks of the patterns. Each runs even
 # when one before it fails.
+RELEASE14_TEST_POINTS = TEST_POINTS_NETLIST=$(ECO3_DIR)/layout/final.v \
+  TEST_POINTS_CHAINS=$(ECO3_DIR)/layout/reports/scan_chains.tsv TEST_POINTS_WORK=$(ECO3_DIR)/checks/test_points
+
 signoff:
+	$(MAKE) $(LAYOUT_FULL_TARGET)
+	$(MAKE) eco-layout
+	$(MAKE) eco2-layout
+	$(MAKE) eco3-layout
+	status=0; \
+	signoff run $(ECO3_CONFIG) || status=1; \
+	signoff run $(ECO3_BIST_CONFIG) --only power,ir --out $(BUILD)/signoff_eco3_bist || status=1; \
+	$(MAKE) eco-frozen-check || status=1; \
+	$(MAKE) eco2-frozen-check || status=1; \
+	$(MAKE) eco3-frozen-check eco3-frozen-check-bad || status=1; \
+	$(MAKE) mutant-proofs || status=1; \
+	$(MAKE) eco3-flops eco3-flops-bad || status=1; \
+	$(MAKE) eco3-testpoints eco3-testpoints-bad || status=1; \
+	$(MAKE) eco3-equiv eco3-equiv-bad eco3-equiv-layout || status=1; \
+	$(MAKE) check-test-points check-test-points-bad $(RELEASE14_TEST_POINTS) || status=1; \
+	$(MAKE) eco3-checks || status=1; \
+	$(MAKE) eco3-paths || status=1; \
+	$(MAKE) eco3-views || status=1; \
+	$(MAKE) atpg-checks || status=1; \
+	exit $$status
+
+# Release 1.3 as it was signed off, on the coverage ECO's layout. Releases 1.2 and 1.3 proved
+# the surviving mutants on release 1.1's sources.
+RELEASE11_PROOFS = PROOFS_RTL=$(ECO_SRC)/rtl PROOFS_DESIGN=$(ECO_DESIGN)
+
+signoff-release13:
 	$(MAKE) $(LAYOUT_FULL_TARGET)
 	$(MAKE) eco-layout
 	$(MAKE) eco2-layout
@@ -117,16 +146,16 @@ signoff:
 	signoff run $(ECO2_BIST_CONFIG) --only power,ir --out $(BUILD)/signoff_eco2_bist || status=1; \
 	$(MAKE) eco-frozen-check || status=1; \
 	$(MAKE) eco2-frozen-check eco2-frozen-check-bad || status=1; \
-	$(MAKE) mutant-proofs || status=1; \
+	$(MAKE) mutant-proofs $(RELEASE11_PROOFS) || status=1; \
 	$(MAKE) eco2-flops eco2-flops-bad || status=1; \
 	$(MAKE) eco2-testpoints eco2-testpoints-bad || status=1; \
 	$(MAKE) eco2-equiv eco2-equiv-bad || status=1; \
 	$(MAKE) check-test-points check-test-points-bad || status=1; \
 	$(MAKE) eco2-checks || status=1; \
 	$(MAKE) eco2-paths || status=1; \
-	$(MAKE) eco2-views || status=1; \
+	$(MAKE) $(RELEASE13_ATPG) eco2-views || status=1; \
 	$(MAKE) eco-views || status=1; \
-	$(MAKE) atpg-checks || status=1; \
+	$(MAKE) $(RELEASE13_ATPG) ATPG_CHECKS="$(RELEASE13_CHECKS)" atpg-checks || status=1; \
 	exit $$status
 
 # Release 1.2 as it was signed off: release 1.1's layout, views and production patterns
@@ -137,7 +166,7 @@ signoff-release12:
 	signoff run $(ECO_CONFIG) || status=1; \
 	signoff run $(ECO_BIST_CONFIG) --only power,ir --out $(BUILD)/signoff_eco_bist || status=1; \
 	$(MAKE) eco-frozen-check || status=1; \
-	$(MAKE) mutant-proofs || status=1; \
+	$(MAKE) mutant-proofs $(RELEASE11_PROOFS) || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) eco-views || status=1; \
 	$(MAKE) $(RELEASE12_ATPG) ATPG_CHECKS="$(RELEASE12_CHECKS)" atpg-checks || status=1; \
@@ -298,4 +327,4 @@ scan-table:
 
 FORCE:
 
-.PHONY: bench synth equiv ci signoff signoff-release10 model scan-table learning learning-bad FORCE
+.PHONY: bench synth equiv ci signoff signoff-release13 signoff-release12 signoff-release10 model scan-table learning learning-bad FORCE

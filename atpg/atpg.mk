@@ -28,6 +28,7 @@ FAULTS_NETLIST ?= $(ATPG_NETLIST)
 FAULTS_STIL ?= $(ATPG_STIL)
 FAULTS_LIST ?= $(ATPG_DIR)/faults.tsv
 FAULTS_PATTERNS ?= $(ATPG_DIR)/patterns.txt
+FAULTS_SPARES ?= $(ATPG_SPARES)
 
 $(ATPG_DIR)/bin/sources.hash: FORCE
 	$(call content_hash,$(ATPG_SOURCES),$(ATPG_CXXFLAGS) $(shell g++ -dumpfullversion))
@@ -98,25 +99,50 @@ atpg-masks-endpoint-bad:
 # Inputs that the tester holds at a value of the generator's choice through each capture,
 # comma-separated (tms from release 1.4). Empty for release 1.3.
 ATPG_DRIVEN ?=
+# The spare cell list of the views. Its flops have tied clocks and stay off the chains, and
+# every fault on its cells is unused. Empty for release 1.3.
+ATPG_SPARES ?=
 
 $(ATPG_DIR)/model.hash: FORCE
-	$(call content_hash,atpg/model.py checks/liberty.py checks/scenes.py $(ATPG_NETLIST) $(ATPG_CHAINS),$(if $(ATPG_DRIVEN),driven $(ATPG_DRIVEN)))
+	$(call content_hash,atpg/model.py checks/liberty.py checks/scenes.py $(ATPG_NETLIST) $(ATPG_CHAINS) $(ATPG_SPARES),$(if $(ATPG_DRIVEN),driven $(ATPG_DRIVEN)))
 
 $(ATPG_DIR)/model.txt: $(ATPG_DIR)/model.hash
 	python3 atpg/model.py --netlist $(ATPG_NETLIST) --chains $(ATPG_CHAINS) $(if $(ATPG_DRIVEN),--driven $(ATPG_DRIVEN)) \
-	  --out $@ > $(ATPG_DIR)/model.log 2>&1 || { tail -n 20 $(ATPG_DIR)/model.log; exit 1; }
+	  $(if $(ATPG_SPARES),--spares $(ATPG_SPARES)) --out $@ > $(ATPG_DIR)/model.log 2>&1 || { tail -n 20 $(ATPG_DIR)/model.log; exit 1; }
 	@cat $(ATPG_DIR)/model.log
+
+# Two spare clusters with spare_1_flop left out of the list, whose tied clock the front end
+# must refuse
+atpg-model-spares-bad:
+	@mkdir -p $(ATPG_DIR)
+	@if python3 atpg/model.py --netlist tests/cases/spare_unlisted/ragwort_dbp.v --chains tests/cases/spare_unlisted/scan_chains.tsv \
+	    --spares tests/cases/spare_unlisted/spare_cells.tsv --out $(ATPG_DIR)/model_spares_bad.txt \
+	    > $(ATPG_DIR)/model_spares_bad.log 2>&1; then \
+	  echo "atpg-model-spares-bad: FAIL (the model took a flop with a tied clock that the spare list lacks)"; exit 1; \
+	elif grep -qx 'model: FAIL (the clock path from spare_1_flop/CLK passes spare_1_tie_low (TIELOx1_ASAP7_75t_R), which is neither a buffer, an inverter nor a clock gate)' \
+	    $(ATPG_DIR)/model_spares_bad.log; then \
+	  echo "atpg-model-spares-bad: PASS (the model refused the unlisted spare flop)"; \
+	else \
+	  tail -n 3 $(ATPG_DIR)/model_spares_bad.log; echo "atpg-model-spares-bad: FAIL (the model failed for another reason)"; exit 1; \
+	fi
+
+.PHONY: atpg-model-spares-bad
 
 # GENERATION
 # A conflict limit here gives every target that a phase leaves aborted one more attempt at it.
 # Empty for release 1.3.
 ATPG_ABORT_PASS ?=
+ATPG_GENERATE_ARGS = --classes $(ATPG_CLASSES) --seed $(ATPG_SEED) --threads $(ATPG_THREADS) \
+  $(if $(ATPG_ABORT_PASS),--abort-pass-conflicts $(ATPG_ABORT_PASS)) $(ATPG_ARGS)
 
-$(ATPG_DIR)/faults.tsv: $(ATPG_ENGINE) $(ATPG_DIR)/model.txt $(ATPG_DIR)/masks.tsv
+# The run follows the content of the model and masks, the engine's sources and the arguments,
+# not the dates of the files, which a rebuilt model of the same content would renew.
+$(ATPG_DIR)/generate.hash: $(ATPG_ENGINE) $(ATPG_DIR)/model.txt $(ATPG_DIR)/masks.tsv FORCE
+	$(call content_hash,$(ATPG_DIR)/bin/sources.hash $(ATPG_DIR)/model.txt $(ATPG_DIR)/masks.tsv,$(strip $(ATPG_GENERATE_ARGS)))
+
+$(ATPG_DIR)/faults.tsv: $(ATPG_DIR)/generate.hash | $(ATPG_ENGINE) $(ATPG_DIR)/model.txt $(ATPG_DIR)/masks.tsv
 	$(ATPG_ENGINE) --model $(ATPG_DIR)/model.txt --masks $(ATPG_DIR)/masks.tsv \
-	  --patterns $(ATPG_DIR)/patterns.txt --faults $@.new --classes $(ATPG_CLASSES) \
-	  --seed $(ATPG_SEED) --threads $(ATPG_THREADS) $(if $(ATPG_ABORT_PASS),--abort-pass-conflicts $(ATPG_ABORT_PASS)) \
-	  $(ATPG_ARGS) > $(ATPG_DIR)/generate.log 2>&1 \
+	  --patterns $(ATPG_DIR)/patterns.txt --faults $@.new $(ATPG_GENERATE_ARGS) > $(ATPG_DIR)/generate.log 2>&1 \
 	  || { tail -n 30 $(ATPG_DIR)/generate.log; exit 1; }
 	@mv $@.new $@
 
@@ -186,18 +212,22 @@ atpg-ci:
 # Every check of the patterns on the ECO layout's netlist, each run even when one before it
 # fails: coverage and targets, the simulations, planted faults, proofs and capture power,
 # and the bad case of each.
-# Release 1.2's patterns have no two-cycle path and no clock credit, so they keep their own list.
+# Release 1.2's patterns have no two-cycle path and no clock credit, so they keep their own
+# list, and so does release 1.3.
 RELEASE12_CHECKS = atpg-report atpg-report-bad atpg-masks-bad \
   patterns-sim-parallel patterns-sim-serial patterns-sim-random patterns-sim-bad \
   check-planted-faults check-planted-faults-bad check-fault-proofs check-fault-proofs-bad \
   check-launch-power check-capture-power-bad check-capture-ir-bad
 
-ATPG_CHECKS ?= check-planted-clock-faults atpg-report atpg-report-bad atpg-masks-bad atpg-masks-through-bad \
+RELEASE13_CHECKS = check-planted-clock-faults atpg-report atpg-report-bad atpg-masks-bad atpg-masks-through-bad \
   patterns-sim-parallel patterns-sim-serial patterns-sim-random patterns-sim-bad \
   patterns-sim-stale patterns-sim-stale-bad \
   check-planted-faults check-planted-faults-bad check-planted-clock-faults-bad \
   check-fault-proofs check-fault-proofs-bad \
   check-launch-power check-capture-power-bad check-capture-ir-bad
+
+# Release 1.4 adds the bad cases of the held masks, the driven inputs and the spare list.
+ATPG_CHECKS ?= $(RELEASE13_CHECKS) atpg-masks-endpoint-bad atpg-stil-driven-bad atpg-model-spares-bad
 
 # LAUNCH POWER
 # Patterns over 1.25 times the workload's flop toggles a cycle pass only when the static IR run

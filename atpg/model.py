@@ -618,13 +618,23 @@ class Model:
             self.clocknets.add(path_net)
         return port, total
 
-    def trace_clocks(self):
+    def trace_clocks(self, spares=()):
+        # A listed spare flop whose clock pin is a constant of the tie cells never changes state
+        # in a pattern, so it needs no domain and no chain.
         memo = {}
         self.clocknets = set()
         self.domains = {}
         self.gates = 0
+        self.constant_clocked = []
+        tied = self.constants({}) if spares else None
         for number, (name, cell, _) in enumerate(self.instances):
             if cell.cls in ("comb", "tie"):
+                continue
+            if name in spares and cell.cls in SEQUENTIAL:
+                nets = [self.pin_net(number, pin) for pin in cell.clocks]
+                if any(net is None or tied[net] is None for net in nets):
+                    raise Failure(f"the spare flop {name} has a clock that is not tied")
+                self.constant_clocked.append(name)
                 continue
             found = set()
             for pin in cell.clocks:
@@ -832,6 +842,56 @@ class Model:
         return cell.functions[cell.outputs[0]].follows(values)
 
 
+# SPARE LIST
+def read_spares(path):
+    spares = {}
+    with open(path, newline="") as file:
+        reader = csv.DictReader(file, delimiter="\t")
+        needed = {"instance", "cell", "x", "y"}
+        if not reader.fieldnames or not needed <= set(reader.fieldnames):
+            raise Failure(f"{path}: the header lacks {', '.join(sorted(needed))}")
+        for line, row in enumerate(reader, start=2):
+            name = (row["instance"] or "").replace("\\", "")
+            try:
+                float(row["x"])
+                float(row["y"])
+            except (TypeError, ValueError):
+                raise Failure(f"{path} line {line}: cannot read {row}")
+            if not name or not row["cell"]:
+                raise Failure(f"{path} line {line}: cannot read {row}")
+            if name in spares:
+                raise Failure(f"{path} line {line}: {name} is listed twice")
+            spares[name] = row["cell"]
+    return spares
+
+
+# A spare's faults count as unused only while it drives nothing but other spares.
+def compare_spares(model, spares):
+    problems = []
+    listed = {}
+    for number, (name, cell, nets) in enumerate(model.instances):
+        if name in spares:
+            listed[name] = number
+            if cell.name != spares[name]:
+                problems.append(f"the spare list gives {name} as {spares[name]}, the netlist as {cell.name}")
+    master = {name: master for name, master, _ in model.netlist.instances}
+    for name in spares:
+        if name not in listed:
+            problems.append(f"the spare list names {name}, which the netlist lacks"
+                            + (f" ({master[name]} is a physical cell)" if name in master else ""))
+    for name, number in listed.items():
+        _, cell, nets = model.instances[number]
+        for (pin, direction), net in zip(cell.pins, nets):
+            if direction != "out" or net is None:
+                continue
+            for end in model.loads[net]:
+                if end[0] == "port" or model.instances[end[0]][0] not in spares:
+                    problems.append(f"the spare {name} drives {model.describe(end)}, which is not a listed spare")
+                elif cell.cls in SEQUENTIAL:
+                    problems.append(f"the spare flop {name} drives {model.describe(end)}")
+    return problems
+
+
 # CHAIN ORDER FILE
 def read_chain_file(path):
     rows = collections.defaultdict(list)
@@ -870,6 +930,9 @@ def compare_chains(model, rows):
                                 f"{row_kind} {row_name} at position {row_position}, the netlist has "
                                 f"{kind} {name} at position {position}")
                 break
+            if name not in model.domains:
+                problems.append(f"chain {chain} position {row_position}: {name} has no clock domain")
+                break
             port, edge = model.domains[name]
             # A lockup row carries the domain of the flop before it, so only its clock is compared.
             if kind == "flop" and row_domain != f"{port} {edge}":
@@ -906,7 +969,7 @@ def port_role(bit, direction, driven=()):
     return "free"
 
 
-def write_model(model, path, top, driven=()):
+def write_model(model, path, top, driven=(), spares=()):
     temporary = f"{path}.tmp{os.getpid()}"
     with open(temporary, "w") as out:
         write = out.write
@@ -938,6 +1001,9 @@ def write_model(model, path, top, driven=()):
                 write(f"domain {name} {' '.join(model.domains[name])}\n")
         for name, (role, macro) in sorted(model.controls.items()):
             write(f"control {name} {role}{'' if macro is None else ' ' + macro}\n")
+        for name, _, _ in model.instances:
+            if name in spares:
+                write(f"spare {name}\n")
         for chain in range(CHAINS):
             cells = model.chains[chain]
             write(f"chain {chain} {sum(kind == 'flop' for _, kind, _, _ in cells)} scan_in[{chain}] scan_out[{chain}]\n")
@@ -962,6 +1028,7 @@ class ModelFile:
         self.chains = {}                      # chain -> (length, scan_in, scan_out)
         self.controls = {}                    # control flop -> (hold or bypass, macro or None)
         self.scancells = collections.defaultdict(list)
+        self.spares = set()
         with open(path) as file:
             for line_number, line in enumerate(file, start=1):
                 fields = line.split()
@@ -1003,6 +1070,10 @@ class ModelFile:
         elif key == "scancell":
             self.scancells[int(fields[1])].append((int(fields[2]), fields[3], fields[4], int(fields[5]),
                                                    int(fields[6])))
+        elif key == "spare":
+            if len(fields) != 2:
+                raise ValueError(f"spare record {' '.join(fields[1:])}")
+            self.spares.add(fields[1])
         elif key == "count":
             self.counts[fields[1]] = int(fields[2])
         elif key not in ("design", "end"):
@@ -1121,13 +1192,15 @@ def main():
     parser.add_argument("--liberty", nargs="+", help="standard-cell Liberty (default: the TT files of checks/scenes.py)")
     parser.add_argument("--macro-liberty", nargs="+", help="macro Liberty (default: the platform's <macro>.lib)")
     parser.add_argument("--driven", default="", help="comma-separated inputs the tester drives through the capture (tms)")
+    parser.add_argument("--spares", help="spare cell list (instance, cell, x, y): flops with tied clocks, faults unused")
     arguments = parser.parse_args()
     driven = [bit for bit in arguments.driven.split(",") if bit]
     start = time.time()
     try:
-        for path in (arguments.netlist, arguments.chains):
+        for path in (arguments.netlist, arguments.chains) + ((arguments.spares,) if arguments.spares else ()):
             if not os.path.exists(path):
                 raise Failure(f"{path} is missing")
+        spares = read_spares(arguments.spares) if arguments.spares else {}
         netlist = Netlist(arguments.netlist, arguments.top)
         inputs = {name for name, direction, span in netlist.ports if direction == "in" and span is None}
         for bit in driven:
@@ -1156,7 +1229,7 @@ def main():
 
         # trace
         model = Model(netlist, types)
-        model.trace_clocks()
+        model.trace_clocks(spares)
         shift = model.constants({"test_mode": 1, "scan_en": 1})
         capture = model.constants({"test_mode": 1})
         model.trace_chains(shift)
@@ -1164,9 +1237,13 @@ def main():
 
         # checks
         problems = compare_chains(model, read_chain_file(arguments.chains))
+        if arguments.spares:
+            problems += compare_spares(model, spares)
         on_chain = {name for cells in model.chains.values() for name, _, _, _ in cells}
         for number, (name, cell, _) in enumerate(model.instances):
-            if cell.cls in SEQUENTIAL and name not in on_chain:
+            if name in spares and name in on_chain:
+                problems.append(f"the spare flop {name} is on a chain")
+            elif cell.cls in SEQUENTIAL and name not in on_chain and name not in model.constant_clocked:
                 problems.append(f"the {cell.cls} {name} is on no chain")
             if cell.cls == "icg":
                 enable = model.pin_net(number, "SE")
@@ -1178,7 +1255,7 @@ def main():
             for problem in problems[1:20]:
                 print(f"model: {problem}")
             raise Failure(problems[0] + (f" ({len(problems) - 1} more above)" if len(problems) > 1 else ""))
-        write_model(model, arguments.out, arguments.top, driven)
+        write_model(model, arguments.out, arguments.top, driven, spares)
     except (Failure, KeyError, ValueError, OSError) as error:
         print(f"model: FAIL ({error})")
         return 1
@@ -1186,6 +1263,9 @@ def main():
     summary(model, shift, capture)
     if driven:
         print(f"driven inputs, one value a pattern: {', '.join(driven)}")
+    if arguments.spares:
+        print(f"spares: {len(spares)} cells listed, {len(model.constant_clocked)} of them flops with tied clocks; "
+              f"every fault on them counts as UD unused")
     print(f"model: PASS ({arguments.out} written in {time.time() - start:.1f} s)")
     return 0
 

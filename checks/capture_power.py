@@ -8,7 +8,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import liberty
-from plant_faults import Failure, NetlistText, Stil, escaped
+from plant_faults import Failure, NetlistText, Stil, escaped, read_spares
 
 
 # PATTERN TOGGLES
@@ -304,12 +304,16 @@ def main():
     parser.add_argument("--run-patterns", required=True, help="command that runs the pattern testbench with the launch monitor")
     parser.add_argument("--spot", type=int, default=6, help="patterns checked besides the worst of each class")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--spares", help="spare cell list; its flops have tied clocks and are on no chain")
     arguments = parser.parse_args()
 
     try:
         patterns = read_patterns(arguments.patterns)
         netlist = NetlistText(arguments.netlist, arguments.top)
         registers = flops(netlist, arguments.liberty)
+        if arguments.spares:
+            spares = read_spares(arguments.spares)
+            registers = [register for register in registers if register[0] not in spares]
         if not registers:
             raise Failure(f"{arguments.netlist} holds no flop")
         os.makedirs(arguments.work, exist_ok=True)

@@ -54,6 +54,20 @@ def read_faults(path):
     return faults
 
 
+# SPARE LIST
+def read_spares(path):
+    if not path:
+        return {}
+    sys.path.insert(0, os.path.join(os.path.dirname(HERE), "atpg"))
+    import model
+    if not os.path.exists(path):
+        raise Failure(f"spare list {path} is missing")
+    try:
+        return model.read_spares(path)
+    except model.Failure as error:
+        raise Failure(str(error))
+
+
 # NETLIST TEXT
 # Faults are planted by editing the netlist as text, so that every other line stays as the
 # layout wrote it.
@@ -433,7 +447,7 @@ CLOCK_CLASSES = ("stuck", "transition", "macro")
 CREDITED = ("DS", "DI")
 
 
-def load_model(path, top):
+def load_model(path, top, spares=()):
     sys.path.insert(0, os.path.join(os.path.dirname(HERE), "atpg"))
     import model
     import scenes
@@ -455,7 +469,7 @@ def load_model(path, top):
         types[name] = model.classify(name, cell, {})
     try:
         design = model.Model(netlist, types)
-        design.trace_clocks()
+        design.trace_clocks(spares)
     except model.Failure as error:
         raise Failure(str(error))
     return design
@@ -559,7 +573,7 @@ def clock_main(arguments, started):
             os.makedirs(os.path.join(arguments.work, folder), exist_ok=True)
         faults = read_faults(arguments.faults)
         stil = Stil(arguments.stil)
-        design = load_model(arguments.netlist, arguments.top)
+        design = load_model(arguments.netlist, arguments.top, read_spares(arguments.spares))
         sites = clock_sites(design)
         if not sites:
             raise Failure(f"{arguments.netlist} has no clock-network pins")
@@ -845,6 +859,7 @@ def main():
     parser.add_argument("--clock-patterns", type=int, default=200, help="patterns run of each class and clock")
     parser.add_argument("--list-length", type=int, default=200, help="clock-fault runs in one simulator process")
     parser.add_argument("--table", help="result of every clock-fault run")
+    parser.add_argument("--spares", help="spare cell list of the netlist; no fault is planted on its cells")
     arguments = parser.parse_args()
     started = time.time()
     if arguments.clock_faults:
@@ -860,6 +875,13 @@ def main():
         for folder in ("runs", "stil"):
             os.makedirs(os.path.join(arguments.work, folder), exist_ok=True)
         faults = read_faults(arguments.faults)
+        spares = read_spares(arguments.spares)
+        credited = [fault for fault in faults if fault["instance"] in spares and fault["class"] != "UD"]
+        if credited:
+            raise Failure(f"{len(credited)} faults on listed spares are not UD, {credited[0]['id']} "
+                          f"{credited[0]['model']} at {credited[0]['instance']}/{credited[0]['pin']} "
+                          f"({credited[0]['class']}) first")
+        faults = [fault for fault in faults if fault["instance"] not in spares]
         stil = Stil(arguments.stil)
         chosen, available = sample(faults, stil, arguments.count, arguments.seed, arguments.share_cells, arguments.share)
         if arguments.share_cells:

@@ -49,18 +49,19 @@ eco2-image: $(ECO2_LAYOUT)/final.png
 .PHONY: eco2-layout eco2-image
 
 # PRODUCTION PATTERNS
-# From release 1.3 on, the patterns are generated from this ECO's views. Release 1.2's come
-# from release 1.1's views with release 1.2's generator settings: no compaction, and the
-# solver limits of that release. Its two coverage misses are recorded with it, and the
-# pending list now holds release 1.3's, so its report does not judge the targets.
-ATPG_DIR ?= $(ECO2_DIR)/atpg
-ATPG_NETLIST ?= $(ECO2_DIR)/views/ragwort_dbp.v
-ATPG_CHAINS ?= $(ECO2_DIR)/views/ragwort_dbp.scan_chains.tsv
-CAPTURE_IR_CONFIG ?= $(ECO2_CAPTURE_CONFIG)
-CAPTURE_IR_DESIGN ?= $(ECO2_DESIGN)
-POWER_DESIGN ?= $(ECO2_DESIGN)
+# Release 1.3's patterns come from this ECO's views, with the generator's settings of that
+# release: crossing endpoints masked, no driven input, no spare list, no abort pass and four
+# threads. Release 1.2's come from release 1.1's views with release 1.2's settings: no
+# compaction, and the solver limits of that release. Its two coverage misses are recorded with
+# it, and the pending list holds a later release's, so its report does not judge the targets.
+# The defaults of the current release are set in observe_layout.mk.
+RELEASE13_ATPG = ATPG_DIR=$(ECO2_DIR)/atpg ATPG_NETLIST=$(ECO2_DIR)/views/ragwort_dbp.v \
+  ATPG_CHAINS=$(ECO2_DIR)/views/ragwort_dbp.scan_chains.tsv ATPG_SPARES= ATPG_MASKS_CROSSING=masked \
+  ATPG_DRIVEN= ATPG_ABORT_PASS= ATPG_THREADS=4 ATPG_ARGS= ATPG_REPORT_ARGS= \
+  CAPTURE_IR_CONFIG=$(ECO2_CAPTURE_CONFIG) CAPTURE_IR_DESIGN=$(ECO2_DESIGN) POWER_DESIGN=$(ECO2_DESIGN)
 RELEASE12_ATPG = ATPG_DIR=$(ECO_DIR)/atpg ATPG_NETLIST=$(ECO_DIR)/views/ragwort_dbp.v \
-  ATPG_CHAINS=$(ECO_DIR)/views/ragwort_dbp.scan_chains.tsv \
+  ATPG_CHAINS=$(ECO_DIR)/views/ragwort_dbp.scan_chains.tsv ATPG_SPARES= ATPG_MASKS_CROSSING=masked \
+  ATPG_DRIVEN= ATPG_ABORT_PASS= \
   ATPG_ARGS="--no-compaction --macro-conflicts 300 --transition-attempts 60000" \
   ATPG_REPORT_ARGS=--no-targets CAPTURE_IR_CONFIG=signoff/ragwort_dbp_eco_capture.toml \
   CAPTURE_IR_DESIGN=$(ECO_DESIGN) POWER_DESIGN=$(ECO_DESIGN)

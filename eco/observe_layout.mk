@@ -61,13 +61,32 @@ ECO3_MAKE = $(MAKE) --no-print-directory VIEW_LAYOUT_DIR=$(ECO3_LAYOUT) VIEW_DIR
 eco3-checks: eco3-layout
 	$(ECO3_MAKE) checks
 
-# The hand-off views of release 1.4 carry the chain order file of its stitch and the list of
-# spare cells, which a metal fix starts from.
+# The hand-off views of release 1.4 carry the chain order file of its stitch, the production
+# patterns in STIL and the list of spare cells, which a metal fix starts from.
 eco3-views: eco3-layout
 	$(ECO3_MAKE) views
 	cp $(ECO3_LAYOUT)/reports/spare_cells.tsv $(ECO3_DIR)/views/ragwort_dbp.spare_cells.tsv
+	$(MAKE) --no-print-directory atpg-stil
+	cp $(ATPG_STIL) $(ECO3_DIR)/views/
 
 .PHONY: eco3-checks eco3-views
+
+# PRODUCTION PATTERNS
+# From release 1.4 on, the patterns are generated from this ECO's views and its spare list,
+# with the crossing endpoints that are timed at their own clock's period unmasked, tms held by
+# the tester through each capture and a second pass at 2,000 conflicts on the aborted targets.
+# Release 1.3's settings are in RELEASE13_ATPG.
+ATPG_DIR ?= $(ECO3_DIR)/atpg
+ATPG_NETLIST ?= $(ECO3_DIR)/views/ragwort_dbp.v
+ATPG_CHAINS ?= $(ECO3_DIR)/views/ragwort_dbp.scan_chains.tsv
+ATPG_SPARES ?= $(ECO3_DIR)/views/ragwort_dbp.spare_cells.tsv
+ATPG_MASKS_CROSSING ?= held
+ATPG_DRIVEN ?= tms
+ATPG_ABORT_PASS ?= 2000
+ATPG_THREADS ?= 8
+CAPTURE_IR_CONFIG ?= $(ECO3_CAPTURE_CONFIG)
+CAPTURE_IR_DESIGN ?= $(ECO3_DESIGN)
+POWER_DESIGN ?= $(ECO3_DESIGN)
 
 # FROZEN EXCEPTIONS
 # The exceptions of the sign-off's [frozen] table, from the ECO stage's cell report. The check

@@ -342,6 +342,10 @@ void classify_faults(const Model &m, FaultList &list, std::vector<std::string> &
         int net = inst.nets[f.pin];
         bool stuck = f.model <= SA1;
         auto set = [&](int cls, int cause) { f.cls = cls, f.cause = cause; };
+        if (m.spare_count && m.spare[f.instance]) {
+            set(UD, UNUSED);
+            continue;
+        }
         if (net < 0) {
             set(UD, UNUSED);
             continue;

@@ -195,6 +195,7 @@ void read_model(const std::string &path, Model &m)
     std::vector<std::pair<std::string, std::string>> domain_lines;
     std::vector<std::vector<std::string>> scancells;
     std::vector<std::vector<std::string>> control_lines;
+    std::vector<std::string> spare_lines;
     std::map<std::string, int> net_by_name;
     bool ended = false;
     int line_number = 0;
@@ -311,6 +312,11 @@ void read_model(const std::string &path, Model &m)
             if (fields.size() < 2 || (fields[1] != "hold" && fields[1] != "bypass") || (fields[1] == "bypass") != (fields.size() == 3))
                 throw std::runtime_error("unparsed control line " + std::to_string(line_number) + ": " + line);
             control_lines.push_back(fields);
+        } else if (key == "spare") {
+            std::string name, rest;
+            s >> name;
+            if (name.empty() || (s >> rest)) throw std::runtime_error("unparsed spare line " + std::to_string(line_number) + ": " + line);
+            spare_lines.push_back(name);
         } else if (key == "end") {
             ended = true;
         } else {
@@ -370,6 +376,17 @@ void read_model(const std::string &path, Model &m)
         }
     }
 
+    // Spare cells. A spare flop's clock is tied, so it holds one unknown value through every
+    // pattern and is left out of the flops; its outputs drive nothing.
+    m.spare.assign(m.instances.size(), false);
+    for (const std::string &name : spare_lines) {
+        auto it = m.instance_index.find(name);
+        if (it == m.instance_index.end()) throw std::runtime_error("spare record for unknown instance " + name);
+        if (m.spare[it->second]) throw std::runtime_error("spare record repeated for " + name);
+        m.spare[it->second] = true;
+        m.spare_count++;
+    }
+
     // Flops and macros
     for (auto &d : domain_lines) {
         auto it = m.instance_index.find(d.first);
@@ -381,7 +398,11 @@ void read_model(const std::string &path, Model &m)
     for (size_t i = 0; i < m.instances.size(); i++) {
         const Instance &inst = m.instances[i];
         const CellType &t = m.types[inst.type];
-        if (t.cls == CellClass::sdff_rise || t.cls == CellClass::sdff_fall || t.cls == CellClass::dff_asr) {
+        if ((t.cls == CellClass::sdff_rise || t.cls == CellClass::sdff_fall || t.cls == CellClass::dff_asr) && m.spare[i]) {
+            if (m.domains.count(inst.name)) throw std::runtime_error("spare flop " + inst.name + " has a clock domain");
+            for (size_t p = 0; p < t.pins.size(); p++)
+                if (t.output[p] && inst.nets[p] >= 0) m.driver_instance[inst.nets[p]] = -1;
+        } else if (t.cls == CellClass::sdff_rise || t.cls == CellClass::sdff_fall || t.cls == CellClass::dff_asr) {
             Flop f;
             f.instance = (int)i;
             f.state_net = inst.nets[t.pin("QN")];

@@ -165,6 +165,8 @@ struct Model {
     int rst_net = -1, reg_rst_net = -1, test_mode_net = -1, scan_en_net = -1;
     std::vector<int> driven_ports;  // inputs held at one value a pattern, as the resets are
     std::vector<int> bypass_flop;  // per macro, -1 without a bypass
+    std::vector<bool> spare;       // per instance, listed spare cells: constant-clocked flops, faults unused
+    int spare_count = 0;
 
     // Multicycle paths: input pins that may be read at a pulse only when the net did not change
     // at the pulse before, bit per pin of each instance
