@@ -469,12 +469,12 @@ The plan was reviewed before design work by readers who had no part in it, a sec
      - moderate
      - The ECO keeps at least 5 ps of hold at FF as a goal of its sign-off configuration.
      - the ECO's sign-off goals
-     - open
+     - passed (+9.7 ps)
    * - R77
      - The own clock check reads 73.3 ps of skew against 80 ps, and its earliest and latest sinks lie by the macros where the new flops go. In release 1.3 two flops a leaf broke the clock slew limit and the macro's own net reached 98 ps.
      - moderate
      - The bound gives the new flops for each clock leaf and a skew budget for each, before the ECO is drawn.
      - the own clock check on the release 1.4 layout
-     - open
+     - passed (79.6 ps, 0.4 ps of margin)
 
 The protocol models (*Ragwort-DBP plan*, section Protocol models) cover R2, R3, R4, R6, R21 and R22 as well. They have run. Neither finds a counterexample on the rules as written, and undoing each of those fixes gives one.

@@ -27,16 +27,16 @@ VSS  ground M9    19, at 7.48 + 6 *i* (*i* = 0..18)  6.471 to 185.769
 
 The M8 straps of both rails run east to west at the same 6.0 um pitch and are pins too. The ``ragwort_dbp.lef`` of the views gives their exact places.
 
-The interface budgets count from the mean arrival of ``clk`` at the block's own registers, so the parent's tree must reach the ``clk`` pin earlier than the neighbours' flops by the block's insertion delay. The figures below are from the release 1.0 run (*Sign-off record 6*), and the release 1.1 ECO gave the same (*Ragwort-DBP layout ECO of release 1.1*).
+The interface budgets count from the mean arrival of ``clk`` at the block's own registers, so the parent's tree must reach the ``clk`` pin earlier than the neighbours' flops by the block's insertion delay. The figures below are from the release 1.4 layout (*Ragwort-DBP last base-layer ECO of release 1.4*, its recorded sign-off run). Release 1.0 had 200 ps, 246 ps, 41 ps and 58 ps.
 
 ===================================== ======= ====================================
 Figure                                Value   Measured by
 ===================================== ======= ====================================
-``clk`` insertion, mean               200 ps  sign-off
-``clk`` insertion, latest pin         246 ps  the project's clock check at SS, with
+``clk`` insertion, mean               206 ps  sign-off
+``clk`` insertion, latest pin         273 ps  the project's clock check at SS, with
                                               the macro clock pins
-``clk`` skew                          41 ps   sign-off
-``clk`` skew with the macro pins      58 ps   the project's clock check at SS
+``clk`` skew                          61 ps   sign-off
+``clk`` skew with the macro pins      80 ps   the project's clock check at SS
 ===================================== ======= ====================================
 
 The limits are 350 ps of insertion and 80 ps of skew. The SS timing model also gives the clock tree path of each clock pin (``min_clock_tree_path`` and ``max_clock_tree_path``) against the input slew, for a parent tool that balances from the model. The reset lengths and the order at power-up are given under Resets.
@@ -72,20 +72,20 @@ TAP chain
 
 The tester drives all 64 TAPs as one daisy chain. ``tdo`` changes on the falling edge of ``tck`` and the next TAP samples ``tdi`` on the rising edge, so one hop of the chain is a half-cycle path of 10 ns at 50 MHz. The hop must hold the block's clock-to-``tdo``, the wire and any buffer between the two blocks, the next block's ``tdi`` setup, and the ``tck`` skew between the two blocks.
 
-The figures below are measured from the ``tck`` edge at the block's own pin, with extracted wires and 5% OCV and no clock uncertainty, by ``make views`` in the release 1.0 run (*Sign-off record 6*). The views of the release 1.1 ECO gave the same figures. Each is the worse of the SS and FF corners.
+The figures below are measured from the ``tck`` edge at the block's own pin, with extracted wires and 5% OCV and no clock uncertainty, by ``make eco3-views`` on the release 1.4 layout. Release 1.0's views gave 451 ps and 202 ps for clock-to-``tdo``. Each is the worse of the SS and FF corners.
 
 =========================================== ========== ========
 Figure                                      Value      Corner
 =========================================== ========== ========
-clock-to-``tdo``, latest                    451 ps     SS
-clock-to-``tdo``, earliest                  202 ps     FF
-``tdi`` setup to the rising edge            80 ps      SS
-``tdi`` hold after the rising edge          125 ps     SS
-``tms`` setup to the rising edge            245 ps     SS
+clock-to-``tdo``, latest                    488 ps     SS
+clock-to-``tdo``, earliest                  219 ps     FF
+``tdi`` setup to the rising edge            77 ps      SS
+``tdi`` hold after the rising edge          127 ps     SS
+``tms`` setup to the rising edge            247 ps     SS
 ``tms`` hold after the rising edge          115 ps     SS
 =========================================== ========== ========
 
-A hop between two blocks therefore takes 0.53 ns of the 10 ns before wire, buffers and ``tck`` skew. Hold has nearly the half cycle to spare, since ``tdo`` changes next about 10 ns after the rising edge that the next TAP samples on.
+A hop between two blocks therefore takes 0.57 ns of the 10 ns before wire, buffers and ``tck`` skew. Hold has nearly the half cycle to spare, since ``tdo`` changes next about 10 ns after the rising edge that the next TAP samples on.
 
 The IDCODE manufacturer field is the top-level parameter MANUFACTURER. It is fixed when the hard block is synthesized, so integration must give its code before the block is built for the die. The released views are built with the default of 0, and every instance shares the part number 0xDB01.
 
@@ -138,7 +138,11 @@ The chains and their order file, the BIST runs, the TAP instructions and the tes
 Production patterns
 ~~~~~~~~~~~~~~~~~~~
 
-The production patterns (``ragwort_dbp.stil`` in the views of release 1.3) are the same for every copy. They are generated with the functional inputs and ``tdi`` unknown in capture and every output masked, so a copy passes them whatever its neighbours do while they run. In test the die must drive these pins of every copy:
+The production patterns (``ragwort_dbp.stil`` in the views of release 1.4) are the same for every copy. They are generated with the functional inputs and ``tdi`` unknown in capture and every output masked, so a copy passes them whatever its neighbours do while they run.
+
+Release 1.4 adds a requirement on the die. The die drives ``tms`` and ``trst_n`` of all 64 copies from the tester. So ``tms`` becomes a driven input in capture, held from the last shift pulse and the same for every copy. ``trst_n`` is held at 1. ``tdi`` stays unknown, and ``tdo`` stays masked. Release 1.3's patterns left ``tms`` unknown, so a die program written for them may hold ``tms`` at 1, and a release 1.4 ``tck`` pattern that needs 0 would then fail on all 64 copies.
+
+In test the die must drive these pins of every copy:
 
 =============================== ================================================================
 Pin                             Drive
@@ -147,15 +151,17 @@ Pin                             Drive
 ``test_mode``                   1 for the whole pattern set
 ``scan_en``                     1 in shift, 0 in capture
 ``rst_n``, ``reg_rst_n``        the value that each pattern gives, held through its capture
+``tms``                         the value that each pattern gives, set before its load and held
+                                through its capture
 ``trst_n``                      1
 ``scan_in[15:0]``               the pattern data
 =============================== ================================================================
 
-The patterns also load the test point flops of release 1.3 (the input hold, the eight bypass flops and the observation flops) through the chains, so the die drives nothing more for them. The die's own patterns, which take the neighbours in, must load the input hold and the eight bypass flops with 0. The block then behaves in capture as release 1.2 did, with its port registers taking the ports and its macros returning their reads. With ``test_mode`` at 0 the nine flops clear at the first ``clk`` edge.
+The patterns also load the test point flops of release 1.3 (the input hold, the eight bypass flops and the observation flops) and the observation flops of release 1.4 through the chains, so the die drives nothing more for them. The die's own patterns, which take the neighbours in, must load the input hold and the eight bypass flops with 0. The block then behaves in capture as release 1.2 did, with its port registers taking the ports and its macros returning their reads. With ``test_mode`` at 0 the nine flops clear at the first ``clk`` edge.
 
-Every other input may be left to the neighbours, and every output but ``scan_out[15:0]`` is free. The die can therefore broadcast one ``scan_in`` bus and the controls to all 64 copies and compare each copy's ``scan_out`` with the same expected data, or load them in groups. One copy's patterns take the tester cycles given in *Ragwort-DBP test and debug*, section Production patterns.
+Every other input may be left to the neighbours, and every output but ``scan_out[15:0]`` is free. The die can therefore broadcast one ``scan_in`` bus and the controls, ``tms`` among them, to all 64 copies and compare each copy's ``scan_out`` with the same expected data, or load them in groups. One copy's patterns take the tester cycles given in *Ragwort-DBP test and debug*, section Production patterns.
 
-One copy's capture power is 83.1 mW in the launch cycle of the worst pattern (3,010 flops toggling, 4.26 times the workload's average), and its static drop is 2.13% against the block's 2.4% share (*Ragwort-DBP production patterns of release 1.3*). Both rest on the SRAMs' power estimates, so they are estimates. The block's grid and the bumps above it are sized for 1.25 times the sustained workload, 90.3 mW a copy (72.2 mW measured). The worst capture stays under that, so all 64 copies may capture at once on the broadcast ``scan_in`` bus as far as each copy's own grid and bumps go. The die's package and its own grid above the blocks then carry 64 times 83.1 mW, 5.3 W, against the 5.8 W of 64 copies at 1.25 times the workload, which the die's supply must allow for. A die that budgets less must capture in groups, for example two groups of 32.
+With release 1.3's patterns, one copy's capture power is 83.1 mW in the launch cycle of the worst pattern (3,010 flops toggling, 4.26 times the workload's average), and its static drop is 2.13% against the block's 2.4% share (*Ragwort-DBP production patterns of release 1.3*). Both rest on the SRAMs' power estimates, so they are estimates. The block's grid and the bumps above it are sized for 1.25 times the sustained workload, 90.3 mW a copy (72.2 mW measured). The worst capture stays under that, so all 64 copies may capture at once on the broadcast ``scan_in`` bus as far as each copy's own grid and bumps go. The die's package and its own grid above the blocks then carry 64 times 83.1 mW, 5.3 W, against the 5.8 W of 64 copies at 1.25 times the workload, which the die's supply must allow for. A die that budgets less must capture in groups, for example two groups of 32.
 
 Faults that only a port controls or observes form the boundary class. They lie on the paths from the functional inputs and ``tdi`` to the first flop or macro, and from the last flop or macro to the outputs and ``tdo``. The block's patterns do not test them, and the die's own patterns must cover them, with the L2, the mesh stop and the neighbouring copies in the loop. The count is given in the same section, and the list of sites is written by ``make atpg`` beside the coverage report.
 
@@ -174,10 +180,12 @@ A spare flop is on no chain, and its clock, data, scan enable and scan input are
 
 The chains hold n or n + 1 flops. Each spare flop that is put to use goes into a chain of n flops while one is left, so the chains stay within one flop of each other. Only when every chain holds n + 1 flops may the next one go into any chain. A change of the chains changes the chain order file and the patterns, which must be generated again from the changed netlist, and the change needs its own timing, equivalence and sign-off runs.
 
+Every spare put to use must also be taken out of ``ragwort_dbp.spare_cells.tsv``. The scan check and the pattern generator refuse a listed flop that is on a chain or whose clock is not tied, and the generator also refuses a listed cell that drives anything but another spare.
+
 Hand-off views
 --------------
 
-``make views`` writes the views of the final layout into ``build/views``, each corner in a session of its own:
+``make views`` writes the views of the final layout into ``build/views``, each corner in a session of its own. The views of release 1.4 are written by ``make eco3-views`` into ``build/eco3/views``, with the chain order file, the production patterns and the spare-cell list of that layout:
 
 ========================================= =============================================
 File                                      Contents
@@ -194,6 +202,9 @@ File                                      Contents
 ``ragwort_dbp.scan_chains.tsv``           order of every chain, with its lockup latches
 ``ragwort_dbp.stil``                      production patterns (ECO views only), see
                                           *Ragwort-DBP test and debug*
+``ragwort_dbp.spare_cells.tsv``           spare cells with their cell and place (release
+                                          1.4 on), see *Ragwort-DBP interface*, section
+                                          Views
 ``tap_SS.rpt``, ``tap_FF.rpt``            the TAP figures above
 ``ragwort_dbp.*.pins``                    pin order of the final layout, equal to ``views/``
 ========================================= =============================================

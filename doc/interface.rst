@@ -77,21 +77,38 @@ With ``test_mode`` at 1 and ``scan_en`` at 0 the clocks may run at their mission
 
 Release 1.3 adds test points that act only while ``test_mode`` is 1. They are scan flops on ``clk``, loaded by the chains like every other flop:
 
-=============================== ====== ==================================================================
-Register                        Flops  In capture, while set
-=============================== ====== ==================================================================
-``u_test_points.input_hold``    1      every register that takes a functional input keeps its scan
-                                       enable asserted, so it takes its chain neighbour's bit at each
-                                       pulse instead of the port
-``u_test_points.bypass[k]``     8      macro *k* returns its own write data (after the BIST input
-                                       multiplexer) in place of its read data, to every load
-``u_sram_tbl*.observe``,        112    each takes the parity of eight write data or write mask bits of
-``u_sram_smp*.g_observe.observe``      its macro at every ``clk`` edge, in every mode
-=============================== ====== ==================================================================
+================================= ====== ==================================================================
+Register                          Flops  In capture, while set
+================================= ====== ==================================================================
+``u_test_points.input_hold``      1      every register that takes a functional input keeps its scan
+                                         enable asserted, so it takes its chain neighbour's bit at each
+                                         pulse instead of the port
+``u_test_points.bypass[k]``       8      macro *k* returns its own write data (after the BIST input
+                                         multiplexer) in place of its read data, to every load
+``u_sram_tbl*.observe``,          112    each takes the parity of eight write data or write mask bits of
+``u_sram_smp*.g_observe.observe``        its macro at every ``clk`` edge, in every mode
+================================= ====== ==================================================================
 
 The bypass index *k* is 0 to 2 for the tables, 3 and 4 for the sampler macros, 5 and 6 for the demote data macros and 7 for the header macro. The input hold and the bypass flops load only while ``scan_en`` is 1. With ``test_mode`` at 1 and ``scan_en`` at 0 they keep their value through every pulse, and with ``test_mode`` at 0 they clear at the first ``clk`` edge, whatever ``rst_n`` does. ``tdi``, ``tms``, ``trst_n``, the clocks, the resets and the test controls are outside the input hold. The register that follows a synchronizer's first stage in its chain (``u_regs.u_port.transfer_addr[10]``) keeps the plain scan enable.
 
 In capture with a bypass flop set, the registers that its macro's read data reach take the word on that macro's write-data pins in place of the read word, so the outputs behind them show it one cycle later: ``mesh_flit`` shows the demote data macros' write words when bypass 5 or 6 is set, and ``dl_done_addr`` the header macro's write word when bypass 7 is set. With the input hold set, the port registers show their chain neighbours' bits, and the outputs driven from them follow. The die's own patterns must load all nine control flops with 0, and then the block behaves in capture as in release 1.2.
+
+Release 1.4 adds 100 observation flops on ``clk``. Like the observation flops of release 1.3, they load nothing in the block and are seen only through the scan chains, and each takes the parity of its sources at every ``clk`` edge, in every mode:
+
+================================================= ====== ================================================================
+Register                                          Flops  Parity of
+================================================= ====== ================================================================
+``u_match.g_group[g].u_group.snoop_observe``      8      the snoop match bits of the eight entries of match group *g*
+``u_mbist.u_E.u_check.compare_observe[g]``        80     bits 16 *g* to 16 *g* + 15 of engine E's read word XOR its
+                                                         expected word (4 groups for each table and the header, 16 for
+                                                         each sampler and demote data macro)
+``u_sram_tbl*.control_observe[1:0]``,             8      bit 0, the read address and read enable, and bit 1, the write
+``u_sram_hdr.control_observe[1:0]``                      address and write enable, at the macro's pins
+``u_sram_smp*.control_observe``,                  4      the address, write enable and chip enable at the macro's pins
+``u_sram_dat*.control_observe``
+================================================= ====== ================================================================
+
+The engine E is one of ``tbl0``, ``tbl1``, ``tbl2``, ``smp0``, ``smp1``, ``dat0``, ``dat1`` and ``hdr``. The macro pins are taken after the BIST input multiplexer, so the control parities follow the BIST engine while it drives the macro. The new flops change no port or register that the neighbours see, and with ``test_mode`` and ``scan_en`` at 0 the routed netlist of release 1.4 is proved equal to that of release 1.3 (*Ragwort-DBP last base-layer ECO of release 1.4, first layout*).
 
 The flit carries the header in bits 63..0 (``dl_addr`` in 45..0, ``dl_meta`` in 63..46), ``dl_data[255:0]`` in 319..64 and ``dl_data[511:256]`` in 575..320.
 
@@ -281,3 +298,19 @@ Case                                Outcome
 access right after ``reg_rst_n``    the port waits until the ``clk`` side has finished the cut transfer, then
                                     serves the new request
 =================================== ================================================================================
+
+Views
+-----
+
+The block is handed off as views of its final layout, listed in *Ragwort-DBP integration notes*, section Hand-off views. The views of release 1.4 hold every file of release 1.3's views. The layout, the netlist, the parasitics, the timing models, the constraints of each mode and the TAP reports are written again from the release 1.4 layout. The abstract and the pin order stay as in release 1.3, because the ECO keeps the ports, pins, outline and power grid. The chain order file (``ragwort_dbp.scan_chains.tsv``) and the production patterns (``ragwort_dbp.stil``) are those of the release 1.4 chains, and are described in *Ragwort-DBP test and debug*.
+
+Release 1.4 also adds the spare-cell list ``ragwort_dbp.spare_cells.tsv``. The spares have no function and are not in the RTL, so no port or register shows them. The file is tab-separated, with one header line and one row for each of the 696 spare cells:
+
+============ ==========================================================================
+Column       Contents
+============ ==========================================================================
+``instance`` instance name in the final netlist, with the prefix ``spare_``
+``cell``     kit cell of the instance (``NAND2x1_ASAP7_75t_R``)
+``x``        placed location of the cell's lower-left corner from the block origin, in um
+``y``        the same in y
+============ ==========================================================================

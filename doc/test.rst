@@ -6,9 +6,9 @@ Ragwort-DBP is tested through its south edge. Full scan covers the logic in 16 c
 Scan
 ----
 
-The chains are stitched by the layout flow after placement, so only the final netlist (``ragwort_dbp.v`` of the hand-off views) contains them. In the RTL ``scan_out`` is held at 0. Patterns must therefore be generated from the netlist of the views together with its chain order file. Every flop of the block is on a chain, and the SRAM macros are left to BIST.
+The chains are stitched by the layout flow after placement, so only the final netlist (``ragwort_dbp.v`` of the hand-off views) contains them. In the RTL ``scan_out`` is held at 0. Patterns must therefore be generated from the netlist of the views together with its chain order file. Every flop of the block is on a chain but the spare flops of release 1.4 (see Spare cells below), and the SRAM macros are left to BIST.
 
-Falling-edge flops stand at the head of their chain, because the shift clocks rest low. Where a chain changes clock domain, a lockup latch (a DLL cell, transparent while its clock is low) follows the last flop of the old domain and takes that flop's clock. A chain shifts in as many cycles as it has flops, since the lockup latches add no cycle. The scan check of release 1.1 measured 319 to 320 shift cycles on chains of 319 to 320 flops (*Ragwort-DBP layout ECO of release 1.1*). Release 1.0 had 322 to 323, and the ECO took out 56 flops and passed 292 between neighbouring chains to keep them balanced.
+Falling-edge flops stand at the head of their chain, because the shift clocks rest low. Where a chain changes clock domain, a lockup latch (a DLL cell, transparent while its clock is low) follows the last flop of the old domain and takes that flop's clock. A chain shifts in as many cycles as it has flops, since the lockup latches add no cycle. The scan check of release 1.1 measured 319 to 320 shift cycles on chains of 319 to 320 flops (*Ragwort-DBP layout ECO of release 1.1*). Release 1.0 had 322 to 323, and the ECO took out 56 flops and passed 292 between neighbouring chains to keep them balanced. The first release 1.4 layout passes the scan check on chains of 333 to 334 flops, with its 58 spare flops off the chains (*Ragwort-DBP last base-layer ECO of release 1.4, first layout*).
 
 The kit's scan flops have only a QN output, which drives the next scan input, and the lockup latches and the scan port buffers do not invert. A chain with an odd number of flops therefore shows at ``scan_out`` the inverse of each bit shifted in, as the column Inverts of the chain table gives.
 
@@ -24,6 +24,8 @@ Setting                           Shift                          Capture
                                   phase, resting low             200 MHz, 50 MHz), capture on ``clk``
 ``rst_n``, ``reg_rst_n``          high                           synchronous inputs of their domains
 ``trst_n``                        high, no effect                no effect
+``tms``                           the pattern's value, set       held from the shift, the same for
+                                  before the load                every copy
 ================================= ============================== ======================================
 
 ``test_mode`` opens every clock gate, bypasses the two reset synchronizers and holds off the TAP's asynchronous clear (*Ragwort-DBP interface*, section Ports). In capture, ``rst_n`` and ``reg_rst_n`` therefore reach their flops as ordinary synchronous inputs, and ``trst_n`` cannot disturb the TAP flops on their chain. The scan flush simulation holds all three resets high.
@@ -48,22 +50,31 @@ Column       Contents
 
 Positions count flops only. A lockup row stands just before the flop that the latch feeds and carries that flop's position. Its domain is that of the flop before it, whose clock the latch takes. ``scan_in`` reaches the first flop through a buffer, and the last flop drives ``scan_out`` through a buffer.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.4 the layout holds 696 spare cells in 58 clusters for metal-only fixes (*Ragwort-DBP integration notes*, section Metal-only changes). They have no function and are not in the RTL. Every input of a spare is tied and every output is open, and the spare flop of each cluster is on no chain, with its clock tied low.
+
+The scan check and the generator's front end read the spare-cell list of the views (``ragwort_dbp.spare_cells.tsv``) and exempt exactly the listed cells. A listed flop may stay off the chains only while its clock is tied, and the front end takes that clock as a constant, so the flop needs no clock domain. Every fault of a listed spare is undetectable (UD, cause unused), so the spares lower fault coverage and leave test coverage as it is. The front end refuses a listed spare that drives anything but another spare. An unlisted flop on no chain still fails both (``make check-scan-spares-bad`` and ``make atpg-model-spares-bad``).
+
 Chains
 ~~~~~~
 
-The table below is written by ``make scan-table`` from the stitch report of a layout. It must be written again after every layout run, because the chains follow placement and change with the netlist. The present table comes from the release 1.1 ECO layout (``make scan-table LAYOUT_DIR=build/eco/layout``).
+The table below is written by ``make scan-table`` from the stitch report of a layout. It must be written again after every layout run, because the chains follow placement and change with the netlist. The present table comes from the release 1.4 layout (``make scan-table LAYOUT_DIR=build/eco3/layout``).
 
 .. include:: scan_chains.rst
 
 Production patterns
 -------------------
 
-The production patterns are generated by the project's own generator (``atpg/``) from the netlist and chain order file of the release 1.3 views, and ``make eco2-views`` writes them into those views as ``ragwort_dbp.stil`` (IEEE 1450). The same file serves every copy on the die. ``make atpg`` writes the fault list, the patterns and the coverage report into ``build/eco2/atpg``. Release 1.2's patterns, on the release 1.1 views, are still built by ``make eco-views`` into ``build/eco/atpg``. The figures below come from the runs named in *Ragwort-DBP production patterns of release 1.3* and, for release 1.2, *Ragwort-DBP production patterns of release 1.2*.
+The production patterns are generated by the project's own generator (``atpg/``) from the netlist, the chain order file and the spare-cell list of the release 1.4 views, and ``make eco3-views`` writes them into those views as ``ragwort_dbp.stil`` (IEEE 1450). The same file serves every copy on the die. ``make atpg`` writes the fault list, the patterns and the coverage report into ``build/eco3/atpg``.
+
+Release 1.4 generates them with three settings that release 1.3 did not use: the crossing masks of the held rule (``ATPG_MASKS_CROSSING=held``), ``tms`` driven (``ATPG_DRIVEN=tms``) and an abort pass at 2,000 conflicts (``ATPG_ABORT_PASS=2000``). It also plants every site of the clock network for the clock credit. Each is described below. Release 1.3's patterns, on the release 1.3 views and with that release's settings, are still built by ``make signoff-release13`` into ``build/eco2/atpg``, and release 1.2's, on the release 1.1 views, by ``make eco-views`` into ``build/eco/atpg``. The figures below are those of release 1.3 and release 1.2, from the runs named in *Ragwort-DBP production patterns of release 1.3* and *Ragwort-DBP production patterns of release 1.2*.
 
 Fault models
 ~~~~~~~~~~~~
 
-Every pin of every standard cell of the final netlist carries a stuck-at 0 and a stuck-at 1 fault, and a slow-to-rise and a slow-to-fall transition fault. Fill and tap cells carry none (285,788 fill and 2,647 tap cells, and no decap cells), and the faults inside the eight SRAM macros are left to BIST. The list has 214,666 faults of each model over 107,333 pins. Collapsing by the usual equivalence rules (a buffer's or inverter's input with its output, the controlling value at a gate's inputs with its output) leaves 162,422 stuck-at and 169,758 transition classes. Coverage is given on the uncollapsed list.
+Every pin of every standard cell of the final netlist carries a stuck-at 0 and a stuck-at 1 fault, and a slow-to-rise and a slow-to-fall transition fault. Fill and tap cells carry none, and the faults inside the eight SRAM macros are left to BIST. Release 1.2's list, on the release 1.1 netlist with 285,788 fill and 2,647 tap cells and no decap cells, had 214,666 faults of each model over 107,333 pins. Collapsing by the usual equivalence rules (a buffer's or inverter's input with its output, the controlling value at a gate's inputs with its output) left 162,422 stuck-at and 169,758 transition classes. Release 1.3's list has 237,236 faults of each model. Coverage is given on the uncollapsed list.
 
 Each fault ends in one class:
 
@@ -84,10 +95,12 @@ BD     boundary: only a port controls or observes the fault
 
 Test coverage is (DS + DI + PD / 2) / (all - UD), and fault coverage is (DS + DI) / all. The targets are judged over every fault but the boundary class. Every UD fault has a proof by the generator, and a sample of them is proved again by the equivalence checker (see Checks below). The constants of the test mode hide defects without lowering test coverage: the enables of the 94 clock gates, which ``test_mode`` holds open, are the main case, so both coverages are given.
 
+The stuck-at faults of the clock network are detected by implication, because the chain test fails on each of them. Its transition faults are outside the generator's model (ND, not_modelled) and are credited only from planted runs (``make check-planted-clock-faults``). Release 1.4 plants every site of the network on both edges. A site is the clock pin of a flop, the clock input or output of a clock gate, or a pin of a buffer or inverter of the tree. Each fault is planted alone as a gross delay of its edge and run with up to 200 patterns of each class of its clock, and a clock-network transition fault counts as detected (DI) only where its own planted fault fails the patterns. The clock pins of the lockup latches are not sites, so their transition faults stay ND. Release 1.3 planted 40 sampled sites of each kind and clock, and its clock credit below rests on those runs.
+
 Protocol
 ~~~~~~~~
 
-``test_mode`` is 1 for the whole set, and ``trst_n`` is 1. Each pattern loads the 16 chains at the 10 ns shift with ``scan_en`` at 1, drops ``scan_en`` for three dead cycles, applies its capture pulses and unloads while the next pattern loads. Every clock waveform rests low and returns to zero. The first pattern is the chain test, which shifts 0011 repeated through every chain.
+``test_mode`` is 1 for the whole set, and ``trst_n`` is 1. Each pattern sets ``tms`` to its own value in the vector before its load, loads the 16 chains at the 10 ns shift with ``scan_en`` at 1, drops ``scan_en`` for three dead cycles, applies its capture pulses and unloads while the next pattern loads. Every clock waveform rests low and returns to zero. The first pattern is the chain test, which shifts 0011 repeated through every chain.
 
 ============ =========== ============================================ =======================================
 Class        Clock       Capture pulses                               Credit
@@ -102,11 +115,15 @@ macro        ``clk``     one pulse in the 10 ns table to write a      both model
                          capture the read data
 ============ =========== ============================================ =======================================
 
-In capture the functional inputs, ``tdi`` and ``tms`` are unknown, and every output, ``tdo`` included, is masked. Only ``scan_out`` is strobed, during the next load. The inputs are held from the last shift pulse to the end of the capture, and no pattern pulses two clocks. A transition fault counts only at a chain flop of the pulsed clock. The 221 endpoints that the capture mode's constraints do not time at the clock's period (the crossings between ``clk``, ``reg_clk`` and ``tck``) are masked for that clock's transition and macro patterns (``flow/atpg_masks.tcl``). The lockup latches, the falling-edge flop at the head of chain 7 and the inverting chains are modelled as built.
+In capture the functional inputs and ``tdi`` are unknown, and every output, ``tdo`` included, is masked. Only ``scan_out`` is strobed, during the next load. ``tms`` is a driven input, like the resets, whose value the generator chooses for each pattern and the tester gives every copy (*Ragwort-DBP integration notes*, section Production patterns). Release 1.3 left ``tms`` unknown. Every input is held from the last shift pulse to the end of the capture, and no pattern pulses two clocks. A transition fault counts only at a chain flop of the pulsed clock. The lockup latches, the falling-edge flop at the head of chain 7 and the inverting chains are modelled as built.
+
+Since no pattern pulses two clocks, a register of another clock last changed at the last shift pulse and holds that value through the capture. An endpoint that such a register reaches (a crossing between ``clk``, ``reg_clk`` and ``tck``) is therefore unmasked where the capture constraints time that endpoint's paths from its own clock at the period. The masks script (``flow/atpg_masks.tcl``) requires the worst path to each crossing endpoint from its own clock to be a setup check of that clock within one period, with no bound of its own, and otherwise masks the endpoint for that clock's transition and macro patterns. A crossing endpoint that no register of its own clock reaches has nothing to launch and is not masked. Apart from the two-cycle paths named by ``-through`` pins, every exception of the capture mode must be a bound or a hold false path written from one clock to another or from a port, because an exception on a pin, cell or net would also retime the endpoint's own-clock paths. The script refuses any other (``make atpg-masks-endpoint-bad``). On the release 1.3 netlist all 221 crossing endpoints pass, 216 with an own-clock path and 5 synchronizer first stages without one (*Ragwort-DBP pattern bound of release 1.4*). Release 1.3's patterns masked all 221.
 
 The macros register their read data, so the word on a macro's output after a pattern of one or two pulses is the one that the last shift edge read, which is unknown. The macro class writes a word and reads it back within the pattern. The generator relies only on a read returning the word written at that address earlier in the same pattern, and every other read is unknown.
 
 Release 1.3 adds test points that the patterns load like any other flop (*Ragwort-DBP interface*, section Conventions). The generator loads the input hold with 1, so that every input register takes its chain neighbour's bit in capture, and each bypass flop with 1, except in a macro pattern, which clears the flops of the macros that it reads back. The solver may load them otherwise where a fault needs it. The capture mode gives two cycles to the bypass paths of the sampler and the tables and to the paths from the control flops. The generator takes a net through such a path as known at a pulse only where it did not change at the pulse before, and as known at the first pulse after the load, since the load ends at the slow shift.
+
+The solver works in phases, each on one fault model, one pattern class and one clock. From release 1.4 every phase ends with an abort pass, which tries each target that the phase left aborted once more at 2,000 conflicts, on every observation point and with the control flops free. A target that was already tried that way at 2,000 conflicts or more is left out, since the solver would only repeat it.
 
 The don't-care bits of each load repeat the last care bit along the chain, to keep the switching at the launch low. The set is then compacted: patterns are simulated again in reverse order, and a pattern that detects no fault that a later one has not is dropped.
 
@@ -178,20 +195,22 @@ Every clock gate is open in capture, so every flop clocks at each pulse. The sus
 Checks
 ~~~~~~
 
-``make atpg-checks`` runs every check of the patterns on the final netlist of the release 1.3 layout, with the kit's cell models in the team's simulator, which reads the STIL file itself. Each check has a bad case that must fail.
+``make atpg-checks`` runs every check of the patterns on the final netlist of the release 1.4 layout, with the kit's cell models in the team's simulator, which reads the STIL file itself. Each check has a bad case that must fail. ``make signoff-release13`` runs the same checks on release 1.3's patterns, without the bad cases of the held masks, the driven inputs and the spare list, which release 1.4 adds.
 
 ============================== ========================================================= =====================================================
 Check                          Run                                                       Bad case
 ============================== ========================================================= =====================================================
 coverage report                targets and classes, every transition credit at a chain   a transition fault credited at an output port
                                flop of the pulsed clock, none at a port
-capture masks                  endpoints the capture mode does not time at the period    a multicycle path inside ``clk``
+capture masks                  endpoints the capture mode does not time at the period,   a multicycle path inside ``clk``, a two-cycle path
+                               and the own-clock paths of each crossing endpoint         with ``-from`` as well as ``-through`` pins, and a
+                                                                                         crossing bound written to an endpoint pin
 parallel load                  every pattern, chains loaded and unloaded at the flops    one flipped expected bit
 serial shift                   32 patterns of each class over its clocks, the chain      the same flipped bit
                                test among them, shifted through all 16 chains
-random inputs                  every pattern, functional inputs, ``tdi`` and ``tms``
-                               random in capture                                         as parallel load
-planted faults                 200 detected faults, spread over model, pattern class    an undetectable fault at a tie cell
+random inputs                  every pattern, functional inputs and ``tdi`` random in    as parallel load
+                               capture, ``tms`` as each pattern drives it
+planted faults                 200 detected faults, spread over model, pattern class     an undetectable fault at a tie cell
                                and clock, 40 of them at the ECO's own cells, each
                                planted alone, must fail the patterns
 proofs                         60 undetectable faults proved again by the equivalence    a detectable fault given as undetectable
@@ -200,11 +219,15 @@ launch power                   launch toggles against the workload's, and the IR
                                when a pattern is over 1.25 times
 two-cycle paths                every pattern in parallel, each two-cycle pin holding     release 1.2 patterns that rely on three pins
                                its value from before the pulse before
-planted clock faults           both edges at 40 sampled sites of each kind (flop, clock  a slow-to-fall fault credited to a one-pulse pattern
-                               gate, tree buffer) and clock, each run alone; the credited
-                               sites must fail
+planted clock faults           both edges of every site, each run alone with up to 200   a slow-to-fall fault credited to a one-pulse pattern
+                               patterns of each class of its clock, and each credited    of release 1.2
+                               fault with its own pattern, which it must fail
 test points                    the chains loaded with the input hold and the bypasses    two input registers swapped in the chain file
                                set, one pulse, unloaded (``make check-test-points``)
+driven inputs                  the STIL writer takes each pattern's ``tms`` value and    the patterns with their ``tms`` values taken out
+                               sets it before the load
+spare list                     the front end takes the listed flops off the chains only  two spare clusters with one flop left out of the list
+                               with tied clocks, and the spares' faults as undetectable
 ============================== ========================================================= =====================================================
 
 The ATPG untestable faults are not proved by the equivalence checker: each of them differs for some value of a free input or a macro read, which the checker finds, while a pattern must hold for every value. Their proof is the generator's own (the solver finds no pattern on the complete cone under the test-mode constants, or no observed flop can hold a known value). The results of the run are in the record named at the head of this section.
