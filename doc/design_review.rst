@@ -444,26 +444,26 @@ The plan was reviewed before design work by readers who had no part in it, a sec
      - A spare SDFH with its clock tied and on no chain stops the scan check, which lists every flop outside the chains, and the generator, whose clock trace ends at the tie cell and writes no fault list. A later metal fix that uses the flop also needs a clock leaf and a chain place.
      - serious
      - Every spare carries the prefix ``spare_`` and the ECO stage lists them. The scan check and the generator's front end exempt exactly the listed spares, with a tied clock taken as a constant and the spares' faults as undetectable (unused). An unlisted flop on no chain still fails. The integration notes give the metal-only use of a spare flop.
-     - the scan check and ``make atpg`` on the release 1.4 netlist, ``make check-scan-spares-bad``
-     - open
+     - the scan check and ``make atpg`` on the release 1.4 netlist, ``make check-scan-spares-bad``, ``make atpg-model-spares-bad``
+     - passed
    * - R73
      - A ``tck`` pattern with ``tms`` at 0 and the TAP in Capture-DR sees the slow-to-rise fault in the capture multiplexer of ``dr_shift[40]`` only there, and the masks drop every endpoint that a ``clk`` register reaches, 144 of the TAP's 171 flops. Driving ``tms`` only moves the fault from the unknown-input class to the blocked one, and a ``u_regs`` observation flop meets the same masks.
      - serious
      - Only one clock pulses in a pattern, so a start point of another clock holds its value. Endpoints are unmasked where the capture constraints time their own-clock paths at the period, before any test point is chosen.
      - the masks check and ``make atpg-masks-endpoint-bad``, the masked class before and after in the pattern record
-     - open
+     - passed (216 unmasked, none kept)
    * - R74
      - One point of transition coverage is 2,062 faults. Clock planting at the sampled rates, the unearned half of the possibly detected faults, the TAP behind ``tms`` and 20 observation flops give about 12 points, 81.5%, so about three quarters of the 26,988 aborted faults must also resolve, and release 1.3's effort settings barely moved them.
      - serious
      - The loss table is restated on the coverage formula with the structural classes apart from the aborts. The bound runs the abort pass too, with the aborts per cone, on the netlist with the candidate points, the new masks and ``tms`` driven, and the expected shortfall is recorded before the base layer is drawn.
      - the bound table in the pattern record
-     - open
+     - partly: the bound with ``tms`` and the abort pass hit the time limit before the ECO, and the release 1.4 patterns give 82.54%, 7.46 points short
    * - R75
      - A die program that follows the release 1.3 notes holds ``tms`` at 1, and a release 1.4 ``tck`` pattern that needs 0 fails on all 64 copies.
      - moderate
      - The drive table of the integration notes, the STIL file and the generator's port roles name ``tms`` as driven, and the notes state the change.
      - the STIL file on the final netlist with random inputs other than ``tms`` (``make patterns-sim-random``)
-     - open
+     - passed
    * - R76
      - Release 1.3's first layout missed hold by 5.9 ps at FF on a new flop's scan link, and flat timing of the block in the die is not run, so the ECO could spend the hold margin down to 0.
      - moderate
