@@ -96,11 +96,44 @@ check-planted-clock-faults: $(CHECKS_CELLS)
 	  --simulate "$(PLANT_CLOCK_SIM)" --table $(PLANT_CLOCK_WORK)/clock_faults.tsv $(if $(FAULTS_SPARES),--spares $(FAULTS_SPARES)) \
 	  | tee $(PLANT_CLOCK_WORK)/check.log
 
-# The case names a pattern of release 1.2, so it runs on that release's netlist and patterns.
+# BAD CASE OF THE PLANTED CLOCK FAULTS
+# A copy of the fault list credits the first clock-network fault of the table of
+# check-planted-clock-faults that no run of its clock detected, so that check must have run
+# first. The fault is credited to the last transition pattern of its clock, which the table ran,
+# and it is the only one planted. Release 1.4's table gives fault 98991 (stf at
+# clkbuf_leaf_87_clk/A) on pattern 9107. PLANT_CLOCK_BAD_CASE names a fault list to run instead,
+# whose first fault must pass. RELEASE12_CLOCK_BAD runs release 1.3's single-pulse case, a fault
+# credited to a stuck-at pattern of release 1.2, on that release's build.
+PLANT_CLOCK_BAD_CASE ?=
+PLANT_CLOCK_BAD_NETLIST ?= $(FAULTS_NETLIST)
+PLANT_CLOCK_BAD_STIL ?= $(FAULTS_STIL)
+PLANT_CLOCK_BAD_SPARES ?= $(FAULTS_SPARES)
+PLANT_CLOCK_BAD_WORK = $(FAULTS_WORK)/planted_clock_bad
+PLANT_CLOCK_BAD_LIST = $(or $(PLANT_CLOCK_BAD_CASE),$(PLANT_CLOCK_BAD_WORK)/case/faults.tsv)
+RELEASE12_CLOCK_BAD = PLANT_CLOCK_BAD_CASE=tests/cases/planted_clock_single_pulse/faults.tsv \
+  PLANT_CLOCK_BAD_NETLIST=$(BUILD)/eco/views/ragwort_dbp.v PLANT_CLOCK_BAD_STIL=$(BUILD)/eco/atpg/ragwort_dbp.stil \
+  PLANT_CLOCK_BAD_SPARES=
+
 check-planted-clock-faults-bad:
-	$(call faults_bad,$@,check-planted-clock-faults,FAULTS_LIST=tests/cases/planted_clock_single_pulse/faults.tsv \
-	  FAULTS_NETLIST=$(BUILD)/eco/views/ragwort_dbp.v FAULTS_STIL=$(BUILD)/eco/atpg/ragwort_dbp.stil FAULTS_SPARES= \
-	  PLANT_CLOCK_SITES=0 PLANT_CLOCK_WORK=$(FAULTS_WORK)/planted_clock_bad,credited clock fault passes: 144279 stf at u_demote.cancelled\[0\]$$_DFF_P_/CLK)
+	@mkdir -p $(PLANT_CLOCK_BAD_WORK)/case
+	@$(if $(PLANT_CLOCK_BAD_CASE), \
+	  awk -F'\t' '$$1 ~ /^[0-9]+$$/ { print "credited: " $$1 " " $$2 " at " $$3 "/" $$4; exit }' $(PLANT_CLOCK_BAD_CASE), \
+	  python3 checks/bad_cases.py credit-clock --faults $(FAULTS_LIST) --table $(PLANT_CLOCK_WORK)/clock_faults.tsv \
+	    --stil $(PLANT_CLOCK_BAD_STIL) --out $(PLANT_CLOCK_BAD_LIST)) > $(PLANT_CLOCK_BAD_WORK)/case/case.log; \
+	fault=$$(sed -n 's/^credited: //p' $(PLANT_CLOCK_BAD_WORK)/case/case.log); \
+	if [ -z "$$fault" ]; then \
+	  cat $(PLANT_CLOCK_BAD_WORK)/case/case.log; echo "$@: FAIL (no credited clock fault in the bad case)"; exit 1; \
+	fi; \
+	if out=$$($(FAULTS_MAKE) check-planted-clock-faults FAULTS_LIST=$(PLANT_CLOCK_BAD_LIST) \
+	    FAULTS_NETLIST=$(PLANT_CLOCK_BAD_NETLIST) FAULTS_STIL=$(PLANT_CLOCK_BAD_STIL) FAULTS_SPARES=$(PLANT_CLOCK_BAD_SPARES) \
+	    PLANT_CLOCK_SITES=0 PLANT_CLOCK_WORK=$(PLANT_CLOCK_BAD_WORK) 2>&1); then \
+	  echo "$$out" | grep '^check-planted-clock-faults' | tail -1; echo "$@: FAIL (the check passed the bad case)"; exit 1; \
+	elif echo "$$out" | grep -qF "credited clock fault passes: $$fault ("; then \
+	  echo "$$out" | grep '^credited clock fault passes\|^check-planted-clock-faults' | tail -2; \
+	  echo "$@: PASS (the check caught the bad case)"; \
+	else \
+	  echo "$$out" | tail -5; echo "$@: FAIL (the check failed for another reason)"; exit 1; \
+	fi
 
 # UNDETECTABLE FAULT PROOFS
 # The netlist with one site stuck is compared with the netlist as built, register by register

@@ -151,14 +151,32 @@ patterns-sim-stale: $(PATTERNS_CELLS)
 	@python3 checks/stale_paths.py --log $(STALE_WORK)/stale.log --timeout $(PATTERNS_TIMEOUT) \
 	  --simulate "$(call patterns_sim,$(STALE_WORK)) +mode=parallel +stil=$(abspath $(STALE_STIL)) $(STALE_ARGS)"
 
-# The hand-made case holds pins of the release 1.1 netlist whose transition faults the release
-# 1.2 patterns detect, with those patterns, which were generated with every path at one cycle.
-STALE_BAD = tests/cases/stale_fresh
+# BAD CASE OF THE STALE PATHS
+# The bad input is drawn from the fault list and STIL file of the release under check. The
+# inputs of three combinational cells whose clk transition faults the patterns detect are given
+# as two-cycle through-pins, and only the patterns that detect them run. With release 1.4's
+# patterns (8 threads, seed 1) these are faults 5286, 238822 and 491710 and patterns 4648, 8794
+# and 8803. STALE_BAD_CASE names a folder with its own through.txt and patterns.txt instead.
+# RELEASE12_STALE_BAD runs release 1.3's hand-made case, pins of release 1.1's netlist with
+# release 1.2's patterns, on that release's build.
+STALE_BAD_CASE ?=
+STALE_BAD_FAULTS ?= $(ATPG_DIR)/faults.tsv
+STALE_BAD_NETLIST ?= $(PATTERNS_NETLIST)
+STALE_BAD_STIL ?= $(PATTERNS_STIL)
+STALE_BAD_WORK = $(STALE_WORK)_bad
+STALE_BAD_INPUT = $(or $(STALE_BAD_CASE),$(STALE_BAD_WORK)/case)
+RELEASE12_STALE_BAD = STALE_BAD_CASE=tests/cases/stale_fresh STALE_BAD_NETLIST=$(BUILD)/eco/views/ragwort_dbp.v \
+  STALE_BAD_STIL=$(BUILD)/eco/atpg/ragwort_dbp.stil
 
 patterns-sim-stale-bad:
+	@mkdir -p $(STALE_BAD_WORK)/case
+	$(if $(STALE_BAD_CASE),,@python3 checks/bad_cases.py stale-fresh --faults $(STALE_BAD_FAULTS) --stil $(STALE_BAD_STIL) \
+	  --masks $(STALE_THROUGH) --liberty $(shell python3 checks/scenes.py liberty TT) \
+	  --through-out $(STALE_BAD_WORK)/case/through.txt --patterns-out $(STALE_BAD_WORK)/case/patterns.txt \
+	  || { echo "$@: FAIL (no bad input drawn from $(STALE_BAD_FAULTS))"; exit 1; })
 	@if out=$$($(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) patterns-sim-stale \
-	    STALE_THROUGH=$(STALE_BAD)/through.txt STALE_PATTERNS=$(STALE_BAD)/patterns.txt STALE_WORK=$(STALE_WORK)_bad \
-	    PATTERNS_NETLIST=$(BUILD)/eco/views/ragwort_dbp.v PATTERNS_STIL=$(BUILD)/eco/atpg/ragwort_dbp.stil 2>&1); then \
+	    STALE_THROUGH=$(STALE_BAD_INPUT)/through.txt STALE_PATTERNS=$(STALE_BAD_INPUT)/patterns.txt STALE_WORK=$(STALE_BAD_WORK) \
+	    PATTERNS_NETLIST=$(STALE_BAD_NETLIST) PATTERNS_STIL=$(STALE_BAD_STIL) 2>&1); then \
 	  echo "$$out" | tail -3; echo "$@: FAIL (the check passed patterns that rely on fresh values)"; exit 1; \
 	elif echo "$$out" | grep -q '^patterns-sim-stale: FAIL (the patterns rely on a value launched at the pulse before'; then \
 	  echo "$$out" | grep '^mismatch' | head -3; echo "$@: PASS (the check caught the patterns that rely on fresh values)"; \
