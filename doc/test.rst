@@ -220,10 +220,10 @@ proofs                         60 undetectable faults proved again by the equiva
                                checker under the test-mode constants
 launch power                   launch toggles against the workload's, and the IR run     a pattern far over the limit, and a missing pattern
                                when a pattern is over 1.25 times
-two-cycle paths                every pattern in parallel, each two-cycle pin holding     release 1.2 patterns that rely on three pins
-                               its value from before the pulse before
-planted clock faults           both edges of every site, each run alone with up to 200   a slow-to-fall fault credited to a one-pulse pattern
-                               patterns of each class of its clock, and each credited    of release 1.2
+two-cycle paths                every pattern in parallel, each two-cycle pin holding     three pins whose transition faults the patterns
+                               its value from before the pulse before                    detect, given as two-cycle pins
+planted clock faults           both edges of every site, each run alone with up to 200   a clock fault that no planted run fails, credited to
+                               patterns of each class of its clock, and each credited    the last transition pattern of its clock
                                fault with its own pattern, which it must fail
 test points                    the chains loaded with the input hold and the bypasses    two input registers swapped in the chain file
                                set, one pulse, unloaded (``make check-test-points``)
