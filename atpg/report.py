@@ -164,11 +164,12 @@ def clock_sites(model):
 
 def read_clock_table(path):
     """Runs of the planted clock faults: for the sampled runs (kind, edge, clock) -> {class: [failed,
-    planted]} and the failures of each sampled site over the classes, and every (site, edge) that
-    failed in any run."""
+    planted]} and the failures of each sampled site over the classes, every (site, edge) that
+    failed in any run, and every (site, edge) that was planted."""
     rates = collections.defaultdict(lambda: collections.defaultdict(lambda: [0, 0]))
     sites = collections.defaultdict(lambda: collections.defaultdict(int))
     failing = set()
+    planted_pairs = set()
     header = None
     with open(path) as file:
         for number, line in enumerate(file, start=1):
@@ -192,6 +193,8 @@ def read_clock_table(path):
                 planted, failed = int(row["planted"]), int(row["failed"])
             except ValueError:
                 raise Failure(f"{path} line {number}: planted and failed must be counts: {text[:100]}")
+            if planted:
+                planted_pairs.add((row["site"].replace("\\", ""), row["edge"]))
             if failed:
                 failing.add((row["site"].replace("\\", ""), row["edge"]))
             if row["source"] != "sample":
@@ -203,7 +206,7 @@ def read_clock_table(path):
             sites[key][row["site"]] += failed
     if header is None:
         raise Failure(f"{path}: no header line")
-    return rates, sites, failing
+    return rates, sites, failing, planted_pairs
 
 
 # MACRO SHADOW
@@ -598,10 +601,12 @@ def main():
     clock_faults = collections.Counter()
     credited_keys = set()
     failing_sites = set()
+    planted_pairs = set()
     clock_rows = []
     estimate = 0.0
+    unplanted = 0
     if clock_table is not None:
-        rates, sampled, failing_sites = clock_table
+        rates, sampled, failing_sites, planted_pairs = clock_table
         for key in sorted(sampled, key=lambda key: (CLOCK_KINDS.index(key[0]), key[1], key[2])):
             failing = sum(1 for failed in sampled[key].values() if failed)
             if sampled[key] and failing == len(sampled[key]):
@@ -617,9 +622,11 @@ def main():
         kind, clock = sites[(fault.instance, fault.pin)]
         key = (kind, fault.model, clock)
         clock_faults[key] += 1
-        if fault.cls == "ND":
+        pair = (f"{fault.instance}/{fault.pin}", fault.model)
+        if fault.cls == "ND" and pair not in planted_pairs:
+            unplanted += 1
             estimate += sample_rate.get(key, 0.0)
-        if fault.cls == "ND" and (f"{fault.instance}/{fault.pin}", fault.model) in failing_sites:
+        if fault.cls == "ND" and pair in failing_sites:
             credited[key] += 1
             credit_counts["ND"] -= 1
             credit_counts["DI"] += 1
@@ -628,7 +635,7 @@ def main():
                 credit_collapsed["DI"] += 1
     credit_figures = coverage(credit_counts)
     credit_collapsed_figures = coverage(credit_collapsed)
-    estimate_counts = collections.Counter(counts["transition"])
+    estimate_counts = collections.Counter(credit_counts)
     estimate_counts["ND"] -= round(estimate)
     estimate_counts["DI"] += round(estimate)
     estimate_figures = coverage(estimate_counts)
@@ -726,8 +733,13 @@ def main():
         out("No table of planted clock faults was given, so none is credited.\n")
     else:
         out(f"Credit from {arguments.clock_table}: a fault whose own site and edge failed a planted run, "
-            f"and no other. At the sampled fail rates about {round(estimate)} faults would be detected, which is an "
-            f"estimate and not credited ({estimate_figures['test_excl_bd']:.2f}% test coverage excl. BD).\n")
+            f"and no other. ")
+        if unplanted:
+            out(f"{unplanted} faults sit at sites and edges that were not planted. At the sampled fail rates about "
+                f"{round(estimate)} of them would be detected, which is an estimate and not credited "
+                f"({estimate_figures['test_excl_bd']:.2f}% test coverage excl. BD with them).\n")
+        else:
+            out("Every site was planted on both edges, so no fault is left to estimate.\n")
     rows = []
     keys = sorted(set(clock_faults) | {key for key, _, _, _ in clock_rows},
                   key=lambda key: (CLOCK_KINDS.index(key[0]), key[1], key[2] or ""))
