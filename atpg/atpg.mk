@@ -199,10 +199,11 @@ atpg: atpg-report
 
 # SHORT FORM
 # Stuck-at patterns on the placed release 1.0 netlist with the chain order of its stitch, then
-# the parallel simulation and a few planted faults. The targets are not judged on this set.
+# the parallel simulation and a few planted faults, with release 1.3's generator settings and no
+# spare list. The targets are not judged on this set.
 ATPG_CI = $(MAKE) --no-print-directory ATPG_DIR=$(BUILD)/ci/atpg ATPG_NETLIST=$(PLACED_NETLIST) \
-  ATPG_CHAINS=$(LAYOUT_DIR)/reports/scan_chains.tsv ATPG_CLASSES=chain,stuck \
-  ATPG_REPORT_ARGS=--no-targets
+  ATPG_CHAINS=$(LAYOUT_DIR)/reports/scan_chains.tsv ATPG_CLASSES=chain,stuck ATPG_SPARES= \
+  ATPG_MASKS_CROSSING=masked ATPG_DRIVEN= ATPG_ABORT_PASS= ATPG_THREADS=4 ATPG_REPORT_ARGS=--no-targets
 
 atpg-ci:
 	$(ATPG_CI) atpg-report
