@@ -108,7 +108,7 @@ Register                                          Flops  Parity of
 ``u_sram_dat*.control_observe``
 ================================================= ====== ================================================================
 
-The engine E is one of ``tbl0``, ``tbl1``, ``tbl2``, ``smp0``, ``smp1``, ``dat0``, ``dat1`` and ``hdr``. The macro pins are taken after the BIST input multiplexer, so the control parities follow the BIST engine while it drives the macro. The new flops change no port or register that the neighbours see, and with ``test_mode`` and ``scan_en`` at 0 the routed netlist of release 1.4 is proved equal to that of release 1.3 (*Ragwort-DBP last base-layer ECO of release 1.4, first layout*).
+The engine E is one of ``tbl0``, ``tbl1``, ``tbl2``, ``smp0``, ``smp1``, ``dat0``, ``dat1`` and ``hdr``. The macro pins are taken after the BIST input multiplexer, so the control parities follow the BIST engine while it drives the macro. The new flops change no port or register that the neighbours see, and with ``test_mode`` and ``scan_en`` at 0 the routed netlist of release 1.4 is proved equal to that of release 1.3 (*Ragwort-DBP last base-layer ECO of release 1.4*).
 
 The flit carries the header in bits 63..0 (``dl_addr`` in 45..0, ``dl_meta`` in 63..46), ``dl_data[255:0]`` in 319..64 and ``dl_data[511:256]`` in 575..320.
 

@@ -8,7 +8,7 @@ Scan
 
 The chains are stitched by the layout flow after placement, so only the final netlist (``ragwort_dbp.v`` of the hand-off views) contains them. In the RTL ``scan_out`` is held at 0. Patterns must therefore be generated from the netlist of the views together with its chain order file. Every flop of the block is on a chain but the spare flops of release 1.4 (see Spare cells below), and the SRAM macros are left to BIST.
 
-Falling-edge flops stand at the head of their chain, because the shift clocks rest low. Where a chain changes clock domain, a lockup latch (a DLL cell, transparent while its clock is low) follows the last flop of the old domain and takes that flop's clock. A chain shifts in as many cycles as it has flops, since the lockup latches add no cycle. The scan check of release 1.1 measured 319 to 320 shift cycles on chains of 319 to 320 flops (*Ragwort-DBP layout ECO of release 1.1*). Release 1.0 had 322 to 323, and the ECO took out 56 flops and passed 292 between neighbouring chains to keep them balanced. The first release 1.4 layout passes the scan check on chains of 333 to 334 flops, with its 58 spare flops off the chains (*Ragwort-DBP last base-layer ECO of release 1.4, first layout*).
+Falling-edge flops stand at the head of their chain, because the shift clocks rest low. Where a chain changes clock domain, a lockup latch (a DLL cell, transparent while its clock is low) follows the last flop of the old domain and takes that flop's clock. A chain shifts in as many cycles as it has flops, since the lockup latches add no cycle. The scan check of release 1.1 measured 319 to 320 shift cycles on chains of 319 to 320 flops (*Ragwort-DBP layout ECO of release 1.1*). Release 1.0 had 322 to 323, and the ECO took out 56 flops and passed 292 between neighbouring chains to keep them balanced. The first release 1.4 layout passes the scan check on chains of 333 to 334 flops, with its 58 spare flops off the chains (*Ragwort-DBP last base-layer ECO of release 1.4*).
 
 The kit's scan flops have only a QN output, which drives the next scan input, and the lockup latches and the scan port buffers do not invert. A chain with an odd number of flops therefore shows at ``scan_out`` the inverse of each bit shifted in, as the column Inverts of the chain table gives.
 

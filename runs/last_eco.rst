@@ -1,5 +1,5 @@
-Ragwort-DBP last base-layer ECO of release 1.4, first layout
-============================================================
+Ragwort-DBP last base-layer ECO of release 1.4
+==============================================
 
 The stage (``flow/eco_last.tcl``, ``make eco3-layout``) starts from the routed release 1.3 database. It places the 58 spare clusters first, then the observation points of the third patch, whose nets ``flow/eco_observe.py`` finds in the routed netlist, restitches the chains, repairs and routes only the changed nets, and puts the fill back. This record is of its whole sign-off runs (rows 47 and 48 of the runs table), on 4 threads.
 
