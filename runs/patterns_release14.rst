@@ -74,11 +74,12 @@ Checks
    check-planted-faults: PASS (200 of 200 planted faults fail the patterns; 318 s)
    check-fault-proofs: PASS (60 of 60 faults proved undetectable; 156 s)
 
-The report and every bad case passed as well (``atpg-report-bad``, ``atpg-masks-bad``, ``atpg-masks-through-bad``, ``atpg-masks-endpoint-bad``, ``atpg-stil-driven-bad``, ``atpg-model-spares-bad``, ``patterns-sim-bad``, ``check-planted-faults-bad``, ``check-fault-proofs-bad``, ``check-capture-power-bad``, ``check-capture-ir-bad``), except two. ``patterns-sim-stale-bad`` and ``check-planted-clock-faults-bad`` read release 1.2's netlist and patterns, whose views had been removed by another run, so they could not run. ``check-launch-power`` first failed because the capture power script looked for the spare flops in the STIL's chains. It now leaves the listed spares out, and passed when run again.
+The report and every bad case passed as well (``atpg-report-bad``, ``atpg-masks-bad``, ``atpg-masks-through-bad``, ``atpg-masks-endpoint-bad``, ``atpg-stil-driven-bad``, ``atpg-model-spares-bad``, ``patterns-sim-bad``, ``check-planted-faults-bad``, ``check-fault-proofs-bad``, ``check-capture-power-bad``, ``check-capture-ir-bad``), except two. ``patterns-sim-stale-bad`` and ``check-planted-clock-faults-bad`` read release 1.2's netlist and patterns, whose views had been removed by another run, so they could not run. Both now draw their bad input from the release under check: three pins whose transition faults the patterns detect, given as two-cycle pins, and a clock fault that no planted run fails (98991, slow-to-fall at ``clkbuf_leaf_87_clk/A``), credited to the last transition pattern of its clock. ``check-launch-power`` first failed because the capture power script looked for the spare flops in the STIL's chains. It now leaves the listed spares out, and passed when run again.
+
+``make signoff`` then ran every check of the list again on the same files, all of them with their bad cases passing (row 51 of the runs table). The generator was not run again, since its inputs were unchanged by content, and the views carry the same pattern file.
 
 Weaknesses
 ----------
 
 - The sample of the fault proofs holds 12 UD unused faults, all of them on spares, so the few other unused faults are seldom proved.
 - The stuck-at abort pass had nothing to try, since the 495 aborted targets of the main pass had already run at 2,000 conflicts or more. 1,285 stuck-at faults stay aborted (0.57 points).
-- The clock-network paragraph of the coverage report still calls the credited count an estimate at the sampled rates, although every site was planted and the credit is by site.
