@@ -4,7 +4,7 @@ Ragwort-DBP is the dead-block predictor and demote buffer beside the private L2 
 
 <img src="doc/layout.png" width="320" alt="routed layout">
 
-**Status: release 1.4 candidate, sign-off open on one tool row, with the transition coverage target missed and listed as pending.** Release 1.4 is the last base-layer ECO, drawn on release 1.3's routed database. It adds 696 spare cells in 58 clusters, so that later fixes can be metal-only, and 100 observation flops with their XOR trees (the snoop match of each match group, the BIST compare of each 16 bits, the address and enable pins of each macro port). The stage added 2,437 cells and moved, resized and removed none. The patterns come from its views with the crossing endpoints unmasked where the capture constraints time their own-clock paths, `tms` driven by the tester, a second solver pass at 2,000 conflicts on every aborted target, and every clock-network site planted. They reach 98.57% stuck-at and 82.54% transition test coverage with the clock credit (release 1.3: 98.25% and 69.28%), so the stuck-at target is met and the transition target of 90% is missed after four attempts, with this figure and its causes in `signoff/pending`. The whole sign-off run of the release 1.4 configuration passed 28 checks and recorded its figures in `runs/signoff.csv` (SIGNOFF OPEN). Its `rtl` check reports nine predictor registers and the write pins of one table macro as different from the patched RTL, although it passes the same layout against release 1.3's RTL and against the patch without the 80 BIST compare flops, and equiv proves the layout equal to the patched synthesis netlist. That item stands in `signoff/pending` as a tool row, and `make eco3-equiv` and `make eco3-equiv-layout`, which prove the synthesized and the routed netlists equal to release 1.3 at `test_mode` 0, stand in its place. `make signoff` on this tree at commit 1036bc9, with the build that those runs left, found every layout and the patterns up to date by content and ran all of its steps again: the whole sign-off (SIGNOFF OPEN, 29 checks passed, the record check among them, with only the tool row open), the BIST power and IR run, the cell-list checks, the mutant proofs, the observation point runs and proofs, the test point run, the project's own checks, the path table, the views and every pattern check with its bad case. It ended with exit status 0 in 93 minutes, and its netlist and pattern files are the same as those of the runs. The figures below come from these runs, recorded in `runs/last_eco.rst` and `runs/patterns_release14.rst`, and the release 1.4 candidate is commit 1036bc9 (the commits after it change only documents and records). `make signoff` from a clean checkout of it has not been run yet, so release 1.4 is not released. The open points are listed at the end.
+**Status: release 1.4 candidate, sign-off open on one tool row, with the transition coverage target missed and listed as pending.** Release 1.4 is the last base-layer ECO, drawn on release 1.3's routed database. It adds 696 spare cells in 58 clusters, so that later fixes can be metal-only, and 100 observation flops with their XOR trees (the snoop match of each match group, the BIST compare of each 16 bits, the address and enable pins of each macro port). The stage added 2,437 cells and moved, resized and removed none. The patterns come from its views with the crossing endpoints unmasked where the capture constraints time their own-clock paths, `tms` driven by the tester, a second solver pass at 2,000 conflicts on every aborted target, and every clock-network site planted. They reach 98.57% stuck-at and 82.54% transition test coverage with the clock credit (release 1.3: 98.25% and 69.28%), so the stuck-at target is met and the transition target of 90% is missed after four attempts, with this figure and its causes in `signoff/pending`. The whole sign-off run of the release 1.4 configuration passed 28 checks and recorded its figures in `runs/signoff.csv` (SIGNOFF OPEN). Its `rtl` check reports nine predictor registers and the write pins of one table macro as different from the patched RTL, although it passes the same layout against release 1.3's RTL and against the patch without the 80 BIST compare flops, and equiv proves the layout equal to the patched synthesis netlist. That item stands in `signoff/pending` as a tool row, and `make eco3-equiv` and `make eco3-equiv-layout`, which prove the synthesized and the routed netlists equal to release 1.3 at `test_mode` 0, stand in its place. `make signoff` on this tree at commit 1036bc9, with the build that those runs left, found every layout and the patterns up to date by content and ran all of its steps again: the whole sign-off (SIGNOFF OPEN, 29 checks passed, the record check among them, with only the tool row open), the BIST power and IR run, the cell-list checks, the mutant proofs, the observation point runs and proofs, the test point run, the project's own checks, the path table, the views and every pattern check with its bad case. It ended with exit status 0 in 93 minutes, and its netlist and pattern files are the same as those of the runs. The figures below come from these runs, recorded in `runs/last_eco.rst` and `runs/patterns_release14.rst`, and the release 1.4 candidate is commit 1036bc9 (the commits after it change only documents and records). `make signoff` on a clean checkout of b070120 (the same files as 1036bc9 but for documents), standing beside the lock so that the lock check ran, rebuilt release 1.0 and the three ECOs with the same netlists and DEF as this build, passed the whole sign-off (SIGNOFF OPEN, 29 checks passed, the lock and record checks among them, only the tool row open), the BIST power and IR run and every cell-list check, proof, observation point run, test point run, own check, the path table and the views, and generated the same fault list, patterns and STIL file byte for byte. It was stopped 93 minutes in, at the end of the session, while the clock-network plants ran (76 of 188 lists), so the pattern checks of a clean checkout have not been seen through and release 1.4 is not released. The open points are listed at the end.
 
 Release 1.3 (commit bcea351) was signed off with SIGNOFF PASS by `make signoff` on a clean checkout in 136 minutes, and `make signoff-release13` still builds it with its own settings. `make signoff-release12` builds release 1.2 (commit b31beda) and `make signoff-release10` release 1.0; release 1.1 is commit e229e5a. CI (`.ci/run` with an empty home folder) passed on a clean clone of 1036bc9 in 17 minutes, on a machine that was running the pattern checks at the same time.
 
@@ -94,7 +94,7 @@ Required tools: the `signoff` command (the project's sign-off), Verilator, Symbi
 
 ## What is open
 
-- `make signoff` has not yet been run from a clean checkout of release 1.4. It passed on this tree's build, where every layout and the patterns were up to date by content, so the rebuild of the chain of layouts from synthesis and the generation of the patterns inside `make signoff` were not repeated; they ran as separate steps of the same rules. The times of its parts (93 minutes here, the pattern generation's 33 minutes, and about an hour for synthesis, the four layouts and the views, as in release 1.3's clean run) add up to about 3 hours 10 minutes.
+- `make signoff` has not yet run to its end on a clean checkout of release 1.4. The clean run of b070120 passed every step before the pattern checks with results equal to this build's, and was stopped in the clock-network plants. The pattern checks passed on this build's identical files. By the times seen, the whole run takes about 2 hours 20 minutes: 72 minutes up to the plants, about 47 minutes of plants and about 20 minutes of the other pattern checks.
 - Sign-off's `rtl` check stands in `signoff/pending` as a tool row. Against the patched RTL it finds nine predictor registers (`ev_pred_dead`, `match_newer`, `match_older` and `newer_count` of tables 0 and 2) and the 128 write data and mask pins of `u_sram_tbl2` different, and leaves 64 of the 80 BIST compare flops undecided. It passes the same layout against release 1.3's RTL and against the patched RTL without the compare flops, equiv proves the layout equal to the patched synthesis netlist, and synthesis proves that netlist from the patched RTL. The registers named are fed by the training queue, which `[[retimed]]` lists since the release 1.1 ECO kept its release 1.0 flops, so they rest on rtl's random runs and not on a proof in any release. `make eco3-equiv` and `make eco3-equiv-layout` stand in, and prove the synthesized and the routed netlist equal to release 1.3 at `test_mode` 0. The cause inside the check was not found.
 - The transition coverage target is missed and stands in `signoff/pending`: 82.54% against 90% with the clock network credited by its planted runs, after four attempts. Of the 17.46 points lost, 6.94 are solver aborts (5,864 faults in the address match outside the groups, 3,281 at release 1.3's bypass muxes), 3.44 the unearned half of the possibly detected faults, 2.88 faults seen only through macro reads, 2.61 faults behind inputs that capture leaves unknown, 1.49 faults untestable under the test-mode constraints and 0.10 clock-network faults that no planted run fails. Counting every aborted and possibly detected fault as detected gives 92.9%, so generator effort alone would have to resolve 7.5 of those 10.4 points. More observation points on the match logic outside the groups and on the bypass muxes would now need the spare cells (58 flops and 58 XOR2 gates in metal-only changes), since release 1.4 was the last base-layer change.
 - The release 1.4 layout keeps 79.6 ps of clock skew with the macro pins against the 80 ps limit, a margin of 0.4 ps. The functional read of the sampler macros lost 24.5 ps to the compare taps on their read data and keeps +11.8 ps.
