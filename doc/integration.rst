@@ -106,7 +106,7 @@ Reset         Hold low                      Wait after it rises in cycle *j*
 ``trst_n``    10 ns, ``tck`` may be stopped the TAP is in Test-Logic-Reset with IDCODE selected
 ============= ============================= ======================================================
 
-``rst_n`` must also reset the L2's record of unreported lines and the mesh stop's channel, because staged lines are dropped without a report and the credit counter restarts at MESH_CREDITS. A BIST request during ``rst_n`` is dropped, and a run in progress ends without results. A register transfer in flight at ``rst_n`` completes after the reset. A transfer cut by ``reg_rst_n`` may or may not have written, and a request right after it is served once the ``clk`` side has finished the cut transfer.
+``rst_n`` must also reset the L2's record of unreported lines and the mesh stop's channel, because staged lines are dropped without a report and the credit counter restarts at MESH_CREDITS. A BIST request that arrives during ``rst_n`` or still waits for the buffer is dropped, and a run in progress ends without results. A register transfer in flight at ``rst_n`` completes after the reset. A transfer cut by ``reg_rst_n`` may or may not have written, and a request right after it is served once the ``clk`` side has finished the cut transfer.
 
 L2 contract
 -----------
@@ -126,7 +126,7 @@ Mesh credits
 
 The mesh stop starts with MESH_CREDITS = 8 free buffers after ``rst_n`` and returns one credit with each ``mesh_credit`` pulse. A flit takes a credit at its commit in cycle *c* and appears on ``mesh_valid`` in cycle *c+2*. A credit pulse on the pins in cycle *p* can be used by a commit in cycle *p+3*. The loop from one commit to the commit that reuses its credit is therefore 5 cycles plus the mesh stop's own turnaround, from ``mesh_valid`` to ``mesh_credit``.
 
-At one flit every two cycles, eight credits must close that loop in 16 cycles. The mesh stop must therefore return each credit within 11 cycles of the flit's ``mesh_valid`` to hold the full rate of 32 GB/s. A cycle count of the loop gives 0.47 flits per cycle at a turnaround of 12 cycles and 0.38 at 16. The credit counter never exceeds MESH_CREDITS, so a pulse without a flit taken is a fault of the mesh stop.
+At one flit every two cycles, eight credits must close that loop in 16 cycles. The mesh stop must therefore return each credit within 11 cycles of the flit's ``mesh_valid`` to hold the full rate of 32 GB/s. A cycle count of the loop gives 0.47 flits per cycle at a turnaround of 12 cycles and 0.38 at 16 when a line is offered in every cycle, and 8/18 and 8/22 when the L2 offers one every second cycle. The credit counter never exceeds MESH_CREDITS, so a pulse without a flit taken is a fault of the mesh stop.
 
 Test access
 -----------

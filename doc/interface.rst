@@ -73,7 +73,9 @@ Port                                Dir   Width Clock        Meaning
 
 In the RTL the scan chains are not yet stitched, so ``scan_out`` is held at 0 and ``scan_in`` and ``scan_en`` are unread. ``test_mode`` is 0 in mission mode. It forces every clock gate open, bypasses the reset synchronizers and holds off the asynchronous clear of the TAP.
 
-With ``test_mode`` at 1 and ``scan_en`` at 0 the clocks may run at their mission periods, and the registers behind clock gates then load in every cycle. The outputs that a valid qualifies (``dl_done_addr`` and ``mesh_flit``) may therefore change while their valid is 0, and the neighbours must ignore them. ``dl_done_addr`` then shows the header macro's read word of the cycle before. During a BIST run of the header engine alone, with the demote buffer empty, it shows only the address of the last report or a data word of the engine (all zeros, all ones, ``0x1555_5555_5555`` or ``0x2AAA_AAAA_AAAA`` in its 46 bits), never the header of another line.
+``ev_pred_dead`` and ``dl_done_sent`` are 0 while their valid is 0. ``dl_done_addr`` and ``mesh_flit`` mean nothing without their valid. In mission mode they change only with their valid, and once as ``rst_n`` starts to act (see Resets).
+
+With ``test_mode`` at 1 and ``scan_en`` at 0 the clocks may run at their mission periods, and the registers behind clock gates then load in every cycle. ``dl_done_addr`` and ``mesh_flit`` may therefore change while their valid is 0, and the neighbours must ignore them. ``dl_done_addr`` then shows the header macro's read word of the cycle before. During a BIST run of the header engine alone, with the demote buffer empty, it shows only the address of the last report or a data word of the engine (all zeros, all ones, ``0x1555_5555_5555`` or ``0x2AAA_AAAA_AAAA`` in its 46 bits), never the header of another line.
 
 Release 1.3 adds test points that act only while ``test_mode`` is 1. They are scan flops on ``clk``, loaded by the chains like every other flop:
 
@@ -153,7 +155,7 @@ miss, set full     train the signature of the way of rank 15 dead, replace that 
 
 Live subtracts 1 from the request's counter in each table, saturating at 0. Dead adds 1, saturating at 3. A hit trains the stored signature with the region bits of the lookup's own tag. A full-set miss trains the signature and the region bits of the stored tag of the way of rank 15.
 
-A sampled lookup in cycle 0 reads its set in cycle 1 and compares in cycle 2, and its training request, if any, joins the queue in cycle 3. The sampler takes one sampled lookup in any three consecutive cycles. A sampled lookup in cycle 1 or 2 after an accepted one is skipped and counted in ``SKIPPED``. Two sampled lookups to the same set three or more cycles apart see each other's update.
+A sampled lookup in cycle 0 reads its set in cycle 1 and compares in cycle 2, and its training request, if any, joins the queue in cycle 3, in time for the read slot of that cycle. The sampler takes one sampled lookup in any three consecutive cycles. A sampled lookup in cycle 1 or 2 after an accepted one is skipped and counted in ``SKIPPED``. Two sampled lookups to the same set three or more cycles apart see each other's update.
 
 Each event has a read slot in its cycle 1, when the three table addresses are chosen. The training queue holds four requests. The slot goes to the oldest request when the queue is full, or when it is not empty and the event is not a lookup or fill (an eviction, an ignored type or no event). Otherwise the lookup or fill takes it. A lookup or fill whose slot a full queue took is answered not dead at the normal latency and counted in ``FORCED``. Every request that takes a slot is counted in ``TRAINED``.
 
@@ -164,7 +166,7 @@ Initialization and BIST hold
 
 After ``rst_n`` the three tables and both sampler macros are swept to zero, which takes at most 140 cycles. ``STATUS.INIT_DONE`` rises when it ends. During the sweep every answer is not dead and nothing is sampled.
 
-A BIST run is started from the TAP. The request waits until the demote buffer is empty, and then starts the chosen engines. While the request waits and the run lasts, ``dl_ready`` is low, nothing is sampled, the training queue is emptied and no request takes a slot, and every answer is not dead. The run leaves each tested macro at zero. When its MASK includes any of engines 0 to 4, the three tables and both sampler macros are then swept to zero as after ``rst_n``, so the predictor restarts from its initialized state even when only some of them were tested. ``STATUS.INIT_DONE`` is 0 from the end of the run until the sweep ends, at most 140 cycles later, and every answer stays not dead and nothing is sampled until then. ``dl_ready`` may rise at the end of the run.
+A BIST run is started from the TAP. The request waits until the demote buffer is empty, and then starts the chosen engines. While the request waits and the run lasts, ``dl_ready`` is low, nothing is sampled, the training queue is emptied and no request takes a slot, and every answer is not dead. The run leaves each tested macro at zero. When its MASK includes any of engines 0 to 4, the three tables and both sampler macros are then swept to zero as after ``rst_n``, so the predictor restarts from its initialized state even when only some of them were tested. ``STATUS.INIT_DONE`` keeps its value while the request waits and the run lasts. It is 0 from the end of the run until the sweep ends, at most 140 cycles later, and every answer stays not dead and nothing is sampled until then. ``dl_ready`` may rise at the end of the run.
 
 Demote buffer
 -------------
@@ -211,7 +213,7 @@ A credit counter starts at MESH_CREDITS when the reset ends and never exceeds it
 Register port
 -------------
 
-The requester raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds them until ``reg_ack`` rises. The block raises ``reg_ack``, with ``reg_rdata`` valid for a read, and holds it until ``reg_req`` falls. The requester must then wait for ``reg_ack`` to fall before its next request. The registers live in the ``clk`` domain, so a transfer takes about six ``reg_clk`` cycles. Unmapped addresses read 0 and ignore writes. Counters are 32 bits, wrap, are cleared by ``rst_n`` and ignore writes.
+The requester raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds them until ``reg_ack`` rises. The block raises ``reg_ack``, with ``reg_rdata`` valid for a read, and holds it until ``reg_req`` falls. The requester must then wait for ``reg_ack`` to fall before its next request. The registers live in the ``clk`` domain, so at the rated clocks the block raises ``reg_ack`` at the fourth ``reg_clk`` edge after the edge that first samples ``reg_req`` high. Unmapped addresses and the bits outside a register's fields read 0 and ignore writes. Counters are 32 bits, wrap, are cleared by ``rst_n`` and ignore writes.
 
 ======= ============= ==== ========== ===============================================================
 Address Name          Kind Reset      Contents
@@ -220,14 +222,17 @@ Address Name          Kind Reset      Contents
 0x004   CONTROL       RW   0x00000003 bit 0 PREDICT_EN, bit 1 TRAIN_EN
 0x008   THRESHOLD     RW   0x00000005 bits 3..0, the dead threshold of the counter sum
 0x00C   SAMPLE_SELECT RW   0x00000000 bits 3..0, compared with line address bits 3..0
-0x010   STATUS        RO   0          bit 0 INIT_DONE, bit 1 BIST_ACTIVE, bit 2 RING_EMPTY, bits 14..8
-                                      RING_COUNT (valid entries)
-0x014   CREDITS       RO   8          bits 3..0, free mesh credits
+0x010   STATUS        RO   0x00000004 bit 0 INIT_DONE, bit 1 BIST_ACTIVE, bit 2 RING_EMPTY (no valid entry
+                                      and no line in the port register), bits 14..8 RING_COUNT (valid
+                                      entries, one still matching after its report included)
+0x014   CREDITS       RO   8          bits 3..0, the mesh credit counter, which takes a returned credit
+                                      in cycle 1 of its pulse, one cycle before a commit can use it
 0x020   LOOKUPS       RO   0          lookups and fills answered
 0x024   DEAD          RO   0          answers dead
 0x028   TRAINED       RO   0          training requests that took a read slot
 0x02C   FORCED        RO   0          lookups and fills whose slot a full queue took
-0x030   SKIPPED       RO   0          sampled lookups skipped while the sampler was busy
+0x030   SKIPPED       RO   0          sampled lookups skipped while the sampler was busy (a lookup that
+                                      the sweep or a BIST hold keeps from the sampler is not counted)
 0x034   SENT          RO   0          lines sent on the mesh
 0x038   CANCELLED     RO   0          lines reported cancelled
 ======= ============= ==== ========== ===============================================================
@@ -250,7 +255,7 @@ BYPASS      1111   1      captures 0
 others             1      as BYPASS
 =========== ====== ====== ===============================================================================
 
-An Update-DR of BIST_CTRL with START = 1 and a nonzero MASK requests a run of the masked engines. MASK stays as written until the next update or ``trst_n``. A request stays pending until its run starts, and ``trst_n`` withdraws a pending request (the block then leaves its BIST hold within 40 cycles). An update while a request is pending or being handed over (about eight ``tck`` cycles after its run starts) is ignored, MASK included, and so is a start while a run is active. A TMS reset leaves MASK and a pending request alone. ACTIVE is 1 from the request until the last engine ends. DONE, PASS and FAIL_ADDR of an engine are cleared when its run starts, and hold from its end until the next start. FAIL_ADDR is the first address at which a read differed, and PASS is 1 when none did. Read BIST_STATUS only after ACTIVE has been seen at 0, since the other fields may change while it is 1.
+An Update-DR of BIST_CTRL with START = 1 and a nonzero MASK requests a run of the masked engines. MASK stays as written until the next update or ``trst_n``. A request stays pending until its run starts, and ``trst_n`` withdraws a pending request (the block then leaves its BIST hold within 40 ``clk`` cycles of ``trst_n`` falling). An update while a request is pending or being handed over (until four to six ``tck`` cycles after its run starts) is ignored, MASK included. A later update while the run is active writes MASK, and its START is ignored. A TMS reset leaves MASK and a pending request alone. ACTIVE is 1 from the request until the last engine ends. DONE, PASS and FAIL_ADDR of an engine are cleared when its run starts, and hold from its end until the next start. FAIL_ADDR is the first address at which a read differed, and PASS is 1 when none did. Read BIST_STATUS only after ACTIVE has been seen at 0, since the other fields may change while it is 1.
 
 ============ ================= ========================
 Engine       Macro             Function
@@ -274,7 +279,8 @@ Reset         Minimum length             Effect
 ``rst_n``     8 ``clk`` cycles           clears the prediction pipeline, sampler, training queue, demote buffer, credits,
                                          registers and counters, and restarts the initial sweep. ``dl_ready``,
                                          ``mesh_valid``, ``ev_pred_valid``, every check answer and every report are 0
-                                         from cycle 3 after ``rst_n`` falls until the reset ends (``dl_done_addr`` and ``mesh_flit`` keep their last value and mean nothing without their valid)
+                                         from cycle 3 after ``rst_n`` falls until the reset ends. ``dl_done_addr``
+                                         and ``mesh_flit`` may load once at edge 3, then keep that value
 ``reg_rst_n`` 4 ``reg_clk`` cycles       clears the register port handshake. ``reg_ack`` is 0 from cycle 3 after
                                          ``reg_rst_n`` falls until the reset ends
 ``trst_n``    10 ns, ``tck`` may stop    puts the TAP in Test-Logic-Reset with IDCODE selected, and clears MASK and a
@@ -283,7 +289,7 @@ Reset         Minimum length             Effect
 
 If ``rst_n`` rises in cycle *j*, the reset ends at edge *j+3*: inputs on the pins in cycle *j+2* are the first accepted, and those before are ignored. ``dl_ready`` is 0 through cycle *j+2*. The same holds for ``reg_rst_n`` and ``reg_clk``.
 
-``rst_n`` also resets the L2's record of unreported lines and the mesh stop's channel. Staged lines are dropped without a report, credit pulses during the reset are ignored, and the counter restarts at MESH_CREDITS. A BIST request that arrives during ``rst_n`` is dropped, and a run in progress ends without results.
+``rst_n`` also resets the L2's record of unreported lines and the mesh stop's channel. Staged lines are dropped without a report, credit pulses during the reset are ignored, and the counter restarts at MESH_CREDITS. A BIST request that arrives during ``rst_n`` or still waits for the buffer is dropped, and a run in progress ends without results.
 
 A register transfer meets a reset of one side only:
 
