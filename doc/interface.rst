@@ -255,7 +255,7 @@ BYPASS      1111   1      captures 0
 others             1      as BYPASS
 =========== ====== ====== ===============================================================================
 
-An Update-DR of BIST_CTRL with START = 1 and a nonzero MASK requests a run of the masked engines. MASK stays as written until the next update or ``trst_n``. A request stays pending until its run starts, and ``trst_n`` withdraws a pending request (the block then leaves its BIST hold within 40 ``clk`` cycles of ``trst_n`` falling). An update while a request is pending or being handed over (until four to six ``tck`` cycles after its run starts) is ignored, MASK included. A later update while the run is active writes MASK, and its START is ignored. A TMS reset leaves MASK and a pending request alone. ACTIVE is 1 from the request until the last engine ends. DONE, PASS and FAIL_ADDR of an engine are cleared when its run starts, and hold from its end until the next start. FAIL_ADDR is the first address at which a read differed, and PASS is 1 when none did. Read BIST_STATUS only after ACTIVE has been seen at 0, since the other fields may change while it is 1.
+An Update-DR of BIST_CTRL with START = 1 and a nonzero MASK requests a run of the masked engines. MASK stays as written until the next update or ``trst_n``. A request stays pending until its run starts, and ``trst_n`` withdraws a pending request (the block then leaves its BIST hold within 40 ``clk`` cycles of ``trst_n`` falling). An update while a request is pending or being handed over (until four to six ``tck`` cycles after its run starts) is ignored, MASK included. A later update while the run is active writes MASK, and its START is ignored. A TMS reset leaves MASK and a pending request alone. ACTIVE is 1 from the request until the last engine ends. DONE, PASS and FAIL_ADDR of an engine are cleared when its run starts, and hold from its end until the next start. No reset changes them, so a finished run can still be read after ``rst_n``, ``reg_rst_n``, ``trst_n`` or a TMS reset. Before the first run after power-up they hold no defined value, and a tester reads them only after a run. FAIL_ADDR is the first address at which a read differed, and PASS is 1 when none did. Read BIST_STATUS only after ACTIVE has been seen at 0, since the other fields may change while it is 1.
 
 ============ ================= ========================
 Engine       Macro             Function
@@ -289,7 +289,7 @@ Reset         Minimum length             Effect
 
 If ``rst_n`` rises in cycle *j*, the reset ends at edge *j+3*: inputs on the pins in cycle *j+2* are the first accepted, and those before are ignored. ``dl_ready`` is 0 through cycle *j+2*. The same holds for ``reg_rst_n`` and ``reg_clk``.
 
-``rst_n`` also resets the L2's record of unreported lines and the mesh stop's channel. Staged lines are dropped without a report, credit pulses during the reset are ignored, and the counter restarts at MESH_CREDITS. A BIST request that arrives during ``rst_n`` or still waits for the buffer is dropped, and a run in progress ends without results.
+``rst_n`` also resets the L2's record of unreported lines and the mesh stop's channel. Staged lines are dropped without a report, credit pulses during the reset are ignored, and the counter restarts at MESH_CREDITS. A BIST request that arrives during ``rst_n`` or still waits for the buffer is dropped. A run in progress ends without results: DONE and PASS of its engines stay 0, and its FAIL_ADDR means nothing. The results of a finished run are kept.
 
 A register transfer meets a reset of one side only:
 

@@ -332,7 +332,7 @@ The aim of 60 ps leaves 20 ps below the 80 ps cap. The skew script measures both
 Resets and crossings
 ~~~~~~~~~~~~~~~~~~~~
 
-``rst_n`` and ``reg_rst_n`` pass ``dbp_reset_sync`` and reset their domains synchronously, since no ASAP7 scan flop has an asynchronous reset. ``trst_n`` clears the TAP state, the IR and the TAP's control bits asynchronously (DFFASRHQNx1 with a scan mux ahead of D), and ``test_mode`` holds that clear off. The only crossings are the register handshake, the TAP's BIST request and acknowledge, and the BIST status qualified by the synchronized ``bist_active``.
+``rst_n`` and ``reg_rst_n`` pass ``dbp_reset_sync`` and reset their domains synchronously, since no ASAP7 scan flop has an asynchronous reset. ``trst_n`` clears the TAP state, the IR and the TAP's control bits asynchronously (DFFASRHQNx1 with a scan mux ahead of D), and ``test_mode`` holds that clear off. The only crossings are the register handshake, the TAP's BIST request and acknowledge, and the BIST results. No reset changes the results, which change only when their engine's run starts or ends. The TAP captures them through its own copy while its request handshake or the synchronized ``bist_active`` is up, and directly only while both are down.
 
 Modes
 -----
