@@ -11,6 +11,8 @@ ECO3_EQUIV_NETLIST ?= $(ECO3_NETLIST)
 ECO3_EQUIV_REFERENCE ?= $(if $(filter $(ECO3_NETLIST),$(ECO3_EQUIV_NETLIST)),rtl,$(ECO2_DIR)/layout/final.v)
 ECO3_EQUIV_DIR ?= $(ECO3_DIR)/equiv
 ECO3_EQUIV_THREADS ?= 4
+ECO3_EQUIV_RTL ?= $(ECO2_RTL)
+ECO3_EQUIV_STAGES ?= $(ECO3_DIR)/synth/stages
 ECO3_EQUIV_WALL_S ?= 1800
 
 # $(1) target, $(2) netlist, $(3) folder, $(4) exit code that passes (0 equivalent, 1 not),
@@ -20,11 +22,11 @@ define eco3_equiv
 	@set -e; mkdir -p $(3); work=$$(readlink -f $(3)); rm -rf $$work/*; mkdir -p $$work/in; \
 	start=$$(date +%s); \
 	gatesyn ref --top ragwort_dbp $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
-	  -o $$work/in/ref.v --findings $$work/in/ref.found $(ECO2_RTL) > $$work/ref.log 2>&1 \
+	  -o $$work/in/ref.v --findings $$work/in/ref.found $(ECO3_EQUIV_RTL) > $$work/ref.log 2>&1 \
 	  || { cat $$work/ref.log; echo "$(1): FAIL (reference)"; exit 1; }; \
 	$(REMOVE_SCAN_OUT) $(2) > $$work/in/net.v; \
 	if [ "$(ECO3_EQUIV_REFERENCE)" = rtl ]; then \
-	  reference=in/ref.v; cp -r $(ECO3_DIR)/synth/stages $$work/in/stages; \
+	  reference=in/ref.v; cp -r $(ECO3_EQUIV_STAGES) $$work/in/stages; \
 	else \
 	  test -f $(ECO3_EQUIV_REFERENCE) || { echo "$(1): FAIL (reference $(ECO3_EQUIV_REFERENCE) is missing)"; exit 1; }; \
 	  reference=in/reference.v; $(REMOVE_SCAN_OUT) $(ECO3_EQUIV_REFERENCE) > $$work/in/reference.v; \
