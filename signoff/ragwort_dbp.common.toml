@@ -173,8 +173,5 @@ scheme = "qualified"
 from = ["u_tap.bist_mask*"]
 reason = "BIST mask, stable while the request is high and taken on the synchronized request edge"
 
-[[crossing]]
-scheme = "qualified"
-from = ["u_mbist.u_*.done*", "u_mbist.u_*.pass*", "u_mbist.u_*.u_check.fail_addr*"]
-reason = "BIST results, stable while bist_active is low and sampled by the TAP only then"
+# The BIST results' crossing is in an included file of each release.
 

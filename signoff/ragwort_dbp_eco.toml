@@ -1,4 +1,4 @@
-include = ["signoff/ragwort_dbp.limits.toml", "signoff/bumps.toml", "signoff/ragwort_dbp.common.toml",
+include = ["signoff/ragwort_dbp.limits.toml", "signoff/bumps.toml", "signoff/ragwort_dbp.common.toml", "signoff/ragwort_dbp.results_release14.toml",
   "signoff/ragwort_dbp_eco.frozen.toml"]
 
 # Release 1.1: the region folds of tables 1 and 2 as an ECO on the routed release 1.0 layout

@@ -1,4 +1,4 @@
-include = ["signoff/ragwort_dbp.limits.toml", "signoff/bumps.toml", "signoff/ragwort_dbp.common.toml",
+include = ["signoff/ragwort_dbp.limits.toml", "signoff/bumps.toml", "signoff/ragwort_dbp.common.toml", "signoff/ragwort_dbp.results_release14.toml",
   "signoff/ragwort_dbp_eco2.frozen.toml"]
 
 # Release 1.3: the coverage test points as an ECO on the routed release 1.1 layout

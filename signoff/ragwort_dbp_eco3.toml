@@ -1,4 +1,4 @@
-include = ["signoff/ragwort_dbp.limits.toml", "signoff/bumps.toml", "signoff/ragwort_dbp.common.toml",
+include = ["signoff/ragwort_dbp.limits.toml", "signoff/bumps.toml", "signoff/ragwort_dbp.common.toml", "signoff/ragwort_dbp.results_release14.toml",
   "signoff/ragwort_dbp_eco3.frozen.toml"]
 
 # Release 1.4: the observation points and the spare cells as an ECO on the routed release 1.3 layout

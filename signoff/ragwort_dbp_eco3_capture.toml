@@ -1,4 +1,4 @@
-include = ["signoff/ragwort_dbp.limits.toml", "signoff/bumps.toml", "signoff/ragwort_dbp.common.toml"]
+include = ["signoff/ragwort_dbp.limits.toml", "signoff/bumps.toml", "signoff/ragwort_dbp.common.toml", "signoff/ragwort_dbp.results_release14.toml"]
 
 # The ECO design file with the capture testbench as its bench. Sign-off takes the power
 # workload from the design's own bench alone and refuses a run of an [[extra_bench]], so

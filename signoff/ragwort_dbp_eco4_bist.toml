@@ -1,0 +1,17 @@
+include = ["signoff/ragwort_dbp.limits.toml", "signoff/bumps.toml", "signoff/ragwort_dbp.common.toml", "signoff/ragwort_dbp.results.toml"]
+
+design = "build/eco4/design.json"
+
+[files]
+synth = "build/eco4/synth/ragwort_dbp.v"
+def = "build/eco4/layout/final.def"
+gds = "build/eco4/layout/final.gds"
+
+# POWER
+# All eight BIST engines running, with no traffic, between the figures that the testbench prints
+# in the first run of the BIST test.
+[power]
+mode = "bist"
+workload = "test=bist"
+from_ns = "window_from_ns"
+to_ns = "window_to_ns"

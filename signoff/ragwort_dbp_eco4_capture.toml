@@ -1,0 +1,23 @@
+include = ["signoff/ragwort_dbp.limits.toml", "signoff/bumps.toml", "signoff/ragwort_dbp.common.toml", "signoff/ragwort_dbp.results.toml"]
+
+# The ECO design file with the capture testbench as its bench. Sign-off takes the power
+# workload from the design's own bench alone and refuses a run of an [[extra_bench]], so
+# checks/capture_pattern.py writes this copy beside the pattern include.
+design = "$capture_dir/design.json"
+
+[vars]
+capture_dir = "build/eco4/atpg/capture_ir"
+
+[files]
+synth = "build/eco4/synth/ragwort_dbp.v"
+def = "build/eco4/layout/final.def"
+gds = "build/eco4/layout/final.gds"
+
+# POWER
+# One production pattern, loaded and captured with every clock free-running at its capture
+# period, over the clk cycle of the launch edge that the testbench prints
+[power]
+mode = "capture"
+workload = "run=capture"
+from_ns = "capture_from_ns"
+to_ns = "capture_to_ns"
