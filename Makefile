@@ -41,7 +41,9 @@ include eco/eco.mk
 include eco/coverage.mk
 include eco/coverage_layout.mk
 include eco/observe.mk
+include eco/results.mk
 include eco/observe_layout.mk
+include eco/results_layout.mk
 include atpg/atpg.mk
 include atpg/capture_ir.mk
 -include tools/patterns.mk
@@ -94,24 +96,56 @@ ci:
 	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_DIR=$(BUILD)/ci/equiv
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/ci/so_early
 	$(FLOORPLAN_CHECK)
-	$(MAKE) eco3-synth
-	signoff run $(ECO3_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/so_eco3_bench
-	$(MAKE) equiv RTL="$(ECO3_RTL)" SYNTH_DIR=$(ECO3_DIR)/synth EQUIV_DIR=$(BUILD)/ci/equiv_eco3
-	$(MAKE) eco3-flops eco3-testpoints
+	$(MAKE) eco4-synth
+	signoff run $(ECO4_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/so_eco4_bench
+	$(MAKE) equiv RTL="$(ECO4_RTL)" SYNTH_DIR=$(ECO4_DIR)/synth EQUIV_DIR=$(BUILD)/ci/equiv_eco4
+	$(MAKE) eco3-flops $(RELEASE15_FLOPS)
+	$(MAKE) eco4-testpoints
 	$(MAKE) learning-short
 	$(MAKE) atpg-ci
 
-# Release 1.4: the chain of layouts (release 1.0, the release 1.1 ECO, the coverage ECO of
-# release 1.3 and the last base-layer ECO on it), then the whole sign-off run of the last ECO,
-# its power and IR drop with every BIST engine running, the checks of the ECOs' cell lists,
-# the proofs of the surviving mutants, the observation points' checks and proofs, the test
-# point run on the final netlist, the project's own checks on the layout, the path table, the
-# hand-off views with the production patterns, and the checks of the patterns. Each runs even
-# when one before it fails.
-RELEASE14_TEST_POINTS = TEST_POINTS_NETLIST=$(ECO3_DIR)/layout/final.v \
-  TEST_POINTS_CHAINS=$(ECO3_DIR)/layout/reports/scan_chains.tsv TEST_POINTS_WORK=$(ECO3_DIR)/checks/test_points
+# Release 1.5: the chain of layouts (release 1.0, the release 1.1 ECO, the coverage ECO of
+# release 1.3, the last base-layer ECO of release 1.4 and the metal change on it), then the
+# whole sign-off run of the metal change, its power and IR drop with every BIST engine running,
+# the checks of the ECOs' cell lists and of the metal plan, the proofs of the surviving mutants,
+# the observation points' checks and proofs, the test point run on the final netlist, the
+# project's own checks on the layout, the path table, the hand-off views with the production
+# patterns, and the checks of the patterns. Each runs even when one before it fails.
+RELEASE15_TEST_POINTS = TEST_POINTS_NETLIST=$(ECO4_DIR)/layout/final.v \
+  TEST_POINTS_CHAINS=$(ECO4_DIR)/layout/reports/scan_chains.tsv TEST_POINTS_WORK=$(ECO4_DIR)/checks/test_points
+RELEASE15_FLOPS = ECO3_REGISTERS=$(ECO4_DIR)/synth/reports/registers.tsv ECO3_FLOP_LIST=$(ECO4_DIR)/observe_flops.txt
 
 signoff:
+	$(MAKE) $(LAYOUT_FULL_TARGET)
+	$(MAKE) eco-layout
+	$(MAKE) eco2-layout
+	$(MAKE) eco3-layout
+	$(MAKE) eco4-layout
+	status=0; \
+	signoff run $(ECO4_CONFIG) || status=1; \
+	signoff run $(ECO4_BIST_CONFIG) --only power,ir --out $(BUILD)/signoff_eco4_bist || status=1; \
+	$(MAKE) eco-frozen-check || status=1; \
+	$(MAKE) eco2-frozen-check || status=1; \
+	$(MAKE) eco3-frozen-check eco3-frozen-check-bad || status=1; \
+	$(MAKE) eco4-metal-plan-bad eco4-results-bad || status=1; \
+	$(MAKE) mutant-proofs || status=1; \
+	$(MAKE) eco4-synth && $(MAKE) eco3-flops $(RELEASE15_FLOPS) || status=1; \
+	$(MAKE) eco3-flops-bad || status=1; \
+	$(MAKE) eco4-testpoints eco4-testpoints-bad || status=1; \
+	$(MAKE) eco4-equiv eco4-equiv-bad || status=1; \
+	$(MAKE) check-test-points check-test-points-bad $(RELEASE15_TEST_POINTS) || status=1; \
+	$(MAKE) eco4-checks || status=1; \
+	$(MAKE) eco4-paths || status=1; \
+	$(MAKE) eco4-views || status=1; \
+	$(MAKE) atpg-checks || status=1; \
+	exit $$status
+
+# Release 1.4 as it was signed off, on the last base-layer ECO's layout, with its own patterns
+RELEASE14_TEST_POINTS = TEST_POINTS_NETLIST=$(ECO3_DIR)/layout/final.v \
+  TEST_POINTS_CHAINS=$(ECO3_DIR)/layout/reports/scan_chains.tsv TEST_POINTS_WORK=$(ECO3_DIR)/checks/test_points
+RELEASE14_PROOFS = PROOFS_RTL=$(ECO3_SRC)/rtl PROOFS_DESIGN=$(ECO3_DESIGN)
+
+signoff-release14:
 	$(MAKE) $(LAYOUT_FULL_TARGET)
 	$(MAKE) eco-layout
 	$(MAKE) eco2-layout
@@ -122,7 +156,7 @@ signoff:
 	$(MAKE) eco-frozen-check || status=1; \
 	$(MAKE) eco2-frozen-check || status=1; \
 	$(MAKE) eco3-frozen-check eco3-frozen-check-bad || status=1; \
-	$(MAKE) mutant-proofs || status=1; \
+	$(MAKE) mutant-proofs $(RELEASE14_PROOFS) || status=1; \
 	$(MAKE) eco3-flops eco3-flops-bad || status=1; \
 	$(MAKE) eco3-testpoints eco3-testpoints-bad || status=1; \
 	$(MAKE) eco3-equiv eco3-equiv-bad eco3-equiv-layout || status=1; \
@@ -130,7 +164,7 @@ signoff:
 	$(MAKE) eco3-checks || status=1; \
 	$(MAKE) eco3-paths || status=1; \
 	$(MAKE) eco3-views || status=1; \
-	$(MAKE) atpg-checks || status=1; \
+	$(MAKE) $(RELEASE14_ATPG) atpg-checks || status=1; \
 	exit $$status
 
 # Release 1.3 as it was signed off, on the coverage ECO's layout. Releases 1.2 and 1.3 proved

@@ -66,27 +66,23 @@ eco3-checks: eco3-layout
 eco3-views: eco3-layout
 	$(ECO3_MAKE) views
 	cp $(ECO3_LAYOUT)/reports/spare_cells.tsv $(ECO3_DIR)/views/ragwort_dbp.spare_cells.tsv
-	$(MAKE) --no-print-directory atpg-stil
-	cp $(ATPG_STIL) $(ECO3_DIR)/views/
+	$(MAKE) --no-print-directory $(RELEASE14_ATPG) atpg-stil
+	cp $(ECO3_DIR)/atpg/ragwort_dbp.stil $(ECO3_DIR)/views/
 
 .PHONY: eco3-checks eco3-views
 
 # PRODUCTION PATTERNS
-# From release 1.4 on, the patterns are generated from this ECO's views and its spare list,
-# with the crossing endpoints that are timed at their own clock's period unmasked, tms held by
-# the tester through each capture and a second pass at 2,000 conflicts on the aborted targets.
-# Release 1.3's settings are in RELEASE13_ATPG.
-ATPG_DIR ?= $(ECO3_DIR)/atpg
-ATPG_NETLIST ?= $(ECO3_DIR)/views/ragwort_dbp.v
-ATPG_CHAINS ?= $(ECO3_DIR)/views/ragwort_dbp.scan_chains.tsv
-ATPG_SPARES ?= $(ECO3_DIR)/views/ragwort_dbp.spare_cells.tsv
+# Release 1.4's patterns come from this ECO's views and its spare list, with the crossing
+# endpoints that are timed at their own clock's period unmasked, tms held by the tester through
+# each capture and a second pass at 2,000 conflicts on the aborted targets. Release 1.5 keeps
+# these settings on its own views. Release 1.3's settings are in RELEASE13_ATPG.
+RELEASE14_ATPG = ATPG_DIR=$(ECO3_DIR)/atpg ATPG_NETLIST=$(ECO3_DIR)/views/ragwort_dbp.v \
+  ATPG_CHAINS=$(ECO3_DIR)/views/ragwort_dbp.scan_chains.tsv ATPG_SPARES=$(ECO3_DIR)/views/ragwort_dbp.spare_cells.tsv \
+  CAPTURE_IR_CONFIG=$(ECO3_CAPTURE_CONFIG) CAPTURE_IR_DESIGN=$(ECO3_DESIGN) POWER_DESIGN=$(ECO3_DESIGN)
 ATPG_MASKS_CROSSING ?= held
 ATPG_DRIVEN ?= tms
 ATPG_ABORT_PASS ?= 2000
 ATPG_THREADS ?= 8
-CAPTURE_IR_CONFIG ?= $(ECO3_CAPTURE_CONFIG)
-CAPTURE_IR_DESIGN ?= $(ECO3_DESIGN)
-POWER_DESIGN ?= $(ECO3_DESIGN)
 
 # FROZEN EXCEPTIONS
 # The exceptions of the sign-off's [frozen] table, from the ECO stage's cell report. The check

@@ -71,3 +71,30 @@ eco4-testpoints-bad: $(ECO4_DESIGN)
 	fi
 
 .PHONY: eco4-testpoints eco4-testpoints-bad
+
+# THE NEW TEST ON RELEASE 1.4
+# The bist test of release 1.5's bench on release 1.4's RTL, which clears the results at rst_n,
+# must fail at the first read after rst_n.
+ECO4_RESULTS_BAD = $(ECO4_DIR)/results_bad
+
+eco4-results-bad: $(ECO3_DESIGN) $(ECO4_DESIGN)
+	rm -rf $(ECO4_RESULTS_BAD)
+	mkdir -p $(ECO4_RESULTS_BAD)
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique \
+	  -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
+	  --top-module $(BENCH_TOP) -Mdir $(ECO4_RESULTS_BAD)/obj -o bench $(ECO3_RTL) \
+	  $(addprefix $(ECO4_SRC)/,$(BENCH_CELLS)) $(addprefix $(ECO4_SRC)/,$(BENCH_FILES)) \
+	  > $(ECO4_RESULTS_BAD)/build.log 2>&1 \
+	  || { tail -30 $(ECO4_RESULTS_BAD)/build.log; exit 1; }
+	timeout 300 $(ECO4_RESULTS_BAD)/obj/bench +verilator+seed+1 +test=bist +period_ns=$(PERIOD_NS) \
+	  < /dev/null > $(ECO4_RESULTS_BAD)/bist.log 2>&1; echo "exit $$?" >> $(ECO4_RESULTS_BAD)/bist.log
+	@if grep -q '^BENCH PASS' $(ECO4_RESULTS_BAD)/bist.log; then \
+	  echo "eco4-results-bad: FAIL (the bist test passed on release 1.4's RTL)"; exit 1; \
+	elif grep -q '^BENCH FAIL bist .*BIST_STATUS 0* after rst_n, clean run, expected 0*1fffe' $(ECO4_RESULTS_BAD)/bist.log; then \
+	  grep -m1 '^BENCH FAIL bist .*after rst_n' $(ECO4_RESULTS_BAD)/bist.log; \
+	  echo "eco4-results-bad: PASS (the test caught the results cleared by rst_n)"; \
+	else \
+	  tail -5 $(ECO4_RESULTS_BAD)/bist.log; echo "eco4-results-bad: FAIL (the test failed for another reason)"; exit 1; \
+	fi
+
+.PHONY: eco4-results-bad

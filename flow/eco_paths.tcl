@@ -45,6 +45,7 @@ set scan_ins [get_pins -quiet $input_registers]
 set two_cycle [get_pins -quiet {eco_tp_u_sram_smp*_bypass_*/A2 eco_tp_u_sram_tbl*_bypass_*/A2}]
 set one_cycle [get_pins -quiet {eco_tp_u_sram_dat*_bypass_*/A2 eco_tp_u_sram_hdr_bypass_*/A2}]
 set new_cells [get_cells -quiet eco_tp_*]
+set results [get_pins -quiet {u_mbist.u_*.done*/D u_mbist.u_*.pass*/D u_mbist.u_*.u_check.fail_addr*/D}]
 
 set out [open $::env(PATHS_OUT) w]
 puts $out "path\tmode\tcorner\tcheck\tslack_ps\tworst"
@@ -68,6 +69,11 @@ if {[llength $one_cycle]} {
 if {[llength $two_cycle]} {
   worst "bypass, two cycles" capture $delay -through $two_cycle
 }
+foreach mode {func bist} {
+  set_mode $mode
+  worst "bist results" $mode $delay -to $results
+}
+set_mode capture
 if {[llength $new_cells]} {
   worst "new cells" capture $delay -through [get_pins -of_objects $new_cells -filter "direction == input"]
 }

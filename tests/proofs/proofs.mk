@@ -1,14 +1,14 @@
 # MUTANT PROOFS
 # The survivors of the mutant check are proved equal to the design at the ports of the
-# unit that they sit in, on the sources of the newest release (release 1.4, from
-# eco3-source). The names keep release 1.1's mutant numbers, which are 14, 25 and 108 in
-# release 1.4's mutant list. Every proof must also fail on a mutant that does change those
+# unit that they sit in, on the sources of the newest release (release 1.5, from
+# eco4-source). The names keep release 1.1's mutant numbers, which are 14, 25 and 105 in
+# release 1.5's mutant list (108 in release 1.4's). Every proof must also fail on a mutant that does change those
 # ports (mutant-proofs-bad). PROOFS_RTL=$(ECO_SRC)/rtl PROOFS_DESIGN=$(ECO_DESIGN) runs them
 # on release 1.1's sources.
 PROOFS_DIR ?= $(BUILD)/proofs
 PROOFS_SRC = tests/proofs
-PROOFS_RTL ?= $(ECO3_SRC)/rtl
-PROOFS_DESIGN ?= $(ECO3_DESIGN)
+PROOFS_RTL ?= $(ECO4_SRC)/rtl
+PROOFS_DESIGN ?= $(ECO4_DESIGN)
 PROOFS_WALL_S ?= 600
 
 # SRAM MODELS
