@@ -562,15 +562,27 @@ def main():
         out.write('edit\tinstance\tpin\tnet\n')
         for edit in edits:
             out.write('\t'.join(edit) + '\n')
+    # A tie cell that holds an input of a spare put to use serves the function from now on, so it
+    # leaves the list with that spare.
+    ties = set()
+    tied_by_edit = {net for edit, _, _, net in edits if edit == 'spare'}
+    for spare in spares:
+        if 'TIE' not in spare['cell']:
+            continue
+        for pin, nets, _ in design.instances[spare['instance']][1]:
+            if is_output(pin) and (strip_name(nets[0]) in tied_by_edit
+                                   or any(load in used for load, _ in design.loads.get(nets[0], []))):
+                ties.add(spare['instance'])
     with open(args.spares_left, 'w') as out:
         out.write('\t'.join(header) + '\n')
         for spare in spares:
-            if spare['instance'] not in used:
+            if spare['instance'] not in used and spare['instance'] not in ties:
                 out.write(spare['line'] + '\n')
     print('engine\tgroup\tflops\theld at\treset_n\treset\tpins\tspares\tum')
     for line in report:
         print(line)
-    print(f'eco metal: {len(used)} spares used, {sum(1 for e in edits if e[0] == "load")} pins moved')
+    print(f'eco metal: {len(used)} spares used with {len(ties)} of their tie cells, '
+          f'{sum(1 for e in edits if e[0] == "load")} pins moved')
 
 
 if __name__ == '__main__':
