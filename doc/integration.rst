@@ -180,12 +180,14 @@ A spare flop is on no chain, and its clock, data, scan enable and scan input are
 
 The chains hold n or n + 1 flops. Each spare flop that is put to use goes into a chain of n flops while one is left, so the chains stay within one flop of each other. Only when every chain holds n + 1 flops may the next one go into any chain. A change of the chains changes the chain order file and the patterns, which must be generated again from the changed netlist, and the change needs its own timing, equivalence and sign-off runs.
 
-Every spare put to use must also be taken out of ``ragwort_dbp.spare_cells.tsv``. The scan check and the pattern generator refuse a listed flop that is on a chain or whose clock is not tied, and the generator also refuses a listed cell that drives anything but another spare.
+Every spare put to use must also be taken out of ``ragwort_dbp.spare_cells.tsv``, and so must each tie cell that then holds one of its inputs. The scan check and the pattern generator refuse a listed flop that is on a chain or whose clock is not tied, and the generator also refuses a listed cell that drives anything but another spare.
+
+Release 1.5 is such a change (*Ragwort-DBP metal change of release 1.5*). It puts 48 spare gates of 16 clusters to use for the BIST results, with 25 of their tie cells, and leaves 623 cells on the list. No spare flop is used, so the chains stay as they were.
 
 Hand-off views
 --------------
 
-``make views`` writes the views of the final layout into ``build/views``, each corner in a session of its own. The views of release 1.4 are written by ``make eco3-views`` into ``build/eco3/views``, with the chain order file, the production patterns and the spare-cell list of that layout:
+``make views`` writes the views of the final layout into ``build/views``, each corner in a session of its own. The views of release 1.5 are written by ``make eco4-views`` into ``build/eco4/views``, with the chain order file, the production patterns and the spare-cell list of that layout (``make eco3-views`` writes release 1.4's into ``build/eco3/views``):
 
 ========================================= =============================================
 File                                      Contents

@@ -308,9 +308,9 @@ access right after ``reg_rst_n``    the port waits until the ``clk`` side has fi
 Views
 -----
 
-The block is handed off as views of its final layout, listed in *Ragwort-DBP integration notes*, section Hand-off views. The views of release 1.4 hold every file of release 1.3's views. The layout, the netlist, the parasitics, the timing models, the constraints of each mode and the TAP reports are written again from the release 1.4 layout. The abstract and the pin order stay as in release 1.3, because the ECO keeps the ports, pins, outline and power grid. The chain order file (``ragwort_dbp.scan_chains.tsv``) and the production patterns (``ragwort_dbp.stil``) are those of the release 1.4 chains, and are described in *Ragwort-DBP test and debug*.
+The block is handed off as views of its final layout, listed in *Ragwort-DBP integration notes*, section Hand-off views. Release 1.5 changes only metal and vias of release 1.4's layout, so its views hold the same files, written again from its layout, with the same abstract, pin order and chain order file and with its own patterns and spare-cell list. The views of release 1.4 hold every file of release 1.3's views. The layout, the netlist, the parasitics, the timing models, the constraints of each mode and the TAP reports are written again from the release 1.4 layout. The abstract and the pin order stay as in release 1.3, because the ECO keeps the ports, pins, outline and power grid. The chain order file (``ragwort_dbp.scan_chains.tsv``) and the production patterns (``ragwort_dbp.stil``) are those of the release 1.4 chains, and are described in *Ragwort-DBP test and debug*.
 
-Release 1.4 also adds the spare-cell list ``ragwort_dbp.spare_cells.tsv``. The spares have no function and are not in the RTL, so no port or register shows them. The file is tab-separated, with one header line and one row for each of the 696 spare cells:
+Release 1.4 also adds the spare-cell list ``ragwort_dbp.spare_cells.tsv``. The spares have no function and are not in the RTL, so no port or register shows them. The file is tab-separated, with one header line and one row for each spare cell that is left, 696 in release 1.4 and 623 in release 1.5:
 
 ============ ==========================================================================
 Column       Contents

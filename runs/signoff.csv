@@ -74,3 +74,23 @@ ragwort_dbp_eco3,setup_slack_ns,0
 ragwort_dbp_eco3,synth_cells,25845
 ragwort_dbp_eco3,timed_endpoints,66393
 ragwort_dbp_eco3,wire_length_um,340782
+ragwort_dbp_eco4,bench_cycles,2856
+ragwort_dbp_eco4,bench_demote_rate,0.5
+ragwort_dbp_eco4,bench_event_rate,1
+ragwort_dbp_eco4,bench_window_from_ns,361
+ragwort_dbp_eco4,bench_window_to_ns,2361
+ragwort_dbp_eco4,cell_area_um2,4654.13
+ragwort_dbp_eco4,core_area_um2,20030.2
+ragwort_dbp_eco4,die_area_um2,23969.6
+ragwort_dbp_eco4,excepted_endpoints,10810
+ragwort_dbp_eco4,exceptions,9
+ragwort_dbp_eco4,hold_slack_FF_min_ns,0.009636
+ragwort_dbp_eco4,hold_slack_ns,0.009636
+ragwort_dbp_eco4,max_delays_ns,11
+ragwort_dbp_eco4,multicycles,3
+ragwort_dbp_eco4,period_ns,1
+ragwort_dbp_eco4,power_mw,72.6158
+ragwort_dbp_eco4,setup_slack_ns,0
+ragwort_dbp_eco4,synth_cells,25863
+ragwort_dbp_eco4,timed_endpoints,66403
+ragwort_dbp_eco4,wire_length_um,342084
