@@ -86,3 +86,24 @@ Own checks
 ----------
 
 On the release 1.5 layout ``make eco4-checks`` passed the four-state reset runs of the RTL, the synthesis netlist and the layout, the scan check and flush with the spare list (16 chains of 333 to 334 flops), the clock check, the clock slew check (worst 124.0 ps against 227.0 ps), the Vt mix (SLVT 2.0%), the pin order and the views. ``make eco4-testpoints`` and ``make check-test-points`` on the final netlist passed with their bad cases, and so did the mutant proofs on the release 1.5 sources, where the survivors are mutants 14, 25 and 105. The patch of mutant 105, which is mutant 108 of release 1.4, now carries one line of context, so that it applies to the sources of every release.
+
+Patterns
+--------
+
+The patterns are generated again from the release 1.5 views with release 1.4's settings, on 8 threads (``make atpg``, 3,611 s on a machine that was running other jobs). The used spares and the 25 tie cells that now hold their inputs leave the spare list, so their faults join the list of targets. Release 1.4's figures, from its pattern record, stand beside them:
+
+================================ ================ ================
+Figure                           Release 1.5      Release 1.4
+================================ ================ ================
+stuck-at test coverage           98.57%           98.57%
+transition, with clock credit    82.53%           82.54%
+transition, without the credit   76.88%           76.90%
+clock-network faults credited    12,252 of 12,422 12,211 of 12,422
+patterns before compaction       20,727           20,758
+patterns after compaction        9,313            9,334
+tester cycles                    3,175,581        3,182,739
+test time of one copy            31.6 ms          31.7 ms
+worst launch toggles             3,036            3,082
+================================ ================ ================
+
+The transition target stays missed, and ``signoff/pending`` gives this run's figure and loss table. The BIST power and IR run of sign-off gave 68.8 mW and 2.06%, as for release 1.4.
