@@ -160,7 +160,10 @@ def write_launch_monitor(path, scope, bench, registers):
     if ({bench}.scan_en === 1'b0) begin
       logic [{len(registers) - 1}:0] held;
       held = state;
+      // The falling-edge flops (u_tap.tdo) load at this edge, so the state is read once
+      // they have settled, and not in the same time step.
       @(negedge {bench}.{clock});
+      #0.001;
       $fdisplay(file, "{clock} %0.3f %0d %0d %b %b", $realtime, $countones(state ^ held), $countbits(state, 1'bx, 1'bz),
                 held, state);
     end
