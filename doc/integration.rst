@@ -161,7 +161,7 @@ The patterns also load the test point flops of release 1.3 (the input hold, the 
 
 Every other input may be left to the neighbours, and every output but ``scan_out[15:0]`` is free. The die can therefore broadcast one ``scan_in`` bus and the controls, ``tms`` among them, to all 64 copies and compare each copy's ``scan_out`` with the same expected data, or load them in groups. One copy's patterns take the tester cycles given in *Ragwort-DBP test and debug*, section Production patterns.
 
-With release 1.4's patterns, one copy's capture power is 83.7 mW in the launch cycle of the worst pattern (3,082 flops toggling, 4.25 times the workload's average), and its static drop is 2.19% against the block's 2.4% share (*Ragwort-DBP production patterns of release 1.4*). Release 1.3's worst pattern gave 83.1 mW and 2.13%. Both rest on the SRAMs' power estimates, so they are estimates. The block's grid and the bumps above it are sized for 1.25 times the sustained workload, 90.8 mW a copy (72.6 mW measured on the release 1.4 layout). The worst capture stays under that, so all 64 copies may capture at once on the broadcast ``scan_in`` bus as far as each copy's own grid and bumps go. The die's package and its own grid above the blocks then carry 64 times 83.7 mW, 5.4 W, against the 5.8 W of 64 copies at 1.25 times the workload, which the die's supply must allow for. A die that budgets less must capture in groups, for example two groups of 32.
+With release 1.5's patterns, one copy's capture power is 83.6 mW in the launch cycle of the worst pattern (3,036 flops toggling, 4.19 times the workload's average), and its static drop is 2.19% against the block's 2.4% share (*Ragwort-DBP metal change of release 1.5*). Release 1.4's worst pattern gave 83.7 mW and 2.19%, and release 1.3's 83.1 mW and 2.13%. Both rest on the SRAMs' power estimates, so they are estimates. The block's grid and the bumps above it are sized for 1.25 times the sustained workload, 90.8 mW a copy (72.6 mW measured on the release 1.5 layout). The worst capture stays under that, so all 64 copies may capture at once on the broadcast ``scan_in`` bus as far as each copy's own grid and bumps go. The die's package and its own grid above the blocks then carry 64 times 83.6 mW, 5.4 W, against the 5.8 W of 64 copies at 1.25 times the workload, which the die's supply must allow for. A die that budgets less must capture in groups, for example two groups of 32.
 
 Faults that only a port controls or observes form the boundary class. They lie on the paths from the functional inputs and ``tdi`` to the first flop or macro, and from the last flop or macro to the outputs and ``tdo``. The block's patterns do not test them, and the die's own patterns must cover them, with the L2, the mesh stop and the neighbouring copies in the loop. The count is given in the same section, and the list of sites is written by ``make atpg`` beside the coverage report.
 

@@ -85,6 +85,7 @@ patterns after compaction        9,313            9,334
 tester cycles                    3,175,581        3,182,739
 test time of one copy            31.6 ms          31.7 ms
 worst launch toggles             3,036            3,082
+IR drop of the worst launch      2.19%, 83.6 mW   2.19%, 83.7 mW
 ================================ ================ ================
 
 Fault models

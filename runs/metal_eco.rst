@@ -104,6 +104,13 @@ patterns after compaction        9,313            9,334
 tester cycles                    3,175,581        3,182,739
 test time of one copy            31.6 ms          31.7 ms
 worst launch toggles             3,036            3,082
+IR drop of the worst launch      2.19%, 83.6 mW   2.19%, 83.7 mW
 ================================ ================ ================
 
-The transition target stays missed, and ``signoff/pending`` gives this run's figure and loss table. The BIST power and IR run of sign-off gave 68.8 mW and 2.06%, as for release 1.4.
+The transition target stays missed, and ``signoff/pending`` gives this run's figure and loss table. The BIST power and IR run of sign-off gave 68.8 mW and 2.06%, as for release 1.4. Every pattern check of ``make atpg-checks`` passed on this build with its bad case, and the clock-network plants credited 12,252 faults, with none of them passing its patterns.
+
+The launch toggle check failed at first::
+
+   launch of pattern 1036 (stuck tck F): 6 toggles in the list, 5 in simulation at 10208.000 ns; of the 5329 flops the list knows, 5328 agree, 1 differ
+
+The flop was ``u_tap.tdo``, the block's one falling-edge flop, whose change the list predicts for that pattern. The check's monitor read the flops in the same time step as the capture pulse's falling edge, before that flop had loaded. Release 1.4's spot sample held no pattern in which ``tdo`` changes, so the fault of the check did not show there. The monitor now reads the flops 1 ps after that edge, and the same run gives 6 toggles in both and 5,329 flops that agree. The worst launch toggles 3,036 flops (pattern 7855, 4.19 times the workload's average), and its IR run gives 83.6 mW and 2.19% against the 2.4% share (release 1.4: 3,082 flops, 83.7 mW and 2.19%).

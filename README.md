@@ -44,7 +44,7 @@ Figures are from the release 1.5 runs named above: the whole sign-off run of the
 | Stuck-at test coverage | 98%, every fault but the boundary class | 98.57% (93.67% with the boundary class) (98.57%) | yes |
 | Transition test coverage | 90%, every fault but the boundary class | 82.53% with the clock network credited where planted faults fail, 76.88% without, 78.26% with the boundary class (82.54%) | no, pending |
 | Production patterns | none | 9,313 patterns, 3,175,581 tester cycles, 31.6 ms a copy at the 100 MHz shift, after compaction from 20,727 patterns and 70.3 ms (9,334, 31.7 ms) | |
-| Static IR drop, launch of the worst pattern | 2.4% | 2.19% at 83.7 mW, 4.25 times the workload's flop toggles (2.13%) | yes |
+| Static IR drop, launch of the worst pattern | 2.4% | 2.19% at 83.6 mW, 4.19 times the workload's flop toggles (2.19%) | yes |
 | Prediction targets (plan) | see *Ragwort-DBP plan*, section Prediction targets | all four met at THRESHOLD 5 (release 1.1 RTL; the test points change no function, and release 1.5 changes only the BIST results) | yes |
 
 Sign-off reports a setup slack of exactly 0 because the lockup latches borrow time. `checks/setup_paths.py` reads the per-endpoint slacks of the sign-off timing at SS and leaves the latches out:
@@ -72,9 +72,9 @@ The final netlist runs the testbench at gate level inside sign-off (`gatesim/fin
 | `make check-scan` | scan flush, spares off the chains | `check-scan: PASS (16 chains of 333 to 334 flops, 333 to 334 shift cycles, 58 listed spare flops off the chains; flushed 5487 bits through 16 chains in 676 cycles)` |
 | `make check-test-points` | the input registers take their chain neighbours' bits, each bypass returns its macro's write data, all inert at `test_mode` 0 | `check-test-points: PASS (7969 unloaded bits, 6400 bypass mux outputs (5856 known), 3760 bits alike at test_mode 0; 35 s)` |
 | `make patterns-sim-parallel` | every production pattern on the final netlist | `patterns-sim-parallel: PASS (parallel, 9313 patterns, 48150839 strobes, 84 s)` |
-| `make patterns-sim-serial` | patterns of each class shifted through all 16 chains | `patterns-sim-serial: PASS (serial, 97 patterns, 506899 strobes, 84 s)` |
-| `make patterns-sim-random` | every pattern with random free inputs in capture and `tms` as driven | `patterns-sim-random: PASS (random, 9334 patterns, 48256863 strobes, 39 s)` |
-| `make patterns-sim-stale` | no pattern relies on a two-cycle path launched at the pulse before | `patterns-sim-stale: PASS (6223640 pin pulses after the first, 1094911 with a stale value; 66 s)` |
+| `make patterns-sim-serial` | patterns of each class shifted through all 16 chains | `patterns-sim-serial: PASS (serial, 97 patterns, 506523 strobes, 201 s)` |
+| `make patterns-sim-random` | every pattern with random free inputs in capture and `tms` as driven | `patterns-sim-random: PASS (random, 9313 patterns, 48150839 strobes, 68 s)` |
+| `make patterns-sim-stale` | no pattern relies on a two-cycle path launched at the pulse before | `patterns-sim-stale: PASS (parallel, 9313 patterns, 48150839 strobes; 6209922 pin pulses after the first, 1094106 with a stale value; 136 s)` |
 | `make check-planted-clock-faults` | every clock-network site, both edges, planted alone | `check-planted-clock-faults: PASS (0 credited clock faults fail their patterns; 12422 faults at 6211 sites tabled; 36700 runs in 188 lists, 4180 s)` |
 
 ## Using the repository
@@ -106,7 +106,7 @@ Required tools: the `signoff` command (the project's sign-off), Verilator, Symbi
 - The transition coverage target is missed and stands in `signoff/pending`: 82.53% against 90% with the clock network credited by its planted runs, after four attempts (release 1.4 gave 82.54%, and release 1.5 adds no test point). Of the 17.47 points lost, 6.92 are solver aborts (5,832 faults in the address match outside the groups, 3,281 at release 1.3's bypass muxes), 3.43 the unearned half of the possibly detected faults, 2.88 faults seen only through macro reads, 2.65 faults behind inputs that capture leaves unknown, 1.50 faults untestable under the test-mode constraints and 0.08 clock-network faults that no planted run fails. Counting every aborted and possibly detected fault as detected gives about 92.9%, so generator effort alone would have to resolve about 7.5 of those 10.4 points. More observation points on the match logic outside the groups and on the bypass muxes would now need the spare cells (58 flops and 58 XOR2 gates in metal-only changes), since release 1.4 was the last base-layer change.
 - The layout keeps 79.6 ps of clock skew with the macro pins against the 80 ps limit, a margin of 0.4 ps, which release 1.5 leaves as it was. The functional read of the sampler macros lost 24.5 ps to the compare taps on their read data and keeps +11.8 ps.
 - The clock-network plants cover every site of the flops, clock gates and tree buffers, but not the clock pins of the lockup latches and macros, and each planted fault is a delay of a whole edge. 170 clock-network faults have no failing planted run.
-- The worst capture launch toggles 4.25 times the workload's flops, and 9,091 of the 9,334 patterns are over 1.25 times. The IR run of the worst launch passes (2.19%), but it uses clocks that run free at their capture periods, so the tester's 10 ns shift was not kept, and most of its 83.7 mW is the macros' fixed estimate. The die must allow 5.4 W if all 64 copies capture together.
+- The worst capture launch toggles 4.19 times the workload's flops, and 9,069 of the 9,313 patterns are over 1.25 times. The IR run of the worst launch passes (2.19%), but it uses clocks that run free at their capture periods, so the tester's 10 ns shift was not kept, and most of its 83.6 mW is the macros' fixed estimate. The launch toggle check compares the list with the simulation flop by flop on nine patterns only, and until release 1.5 it read the falling-edge flop `u_tap.tdo` too early, which no earlier sample showed. The die must allow 5.4 W if all 64 copies capture together.
 - The sample of undetectable faults that the equivalence checker proves again holds 12 unused faults, all on spares, so the other unused faults are seldom proved. The stuck-at abort pass had nothing to try, and 1,285 stuck-at faults stay aborted.
 - `make signoff-release14` is new and has not been run. Its steps are those that `make signoff` ran for release 1.4 at commit 1036bc9, with release 1.4's pattern settings. `make signoff-release13` has not been run since the generator's run became a content stamp, so its first run regenerates release 1.3's patterns once, which should give the same files.
 - The metal change leaves the paths into the BIST results with +116 ps of setup at SS (+206.5 ps in release 1.4), and uses 48 of the 580 spare gates and flops, in 16 of the 58 clusters.
