@@ -114,3 +114,8 @@ The launch toggle check failed at first::
    launch of pattern 1036 (stuck tck F): 6 toggles in the list, 5 in simulation at 10208.000 ns; of the 5329 flops the list knows, 5328 agree, 1 differ
 
 The flop was ``u_tap.tdo``, the block's one falling-edge flop, whose change the list predicts for that pattern. The check's monitor read the flops in the same time step as the capture pulse's falling edge, before that flop had loaded. Release 1.4's spot sample held no pattern in which ``tdo`` changes, so the fault of the check did not show there. The monitor now reads the flops 1 ps after that edge, and the same run gives 6 toggles in both and 5,329 flops that agree. The worst launch toggles 3,036 flops (pattern 7855, 4.19 times the workload's average), and its IR run gives 83.6 mW and 2.19% against the 2.4% share (release 1.4: 3,082 flops, 83.7 mW and 2.19%).
+
+Clean checkout
+--------------
+
+``make signoff`` on a clean checkout of commit fcade47, standing beside the lock (row 54 of the runs table), rebuilt release 1.0, the three ECOs and this change in 3 hours 40 minutes on a machine that was running this build's pattern checks and CI at the same time. Its netlists, DEF, fault list, patterns and STIL file are byte for byte those of this record. Its sign-off gave SIGNOFF OPEN with 29 checks passed (the lock and record checks among them) and the rtl tool row open, and every cell-list check, bad case, proof, test point run, own check, the path table, the views and every pattern check passed but the launch toggle check, which failed on pattern 1036 as above. After the check's mend, ``make check-launch-power`` on the same clean build passed (``launch of pattern 1036 (stuck tck F): 6 toggles in the list, 6 in simulation``). No clean run has passed from end to end with the mended check.
