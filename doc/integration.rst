@@ -106,7 +106,7 @@ Reset         Hold low                      Wait after it rises in cycle *j*
 ``trst_n``    10 ns, ``tck`` may be stopped the TAP is in Test-Logic-Reset with IDCODE selected
 ============= ============================= ======================================================
 
-``rst_n`` must also reset the L2's record of unreported lines and the mesh stop's channel, because staged lines are dropped without a report and the credit counter restarts at MESH_CREDITS. A BIST request that arrives during ``rst_n`` or still waits for the buffer is dropped, and a run in progress ends without results. The results of a finished run survive every reset, so the die may reset its cores between the BIST and the tester's read. A register transfer in flight at ``rst_n`` completes after the reset. A transfer cut by ``reg_rst_n`` may or may not have written, and a request right after it is served once the ``clk`` side has finished the cut transfer.
+``rst_n`` must also reset the L2's record of unreported lines and the mesh stop's channel, because staged lines are dropped without a report and the credit counter restarts at MESH_CREDITS. A BIST request that arrives during ``rst_n`` or still waits to start is dropped. A run in progress ends. DONE and PASS of its engines that had not yet ended stay 0, and their FAIL_ADDR means nothing. The results of a finished run, and of each engine that had ended before the reset, survive every reset, so the die may reset its cores between the BIST and the tester's read. A register transfer in flight at ``rst_n`` completes after the reset. A transfer cut by ``reg_rst_n`` may or may not have written, and a request right after it is served once the ``clk`` side has finished the cut transfer.
 
 L2 contract
 -----------

@@ -166,7 +166,7 @@ Initialization and BIST hold
 
 After ``rst_n`` the three tables and both sampler macros are swept to zero, which takes at most 140 cycles. ``STATUS.INIT_DONE`` rises when it ends. During the sweep every answer is not dead and nothing is sampled.
 
-A BIST run is started from the TAP. The request waits until the demote buffer is empty, and then starts the chosen engines. While the request waits and the run lasts, ``dl_ready`` is low, nothing is sampled, the training queue is emptied and no request takes a slot, and every answer is not dead. The run leaves each tested macro at zero. When its MASK includes any of engines 0 to 4, the three tables and both sampler macros are then swept to zero as after ``rst_n``, so the predictor restarts from its initialized state even when only some of them were tested. ``STATUS.INIT_DONE`` keeps its value while the request waits and the run lasts. It is 0 from the end of the run until the sweep ends, at most 140 cycles later, and every answer stays not dead and nothing is sampled until then. ``dl_ready`` may rise at the end of the run.
+A BIST run is started from the TAP. The request waits until the demote buffer is empty and any sweep under way has ended, and then starts the chosen engines. While the request waits and the run lasts, ``dl_ready`` is low, nothing is sampled, the training queue is emptied and no request takes a slot, and every answer is not dead. The run leaves each tested macro at zero. When its MASK includes any of engines 0 to 4, the three tables and both sampler macros are then swept to zero as after ``rst_n``, so the predictor restarts from its initialized state even when only some of them were tested. While the request waits and the run lasts, ``STATUS.INIT_DONE`` changes only when a sweep under way ends. It is 0 from the end of the run until the sweep ends, at most 140 cycles later, and every answer stays not dead and nothing is sampled until then. ``dl_ready`` may rise at the end of the run.
 
 Demote buffer
 -------------
@@ -289,7 +289,7 @@ Reset         Minimum length             Effect
 
 If ``rst_n`` rises in cycle *j*, the reset ends at edge *j+3*: inputs on the pins in cycle *j+2* are the first accepted, and those before are ignored. ``dl_ready`` is 0 through cycle *j+2*. The same holds for ``reg_rst_n`` and ``reg_clk``.
 
-``rst_n`` also resets the L2's record of unreported lines and the mesh stop's channel. Staged lines are dropped without a report, credit pulses during the reset are ignored, and the counter restarts at MESH_CREDITS. A BIST request that arrives during ``rst_n`` or still waits for the buffer is dropped. A run in progress ends without results: DONE and PASS of its engines stay 0, and its FAIL_ADDR means nothing. The results of a finished run are kept.
+``rst_n`` also resets the L2's record of unreported lines and the mesh stop's channel. Staged lines are dropped without a report, credit pulses during the reset are ignored, and the counter restarts at MESH_CREDITS. A BIST request that arrives during ``rst_n`` or still waits to start is dropped. A run in progress ends. DONE and PASS of its engines that had not yet ended stay 0, and their FAIL_ADDR means nothing. The results of a finished run, and of each engine that had ended before the reset, are kept.
 
 A register transfer meets a reset of one side only:
 
