@@ -118,4 +118,6 @@ The flop was ``u_tap.tdo``, the block's one falling-edge flop, whose change the 
 Clean checkout
 --------------
 
-``make signoff`` on a clean checkout of commit fcade47, standing beside the lock (row 54 of the runs table), rebuilt release 1.0, the three ECOs and this change in 3 hours 40 minutes on a machine that was running this build's pattern checks and CI at the same time. Its netlists, DEF, fault list, patterns and STIL file are byte for byte those of this record. Its sign-off gave SIGNOFF OPEN with 29 checks passed (the lock and record checks among them) and the rtl tool row open, and every cell-list check, bad case, proof, test point run, own check, the path table, the views and every pattern check passed but the launch toggle check, which failed on pattern 1036 as above. After the check's mend, ``make check-launch-power`` on the same clean build passed (``launch of pattern 1036 (stuck tck F): 6 toggles in the list, 6 in simulation``). No clean run has passed from end to end with the mended check.
+``make signoff`` on a clean checkout of commit fcade47, standing beside the lock (row 54 of the runs table), rebuilt release 1.0, the three ECOs and this change in 3 hours 40 minutes on a machine that was running this build's pattern checks and CI at the same time. Its netlists, DEF, fault list, patterns and STIL file are byte for byte those of this record. Its sign-off gave SIGNOFF OPEN with 29 checks passed (the lock and record checks among them) and the rtl tool row open, and every cell-list check, bad case, proof, test point run, own check, the path table, the views and every pattern check passed but the launch toggle check, which failed on pattern 1036 as above. After the check's mend, ``make check-launch-power`` on the same clean build passed (``launch of pattern 1036 (stuck tck F): 6 toggles in the list, 6 in simulation``).
+
+``make signoff`` on a clean checkout of commit 1a10d8d, which holds the mended check and later changes to documents alone, standing beside the lock (row 55 of the runs table), ran from end to end in 252 minutes, while ``make signoff-release14`` ran on another build of the same machine. Its netlists, DEF, fault list, patterns and STIL file are again byte for byte those of this record. Its sign-off gave SIGNOFF OPEN with 29 checks passed and the rtl tool row open, every other step passed with its bad case, and ``make`` ended with exit status 0. The launch toggle check's sample gave 6 toggles in the list and 6 in simulation for pattern 1036, and all 5,329 flops agree; the worst launch (pattern 7855, 3,036 toggles) gave 83.58 mW and 2.19% in its IR run.

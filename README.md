@@ -4,9 +4,9 @@ Ragwort-DBP is the dead-block predictor and demote buffer beside the private L2 
 
 <img src="doc/layout.png" width="320" alt="routed layout">
 
-**Status: release 1.5 candidate, sign-off open on one tool row, with the transition coverage target missed and listed as pending.** Release 1.5 mends the BIST results, which releases 1.0 to 1.4 cleared at `rst_n`, while the TAP could capture them straight from the `clk` flops. In release 1.5 no reset changes DONE, PASS and FAIL_ADDR, and only the start of their engine's run clears them. The mend is a fourth patch of the RTL and bench (`eco/results.patch`), and it is drawn as a change of metal and vias alone on release 1.4's routed database: 48 of the spare cells that release 1.4 placed take it, and no cell is placed, moved, resized or removed (`runs/metal_eco.rst`). The bench's new reads across every reset fail on release 1.4's RTL and pass on release 1.5's RTL and final netlist.
+**Status: release 1.5 (commit 1a10d8d), sign-off open on one tool row, with the transition coverage target missed and listed as pending.** Release 1.5 mends the BIST results, which releases 1.0 to 1.4 cleared at `rst_n`, while the TAP could capture them straight from the `clk` flops. In release 1.5 no reset changes DONE, PASS and FAIL_ADDR, and only the start of their engine's run clears them. The mend is a fourth patch of the RTL and bench (`eco/results.patch`), and it is drawn as a change of metal and vias alone on release 1.4's routed database: 48 of the spare cells that release 1.4 placed take it, and no cell is placed, moved, resized or removed (`runs/metal_eco.rst`). The bench's new reads across every reset fail on release 1.4's RTL and pass on release 1.5's RTL and final netlist.
 
-The whole sign-off run of the release 1.5 configuration passed 28 checks and recorded its figures in `runs/signoff.csv` (SIGNOFF OPEN). Its frozen check finds the base layers unchanged. Its `rtl` check reports the same nine predictor registers and 128 table macro pins as for release 1.4, none of them touched by the change, and stays in `signoff/pending` as a tool row, with `make eco4-equiv` proving the synthesis netlist equal to the patched RTL and sign-off's equiv proving the layout equal to that netlist. The production patterns, generated again on the release 1.5 netlist with release 1.4's settings, reach 98.57% stuck-at and 82.53% transition test coverage with the clock credit (release 1.4: 98.57% and 82.54%), so the stuck-at target is met and the transition target of 90% stays missed, with this figure and its causes in `signoff/pending`. The figures below come from these runs of commit fcade47. `make signoff` on a clean checkout of fcade47, beside the lock, rebuilt release 1.0, the three ECOs and the metal change to the same netlists and DEF, and the same fault list, patterns and STIL file, byte for byte. Its sign-off gave SIGNOFF OPEN with 29 checks passed, the lock and record checks among them, and only the tool row open. Every other step passed but one, the launch toggle check, which failed on a fault of its own: it read the falling-edge flop `u_tap.tdo` before that flop had loaded. With the check mended (commit 6d231e0), `make check-launch-power` passed on that same clean build. So no clean run has passed from end to end, and the release 1.5 candidate is commit a914a04, whose later commits change only documents. The open points are listed at the end.
+The whole sign-off run of the release 1.5 configuration passed 28 checks and recorded its figures in `runs/signoff.csv` (SIGNOFF OPEN). Its frozen check finds the base layers unchanged. Its `rtl` check reports the same nine predictor registers and 128 table macro pins as for release 1.4, none of them touched by the change, and stays in `signoff/pending` as a tool row, with `make eco4-equiv` proving the synthesis netlist equal to the patched RTL and sign-off's equiv proving the layout equal to that netlist. The production patterns, generated again on the release 1.5 netlist with release 1.4's settings, reach 98.57% stuck-at and 82.53% transition test coverage with the clock credit (release 1.4: 98.57% and 82.54%), so the stuck-at target is met and the transition target of 90% stays missed, with this figure and its causes in `signoff/pending`. The figures below come from these runs of commit fcade47. `make signoff` on a clean checkout of commit 1a10d8d, beside the lock, rebuilt release 1.0, the three ECOs and the metal change to the same netlists and DEF, and the same fault list, patterns and STIL file, byte for byte. Its sign-off gave SIGNOFF OPEN with 29 checks passed, the lock and record checks among them, and only the tool row open, and every other step passed, so that `make` ended with exit status 0 after 252 minutes. Release 1.5 is commit 1a10d8d; later commits change only documents and records. The open points are listed at the end.
 
 Release 1.4 (commit 1036bc9) passed `make signoff` on its own build, and `make signoff-release14` still builds it with its own settings and patterns. Release 1.3 (commit bcea351) was signed off with SIGNOFF PASS by `make signoff` on a clean checkout in 136 minutes, and `make signoff-release13` still builds it. `make signoff-release12` builds release 1.2 (commit b31beda) and `make signoff-release10` release 1.0; release 1.1 is commit e229e5a. CI (`.ci/run` with an empty home folder) passed on clean clones of commit 21d7541 in 16 minutes and of commit a914a04 in 23 minutes, the second beside the clean sign-off run.
 
@@ -100,8 +100,7 @@ Required tools: the `signoff` command (the project's sign-off), Verilator, Symbi
 
 ## What is open
 
-- `make signoff` on a clean checkout of commit fcade47 ran every step in 3 hours 40 minutes, beside other runs, and ended with exit status 2 on the launch toggle check alone. The check's fault is mended in commit 6d231e0, and the mended check passed on that clean build, but `make signoff` has not run from end to end on a clean checkout of a commit with the mend.
-- Sign-off's `rtl` check stands in `signoff/pending` as a tool row. Against the patched RTL it finds nine predictor registers (`ev_pred_dead`, `match_newer`, `match_older` and `newer_count` of tables 0 and 2) and 128 write pins of the `u_sram_tbl0` and `u_sram_tbl2` macros different, and leaves 68 of the 80 BIST compare flops undecided, as it did for release 1.4, on whose layout it passed against release 1.3's RTL and against the patched RTL without the compare flops. None of the 72 flops that release 1.5 changes is among them. Equiv proves the layout equal to the patched synthesis netlist, and `make eco4-equiv` proves that netlist equal to the patched RTL at `test_mode` 0. The registers named are fed by the training queue, which `[[retimed]]` lists since the release 1.1 ECO kept its release 1.0 flops, so they rest on rtl's random runs and not on a proof in any release. The cause inside the check was not found.
+- Sign-off's `rtl` check stands in `signoff/pending` as a tool row. Against the patched RTL it finds nine predictor registers (`ev_pred_dead`, `match_newer`, `match_older` and `newer_count` of tables 0 and 2) and 128 write pins of the `u_sram_tbl0` and `u_sram_tbl2` macros different, and leaves 68 of the 80 BIST compare flops undecided, as it did for release 1.4, on whose layout it passed against release 1.3's RTL and against the patched RTL without the compare flops. None of the 72 flops that release 1.5 changes is among them. Equiv proves the layout equal to the patched synthesis netlist, and `make eco4-equiv` proves that netlist equal to the patched RTL at `test_mode` 0. The registers named are fed by the training queue, which `[[retimed]]` lists since the release 1.1 ECO kept its release 1.0 flops, so they rest on rtl's random runs and not on a proof in any release. The cause inside the check was not found. Run again alone on the release 1.5 build with the same signoff version (1.6d), the check reported the same items.
 - The BIST results hold no defined value before the first run after power-up, since no reset may clear them. A tester must start a run before it reads them.
 - The transition coverage target is missed and stands in `signoff/pending`: 82.53% against 90% with the clock network credited by its planted runs, after four attempts (release 1.4 gave 82.54%, and release 1.5 adds no test point). Of the 17.47 points lost, 6.92 are solver aborts (5,832 faults in the address match outside the groups, 3,281 at release 1.3's bypass muxes), 3.43 the unearned half of the possibly detected faults, 2.88 faults seen only through macro reads, 2.65 faults behind inputs that capture leaves unknown, 1.50 faults untestable under the test-mode constraints and 0.08 clock-network faults that no planted run fails. Counting every aborted and possibly detected fault as detected gives about 92.9%, so generator effort alone would have to resolve about 7.5 of those 10.4 points. More observation points on the match logic outside the groups and on the bypass muxes would now need the spare cells (58 flops and 58 XOR2 gates in metal-only changes), since release 1.4 was the last base-layer change.
 - The layout keeps 79.6 ps of clock skew with the macro pins against the 80 ps limit, a margin of 0.4 ps, which release 1.5 leaves as it was. The functional read of the sampler macros lost 24.5 ps to the compare taps on their read data and keeps +11.8 ps.
