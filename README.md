@@ -8,7 +8,7 @@ Ragwort-DBP is the dead-block predictor and demote buffer beside the private L2 
 
 The whole sign-off run of the release 1.5 configuration passed 28 checks and recorded its figures in `runs/signoff.csv` (SIGNOFF OPEN). Its frozen check finds the base layers unchanged. Its `rtl` check reports the same nine predictor registers and 128 table macro pins as for release 1.4, none of them touched by the change, and stays in `signoff/pending` as a tool row, with `make eco4-equiv` proving the synthesis netlist equal to the patched RTL and sign-off's equiv proving the layout equal to that netlist. The production patterns, generated again on the release 1.5 netlist with release 1.4's settings, reach 98.57% stuck-at and 82.53% transition test coverage with the clock credit (release 1.4: 98.57% and 82.54%), so the stuck-at target is met and the transition target of 90% stays missed, with this figure and its causes in `signoff/pending`. The figures below come from these runs of commit fcade47. `make signoff` on a clean checkout of commit 1a10d8d, beside the lock, rebuilt release 1.0, the three ECOs and the metal change to the same netlists and DEF, and the same fault list, patterns and STIL file, byte for byte. Its sign-off gave SIGNOFF OPEN with 29 checks passed, the lock and record checks among them, and only the tool row open, and every other step passed, so that `make` ended with exit status 0 after 252 minutes. Release 1.5 is commit 1a10d8d; later commits change only documents and records. The open points are listed at the end.
 
-Release 1.4 (commit 1036bc9) passed `make signoff` on its own build, and `make signoff-release14` still builds it with its own settings and patterns. Release 1.3 (commit bcea351) was signed off with SIGNOFF PASS by `make signoff` on a clean checkout in 136 minutes, and `make signoff-release13` still builds it. `make signoff-release12` builds release 1.2 (commit b31beda) and `make signoff-release10` release 1.0; release 1.1 is commit e229e5a. CI (`.ci/run` with an empty home folder) passed on clean clones of commit 21d7541 in 16 minutes and of commit a914a04 in 23 minutes, the second beside the clean sign-off run.
+Release 1.4 (commit 1036bc9) passed `make signoff` on its own build. `make signoff-release14` builds it again with its own settings and patterns: run on this machine's build at commit 1a10d8d, beside the clean run, it ended with exit status 0 after 263 minutes, with SIGNOFF OPEN (29 passed, release 1.4's rtl tool row open) and release 1.4's pattern figures (9,334 patterns, 98.57% stuck-at and 82.54% transition test coverage with 12,211 clock faults credited, worst launch IR 2.19%). Release 1.3 (commit bcea351) was signed off with SIGNOFF PASS by `make signoff` on a clean checkout in 136 minutes, and `make signoff-release13` still builds it. `make signoff-release12` builds release 1.2 (commit b31beda) and `make signoff-release10` release 1.0; release 1.1 is commit e229e5a. CI (`.ci/run` with an empty home folder) passed on clean clones of commit 21d7541 in 16 minutes, of commit a914a04 in 23 minutes and of commit 1a10d8d in 20 minutes, the last two beside other runs.
 
 ## Targets
 
@@ -107,7 +107,7 @@ Required tools: the `signoff` command (the project's sign-off), Verilator, Symbi
 - The clock-network plants cover every site of the flops, clock gates and tree buffers, but not the clock pins of the lockup latches and macros, and each planted fault is a delay of a whole edge. 170 clock-network faults have no failing planted run.
 - The worst capture launch toggles 4.19 times the workload's flops, and 9,069 of the 9,313 patterns are over 1.25 times. The IR run of the worst launch passes (2.19%), but it uses clocks that run free at their capture periods, so the tester's 10 ns shift was not kept, and most of its 83.6 mW is the macros' fixed estimate. The launch toggle check compares the list with the simulation flop by flop on nine patterns only, and until release 1.5 it read the falling-edge flop `u_tap.tdo` too early, which no earlier sample showed. The die must allow 5.4 W if all 64 copies capture together.
 - The sample of undetectable faults that the equivalence checker proves again holds 12 unused faults, all on spares, so the other unused faults are seldom proved. The stuck-at abort pass had nothing to try, and 1,285 stuck-at faults stay aborted.
-- `make signoff-release14` is new and has not been run. Its steps are those that `make signoff` ran for release 1.4 at commit 1036bc9, with release 1.4's pattern settings. `make signoff-release13` has not been run since the generator's run became a content stamp, so its first run regenerates release 1.3's patterns once, which should give the same files.
+- `make signoff-release13` has not been run since the generator's run became a content stamp, so its first run regenerates release 1.3's patterns once, which should give the same files.
 - The metal change leaves the paths into the BIST results with +116 ps of setup at SS (+206.5 ps in release 1.4), and uses 48 of the 580 spare gates and flops, in 16 of the 58 clusters.
 - Hold repair still places about 800 delay cells after the clock tree (1,189 in release 1.1). They sit on the input ports, which are timed from the mean clock arrival with no delay outside, and on the SRAM inputs, which need 50 ps of hold (`runs/hold_repair.rst`).
 - The release 1.3 restitch (`flow/eco_coverage_scan.tcl`) can cut a chain link at a buffer that also drives logic, which the release 1.4 stage avoids and which did not happen in release 1.3's layout.
