@@ -83,6 +83,35 @@ $(BENCH_DIR)/passed: $(BENCH_DIR)/inputs.hash
 	  exit $$failed; }
 	touch $@
 
+# HOLD LENGTH BAD CASE
+# The bist test must fail on a controller whose wait before the engines' start is inverted,
+# since the engines then start four cycles early and dl_ready is low for four cycles less.
+BENCH_HOLD_BAD = $(BUILD)/testbench_hold_bad
+
+bench-hold-bad:
+	rm -rf $(BENCH_HOLD_BAD)
+	mkdir -p $(BENCH_HOLD_BAD)
+	sed 's/else if (!wait_count\[2\])/else if (!(!wait_count[2]))/' rtl/dbp_mbist.sv > $(BENCH_HOLD_BAD)/dbp_mbist.sv
+	@test "$$(diff rtl/dbp_mbist.sv $(BENCH_HOLD_BAD)/dbp_mbist.sv | grep -c '^>')" -eq 1
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique \
+	  -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
+	  --top-module $(BENCH_TOP) -Mdir $(BENCH_HOLD_BAD)/obj -o bench \
+	  $(patsubst rtl/dbp_mbist.sv,$(BENCH_HOLD_BAD)/dbp_mbist.sv,$(RTL)) $(BENCH_CELLS) $(BENCH_FILES) \
+	  > $(BENCH_HOLD_BAD)/build.log 2>&1 \
+	  || { tail -30 $(BENCH_HOLD_BAD)/build.log; exit 1; }
+	timeout 300 $(BENCH_HOLD_BAD)/obj/bench +verilator+seed+1 +test=bist +period_ns=$(PERIOD_NS) \
+	  < /dev/null > $(BENCH_HOLD_BAD)/bist.log 2>&1; echo "exit $$?" >> $(BENCH_HOLD_BAD)/bist.log
+	@if grep -q '^BENCH PASS' $(BENCH_HOLD_BAD)/bist.log; then \
+	  echo "bench-hold-bad: FAIL (the bist test passed with the short wait)"; exit 1; \
+	elif grep -q '^BENCH FAIL bist .*dl_ready low for 1286 cycles in a run of MASK 01 on an empty buffer, expected 1290' $(BENCH_HOLD_BAD)/bist.log; then \
+	  grep -m1 '^BENCH FAIL bist .*dl_ready low' $(BENCH_HOLD_BAD)/bist.log; \
+	  echo "bench-hold-bad: PASS (the test caught the short hold)"; \
+	else \
+	  tail -5 $(BENCH_HOLD_BAD)/bist.log; echo "bench-hold-bad: FAIL (the test failed for another reason)"; exit 1; \
+	fi
+
+.PHONY: bench-hold-bad
+
 # TARGETS
 bench: $(BENCH_DIR)/passed
 
@@ -127,7 +156,7 @@ signoff:
 	$(MAKE) eco-frozen-check || status=1; \
 	$(MAKE) eco2-frozen-check || status=1; \
 	$(MAKE) eco3-frozen-check eco3-frozen-check-bad || status=1; \
-	$(MAKE) eco4-metal-plan-bad eco4-results-bad || status=1; \
+	$(MAKE) eco4-metal-plan-bad eco4-results-bad bench-hold-bad || status=1; \
 	$(MAKE) mutant-proofs || status=1; \
 	$(MAKE) eco4-synth && $(MAKE) eco3-flops $(RELEASE15_FLOPS) || status=1; \
 	$(MAKE) eco3-flops-bad || status=1; \

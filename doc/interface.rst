@@ -168,6 +168,8 @@ After ``rst_n`` the three tables and both sampler macros are swept to zero, whic
 
 A BIST run is started from the TAP. The request waits until the demote buffer is empty and any sweep under way has ended, and then starts the chosen engines. While the request waits and the run lasts, ``dl_ready`` is low, nothing is sampled, the training queue is emptied and no request takes a slot, and every answer is not dead. The run leaves each tested macro at zero. When its MASK includes any of engines 0 to 4, the three tables and both sampler macros are then swept to zero as after ``rst_n``, so the predictor restarts from its initialized state even when only some of them were tested. While the request waits and the run lasts, ``STATUS.INIT_DONE`` changes only when a sweep under way ends. It is 0 from the end of the run until the sweep ends, at most 140 cycles later, and every answer stays not dead and nothing is sampled until then. ``dl_ready`` may rise at the end of the run.
 
+When the request finds the demote buffer empty and no sweep under way, the hold has a fixed length. ``dl_ready`` is then low for 1,290 cycles in a run whose MASK includes a table engine (0 to 2), and for 650 cycles in any other run. A request that waits for the buffer or a sweep holds it low for longer.
+
 Demote buffer
 -------------
 

@@ -304,7 +304,7 @@ A 1R1W engine reads and writes the same word in one cycle, and the read returns 
 - 1R1W, 10 elements of one cycle a word, 10 x 128 = 1,280 cycles for a table and 10 x 64 = 640 for the header
 - single-port, 1 + 4 x 2 + 1 = 10 cycles a word, 10 x 64 = 640
 
-DONE and PASS are set four cycles after the last read, because the compare is pipelined. A run ends when its longest engine ends, so a run with a table engine takes about 1,300 ``clk`` cycles from Update-DR on a block with an empty buffer, which is 1.3 us at 1.0 GHz or 65 ``tck`` cycles at 50 MHz. The figures follow from the RTL and agree with the run lengths in *Sign-off record 5*. The engines start five cycles after ``dl_ready`` falls, or two cycles after the demote buffer has emptied if that comes later, and ``dl_ready`` rises two cycles after the last DONE. With an empty buffer ``dl_ready`` is therefore low for 1,290 cycles in a run with a table engine and for 650 cycles in a run of the header engine alone.
+DONE and PASS are set four cycles after the last read, because the compare is pipelined. A run ends when its longest engine ends, so a run with a table engine takes about 1,300 ``clk`` cycles from Update-DR on a block with an empty buffer, which is 1.3 us at 1.0 GHz or 65 ``tck`` cycles at 50 MHz. The figures follow from the RTL and agree with the run lengths in *Sign-off record 5*. The engines start five cycles after ``dl_ready`` falls, or two cycles after the demote buffer has emptied if that comes later, and ``dl_ready`` rises two cycles after the last DONE. With an empty buffer this gives the hold lengths of *Ragwort-DBP interface*, section Initialization and BIST hold, which the bench's bist test measures on runs of engines 0, 5 and 7 alone.
 
 After ``rst_n`` the engines of the tables and the sampler run element 1 alone, which is the initial sweep, and report nothing. A run whose MASK includes any of engines 0 to 4 is followed by the same sweep (*Ragwort-DBP interface*, section Initialization and BIST hold). A run waits until ``STATUS.INIT_DONE`` is set, so a second run starts only after the sweep of the first has ended.
 

@@ -1940,6 +1940,40 @@ module ragwort_dbp_tb;
     tick(20);
   endtask
 
+  // BIST HOLD LENGTH
+  // Counted at the falling edges, from the first cycle in which dl_ready is low to the first
+  // in which it is high again.
+  task automatic hold_length(bit [7:0] mask, int expected);
+    logic [72:0] status;
+    int          low = 0;
+    wait_hold_over();
+    wait_ring_empty();
+    fork
+      begin
+        bist_start(mask);
+        bist_release();
+      end
+      begin
+        @(negedge clk);
+        while (dl_ready !== 1'b0)
+          @(negedge clk);
+        while (dl_ready === 1'b0 && low < 4000) begin
+          low++;
+          @(negedge clk);
+        end
+      end
+    join
+    $display("REPORT bist hold MASK 0x%02h: dl_ready low for %0d cycles, expected %0d", mask, low, expected);
+    if (low != expected)
+      fail($sformatf("dl_ready low for %0d cycles in a run of MASK %02h on an empty buffer, expected %0d",
+                     low, mask, expected));
+    bist_wait(status);
+    jtag.status_expected = status_word(mask, mask, '0);
+    jtag.status_care     = engine_fields(mask) | 73'd1;
+    dut_dr(73, '0, status);
+    jtag.status_care     = '0;
+  endtask
+
   // BIST TEST
   task automatic test_bist();
     logic [72:0] status;
@@ -1976,6 +2010,11 @@ module ragwort_dbp_tb;
     report_clean();
     $display("FIGURE window_from_ns %0d", time_start);
     $display("FIGURE window_to_ns %0d", time_end);
+
+    // hold length of one engine kind at a time, on an empty buffer with no sweep under way
+    hold_length(8'h01, 1290);
+    hold_length(8'h20, 650);
+    hold_length(8'h80, 650);
 
     // a stuck bit in the upper data macro fails engine 6 at its address
     dbp_fault_pkg::fault_inst  = "u_sram_dat1";

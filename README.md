@@ -85,8 +85,8 @@ The test command, which CI runs, is
 
 It runs the sign-off checks of the lock, the design description, the testbench, coverage and mutants on release 1.0, then synthesis and the layout flow through detailed placement, the equivalence check of the placed netlist against the RTL, the early sign-off run on the placed layout and the floorplan and scan check. For release 1.5 it then synthesizes the patched copy, runs the same bench, coverage and mutant checks on it (the learning bench's start of target 1 included), proves the patched netlist equal to the patched RTL, checks that synthesis kept the 100 observation flops, runs the testbench's test point run and `make learning-short`. Last, `make atpg-ci` generates stuck-at patterns for the placed netlist of release 1.0, simulates all of them on that netlist and plants eight detected faults, each of which must fail them; the coverage targets are not judged on this short set. It took 16 minutes on a clean clone of commit 21d7541 and 23 minutes on one of a914a04, with an empty home folder, beside other runs.
 
-- `make bench` runs the twelve testbench runs of release 1.0 in the simulator. `make eco-source` writes the patched copies of release 1.1 (`build/eco/src`, `eco/regions.patch`), release 1.3 (`build/eco2/src`, both patches in order), release 1.4 (`build/eco3/src`, three patches) and release 1.5 (`build/eco4/src`, all four patches in order), each with its own design file.
-- `make signoff` builds release 1.0 from synthesis to GDS, runs the three ECOs and the metal change on it in turn (`make eco-layout`, `make eco2-layout`, `make eco3-layout`, `make eco4-layout`), and then the whole sign-off of the metal change, the power and IR checks of the BIST workload, the checks of the ECOs' cell lists, the bad cases of the metal plan's check and of the new bench reads, the mutant proofs, the observation point runs (synthesis keeps the new flops, the testbench's test point run), the proof of the synthesis netlist against the patched RTL, the test point run through the chains of the final netlist, the project's own checks on the layout (four-state reset, scan flush with the spare list, clock insertion and skew, clock-tree slew, SLVT share and utilization, the pin order and the views read into a parent), the table of the paths that the ECO touched, the views with the production patterns and the spare list, and the pattern checks. Every check that the project writes runs with a bad case that it must fail. It uses 4 threads for the layout and 8 for the pattern generator and the clock-network plants. `make signoff-release14`, `make signoff-release13`, `make signoff-release12` and `make signoff-release10` sign off the earlier releases as they were released.
+- `make bench` runs the twelve testbench runs of release 1.0 in the simulator. `make bench-hold-bad` runs the bist test with the wait before the BIST engines' start inverted, and passes only when the test fails on the length of the hold (`runs/bist_hold.rst`). `make eco-source` writes the patched copies of release 1.1 (`build/eco/src`, `eco/regions.patch`), release 1.3 (`build/eco2/src`, both patches in order), release 1.4 (`build/eco3/src`, three patches) and release 1.5 (`build/eco4/src`, all four patches in order), each with its own design file.
+- `make signoff` builds release 1.0 from synthesis to GDS, runs the three ECOs and the metal change on it in turn (`make eco-layout`, `make eco2-layout`, `make eco3-layout`, `make eco4-layout`), and then the whole sign-off of the metal change, the power and IR checks of the BIST workload, the checks of the ECOs' cell lists, the bad cases of the metal plan's check, of the new bench reads and of the BIST hold length, the mutant proofs, the observation point runs (synthesis keeps the new flops, the testbench's test point run), the proof of the synthesis netlist against the patched RTL, the test point run through the chains of the final netlist, the project's own checks on the layout (four-state reset, scan flush with the spare list, clock insertion and skew, clock-tree slew, SLVT share and utilization, the pin order and the views read into a parent), the table of the paths that the ECO touched, the views with the production patterns and the spare list, and the pattern checks. Every check that the project writes runs with a bad case that it must fail. It uses 4 threads for the layout and 8 for the pattern generator and the clock-network plants. `make signoff-release14`, `make signoff-release13`, `make signoff-release12` and `make signoff-release10` sign off the earlier releases as they were released.
 - `make eco4-views` writes the hand-off views of release 1.5 into `build/eco4/views` (`make eco3-views` those of release 1.4 into `build/eco3/views`): the GDS, the abstract LEF with supply pins on M8 and M9, Liberty models at SS and FF (each corner in a session of its own), the netlist, the SPEF, the constraints of each of the five modes, the scan chain order, the STIL patterns and the spare-cell list. The pin order, which every ECO keeps, is compared with the committed order in `views/`.
 - `make atpg` generates the production patterns from the release 1.5 views into `build/eco4/atpg` (fault list, patterns, STIL file, coverage report and the list of boundary faults), in about 35 minutes on 8 threads, and `make atpg-checks` runs every check of them: the planted clock-network faults at every site (about 40 minutes at 8 jobs), the coverage report against the targets and `signoff/pending`, the capture-mode masks, the STIL file on the final netlist with the chains loaded in parallel, shifted serially, with random free inputs and with the two-cycle paths held stale, 200 planted faults, 60 proofs of undetectable faults with the equivalence checker, and the launch toggles with the IR run of the worst pattern.
 - `make eco4-paths` times the path table, with the paths into the BIST results, on the release 1.4 and 1.5 layouts, and `make eco3-paths` the paths that the observation points touch on the release 1.3 and 1.4 layouts.
