@@ -24,6 +24,12 @@ new bench, release 1.5 sources      1,290        650          650          BENCH
 new bench, inverted wait            1,286        646          646          BENCH FAIL
 =================================== ============ ============ ============ =====================================
 
+The gate-level runs of ``gatesim/final`` in the whole sign-off run of ``make signoff`` on a clean checkout of commit fb99981 (runs table row 57) give the same lengths on the release 1.5 final netlist, with the initial values drawn at seeds 1 to 3 and with every initial value at 1, and pass::
+
+  REPORT bist hold MASK 0x01: dl_ready low for 1290 cycles, expected 1290
+  REPORT bist hold MASK 0x20: dl_ready low for 650 cycles, expected 650
+  REPORT bist hold MASK 0x80: dl_ready low for 650 cycles, expected 650
+
 The failing line of ``make bench-hold-bad``::
 
   BENCH FAIL bist at 26778000: dl_ready low for 1286 cycles in a run of MASK 01 on an empty buffer, expected 1290

@@ -62,8 +62,9 @@ Each row is a run that reached the stage named. Slack is at the slow corner in t
 54 make signoff, clean checkout  release          0.000     0      +0.0096    n/a      0      4,654            same files, launch check's own fault, 220 min
 55 make signoff, clean checkout  release          0.000     0      +0.0096    n/a      0      4,654            same files, every step passed, 252 min
 56 make signoff-release14      release          0.000     0      +0.0097    n/a      0      4,654            release 1.4 figures again, 263 min
+57 make signoff, clean checkout  release          0.000     0      +0.0096    n/a      0      4,654            hold check passed, stopped in the plants
 == ============================= ================ ========= ====== ========== ======== ====== ================ ============================================
 
 Sign-off reports a setup slack of exactly 0 because the worst endpoints are the lockup latches, which borrow time. Every flop endpoint has positive slack.
 
-Rows 22 and 23 are the ECO of release 1.1 on the database of row 21 (``eco_regions.rst``). It routes only the changed nets, so no global-route overflow is reported. Rows 27 and 28 are the generator's bound runs on the release 1.1 netlist with the test points edited in, and rows 29 to 36 the coverage ECO of release 1.3 on the database of row 23 (``coverage_eco.rst``). Rows 37 and 38 are the patterns of row 36's netlist and the IR run on the launch cycle of their worst pattern (``production_patterns_release13.rst``). Rows 40 to 46 are the generator runs before the last base-layer ECO of release 1.4: the changes without a cell on the release 1.3 netlist and the bound with the candidate points (``production_patterns_release14.rst``). Rows 47 and 48 are the whole sign-off runs of the release 1.4 ECO stage on the database of row 36 (``last_eco.rst``). Rows 49 and 50 are the production patterns of row 48's netlist and the IR run on the launch cycle of their worst pattern (``patterns_release14.rst``). Row 51 is ``make signoff`` on this tree at commit 1036bc9 with the build of rows 48 to 50. It found every layout, the views' netlist and the patterns up to date by content (the same netlist and pattern files), ran every sign-off, own and pattern check again, and ended with exit status 0, with the rtl check open as the tool row of ``signoff/pending``. Row 52 is ``make signoff`` on a clean checkout of commit b070120 beside the lock. It rebuilt the same netlists, DEF, fault list, patterns and STIL file as row 51's build, passed every step up to the pattern checks, and was stopped at the end of the session in the clock-network plants. Row 53 is the recorded sign-off run of the release 1.5 metal change on the database of row 48, which uses 48 spare cells and changes no cell (``metal_eco.rst``). Row 54 is ``make signoff`` on a clean checkout of commit fcade47 beside the lock. It rebuilt the same netlists, DEF, fault list, patterns and STIL file as row 53's build, passed the whole sign-off (SIGNOFF OPEN, 29 passed, the rtl tool row open) and every other step but the launch toggle check, whose own fault the record describes, and the mended check then passed on the same build. Row 55 is ``make signoff`` on a clean checkout of commit 1a10d8d beside the lock, with the mended launch toggle check. It rebuilt the same netlists, DEF, fault list, patterns and STIL file as row 53's build, gave the same sign-off (SIGNOFF OPEN, 29 passed, the rtl tool row open), passed every other step and ended with exit status 0 after 252 minutes, while ``make signoff-release14`` ran beside it. Row 56 is that run, on this machine's build at the same commit: release 1.4's sign-off (SIGNOFF OPEN, 29 passed, its rtl tool row open), every other step passed, and its patterns gave release 1.4's figures again (9,334 patterns, 98.57% stuck-at and 82.54% transition test coverage with the clock credit); it ended with exit status 0. Row 39 is ``make signoff`` on a clean checkout of commit bcea351, which rebuilt release 1.0 and both ECOs to the layout of row 36 (same figures, and the same layout picture) and ran every sign-off, own and pattern check, and ended with exit status 0. Rows 24 to 26 are runs of the production-pattern generator on the final netlist of row 23 and the IR run on the launch cycle of its worst pattern (``production_patterns.rst``). Runs of the RTL that decided something have records of their own: ``learning_time.rst`` measures how long a streaming PC takes to be answered dead (design review R29). ``bist_hold.rst`` measures the length of the BIST hold on an empty buffer, which the bench now checks.
+Rows 22 and 23 are the ECO of release 1.1 on the database of row 21 (``eco_regions.rst``). It routes only the changed nets, so no global-route overflow is reported. Rows 27 and 28 are the generator's bound runs on the release 1.1 netlist with the test points edited in, and rows 29 to 36 the coverage ECO of release 1.3 on the database of row 23 (``coverage_eco.rst``). Rows 37 and 38 are the patterns of row 36's netlist and the IR run on the launch cycle of their worst pattern (``production_patterns_release13.rst``). Rows 40 to 46 are the generator runs before the last base-layer ECO of release 1.4: the changes without a cell on the release 1.3 netlist and the bound with the candidate points (``production_patterns_release14.rst``). Rows 47 and 48 are the whole sign-off runs of the release 1.4 ECO stage on the database of row 36 (``last_eco.rst``). Rows 49 and 50 are the production patterns of row 48's netlist and the IR run on the launch cycle of their worst pattern (``patterns_release14.rst``). Row 51 is ``make signoff`` on this tree at commit 1036bc9 with the build of rows 48 to 50. It found every layout, the views' netlist and the patterns up to date by content (the same netlist and pattern files), ran every sign-off, own and pattern check again, and ended with exit status 0, with the rtl check open as the tool row of ``signoff/pending``. Row 52 is ``make signoff`` on a clean checkout of commit b070120 beside the lock. It rebuilt the same netlists, DEF, fault list, patterns and STIL file as row 51's build, passed every step up to the pattern checks, and was stopped at the end of the session in the clock-network plants. Row 53 is the recorded sign-off run of the release 1.5 metal change on the database of row 48, which uses 48 spare cells and changes no cell (``metal_eco.rst``). Row 54 is ``make signoff`` on a clean checkout of commit fcade47 beside the lock. It rebuilt the same netlists, DEF, fault list, patterns and STIL file as row 53's build, passed the whole sign-off (SIGNOFF OPEN, 29 passed, the rtl tool row open) and every other step but the launch toggle check, whose own fault the record describes, and the mended check then passed on the same build. Row 55 is ``make signoff`` on a clean checkout of commit 1a10d8d beside the lock, with the mended launch toggle check. It rebuilt the same netlists, DEF, fault list, patterns and STIL file as row 53's build, gave the same sign-off (SIGNOFF OPEN, 29 passed, the rtl tool row open), passed every other step and ended with exit status 0 after 252 minutes, while ``make signoff-release14`` ran beside it. Row 56 is that run, on this machine's build at the same commit: release 1.4's sign-off (SIGNOFF OPEN, 29 passed, its rtl tool row open), every other step passed, and its patterns gave release 1.4's figures again (9,334 patterns, 98.57% stuck-at and 82.54% transition test coverage with the clock credit); it ended with exit status 0. Row 57 is ``make signoff`` on a clean checkout of commit fb99981 beside the lock, which adds the bench's check of the BIST hold length (``bist_hold.rst``). It gave the same sign-off (SIGNOFF OPEN, 29 passed, the rtl tool row open), with the new check passing in the four gate-level bist runs, and passed the BIST power and IR run (68.8 mW, 2.06%), every cell-list check and bad case, ``make bench-hold-bad``, the proofs, the test point runs, the own checks, the path table and the views. The generator gave row 55's figures again (9,313 patterns, 98.57% stuck-at, 76.88% transition before the clock credit, 31.6 ms a copy) in 141 minutes. The run was stopped at the end of the session in the clock-network plants, after 57 of 188 lists, so the later pattern checks did not run in it. Beside it, on the same build, the parallel, serial and random pattern simulations and their bad case passed (9,313 patterns, 48,150,839 strobes, no mismatch); the stale-path simulation was stopped with the run, and the planted faults, the fault proofs and the launch check were not run. Row 39 is ``make signoff`` on a clean checkout of commit bcea351, which rebuilt release 1.0 and both ECOs to the layout of row 36 (same figures, and the same layout picture) and ran every sign-off, own and pattern check, and ended with exit status 0. Rows 24 to 26 are runs of the production-pattern generator on the final netlist of row 23 and the IR run on the launch cycle of its worst pattern (``production_patterns.rst``). Runs of the RTL that decided something have records of their own: ``learning_time.rst`` measures how long a streaming PC takes to be answered dead (design review R29). ``bist_hold.rst`` measures the length of the BIST hold on an empty buffer, which the bench now checks.

@@ -6,9 +6,9 @@ Ragwort-DBP is the dead-block predictor and demote buffer beside the private L2 
 
 **Status: release 1.5 (commit 1a10d8d), sign-off open on one tool row, with the transition coverage target missed and listed as pending.** Release 1.5 mends the BIST results, which releases 1.0 to 1.4 cleared at `rst_n`, while the TAP could capture them straight from the `clk` flops. In release 1.5 no reset changes DONE, PASS and FAIL_ADDR, and only the start of their engine's run clears them. The mend is a fourth patch of the RTL and bench (`eco/results.patch`), and it is drawn as a change of metal and vias alone on release 1.4's routed database: 48 of the spare cells that release 1.4 placed take it, and no cell is placed, moved, resized or removed (`runs/metal_eco.rst`). The bench's new reads across every reset fail on release 1.4's RTL and pass on release 1.5's RTL and final netlist.
 
-The whole sign-off run of the release 1.5 configuration passed 28 checks and recorded its figures in `runs/signoff.csv` (SIGNOFF OPEN). Its frozen check finds the base layers unchanged. Its `rtl` check reports the same nine predictor registers and 128 table macro pins as for release 1.4, none of them touched by the change, and stays in `signoff/pending` as a tool row, with `make eco4-equiv` proving the synthesis netlist equal to the patched RTL and sign-off's equiv proving the layout equal to that netlist. The production patterns, generated again on the release 1.5 netlist with release 1.4's settings, reach 98.57% stuck-at and 82.53% transition test coverage with the clock credit (release 1.4: 98.57% and 82.54%), so the stuck-at target is met and the transition target of 90% stays missed, with this figure and its causes in `signoff/pending`. The figures below come from these runs of commit fcade47. `make signoff` on a clean checkout of commit 1a10d8d, beside the lock, rebuilt release 1.0, the three ECOs and the metal change to the same netlists and DEF, and the same fault list, patterns and STIL file, byte for byte. Its sign-off gave SIGNOFF OPEN with 29 checks passed, the lock and record checks among them, and only the tool row open, and every other step passed, so that `make` ended with exit status 0 after 252 minutes. Release 1.5 is commit 1a10d8d; later commits change only documents and records. The open points are listed at the end.
+The whole sign-off run of the release 1.5 configuration passed 28 checks and recorded its figures in `runs/signoff.csv` (SIGNOFF OPEN). Its frozen check finds the base layers unchanged. Its `rtl` check reports the same nine predictor registers and 128 table macro pins as for release 1.4, none of them touched by the change, and stays in `signoff/pending` as a tool row, with `make eco4-equiv` proving the synthesis netlist equal to the patched RTL and sign-off's equiv proving the layout equal to that netlist. The production patterns, generated again on the release 1.5 netlist with release 1.4's settings, reach 98.57% stuck-at and 82.53% transition test coverage with the clock credit (release 1.4: 98.57% and 82.54%), so the stuck-at target is met and the transition target of 90% stays missed, with this figure and its causes in `signoff/pending`. The figures below come from these runs of commit fcade47. `make signoff` on a clean checkout of commit 1a10d8d, beside the lock, rebuilt release 1.0, the three ECOs and the metal change to the same netlists and DEF, and the same fault list, patterns and STIL file, byte for byte. Its sign-off gave SIGNOFF OPEN with 29 checks passed, the lock and record checks among them, and only the tool row open, and every other step passed, so that `make` ended with exit status 0 after 252 minutes. Release 1.5 is commit 1a10d8d. Commit fb99981 adds a check of the BIST hold's length to the bench's bist test, with its bad case and the figure in the interface notes, and changes no RTL, script or layout (`runs/bist_hold.rst`); the commits after it change only documents and records. `make signoff` on a clean checkout of fb99981, beside the lock, rebuilt the layouts and gave the same sign-off (SIGNOFF OPEN, 29 passed, only the tool row open), with the new check passing in every gate-level bist run of the final netlist. The BIST power and IR run, every cell-list check and bad case, the proofs, the test point runs, the own checks, the path table and the views passed, and the pattern generator gave the same figures (9,313 patterns, 98.57% stuck-at, 76.88% transition before the clock credit). That run was stopped at the end of the session in the clock-network plants, the first of the pattern checks. Beside it, the parallel, serial and random pattern simulations and their bad case passed on its build, and the other pattern checks did not run. The open points are listed at the end.
 
-Release 1.4 (commit 1036bc9) passed `make signoff` on its own build. `make signoff-release14` builds it again with its own settings and patterns: run on this machine's build at commit 1a10d8d, beside the clean run, it ended with exit status 0 after 263 minutes, with SIGNOFF OPEN (29 passed, release 1.4's rtl tool row open) and release 1.4's pattern figures (9,334 patterns, 98.57% stuck-at and 82.54% transition test coverage with 12,211 clock faults credited, worst launch IR 2.19%). Release 1.3 (commit bcea351) was signed off with SIGNOFF PASS by `make signoff` on a clean checkout in 136 minutes, and `make signoff-release13` still builds it. `make signoff-release12` builds release 1.2 (commit b31beda) and `make signoff-release10` release 1.0; release 1.1 is commit e229e5a. CI (`.ci/run` with an empty home folder) passed on clean clones of commit 21d7541 in 16 minutes, of commit a914a04 in 23 minutes and of commit 1a10d8d in 20 minutes, the last two beside other runs.
+Release 1.4 (commit 1036bc9) passed `make signoff` on its own build. `make signoff-release14` builds it again with its own settings and patterns: run on this machine's build at commit 1a10d8d, beside the clean run, it ended with exit status 0 after 263 minutes, with SIGNOFF OPEN (29 passed, release 1.4's rtl tool row open) and release 1.4's pattern figures (9,334 patterns, 98.57% stuck-at and 82.54% transition test coverage with 12,211 clock faults credited, worst launch IR 2.19%). Release 1.3 (commit bcea351) was signed off with SIGNOFF PASS by `make signoff` on a clean checkout in 136 minutes, and `make signoff-release13` still builds it. `make signoff-release12` builds release 1.2 (commit b31beda) and `make signoff-release10` release 1.0; release 1.1 is commit e229e5a. CI (`.ci/run` with an empty home folder) passed on clean clones of commit 21d7541 in 16 minutes, of commit a914a04 in 23 minutes, of commit 1a10d8d in 20 minutes and of commit fb99981 in 51 minutes, the last three beside other runs.
 
 ## Targets
 
@@ -69,6 +69,7 @@ The final netlist runs the testbench at gate level inside sign-off (`gatesim/fin
 | `run.test=tap.seed1` | one TAP of 64 | `REPORT tap chain 64: IDCODE 0x1db01001 read with 63 TAPs in BYPASS, IR shift 256 bits, DR shift 95 bits` |
 | `run.test=bist.seed1` | results of a failing run kept through `rst_n` alone | `REPORT bist results after rst_n, engine 5 failed: BIST_STATUS 0x00002c000000001bffe, DONE 0xff PASS 0xdf FAIL_ADDR 0x00016000000000` (and after `reg_rst_n`, `trst_n` and a TMS reset alike) |
 | `run.test=bist.seed1` | no result bit changes while `rst_n` meets a capture | `REPORT bist results around rst_n 500 ps before a capture: 4 of 4 scans as expected` |
+| `run.test=bist.seed1` | BIST hold length on an empty buffer (the clean run of fb99981) | `REPORT bist hold MASK 0x01: dl_ready low for 1290 cycles, expected 1290` (and 650 cycles for MASK 0x20 and 0x80) |
 | `make check-scan` | scan flush, spares off the chains | `check-scan: PASS (16 chains of 333 to 334 flops, 333 to 334 shift cycles, 58 listed spare flops off the chains; flushed 5487 bits through 16 chains in 676 cycles)` |
 | `make check-test-points` | the input registers take their chain neighbours' bits, each bypass returns its macro's write data, all inert at `test_mode` 0 | `check-test-points: PASS (7969 unloaded bits, 6400 bypass mux outputs (5856 known), 3760 bits alike at test_mode 0; 35 s)` |
 | `make patterns-sim-parallel` | every production pattern on the final netlist | `patterns-sim-parallel: PASS (parallel, 9313 patterns, 48150839 strobes, 84 s)` |
@@ -83,7 +84,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off checks of the lock, the design description, the testbench, coverage and mutants on release 1.0, then synthesis and the layout flow through detailed placement, the equivalence check of the placed netlist against the RTL, the early sign-off run on the placed layout and the floorplan and scan check. For release 1.5 it then synthesizes the patched copy, runs the same bench, coverage and mutant checks on it (the learning bench's start of target 1 included), proves the patched netlist equal to the patched RTL, checks that synthesis kept the 100 observation flops, runs the testbench's test point run and `make learning-short`. Last, `make atpg-ci` generates stuck-at patterns for the placed netlist of release 1.0, simulates all of them on that netlist and plants eight detected faults, each of which must fail them; the coverage targets are not judged on this short set. It took 16 minutes on a clean clone of commit 21d7541 and 23 minutes on one of a914a04, with an empty home folder, beside other runs.
+It runs the sign-off checks of the lock, the design description, the testbench, coverage and mutants on release 1.0, then synthesis and the layout flow through detailed placement, the equivalence check of the placed netlist against the RTL, the early sign-off run on the placed layout and the floorplan and scan check. For release 1.5 it then synthesizes the patched copy, runs the same bench, coverage and mutant checks on it (the learning bench's start of target 1 included), proves the patched netlist equal to the patched RTL, checks that synthesis kept the 100 observation flops, runs the testbench's test point run and `make learning-short`. Last, `make atpg-ci` generates stuck-at patterns for the placed netlist of release 1.0, simulates all of them on that netlist and plants eight detected faults, each of which must fail them; the coverage targets are not judged on this short set. It took 16 minutes on a clean clone of commit 21d7541, 23 minutes on one of a914a04 and 51 minutes on one of fb99981, with an empty home folder, the last two beside other runs.
 
 - `make bench` runs the twelve testbench runs of release 1.0 in the simulator. `make bench-hold-bad` runs the bist test with the wait before the BIST engines' start inverted, and passes only when the test fails on the length of the hold (`runs/bist_hold.rst`). `make eco-source` writes the patched copies of release 1.1 (`build/eco/src`, `eco/regions.patch`), release 1.3 (`build/eco2/src`, both patches in order), release 1.4 (`build/eco3/src`, three patches) and release 1.5 (`build/eco4/src`, all four patches in order), each with its own design file.
 - `make signoff` builds release 1.0 from synthesis to GDS, runs the three ECOs and the metal change on it in turn (`make eco-layout`, `make eco2-layout`, `make eco3-layout`, `make eco4-layout`), and then the whole sign-off of the metal change, the power and IR checks of the BIST workload, the checks of the ECOs' cell lists, the bad cases of the metal plan's check, of the new bench reads and of the BIST hold length, the mutant proofs, the observation point runs (synthesis keeps the new flops, the testbench's test point run), the proof of the synthesis netlist against the patched RTL, the test point run through the chains of the final netlist, the project's own checks on the layout (four-state reset, scan flush with the spare list, clock insertion and skew, clock-tree slew, SLVT share and utilization, the pin order and the views read into a parent), the table of the paths that the ECO touched, the views with the production patterns and the spare list, and the pattern checks. Every check that the project writes runs with a bad case that it must fail. It uses 4 threads for the layout and 8 for the pattern generator and the clock-network plants. `make signoff-release14`, `make signoff-release13`, `make signoff-release12` and `make signoff-release10` sign off the earlier releases as they were released.
@@ -107,6 +108,7 @@ Required tools: the `signoff` command (the project's sign-off), Verilator, Symbi
 - The clock-network plants cover every site of the flops, clock gates and tree buffers, but not the clock pins of the lockup latches and macros, and each planted fault is a delay of a whole edge. 170 clock-network faults have no failing planted run.
 - The worst capture launch toggles 4.19 times the workload's flops, and 9,069 of the 9,313 patterns are over 1.25 times. The IR run of the worst launch passes (2.19%), but it uses clocks that run free at their capture periods, so the tester's 10 ns shift was not kept, and most of its 83.6 mW is the macros' fixed estimate. The launch toggle check compares the list with the simulation flop by flop on nine patterns only, and until release 1.5 it read the falling-edge flop `u_tap.tdo` too early, which no earlier sample showed. The die must allow 5.4 W if all 64 copies capture together.
 - The sample of undetectable faults that the equivalence checker proves again holds 12 unused faults, all on spares, so the other unused faults are seldom proved. The stuck-at abort pass had nothing to try, and 1,285 stuck-at faults stay aborted.
+- `make signoff` has not run to its end since commit fb99981 added the hold length check. Its run on a clean checkout passed every step before the pattern checks and was stopped in the first of them, the clock-network plants. The stale-path simulation, the planted faults, the fault proofs and the launch check have not run on that build.
 - `make signoff-release13` has not been run since the generator's run became a content stamp, so its first run regenerates release 1.3's patterns once, which should give the same files.
 - The metal change leaves the paths into the BIST results with +116 ps of setup at SS (+206.5 ps in release 1.4), and uses 48 of the 580 spare gates and flops, in 16 of the 58 clusters.
 - Hold repair still places about 800 delay cells after the clock tree (1,189 in release 1.1). They sit on the input ports, which are timed from the mean clock arrival with no delay outside, and on the SRAM inputs, which need 50 ps of hold (`runs/hold_repair.rst`).
