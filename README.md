@@ -109,6 +109,7 @@ Required tools: the `signoff` command (the project's sign-off), Verilator, Symbi
 - The worst capture launch toggles 4.19 times the workload's flops, and 9,069 of the 9,313 patterns are over 1.25 times. The IR run of the worst launch passes (2.19%), but it uses clocks that run free at their capture periods, so the tester's 10 ns shift was not kept, and most of its 83.6 mW is the macros' fixed estimate. The launch toggle check compares the list with the simulation flop by flop on nine patterns only, and until release 1.5 it read the falling-edge flop `u_tap.tdo` too early, which no earlier sample showed. The die must allow 5.4 W if all 64 copies capture together.
 - The sample of undetectable faults that the equivalence checker proves again holds 12 unused faults, all on spares, so the other unused faults are seldom proved. The stuck-at abort pass had nothing to try, and 1,285 stuck-at faults stay aborted.
 - `make signoff` has not run to its end since commit fb99981 added the hold length check. Its run on a clean checkout passed every step before the pattern checks and was stopped in the first of them, the clock-network plants. The stale-path simulation, the planted faults, the fault proofs and the launch check have not run on that build.
+- The bench measures the BIST hold only for a request that finds the buffer empty and no sweep under way, since the interface gives no length for a request that waits (`runs/bist_hold.rst`).
 - `make signoff-release13` has not been run since the generator's run became a content stamp, so its first run regenerates release 1.3's patterns once, which should give the same files.
 - The metal change leaves the paths into the BIST results with +116 ps of setup at SS (+206.5 ps in release 1.4), and uses 48 of the 580 spare gates and flops, in 16 of the 58 clusters.
 - Hold repair still places about 800 delay cells after the clock tree (1,189 in release 1.1). They sit on the input ports, which are timed from the mean clock arrival with no delay outside, and on the SRAM inputs, which need 50 ps of hold (`runs/hold_repair.rst`).
